@@ -363,12 +363,17 @@ status word, makes the entry complete and sets the erasure flags of the pair
 from that status word. A word of a track that does not own the entry, or of a
 slot that is no longer open, is discarded.
 
-A kept copy that is cancelled before its status word (its context hunts, the
-link side is reset, or the slot closes) returns the entry to the state before
-the copy was kept: complete with the replaced copy's quality and erasure
-flags, where it replaced a complete copy, else missing. A rewrite that stops
+A kept copy that is cancelled before its status word, because the link side
+is reset or the slot closes, returns the entry to the last complete copy that
+it replaced: complete, with that copy's quality and erasure flags. Where no
+complete copy was replaced, the entry becomes missing. A rewrite that stops
 part way therefore never erases a pair that was received intact, because its
 payload words are the same data at a better quality.
+
+A copy whose status word is not consistent with its prefix quality is
+cancelled too, but leaves the entry missing even where it replaced a complete
+copy. Such a status word shows that the context lost or gained words, so the
+payload that it wrote may be misaligned, and the pair must be flagged.
 
 Close
 ~~~~~

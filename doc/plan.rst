@@ -5,7 +5,8 @@ krems-DSA is the read data-set assembler and erasure mapper of a 16-track
 linear tape drive. It is one flat chip in IHP SG13G2 with a pad ring, clocked
 at 117.6 MHz, with eight 512x64 set-buffer banks and two 256x64 erasure
 bitmaps. The ports, registers and the rules that verification needs are in
-the interface document; this plan gives the structure behind them.
+the interface document. This plan gives the structure behind them and derives
+the sizes and margins that the structure must meet.
 
 Hierarchy
 ---------
@@ -76,8 +77,8 @@ FIFO output register.
    * - P1
      - E1
      - Context lookup and update, header check on the last four words,
-       ownership check of payload and status words, erasure pattern choice;
-       registers the payload write, the status event and the header candidate
+       ownership check of payload and status words, erasure pattern choice.
+       Registers the payload write, the status event and the header candidate
    * - P2
      - E2
      - Window decision and directory read-modify-write for headers
@@ -98,7 +99,7 @@ Where both stages would write one entry in one cycle, only the P2 write
 happens. No other bypass exists, and no stage is skipped.
 
 Without contention the eighth bitmap row of a status word's pair is written at
-E9, and the last payload word of a pair reaches its bank by E9: the register
+E9, and the last payload word of a pair reaches its bank by E9. The register
 at P1 holds the event at E1, and the erasure mapper drives the bitmap from it
 at once. An assertion in ``dsa_front`` checks that every status word leaves
 P1 one cycle after F, and one in ``dsa_emap`` that an event taken from an
@@ -122,32 +123,34 @@ All on ``core_clk``, reset by the core datapath reset ``dp_rst_n``.
      - Signals
    * - FIFO
      - front
-     - ``in_valid``, ``in_track[3:0]``, ``in_data[15:0]``; ``in_ready`` back
+     - ``in_valid``, ``in_track[3:0]``, ``in_data[15:0]``, with ``in_ready``
+       back
    * - front
      - back
-     - Payload write: ``wr_valid``, ``wr_slot``, ``wr_pair[4:0]``,
+     - Payload write ``wr_valid``, ``wr_slot``, ``wr_pair[4:0]``,
        ``wr_word[5:0]``, ``wr_data[63:0]`` (link byte j in bits
-       [63-8j:56-8j]); ``wr_ready`` back
+       [63-8j:56-8j]), with ``wr_ready`` back
    * - front
      - back
-     - Status event: ``ev_valid``, ``ev_slot``, ``ev_pair[4:0]``,
-       ``ev_pattern[1:0]`` (0 none, 1 codeword 0, 2 codeword 1, 3 all ones);
-       ``ev_ready`` back
+     - Status event ``ev_valid``, ``ev_slot``, ``ev_pair[4:0]``,
+       ``ev_pattern[1:0]`` (0 none, 1 codeword 0, 2 codeword 1, 3 all ones),
+       with ``ev_ready`` back
    * - front
      - back
-     - Close: ``close_valid``, ``close_slot``, ``close_mask[31:0]`` (pairs
-       that get all-ones rows); ``close_ready`` back
+     - Close ``close_valid``, ``close_slot``, ``close_mask[31:0]`` (pairs
+       that get all-ones rows), with ``close_ready`` back
    * - front
      - back
-     - ``drain_valid``, ``drain_slot``: the oldest closed slot
+     - ``drain_valid`` and ``drain_slot`` name the oldest closed slot
    * - back
      - front
-     - ``drain_active``: that slot is being drained; ``drain_done``: its last
-       beat has left the chip (one-cycle pulse)
+     - ``drain_active`` is high while that slot is drained, and
+       ``drain_done`` pulses for one cycle when its last beat has left the
+       chip
    * - core
      - front
-     - ``link_down``: the link side is in reset; every context hunts and every
-       receiving entry is cancelled while it is high
+     - ``link_down`` is high while the link side is in reset. Every context
+       hunts and every receiving entry is cancelled while it is high
    * - regs
      - front
      - ``cfg_track_mask[15:0]``, ``cfg_format[7:0]``,
@@ -163,7 +166,7 @@ All on ``core_clk``, reset by the core datapath reset ``dp_rst_n``.
        and ``cnt_skipped`` with ``skipped_amount[15:0]``
    * - back
      - regs
-     - ``cnt_sds`` (one-cycle strobe when a sub data set has drained)
+     - ``cnt_sds``, a one-cycle strobe when a sub data set has drained
    * - bist
      - back
      - ``bist_en``, ``bist_sel[3:0]`` (0 to 7 banks, 8 and 9 bitmaps),
@@ -171,8 +174,8 @@ All on ``core_clk``, reset by the core datapath reset ``dp_rst_n``.
        ``bist_background`` (0 or 1, copied to all 64 bits)
    * - back
      - bist
-     - ``bist_rdata[63:0]``: registered read data of the macro under test,
-       one cycle after its read
+     - ``bist_rdata[63:0]``, the registered read data of the macro under
+       test, one cycle after its read
    * - core
      - front, back
      - ``scan_en`` to the clock gates' test enables
@@ -181,3 +184,578 @@ The set-buffer wrapper registers the macro's read data in the cycle after a
 read and holds zero otherwise, so the drain and the BIST OR the eight banks'
 outputs. ``A_DLY`` is tied high, ``A_BM`` to all ones, and ``A_CLK`` and
 ``A_BIST_CLK`` share one clock net in the wrapper.
+
+Budgets
+-------
+
+Figures marked as estimates come from the kit's slow-corner Liberty files and
+rough wire lengths. The runs named with them replace them.
+
+Link and set buffer
+~~~~~~~~~~~~~~~~~~~
+
+The link carries one word every 10 ns, so 100 M words/s are shared by the 16
+tracks. A pair is 245 words, and its 480 payload bytes make 60 set-buffer words
+of 64 bits. The core clock gives 117.6 cycles for each 100 link words, and
+the 17.6% of spare cycles clear any stall.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Derivation
+   * - Pair on one track at the full link rate
+     - 39.2 us
+     - 16 x 245 x 10 ns
+   * - Sub data set at the full link rate
+     - 78.4 us
+     - 32 x 245 x 10 ns
+   * - Sub data set with every pair rewritten
+     - 156.8 us
+     - 64 x 245 x 10 ns
+   * - Set-buffer writes during payload
+     - one per 4.7 core cycles
+     - one write per four link words, 40 ns / 8.503 ns
+   * - Write burst when all tracks align
+     - 16 writes in 19 core cycles
+     - all tracks complete a word in the same 16 link cycles (160 ns)
+   * - Drain
+     - one word per 4 core cycles
+     - two beats on ``host_clk`` (2 x 17.006 ns)
+   * - Drain of a sub data set
+     - 65.3 us
+     - 1920 x 4 x 8.503 ns
+
+Drain and close timer
+~~~~~~~~~~~~~~~~~~~~~
+
+Sub data sets take the two slots in turn. The slot of sub data set n must be
+free again before the first header of n + 2, which at the full link rate
+without rewrites arrives 78.4 us after the first header of n + 1. In that time
+n must close, finish its erasure writes and drain. The drain takes 65.3 us, so
+the close and the erasure writes must end within 13.1 us of the start of
+n + 1. This is the skew between tracks that the drain tolerates. With every
+pair rewritten a sub data set lasts 156.8 us and the margin is far larger, so
+the case without rewrites sizes the timer.
+
+With aligned tracks the track rule closes n within about 1 us of the start of
+n + 1. Where the tracks are skewed, or a track in the mask is dead or loses its
+first header, the close timer closes n instead:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step after the first kept header of n + 1
+     - Time
+   * - Close timer at its default of 1,100 cycles
+     - 9.35 us
+   * - Erasure writes still due, at most 128 event rows and 256 close rows
+     - 3.27 us
+   * - Drain
+     - 65.30 us
+   * - Total
+     - 77.92 us
+   * - First header of n + 2
+     - 78.40 us
+   * - Margin
+     - 0.48 us (56 core cycles)
+
+The timer thus bounds the skew that the full link rate tolerates at 9.4 us,
+about a quarter of a pair time. A track that lags further loses the end of its
+last pair of n, which reaches the host flagged as erasures, rather than the
+next sub data set losing its first headers as overruns. A ``CLOSE_TIMER``
+above about 1,150 cycles gives up the margin at the full link rate. The margin
+also assumes that ``hst_ready`` stays high. A drain at 4.04 cycles a word, the
+limit of the ``drain_cycles_per_word`` goal, would take 0.66 us longer and
+overrun in this case.
+
+Link FIFO
+~~~~~~~~~
+
+The FIFO passes Gray-coded pointers through two-flop synchronizers, so part of
+its depth is taken up by the synchronization itself (estimates):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Share of the 16 entries
+     - Entries
+   * - Words in flight in steady flow (write pointer synchronized to
+       ``core_clk``, then the output register)
+     - about 3
+   * - Entries that the write side still sees as used (read pointer
+       synchronized to ``link_clk``)
+     - about 3
+   * - Left for a stall
+     - about 10
+
+A stall fills the FIFO by 0.85 words per core cycle, so about 11 stalled
+cycles can pass without loss. The longest stall in the plan comes from a full
+bank queue whose bank is being read by the drain. The read goes first, so the
+write waits one cycle, and the registered ready adds at most one more. Two
+stalled cycles add fewer than two words, and the spare rate clears them within
+about 13 cycles, well before the drain reads that bank again 32 cycles later.
+The event queue does not stall at the full link rate, because its 16 entries
+hold the largest burst of status words (one from each track) and a track
+sends one status word per 245 of its words. A depth of 8 would leave about two
+words for a stall, and the Gray pointers need a power of two, so 16 is
+planned. ``CNT_FIFO_OVERFLOW`` counts any loss in the bench runs.
+
+Bank queues
+~~~~~~~~~~~
+
+The mapper sends at most one write a cycle, and a bank takes one write a cycle
+except in the cycle in 32 when the drain reads it. A queue therefore grows by
+at most one entry in 32 cycles, and it empties in any cycle in which its bank
+gets no new write. When all tracks write into one bank, the writes come at
+most 16 in 19 cycles, which leaves three free cycles in each burst for the
+drain read and the queue. One entry is enough for the rate. The second takes
+the write that is in flight while the registered ready falls, so that a drain
+read does not stall the pipeline. A depth of 2 is planned, and 1 to 4 are
+accepted. Each entry costs about 600 flip-flops over the eight queues, so the
+first synthesis sets the depth from the area, and ``+test=onebank`` measures
+the rate with all tracks in one bank.
+
+Latency from the FIFO to the set buffer
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A pair must be in the set buffer within nine core cycles of its status word
+leaving the FIFO. The erasure rows are the long path:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Status word
+   * - E0
+     - Loaded into the FIFO output register
+   * - E1
+     - P1 has checked the owner and the status and registers the event
+   * - E2
+     - First bitmap row (8p) written, with the empty event queue bypassed
+   * - E3 to E9
+     - Rows 8p + 1 to 8p + 7, the eighth at E9
+
+No cycle is spare. Any further register, including one for the macro's input
+hold of up to about 1 ns at the slow corner, would make it ten, so the hold is
+met with delay cells. The last payload word of the pair leaves the FIFO at
+least one cycle before the status word. It is in its bank queue by E2 and has
+until E9 for the queue and a drain read.
+
+Host port
+~~~~~~~~~
+
+The boundary registers are clocked by ``host_clk``, and ``hst_ready`` goes from
+its pad straight into their enables. The host returns ``hst_ready`` up to 8 ns
+after the forwarded ``hst_clk`` edge at the pins, and the registers must see it
+before the next ``host_clk`` edge. Taken from the divider's output edge, with
+the common clock path removed, the path is (estimates, slow corner):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Term
+     - Time
+   * - Divider output to the ``hst_clk`` pad
+     - 0.5 ns
+   * - ``hst_clk`` pad (16 mA) into 10 pF
+     - 4.3 ns
+   * - Host response
+     - 8.0 ns
+   * - ``hst_ready`` input pad
+     - 0.9 ns
+   * - Ready net along the bus to 38 enables
+     - 2.5 ns
+   * - 5% derate on the on-chip part
+     - 0.4 ns
+   * - Arrival
+     - 16.6 ns
+   * - Next edge at the boundary registers (17.006 ns and about 1 ns of
+       tree), less setup and 0.25 ns uncertainty
+     - 17.5 ns
+   * - Slack
+     - about 0.9 ns
+
+The 2.5 ns term assumes that the registers sit beside their own pads, with
+``hst_ready`` beside ``hst_clk`` in the middle of the bus. The outputs have
+several nanoseconds to spare, so the registers may be grouped nearer
+``hst_ready`` if placement shows less slack. A 30 mA pad changes the clock pad
+term by less than 0.2 ns. A registered copy of ``hst_ready`` is not an option,
+because it either loses a beat or halves the drain rate. The port budget check
+in each mode gives the real figure.
+
+SPI output
+~~~~~~~~~~
+
+``spi_miso`` changes on the rising ``spi_sclk`` edge after the one at which
+the master sampled the previous bit, so it has a whole 50 ns cycle. A launch on
+the falling edge would leave half a cycle. Estimates at the slow corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Term
+     - Rising-edge launch
+     - Falling-edge launch
+   * - Launch to the master's sampling edge
+     - 50.0 ns
+     - 25.0 ns
+   * - Output budget and uncertainty
+     - 20.25 ns
+     - 20.25 ns
+   * - Left for the chip
+     - 29.75 ns
+     - 4.75 ns
+   * - Clock pad, clock multiplexer and tree
+     - 2.0 ns
+     - 2.0 ns
+   * - Clock to output and wire to the pad
+     - 0.9 ns
+     - 0.9 ns
+   * - ``spi_miso`` pad (4 mA) into 10 pF
+     - 8.6 ns
+     - 8.6 ns
+   * - Slack
+     - 18.3 ns
+     - -6.8 ns
+
+The 4 mA pads of ``spi_miso`` and ``irq`` are loaded far above their Liberty
+limit of 0.66 pF, as the host output pads are above theirs, so their pad pins
+are listed as macro pins with the board load in the same way.
+
+Cell estimate
+~~~~~~~~~~~~~
+
+Before synthesis, by unit:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Flip-flops
+     - Cells
+   * - Link receiver and FIFO
+     - 420
+     - 900
+   * - Track contexts
+     - 1,100
+     - 2,600
+   * - Pair directory
+     - 1,000
+     - 3,400
+   * - Window and close
+     - 150
+     - 800
+   * - Address mapper and skid stage
+     - 160
+     - 500
+   * - Bank queues, depth 2
+     - 1,170
+     - 2,500
+   * - Memory wrappers and read data OR
+     - 660
+     - 1,700
+   * - Erasure mapper
+     - 220
+     - 600
+   * - Drain, output FIFO and host interface
+     - 380
+     - 900
+   * - SPI and registers
+     - 430
+     - 2,100
+   * - BIST
+     - 60
+     - 400
+   * - Clocking and resets
+     - 20
+     - 50
+   * - Hold delay cells at the macro inputs
+     - 
+     - 1,200
+   * - Total
+     - about 5,800
+     - about 17,700
+
+This is well under the 31,000 cells of the requirements, before clock tree
+buffers and timing repair. The BIST is small because one macro is tested at a
+time and one comparator serves all ten. The first synthesis gives the real
+count and sets the queue depth.
+
+Clocking and reset
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Period
+     - Relation to ``core_clk``
+     - In test mode
+   * - ``core_clk``
+     - ``clk`` pad
+     - 8.503 ns, 40 ns in scan shift
+     - 
+     - ``clk``
+   * - ``link_clk``
+     - ``lnk_clk`` pad, through a clock multiplexer
+     - 10.0 ns
+     - Asynchronous
+     - ``clk``
+   * - ``spi_clk``
+     - ``spi_sclk`` pad, through a clock multiplexer
+     - 50 ns or more
+     - Asynchronous
+     - ``clk``
+   * - ``host_clk``
+     - Divider flip-flop on ``core_clk``, through a clock multiplexer, and
+       forwarded on ``hst_clk``
+     - 17.006 ns
+     - Synchronous, rising on every second rising edge
+     - ``clk``
+
+The three multiplexers are ``dsa_clock_mux`` instances in ``dsa_clock_reset``,
+selected by ``test_mode``. In test mode all flip-flops run on ``clk``, so
+scan capture has no crossing between clocks.
+
+Paths between ``core_clk`` and ``host_clk`` are timed as ordinary synchronous
+paths and have no synchronizer. The crossings to and from ``link_clk`` and
+``spi_clk`` are the link FIFO (Gray pointers through ``dsa_sync``), the FIFO
+overflow event (a toggle through ``dsa_sync``) and the SPI write and read
+handshakes (toggles through ``dsa_sync``, with the data held stable until the
+other side has taken it). The constraints bound each crossing with a maximum
+delay instead of cutting it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Case analysis
+     - Clocks
+   * - ``func``
+     - ``test_mode`` = 0, ``scan_en`` = 0, BIST enable register = 0
+     - All four
+   * - ``bist``
+     - As ``func``, BIST enable register = 1
+     - All four
+   * - ``shift``
+     - ``test_mode`` = 1, ``scan_en`` = 1
+     - ``clk`` at 40 ns on all flip-flops
+   * - ``capture``
+     - ``test_mode`` = 1, ``scan_en`` = 0
+     - ``clk`` at 8.503 ns on all flip-flops
+
+The resets are asserted asynchronously. All but the SPI reset are released
+through a ``dsa_reset_sync`` on the clock of the logic that they reset. In
+test mode the synchronizers pass ``rst_n`` straight through, so the tester
+controls the resets from the pad.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Asserted by
+     - Released on
+     - Resets
+   * - Core register reset
+     - ``rst_n``
+     - ``core_clk``
+     - ``dsa_regs``, ``dsa_bist`` and the host clock divider
+   * - ``dp_rst_n``
+     - ``rst_n``, ``CTRL.CORE_RESET`` or a running BIST
+     - ``core_clk``
+     - Front, back (with the host boundary registers) and the FIFO read side
+   * - Link reset
+     - ``rst_n``, ``CTRL.LINK_RESET`` or the datapath reset
+     - ``link_clk``
+     - Link receiver and the FIFO write side
+   * - SPI reset
+     - ``spi_cs_n`` high, or ``rst_n`` in test mode
+     - ``spi_cs_n`` falling, before the first rising ``spi_sclk`` edge
+     - SPI bit counter and shift register
+
+The link reset also holds ``link_down`` high and the FIFO read side empty
+through a synchronized copy, so a reset of either side clears both pointers.
+The effect of each reset at the ports is given in the interface (section
+Clocks and resets).
+
+Test
+----
+
+The chip has full scan with eight balanced chains. ``lnk_data[7:0]`` are the
+scan inputs, and ``hst_data[7:0]`` carry the scan outputs through
+``dsa_scan_mux`` cells selected by ``test_mode``. The kit's scan flip-flops
+with asynchronous reset (``sg13g2_sdfrbp``) replace the flip-flops. With about
+5,800 flip-flops (estimate) a chain holds about 725, and a load at 25 MHz
+takes about 29 us. ``scan_en`` opens the clock gates through their test
+enables.
+
+Capture runs at the functional clock, 117.6 MHz on all flip-flops, as the
+production test program requires. A path that the ``func`` or ``bist``
+constraints bound loosely, such as a crossing, is then an ordinary path at
+8.503 ns. The ``capture`` constraints hold no exception, and every exception
+in the other modes must end on a scan flip-flop so that the test program can
+mask that endpoint where the path does not meet the capture clock. An
+exception that ends on a pad, a macro pin or a non-scan cell cannot be masked,
+and it would fail good parts at the tester or hide a fault. Masking at the
+endpoints of exception paths, and its cost in lost observability, is
+described in "Improved handling of timing-exception paths in at-speed test"
+(Electronic Test, 2011, no. 11, sections 2 and 3).
+
+The macros are outside the chains. The registers beside each macro capture
+unknown data when a capture cycle reads it, so the test program masks them.
+
+Memory BIST runs March C- through the BIST ports of one macro at a time,
+``u_bank0`` to ``u_bank7`` and then ``u_emap0`` and ``u_emap1``, at 117.6 MHz.
+It takes 10 operations a row, so 46,080 cycles (392 us) of March C- in all,
+plus a few cycles around each change of ``A_BIST_EN``, which needs the memory
+enables low in the cycle before and after. The controller reports the exact
+count.
+
+One macro at a time keeps the SRAM activity near that of the workload. The
+workload makes about 0.74 accesses a cycle (0.21 set-buffer writes, 0.25 drain
+reads, 0.25 bitmap reads and 0.03 bitmap writes), while the serial BIST makes
+one a cycle, about 1.35 times as many. The ten macros in parallel would make
+ten a cycle, about 13 times the workload, which is outside what the power grid
+is signed off for. With the datapath in reset during BIST, the chip's power is
+expected to stay below the workload's (estimate), so the IR drop and
+electromigration sign-off at the workload covers BIST at chip level. The
+macro under test, however, draws about 7 mA (one access a cycle at the typical
+Liberty's 70 to 80 pJ) where a bank averages under 1 mA in the workload. A
+static IR run in the ``bist`` mode checks the straps of one macro at that
+current. It has not been run.
+
+Floorplan
+---------
+
+The die is about 3160 x 2860 um with the pad ring, bond pads and seal ring.
+The core is an L with a bounding box of 2400 x 2100 um. The southeast notch,
+about 1040 x 970 um, holds no cell, signal wire or core strap, and is reserved
+for the next revision's temperature sensor and bandgap.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Area
+     - Value
+   * - L, without the notch
+     - 4.03 mm²
+   * - Notch
+     - 1.01 mm², a fifth of the bounding box
+   * - Macros (eight 784.48 x 191.34 um, two 784.48 x 118.78 um)
+     - 1.39 mm², 34% of the L
+   * - Standard cells allowed at 53% utilization
+     - 0.75 mm²
+   * - Standard cells by the cell estimate (scan flip-flops at 69 um²)
+     - about 0.53 mm², giving about 48%
+
+Utilization counts standard cells and macros over the L's own area. The
+outline is derived again at RTL freeze from the measured cell area, the stack
+heights and the west pads, keeping the notch at a fifth of the core. The
+macros fix most of it. Stack S needs 885 um beside the notch at queue depth 2
+(four macros and two 60 um channels) and 965 um at depth 4 (100 um channels),
+against the notch's 970 um. The west edge holds 26 pads in its 27 slots.
+
+Macros
+~~~~~~
+
+- Stack S holds ``u_bank0`` to ``u_bank3`` in the west arm beside the notch,
+  in R0 and MX in turn so that each pair of macros faces a shared pin channel.
+  A corridor of about 150 um between the stack and the notch lets the
+  channels open east toward the inner corner as well as west. Each channel
+  holds its two banks' queues, output registers and hold delay cells.
+- Stack N holds ``u_bank4`` to ``u_bank7`` in the north arm above the notch,
+  with its channels opening west toward the inner corner. The arm is 1130 um
+  high.
+- ``u_emap0`` and ``u_emap1`` sit side by side or stacked near the drain, with
+  their pins facing it.
+
+The link receiver lies in the west strip beside the link pads. The track
+contexts, the directory and the mapper lie at the notch's inner corner, where
+the eight bank buses meet. The drain lies between that corner and the north
+and east pads, and SPI and BIST control lie near the south pads.
+
+Pads
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Signal pads
+     - Supply pads
+     - Slots
+   * - West
+     - 22, ``lnk_*`` with ``lnk_clk`` in the middle
+     - VDD, VSS, IOVDD, IOVSS
+     - 26 of 27
+   * - North
+     - 27 of the host bus, with ``hst_clk`` and ``hst_ready`` in its middle
+     - VDD, VSS, IOVDD, IOVSS
+     - 31 of 31
+   * - East
+     - 13 of the host bus, above the notch
+     - VDD, VSS, IOVDD, IOVSS
+     - 17 of 27
+   * - South
+     - 9, SPI, ``irq``, ``rst_n``, ``test_mode``, ``scan_en`` and ``clk``
+       nearest the notch
+     - Two VDD, two VSS, IOVDD, IOVSS
+     - 15 of 31
+
+The south edge takes the fifth pair of core supply pads. The core supply pads
+of the south and east edges sit beside the notch's corners, nearest the inner
+corner, where current from both edges converges.
+The IO supply pads of the east edge may sit beside the notch, since they feed
+only the pad ring.
+
+Power grid
+~~~~~~~~~~
+
+A core ring follows the L. TopMetal1 carries vertical and TopMetal2 horizontal
+straps over the core outside the notch, Metal1 carries the rails in the
+rows, and Metal5 straps cross each macro's Metal4 supply pins (``VDD``,
+``VDDARRAY`` and ``VSS``). Signals use Metal1 to Metal5, and Metal5 crosses
+the macros only where the straps leave tracks.
+
+Clock
+~~~~~
+
+The ``clk`` pad sits on the south edge next to the notch. A trunk under a
+double-width, double-spacing rule runs from it up the corridor to the inner
+corner and on to the buffers above the clock gates, and the tree builder
+does the rest. Insertion must be at most 3.5 ns from the pad. By estimate the
+input pad takes about 0.7 ns, the trunk about 0.6 ns and the tree with the
+clock gates about 1.3 ns, and the farthest sinks (link receiver and host
+boundary registers) add up to 0.5 ns, so 2.6 to 3.1 ns. The clock tree run
+gives the figure.
+
+This sketch is a starting point. An arrangement found better from placement
+and congestion maps replaces it, with the reason in a run record.
+
+Power
+-----
+
+The peak workload is ``+test=workload``, at the full link rate with every pair
+rewritten once, a fifth of the copies failing their header CRC and the drain
+running. Its simulation on the final netlist gives the activity, and the power
+and IR drop runs give the figures. None has been run.
+
+The static IR drop must stay within 2% of the supply on each rail at 1.25
+times the peak workload power. A static drop scales with the current, so the
+limit is 1.6% at the workload itself (19.2 mV at 1.2 V), which is the figure
+that the sign-off limits hold. The chip is one flat level, so no share of the
+drop goes to another level. The analysis feeds each supply at its pads.
+
+Each supply wire and via, the pad connections included, must carry less than
+70% of a limit set at half the technology LEF's DC current density, that is
+35% of the LEF value, at the peak workload power. The derating covers the
+125 °C junction and the fifteen years of service that the chip is rated for.
+Sign-off writes the current of each grid segment without judging it, and a
+project script compares those currents with the limit. That script is not
+written yet.
+
+By the typical Liberty's access energies the SRAMs take about 6 mW in the
+workload (estimate). The rest of the power comes from the power run.

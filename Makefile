@@ -1,0 +1,25 @@
+# krems-DSA build and check targets
+SHELL := /bin/bash
+CONFIG := signoff/dsa_chip.toml
+SIGNOFF_CORES ?= 8
+PYTHON ?= python3
+
+.PHONY: ci test-model bench function signoff
+
+# the checks that run on every landing
+ci: test-model function place early check-floorplan
+
+test-model:
+	$(PYTHON) -m pytest -q tests/test_model.py
+
+bench:
+	signoff run $(CONFIG) --only lock,design,bench -j $(SIGNOFF_CORES) --out build/signoff/bench
+
+function:
+	signoff run $(CONFIG) --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out build/signoff/function
+
+signoff:
+	signoff run $(CONFIG) -j $(SIGNOFF_CORES)
+
+-include flow/flow.mk
+-include model/model.mk

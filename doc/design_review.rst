@@ -1,0 +1,164 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work, and each
+fault below was shown with a case that fails. Rows R1 to R10 come from that
+review, and rows S1 to S4 from a second review of the window, directory and
+BIST after the plan had changed. The plan and the interface hold each fix.
+
+The last column names the bench runs (``+test=NAME``) and flow runs
+(``runs/NNN``) that cover each case. A test marked planned does not exist yet,
+and one marked not yet run exists but has no recorded result.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The close on 32 pairs at quality 3 fired at the 32nd kept header,
+       because keeping is decided at the header. With clean aligned tracks
+       the 16 pairs of the second round were cancelled with about 39 us of
+       payload still to come, and half of each clean sub data set reached the
+       host as erasures.
+     - serious
+     - Directory entries have a complete state, set when the owner's status
+       word passes its ownership check. The close needs 32 pairs complete at
+       quality 3.
+     - ``+test=aligned`` (planned)
+   * - R2
+     - The drain waited only for the bank queues. With aligned tracks the last
+       16 status events (128 row writes) and the close's all-ones rows were
+       still pending when the track rule closed the slot, and the drain read
+       row 8p before its write. A missing pair's first word went out with the
+       flags left by the slot's previous sub data set.
+     - serious
+     - The erasure mapper reports pending work for each slot, and the drain
+       starts only when there is none.
+     - ``+test=aligned`` (planned), with pairs 0 and 3 missing, a close by
+       the track rule and other flags left in the slot
+   * - R3
+     - A failed CRC on a track's first header of the next sub data set delayed
+       the track rule by a pair time (39.2 us), and a dead track in the mask
+       stopped it. The drain then overlapped the sub data set after next,
+       whose first 16 headers were dropped as overruns. This happens in most
+       sub data sets of the peak workload.
+     - serious
+     - A close timer starts at the first kept header of a newer sub data set
+       (``CLOSE_TIMER``, 1,100 cycles by default). Any header that passes its
+       CRC counts for the track rule, kept or not.
+     - ``+test=aligned`` (planned) with a failed first header and a dead
+       track, and ``+test=workload`` (planned) with ``pairs_lost`` at 0
+   * - R4
+     - With ``hst_ready`` captured in a register, the chip loaded the next
+       beat at the edge where the host dropped ready, and a beat was lost.
+       Waiting for the captured ready instead halved the drain rate, and the
+       slots overran.
+     - serious
+     - ``hst_ready`` drives the enables of the ``host_clk`` boundary
+       registers straight from its pad, with about 1 ns of slack.
+     - ``+test=host`` (planned) with ready dropped on single beats and on the
+       ``hst_last`` beat, and the host port timing in each mode (planned)
+   * - R5
+     - Framing by word count never recovered. One wrong ``lnk_track`` word
+       shifted two tracks for good, and a reset of one domain in mid-traffic
+       restarted the contexts on words in the middle of a pair. A FIFO reset
+       on one side replayed stale entries.
+     - serious
+     - Contexts hunt for marker, track and header CRC after a reset, a failed
+       header or an inconsistent status word, and cancel the pair in
+       progress. Either reset clears both FIFO pointers, and the core side
+       reads empty until the link side is out of reset.
+     - ``+test=resets`` (planned), each reset alone in mid-traffic with an
+       access in the first cycle after, and a corrupted ``lnk_track`` word
+   * - R6
+     - A drained slot waited for one sub data set number. A host that held
+       ready low for more than about 52 us, or a tape skip, left both slots
+       waiting for numbers that would not come, and the chip hung.
+     - serious
+     - The window compares numbers modulo 2^16 and opens a free slot for a
+       newer number. A header two or more ahead closes the open slots, and
+       the skipped numbers are counted.
+     - Murphi message model ``model/dir_messages.m`` (not yet run),
+       ``+test=host`` (planned) with 1 ms of ready low, ``+test=window``
+       (planned) with a jump and a wrap from 0xFFFF to 0
+   * - R7
+     - ``spi_miso`` launched on the falling ``spi_sclk`` edge had half a
+       cycle (25 ns) against a 20 ns output budget, which left 5 ns for the
+       clock pad, clock to output and the output pad into 10 pF. This missed
+       at the slow corner.
+     - serious
+     - ``spi_miso`` changes on the rising edge, one edge after the master
+       samples it, which gives a whole 50 ns cycle.
+     - ``+test=spi_bist`` (planned), and the timing of ``spi_miso`` in the
+       ``func`` and ``bist`` modes (planned)
+   * - R8
+     - A BIST start over SPI landed while the drain and queues used the
+       macros, broke the datasheet's rule around ``A_BIST_EN``, and left
+       zeros that the host would accept as a sub data set. One 9-bit counter
+       also read the 256-row bitmaps twice per element and failed good
+       macros.
+     - moderate
+     - BIST starts only with the datapath and the link receiver in reset, and
+       the datapath stays in reset until software releases it. ``A_BIST_EN``
+       switches with the memory enables low around it. Each macro size has
+       its own address range, and both clock pins share one net.
+     - ``+test=spi_bist`` (planned) on RTL and on the final netlist, with a
+       start during traffic
+   * - R9
+     - Stack S with ``u_emap0`` and two pin channels was about 1,015 um tall
+       against a 970 um notch side. Its channels opened only west, so its 685
+       bus wires ran up to 2.4 mm round the west strip to the inner corner.
+     - moderate
+     - Both bitmaps sit near the drain, a corridor of about 150 um separates
+       stack S from the notch, and the outline is derived from the stack
+       heights and west pads as well as from the utilization.
+     - A placement run with congestion map and layout picture in ``runs/``
+       (planned), and the floorplan check in CI (planned)
+   * - R10
+     - Nine cycles from the status word to the eighth bitmap write left one
+       register stage for the context lookup, ownership check and pattern
+       choice. Any further register, including one for the macro's input
+       hold of about 1 ns, made it ten.
+     - moderate
+     - One stage from the FIFO to the event queue, a bypass when the queue is
+       empty, and the SRAM hold met with delay cells.
+     - Assertions in ``dsa_front`` and ``dsa_emap`` (not yet run), checked in
+       each bench run
+   * - S1
+     - A late rewritten copy of a sub data set that had already closed opened
+       it again, and the slot it took blocked the next sub data set.
+     - serious
+     - A slot opens only for a number newer than the last opened since reset
+       or ``CTRL.RESTART``. Later copies of closed sets are dropped as late.
+     - ``+test=window`` (planned), and the Murphi message model (not yet
+       run)
+   * - S2
+     - Hunting through payload accepts a false header about every 7 minutes
+       at the peak workload. About 20 M words/s are hunted, a random word
+       passes marker, track, CRC and format with a probability of 2^-32, and
+       half of the false numbers lie ahead. Such a header could move the
+       window far ahead and lose seconds of data.
+     - serious
+     - Window rule 4. A hunted header two or more ahead needs a header of a
+       second track with the same number.
+     - ``+test=window`` (planned) with a false header in payload after a
+       failed header
+   * - S3
+     - A rewrite that had not finished when its slot closed destroyed a
+       complete, good copy of the pair, which reached the host as erasures.
+     - serious
+     - A cancelled copy restores the state and flags of the complete copy
+       that it replaced.
+     - ``+test=dupes`` (planned), and the Murphi message model (not yet run)
+   * - S4
+     - BIST of the ten macros in parallel made about 13 times the workload's
+       SRAM activity, outside what the power grid is signed off for.
+     - moderate
+     - BIST tests one macro at a time, in 46,080 cycles of March C-.
+     - ``+test=spi_bist`` (planned), and a static IR run in the ``bist``
+       mode (planned)
