@@ -5,6 +5,7 @@
     "rtl/dsa_clock_mux.sv",
     "rtl/dsa_sync.sv",
     "rtl/dsa_reset_sync.sv",
+    "rtl/dsa_scan_mux.sv",
     "rtl/dsa_clock_reset.sv",
     "rtl/dsa_link_rx.sv",
     "rtl/dsa_link_fifo.sv",
@@ -61,14 +62,26 @@
     "files": [
       "tb/dsa_tb.sv"
     ],
-    "inc": [],
+    "inc": [
+      "tb"
+    ],
     "data": [
       "tests/cases"
     ],
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=aligned",
+      "+test=onebank",
+      "+test=dupes",
+      "+test=resets",
+      "+test=host",
+      "+test=window",
+      "+test=spi_bist",
+      "+test=case_clean",
+      "+test=case_mixed",
+      "+test=case_window"
     ]
   },
   "spec": "doc/plan.rst",

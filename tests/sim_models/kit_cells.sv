@@ -30,11 +30,7 @@ module sg13g2_mux2_2 (
 endmodule
 
 module sg13g2_IOPadIn (
-  inout  wire iovdd,
-  inout  wire iovss,
-  inout  wire vdd,
-  inout  wire vss,
-  inout  wire pad,
+  input  wire pad,
   output wire p2c
 );
 
@@ -43,11 +39,7 @@ module sg13g2_IOPadIn (
 endmodule
 
 module sg13g2_IOPadOut4mA (
-  inout  wire iovdd,
-  inout  wire iovss,
-  inout  wire vdd,
-  inout  wire vss,
-  inout  wire pad,
+  output wire pad,
   input  wire c2p
 );
 
@@ -56,11 +48,7 @@ module sg13g2_IOPadOut4mA (
 endmodule
 
 module sg13g2_IOPadOut16mA (
-  inout  wire iovdd,
-  inout  wire iovss,
-  inout  wire vdd,
-  inout  wire vss,
-  inout  wire pad,
+  output wire pad,
   input  wire c2p
 );
 
