@@ -178,10 +178,13 @@ Reset behaviour of each domain:
      - SPI bit counter and shift register
      - A transfer cut short by ``spi_cs_n`` has no effect
 
-``rst_n`` is asserted asynchronously and released through a synchronizer in
-each clock domain, so the core accepts traffic from the second rising ``clk``
-edge after ``rst_n`` rises, and the link from the second rising ``lnk_clk``
-edge. The core side reads the link FIFO as empty until the link side is out of
+``rst_n`` is asserted asynchronously and released through a two-flop
+synchronizer in each clock domain, so each domain leaves reset at its second
+rising clock edge after ``rst_n`` rises. The link capture registers are held in
+reset with the link side, so the first link word taken is the one at the third
+rising ``lnk_clk`` edge after ``rst_n`` rises, and likewise after
+``LINK_RESET`` is cleared (counted from the edge at which the core writes the
+bit). The core side reads the link FIFO as empty until the link side is out of
 reset. After any reset of either side of the FIFO, every track context hunts
 for a header.
 
@@ -651,8 +654,10 @@ at any other time sets ``REJECTED``.
 Test mode
 ---------
 
-With ``test_mode`` at 1, ``lnk_clk``, ``spi_sclk`` and the host clock are
-replaced by ``clk``, every reset synchronizer passes ``rst_n`` straight
+With ``test_mode`` at 1, ``lnk_clk`` and ``spi_sclk`` are replaced by
+``clk``, and so is the host clock while ``scan_en`` is 1. In capture the host
+flip-flops keep ``clk`` divided by two, so the host ports are tested at their
+own period. Every reset synchronizer passes ``rst_n`` straight
 through, ``lnk_data[7:0]`` feed the eight scan chains, and ``hst_data[7:0]``
 carry the chain outputs. ``scan_en`` at 1 shifts the chains and opens every
 clock gate. ``test_mode`` and ``scan_en`` must be 0 in functional use.

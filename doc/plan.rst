@@ -514,11 +514,15 @@ Clocking and reset
        forwarded on ``hst_clk``
      - 17.006 ns
      - Synchronous, rising on every second rising edge
-     - ``clk``
+     - ``clk`` in shift, ``clk`` divided by two in capture
 
-The three multiplexers are ``dsa_clock_mux`` instances in ``dsa_clock_reset``,
-selected by ``test_mode``. In test mode all flip-flops run on ``clk``, so
-scan capture has no crossing between clocks.
+The three multiplexers are ``dsa_clock_mux`` instances in ``dsa_clock_reset``.
+The link and SPI multiplexers are selected by ``test_mode``, the host
+multiplexer by ``test_mode`` and ``scan_en`` together. In shift every
+flip-flop runs on ``clk``, so the chains shift at one rate. In capture the
+host flip-flops keep the divided clock, which has a fixed phase to ``clk``, so
+capture has no asynchronous crossing and the host ports are tested at their
+own 17.006 ns period.
 
 Paths between ``core_clk`` and ``host_clk`` are timed as ordinary synchronous
 paths and have no synchronizer. The crossings to and from ``link_clk`` and

@@ -1,5 +1,5 @@
 module dsa_back #(
-  parameter int BANK_QUEUE_DEPTH = 2
+  parameter int BANK_QUEUE_DEPTH = 4
 ) (
   input  logic        clk,
   input  logic        host_clk,

@@ -1,5 +1,5 @@
 module dsa_chip #(
-  parameter int BANK_QUEUE_DEPTH = 2
+  parameter int BANK_QUEUE_DEPTH = 4
 ) (
   input  wire        clk,
   input  wire        rst_n,

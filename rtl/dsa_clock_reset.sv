@@ -5,6 +5,7 @@ module dsa_clock_reset (
   input  logic spi_cs_n,
   input  logic rst_n,
   input  logic test_mode,
+  input  logic scan_en,
   input  logic core_reset,
   input  logic link_reset,
   input  logic bist_busy,
@@ -19,12 +20,13 @@ module dsa_clock_reset (
 );
 
   logic host_divider_q;
+  logic host_shift;
   logic datapath_hold_q;
   logic link_hold_q;
   logic datapath_clear_n;
   logic link_clear_n;
 
-  // test mode puts every domain on clk
+  // test mode puts the link and spi domains on clk
   dsa_clock_mux u_link_clock_mux (
     .clk0    (lnk_clk),
     .clk1    (core_clk),
@@ -48,10 +50,14 @@ module dsa_clock_reset (
     end
   end
 
+  // capture keeps the divided host clock, so the host ports are tested at
+  // their own period; only scan shift moves the host flops onto clk
+  assign host_shift = test_mode & scan_en;
+
   dsa_clock_mux u_host_clock_mux (
     .clk0    (host_divider_q),
     .clk1    (core_clk),
-    .select  (test_mode),
+    .select  (host_shift),
     .clk_out (host_clk)
   );
 

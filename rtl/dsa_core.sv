@@ -1,5 +1,5 @@
 module dsa_core #(
-  parameter int BANK_QUEUE_DEPTH = 2
+  parameter int BANK_QUEUE_DEPTH = 4
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -122,6 +122,7 @@ module dsa_core #(
     .spi_cs_n   (spi_cs_n),
     .rst_n      (rst_n),
     .test_mode  (test_mode),
+    .scan_en    (scan_en),
     .core_reset (core_reset),
     .link_reset (link_reset),
     .bist_busy  (bist_busy),
