@@ -78,6 +78,7 @@
       "+test=resets",
       "+test=host",
       "+test=window",
+      "+test=revert",
       "+test=spi_bist",
       "+test=case_clean",
       "+test=case_mixed",
