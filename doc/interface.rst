@@ -326,9 +326,11 @@ in this order:
    remembered with the track, and the copy is dropped (``CNT_UNCONFIRMED``).
    A header of a second track with the same N confirms it, and that header is
    handled by the next rule. Only the last such N is remembered.
-5. N is two or more ahead of ``LAST_OPENED``: every open slot closes, the
-   skipped numbers (N - ``LAST_OPENED`` - 1) are added to ``CNT_SKIPPED``, and
-   ``IRQ_STATUS.SKIP`` is set. N then opens a free slot.
+5. N is two or more ahead of ``LAST_OPENED``: every open slot closes. If N
+   then finds a free slot, it opens there, the skipped numbers
+   (N - ``LAST_OPENED`` - 1) are added to ``CNT_SKIPPED`` and
+   ``IRQ_STATUS.SKIP`` is set. Otherwise the copy is dropped as an overrun and
+   no skip is counted, so a gap is counted once.
 6. N is ``LAST_OPENED`` + 1: N opens a free slot.
 
 Opening sets ``LAST_OPENED`` to N and marks all 32 pairs of the slot missing.
@@ -368,7 +370,9 @@ slot that is no longer open, is discarded.
 
 A kept copy that is cancelled before its status word, because the link side
 is reset or the slot closes, returns the entry to the last complete copy that
-it replaced: complete, with that copy's quality and erasure flags. Where no
+the entry held, with that copy's quality and erasure flags, even where a
+second rewrite replaced the first while it was still being received. A cancel
+acts only on an entry that the cancelled copy still owns. Where no
 complete copy was replaced, the entry becomes missing. A rewrite that stops
 part way therefore never erases a pair that was received intact, because its
 payload words are the same data at a better quality.

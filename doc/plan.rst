@@ -96,7 +96,17 @@ P1 reads the directory for ownership. In the cycle where P2 writes an entry,
 P1 sees the written value (a bypass on the entry index), so a status word that
 follows a replacing header, from the old owner, fails its ownership check.
 Where both stages would write one entry in one cycle, only the P2 write
-happens. No other bypass exists, and no stage is skipped.
+happens, and P2 writes an entry only for a kept header, so a dropped duplicate
+never overwrites a completion made by P1 in the same cycle. Ownership is
+checked when the fourth link word of a payload group completes the 64-bit
+write, at least four words after the header, so the accept decision is
+already held in the context and needs no bypass. No other bypass exists, and
+no stage is skipped.
+
+The drain of a slot starts only when no write for that slot remains anywhere
+after P1: the payload write and status event registers, the mapper register
+and skid stage, the bank queues, the event queue, the erasure rows in progress
+and the close rows.
 
 Without contention the eighth bitmap row of a status word's pair is written at
 E9, and the last payload word of a pair reaches its bank by E9. The register
