@@ -24,6 +24,11 @@ module dsa_tb;
     rst_n = level;
   endtask
 
+  task automatic drive_test(input logic mode, input logic shift);
+    test_mode = mode;
+    scan_en = shift;
+  endtask
+
   task automatic drive_spi(input logic sclk, input logic select_n, input logic mosi);
     spi_sclk = sclk;
     spi_cs_n = select_n;
@@ -112,10 +117,16 @@ module dsa_tb;
   end
 
   // link clock at 100 MHz, at an odd phase to clk
+  real link_half = 5.0;
+
+  task automatic drive_link_half(input real half);
+    link_half = half;
+  endtask
+
   initial begin
     #(3.3);
     forever begin
-      #(5.0);
+      #(link_half);
       lnk_clk = ~lnk_clk;
     end
   end

@@ -9,6 +9,8 @@ static int  ready_last_hold = 0;
 static int  ready_last_left = 0;
 static bit  ready_last_done = 0;
 static real ready_low_time = -1.0;
+static bit  last_hold = 0;
+static bit  last_release = 0;
 
 // the erasure writes that a close leaves take at most 3.3 us
 localparam real DRAIN_START = 5000.0;
@@ -29,6 +31,7 @@ static logic [3:0]  held_erase;
 static bit          held_last;
 
 static longint clock_cycles = 0;
+static longint host_clock_edges = 0;
 
 // sets as they leave the chip
 localparam int OBSERVED = 4;
@@ -126,6 +129,7 @@ static function automatic bit ready_next();
     ready_last_left--;
     return 0;
   end
+  if (last_hold && sample_valid && sample_last && !last_release) return 0;
   if (ready_last_hold > 0 && sample_valid && sample_last && !ready_last_done) begin
     ready_last_done = 1;
     ready_last_left = ready_last_hold - 1;
@@ -163,10 +167,12 @@ static function automatic bit host_sample();
 endfunction
 
 static function automatic void host_edge();
+  host_clock_edges++;
   held_valid = 0;
   if (host_enabled && sample_valid) begin
     if (host_ready) begin
       if (sample_last) ready_last_done = 0;
+      if (sample_last) last_release = 0;
       host_beat(sample_data, sample_erase, sample_last);
     end else begin
       held_valid = 1;

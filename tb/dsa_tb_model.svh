@@ -529,8 +529,8 @@ static function automatic void check_word_timing(int track, logic [15:0] data, r
   end
   foreach (event_time[index]) begin
     if ((event_class(event_kind[index]) & timing_class) != 0 && event_time[index] - when < UNCERTAIN) begin
-      model_ambiguity($sformatf("track %0d word %04h at %0.1f ns precedes a register or host event at %0.1f ns",
-                                track, data, when, event_time[index]));
+      model_ambiguity($sformatf("track %0d word %04h at %0.1f ns precedes a register or host event (kind %0d) at %0.1f ns",
+                                track, data, when, event_kind[index], event_time[index]));
     end
   end
   if ((timing_class & CLASS_WINDOW) != 0) begin
@@ -687,7 +687,8 @@ static function automatic void model_apply(int kind, int value, real when);
     end
     default: bench_error($sformatf("bench model event kind %0d", kind));
   endcase
-  if (old_blocked && !(datapath_held || model_link_reset)) reopen_time = when;
+  // rst_n clears LINK_RESET, and the link then follows the release of rst_n itself
+  if (old_blocked && !(datapath_held || model_link_reset) && kind != EVENT_CHIP_RESET) reopen_time = when;
   if ((event_class(kind) & CLASS_WINDOW) != 0) begin
     recent_time.push_back(when);
     recent_class.push_back(CLASS_WINDOW);

@@ -215,6 +215,7 @@ endtask
 
 // every track writes to one bank at the same time while a set drains
 static task automatic test_onebank();
+  logic [31:0] value;
   int offset;
   random_seed(32'h5EED_0003);
   start_chip();
@@ -238,6 +239,38 @@ static task automatic test_onebank();
   wait_sets(3, 300000.0);
   expect_closes('{16'h3000, 16'h3001, 16'h3002}, '{CLOSE_COMPLETE, CLOSE_COMPLETE, CLOSE_COMPLETE});
   check_counters("onebank", 0);
+
+  // three jumps of 32767 saturate CNT_SKIPPED, each with a free slot to open
+  track_pair(3, 3, 16'h3003, 0, 0, 0, 0);
+  for (int jump = 1; jump <= 3; jump++) begin
+    track_pair(3, 3, 16'h3003 + 16'(32767 * jump), jump, 0, 0, 0);
+    tracks_emit(0);
+    wait_link_idle();
+    if (jump < 3) wait_sets(3 + jump, 200000.0);
+  end
+  check_counters("onebank, skipped numbers", 0);
+
+  // a link burst at twice the rated clock overflows the link FIFO
+  start_chip();
+  reg_write(REG_IRQ_ENABLE, {27'b0, IRQ_FIFO_OVERFLOW});
+  model_enabled = 0;
+  drive_link_half(2.5);
+  for (int index = 0; index < 400; index++) link_push(index % TRACKS, payload_word(16'hF1F0, index, 0, 7));
+  wait_link_idle();
+  drive_link_half(5.0);
+  #(2000.0);
+  reg_read(REG_COUNTERS + 7'(CNT_FIFO_OVERFLOW), value);
+  if (value[15:0] == 0 || value[15:0] > 400) begin
+    bench_error($sformatf("onebank: CNT_FIFO_OVERFLOW reads %0d after a burst at 200 MHz", value[15:0]));
+  end
+  bench_note($sformatf("onebank: %0d of 400 link words lost in a burst at 200 MHz", value[15:0]));
+  reg_read(REG_IRQ_STATUS, value);
+  if (value[4:0] != IRQ_FIFO_OVERFLOW || !irq) begin
+    bench_error($sformatf("onebank: IRQ_STATUS reads %08h and irq is %0b after the burst", value, irq));
+  end
+  model_enabled = 1;
+  start_chip();
+  check_counters("onebank, after the burst", 0);
 endtask
 
 // copies of one pair on two tracks and cancelled rewrites
@@ -378,6 +411,7 @@ static task automatic test_resets();
       // the link leaves reset at its second edge, so the third edge takes the first word
       @(posedge lnk_clk);
       @(posedge lnk_clk);
+      stray_words(0, 8, 6);
       full_set(16'h5001, 3);
       tracks_emit(0);
       bench_note($sformatf("rst_n rose at %0.3f ns, the first link word is taken at %0.3f ns", start_time,
@@ -387,6 +421,7 @@ static task automatic test_resets();
   wait_link_idle();
   check_status("traffic from the third link edge after rst_n");
   wait_sets(1, 200000.0);
+  check_counters("after rst_n in mid-traffic", 0);
 
   // a transfer that begins during rst_n is lost
   drive_reset(1'b0);
@@ -421,6 +456,8 @@ static task automatic test_resets();
   reg_write(REG_CTRL, 32'h0);
   host_valid_forbidden = 0;
   repeat (2) @(posedge lnk_clk);
+  stray_words(4, 12, 5);
+  tracks_level();
   full_set(16'h5004, 3);
   start = words_sent;
   round_of(16'h5005, 0, 3);
@@ -434,6 +471,8 @@ static task automatic test_resets();
   #(1000.0);
   reg_write(REG_CTRL, 32'h0);
   repeat (2) @(posedge lnk_clk);
+  stray_words(8, 16, 3);
+  tracks_level();
   full_set(16'h5005, 3);
   tracks_emit(0);
   wait_link_idle();
@@ -461,6 +500,48 @@ static task automatic test_resets();
   reg_write(REG_CTRL, CTRL_FLUSH);
   wait_sets(4, 200000.0);
   check_counters("resets", 0);
+
+  // rst_n low for less than a clk cycle in mid-pair, first with the link side
+  // held in reset and then alone, with pairs from the third link edge on
+  for (int pulse = 0; pulse < 2; pulse++) begin
+    round_of(16'h5010 + 16'(2 * pulse), 0, 3);
+    start = words_sent;
+    tracks_emit(0);
+    wait_words(start + 16 * 90);
+    if (pulse == 0) reg_write(REG_CTRL, CTRL_LINK_RESET);
+    link_stream.delete();
+    short_reset();
+    @(posedge lnk_clk);
+    @(posedge lnk_clk);
+    stray_words(8 - 8 * pulse, 16 - 8 * pulse, 4 + pulse);
+    round_of(16'h5011 + 16'(2 * pulse), 16, 3);
+    tracks_emit(0);
+    wait_link_idle();
+    reg_write(REG_CTRL, CTRL_FLUSH);
+    wait_sets(5 + pulse, 200000.0);
+    check_counters("short rst_n pulse", 0);
+  end
+endtask
+
+// words of a track that do not start a pair, for contexts that must be hunting
+static function automatic void stray_words(int first, int last, int count);
+  for (int track = first; track < last; track++) begin
+    for (int index = 0; index < count; index++) begin
+      track_word(track % TRACKS, payload_word(16'hBEEF, track, index, 7));
+    end
+  end
+endfunction
+
+// rst_n low between two clk edges
+static task automatic short_reset();
+  @(posedge clk);
+  #(2.0);
+  drive_reset(1'b0);
+  model_event(EVENT_CHIP_RESET, 0, $realtime);
+  host_abort();
+  #(4.0);
+  drive_reset(1'b1);
+  model_event(EVENT_CHIP_RELEASE, 0, $realtime);
 endtask
 
 // host back-pressure, on single beats, on the last beat and for 1 ms
@@ -508,6 +589,7 @@ endtask
 
 // window: jump, late copies, wrap, unconfirmed and confirmed hunted headers
 static task automatic test_window();
+  real flush_edge;
   int fake;
   int base;
   logic [15:0] fake_header;
@@ -585,6 +667,40 @@ static task automatic test_window();
   expect_closes('{16'h7000, 16'h7005, 16'hFFFE, 16'hFFFF, 16'h0000, 16'h0001, 16'h0040},
                 '{CLOSE_TRACKS, CLOSE_FLUSH, CLOSE_TRACKS, CLOSE_TRACKS, CLOSE_TRACKS, CLOSE_AHEAD, CLOSE_FLUSH});
   check_counters("window", 0);
+  flush_edge = 0.0;
+
+  // a flush closes one slot a few cycles from the end of the other slot's
+  // drain. The last beat is held, and each step moves the flush one clk cycle
+  // against the release of that beat
+  last_hold = 1;
+  track_pair(3, 3, 16'h0041, 0, 0, 0, 0);
+  tracks_emit(0);
+  wait_link_idle();
+  reg_write(REG_CTRL, CTRL_FLUSH);
+  for (int step = 0; step < 3; step++) begin
+    track_pair(3, 3, 16'h0042 + 16'(step), step + 1, 0, 0, 0);
+    tracks_emit(0);
+    wait_link_idle();
+    while (!(hst_valid && hst_last)) @(posedge hst_clk);
+    @(posedge hst_clk);
+    fork
+      begin
+        #(1.0 + real'(step + 3) * clock_period);
+        reg_write(REG_CTRL, CTRL_FLUSH);
+        flush_edge = spi_last_edge;
+      end
+      begin
+        repeat (143) @(posedge hst_clk);
+        last_release = 1;
+      end
+    join
+    wait_sets(8 + step, 200000.0);
+    if (verbose) bench_note($sformatf("flush step %0d: last bit at %0.1f ns, last beat taken at %0.1f ns", step,
+                                      flush_edge, previous_last_time));
+  end
+  last_hold = 0;
+  wait_sets(11, 200000.0);
+  check_counters("window, a close as a drain ends", 0);
 endtask
 
 // every directory entry of the open slot against the model
@@ -627,6 +743,8 @@ endtask
 static task automatic revert_set(input logic [15:0] number, input bit far_first);
   int pair;
   logic [15:0] status;
+  logic [15:0] bad_status [4];
+  bad_status = '{16'h8000, 16'h4001, 16'h0100, 16'h0001};
   for (int round = 0; round < 2; round++) begin
     for (int track = 0; track < TRACKS; track++) begin
       pair = 16 * round + track;
@@ -656,6 +774,25 @@ static task automatic revert_set(input logic [15:0] number, input bit far_first)
   end
   check_entries(number, "after the cut rewrites");
 
+  // two rewrites in a row, the second cut while the first still receives,
+  // so that the cancel must restore the complete copy from before both
+  for (int round = 0; round < 4; round++) begin
+    for (int index = 0; index < 8; index++) begin
+      pair = 8 * round + (index + 5 * round) % 8;
+      build_pair(index, 2, int'(number), pair, 4, 0, 0, 0, -1);
+      for (int word = 0; word < 16; word++) track_word(index, pair_buffer[word]);
+      build_pair(8 + index, 3, int'(number), pair, 5, 0, 0, 0, -1);
+      track_idle(8 + index, 2 + round);
+      for (int word = 0; word < 12; word++) track_word(8 + index, pair_buffer[word]);
+    end
+    tracks_emit(0);
+    wait_link_idle();
+    reg_write(REG_CTRL, CTRL_LINK_RESET);
+    #(1000.0);
+    reg_write(REG_CTRL, 32'h0);
+  end
+  check_entries(number, "after two rewrites in a row");
+
   // equal quality with the other codeword flagged is a duplicate
   for (int round = 0; round < 2; round++) begin
     for (int track = 0; track < TRACKS; track++) begin
@@ -678,6 +815,16 @@ static task automatic revert_set(input logic [15:0] number, input bit far_first)
       end
       for (int word = 0; word < PAIR_WORDS; word++) track_word(track, pair_buffer[word]);
     end
+  end
+  tracks_emit(0);
+  wait_link_idle();
+
+  // bad status words of every kind on the odd pairs, which then hold a complete copy
+  for (int track = 0; track < TRACKS; track++) begin
+    pair = 2 * track + 1;
+    status = bad_status[track % 4];
+    build_pair((track + 5) % TRACKS, 3, int'(number), pair, 6, 0, 0, 0, int'(status));
+    for (int word = 0; word < PAIR_WORDS; word++) track_word((track + 5) % TRACKS, pair_buffer[word]);
   end
   tracks_emit(0);
   wait_link_idle();
@@ -836,6 +983,41 @@ static task automatic test_spi_bist();
   reg_write(REG_CTRL, CTRL_FLUSH);
   wait_sets(3, 200000.0);
   check_counters("spi_bist", 0);
+  check_test_clocks();
+endtask
+
+// hst_clk edges over 64 clk cycles in the present mode
+static task automatic expect_host_clock(input int expected, input string what);
+  longint first_edge;
+  int edges;
+  @(negedge clk);
+  first_edge = host_clock_edges;
+  repeat (64) @(negedge clk);
+  edges = int'(host_clock_edges - first_edge);
+  if (edges != expected) begin
+    bench_error($sformatf("%s: hst_clk rose %0d times in 64 clk cycles, expected %0d", what, edges, expected));
+  end
+endtask
+
+// host clock in scan shift and capture, then functional use again after rst_n
+static task automatic check_test_clocks();
+  host_enabled = 0;
+  host_abort();
+  @(negedge clk);
+  drive_test(1'b1, 1'b1);
+  repeat (4) @(negedge clk);
+  expect_host_clock(64, "scan shift");
+  drive_test(1'b1, 1'b0);
+  repeat (4) @(negedge clk);
+  expect_host_clock(32, "scan capture");
+  drive_test(1'b1, 1'b1);
+  repeat (4) @(negedge clk);
+  expect_host_clock(64, "scan shift after capture");
+  drive_reset(1'b0);
+  drive_test(1'b0, 1'b0);
+  start_chip();
+  expect_host_clock(32, "functional use after test mode");
+  reg_expect(REG_ID, CHIP_ID, 32'hFFFF_FFFF, "ID after test mode");
 endtask
 
 // replay of a reference-model case
@@ -950,7 +1132,7 @@ static task automatic run();
   verbose = $test$plusargs("verbose");
   if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
   case (test_name)
-    "workload", "host", "spi_bist": watchdog_ns = 3.0e6;
+    "workload", "host", "spi_bist", "window": watchdog_ns = 3.0e6;
     default: watchdog_ns = 2.0e6;
   endcase
   fork
