@@ -6,9 +6,10 @@ fault below was shown with a case that fails. Rows R1 to R10 come from that
 review, and rows S1 to S4 from a second review of the window, directory and
 BIST after the plan had changed. The plan and the interface hold each fix.
 
-The last column names the bench runs (``+test=NAME``) and flow runs
-(``runs/NNN``) that cover each case. A test marked planned does not exist yet,
-and one marked not yet run exists but has no recorded result.
+The last column names the bench runs (``+test=NAME``), models and flow runs
+(``runs/NNN``) that cover each case. Every bench run named here passes on the
+RTL under ``signoff run --only bench``. A check marked not run exists in the
+plan but has no result yet, because it needs the routed chip.
 
 .. list-table::
    :header-rows: 1
@@ -29,7 +30,7 @@ and one marked not yet run exists but has no recorded result.
      - Directory entries have a complete state, set when the owner's status
        word passes its ownership check. The close needs 32 pairs complete at
        quality 3.
-     - ``+test=aligned`` (planned)
+     - ``+test=aligned``
    * - R2
      - The drain waited only for the bank queues. With aligned tracks the last
        16 status events (128 row writes) and the close's all-ones rows were
@@ -39,8 +40,8 @@ and one marked not yet run exists but has no recorded result.
      - serious
      - The erasure mapper reports pending work for each slot, and the drain
        starts only when there is none.
-     - ``+test=aligned`` (planned), with pairs 0 and 3 missing, a close by
-       the track rule and other flags left in the slot
+     - ``+test=aligned``, with pairs 0 and 3 missing, a close by the track
+       rule and other flags left in the slot
    * - R3
      - A failed CRC on a track's first header of the next sub data set delayed
        the track rule by a pair time (39.2 us), and a dead track in the mask
@@ -51,8 +52,8 @@ and one marked not yet run exists but has no recorded result.
      - A close timer starts at the first kept header of a newer sub data set
        (``CLOSE_TIMER``, 1,100 cycles by default). Any header that passes its
        CRC counts for the track rule, kept or not.
-     - ``+test=aligned`` (planned) with a failed first header and a dead
-       track, and ``+test=workload`` (planned) with ``pairs_lost`` at 0
+     - ``+test=aligned`` with a failed first header and a dead track, and
+       ``+test=workload`` with ``pairs_lost`` at 0
    * - R4
      - With ``hst_ready`` captured in a register, the chip loaded the next
        beat at the edge where the host dropped ready, and a beat was lost.
@@ -61,8 +62,9 @@ and one marked not yet run exists but has no recorded result.
      - serious
      - ``hst_ready`` drives the enables of the ``host_clk`` boundary
        registers straight from its pad, with about 1 ns of slack.
-     - ``+test=host`` (planned) with ready dropped on single beats and on the
-       ``hst_last`` beat, and the host port timing in each mode (planned)
+     - ``+test=host`` with ready dropped on single beats and on the
+       ``hst_last`` beat; host port budgets in every mode in the placed
+       timing of runs/006 to runs/009 (routed timing not run)
    * - R5
      - Framing by word count never recovered. One wrong ``lnk_track`` word
        shifted two tracks for good, and a reset of one domain in mid-traffic
@@ -73,8 +75,8 @@ and one marked not yet run exists but has no recorded result.
        header or an inconsistent status word, and cancel the pair in
        progress. Either reset clears both FIFO pointers, and the core side
        reads empty until the link side is out of reset.
-     - ``+test=resets`` (planned), each reset alone in mid-traffic with an
-       access in the first cycle after, and a corrupted ``lnk_track`` word
+     - ``+test=resets``, each reset alone in mid-traffic with an access in
+       the first cycle after, and a corrupted ``lnk_track`` word
    * - R6
      - A drained slot waited for one sub data set number. A host that held
        ready low for more than about 52 us, or a tape skip, left both slots
@@ -83,9 +85,9 @@ and one marked not yet run exists but has no recorded result.
      - The window compares numbers modulo 2^16 and opens a free slot for a
        newer number. A header two or more ahead closes the open slots, and
        the skipped numbers are counted.
-     - Murphi message model ``model/dir_messages.m`` (not yet run),
-       ``+test=host`` (planned) with 1 ms of ready low, ``+test=window``
-       (planned) with a jump and a wrap from 0xFFFF to 0
+     - The Murphi message model (progress from every state), ``+test=host``
+       with 1 ms of ready low, ``+test=window`` with a jump and a wrap from
+       0xFFFF to 0
    * - R7
      - ``spi_miso`` launched on the falling ``spi_sclk`` edge had half a
        cycle (25 ns) against a 20 ns output budget, which left 5 ns for the
@@ -94,8 +96,8 @@ and one marked not yet run exists but has no recorded result.
      - serious
      - ``spi_miso`` changes on the rising edge, one edge after the master
        samples it, which gives a whole 50 ns cycle.
-     - ``+test=spi_bist`` (planned), and the timing of ``spi_miso`` in the
-       ``func`` and ``bist`` modes (planned)
+     - ``+test=spi_bist``; the routed timing of ``spi_miso`` in the ``func``
+       and ``bist`` modes is not run
    * - R8
      - A BIST start over SPI landed while the drain and queues used the
        macros, broke the datasheet's rule around ``A_BIST_EN``, and left
@@ -107,8 +109,8 @@ and one marked not yet run exists but has no recorded result.
        the datapath stays in reset until software releases it. ``A_BIST_EN``
        switches with the memory enables low around it. Each macro size has
        its own address range, and both clock pins share one net.
-     - ``+test=spi_bist`` (planned) on RTL and on the final netlist, with a
-       start during traffic
+     - ``+test=spi_bist`` on the RTL, with a start during traffic; the run on
+       the final netlist is not run
    * - R9
      - Stack S with ``u_emap0`` and two pin channels was about 1,015 um tall
        against a 970 um notch side. Its channels opened only west, so its 685
@@ -117,8 +119,9 @@ and one marked not yet run exists but has no recorded result.
      - Both bitmaps sit near the drain, a corridor of about 150 um separates
        stack S from the notch, and the outline is derived from the stack
        heights and west pads as well as from the utilization.
-     - A placement run with congestion map and layout picture in ``runs/``
-       (planned), and the floorplan check in CI (planned)
+     - runs/003 to runs/005 (congestion and layout picture, which moved
+       stack S against the west edge), runs/007, and the floorplan check in
+       CI
    * - R10
      - Nine cycles from the status word to the eighth bitmap write left one
        register stage for the context lookup, ownership check and pattern
@@ -127,16 +130,16 @@ and one marked not yet run exists but has no recorded result.
      - moderate
      - One stage from the FIFO to the event queue, a bypass when the queue is
        empty, and the SRAM hold met with delay cells.
-     - Assertions in ``dsa_front`` and ``dsa_emap`` (not yet run), checked in
-       each bench run
+     - Assertions in ``dsa_front`` and ``dsa_emap``, checked in every bench
+       run
    * - S1
      - A late rewritten copy of a sub data set that had already closed opened
        it again, and the slot it took blocked the next sub data set.
      - serious
      - A slot opens only for a number newer than the last opened since reset
        or ``CTRL.RESTART``. Later copies of closed sets are dropped as late.
-     - ``+test=window`` (planned), and the Murphi message model (not yet
-       run)
+     - ``+test=window`` (a late copy must not reopen its set),
+       ``+test=case_window``, and the Murphi message model
    * - S2
      - Hunting through payload accepts a false header about every 7 minutes
        at the peak workload. About 20 M words/s are hunted, a random word
@@ -146,19 +149,20 @@ and one marked not yet run exists but has no recorded result.
      - serious
      - Window rule 4. A hunted header two or more ahead needs a header of a
        second track with the same number.
-     - ``+test=window`` (planned) with a false header in payload after a
-       failed header
+     - ``+test=window`` with a false header in payload after a failed
+       header, first unconfirmed and then confirmed by a second track
    * - S3
      - A rewrite that had not finished when its slot closed destroyed a
        complete, good copy of the pair, which reached the host as erasures.
      - serious
      - A cancelled copy restores the state and flags of the complete copy
        that it replaced.
-     - ``+test=dupes`` (planned), and the Murphi message model (not yet run)
+     - ``+test=dupes`` and ``+test=revert`` (a cut rewrite and two rewrites
+       in a row on all 64 entries), and the Murphi message model
    * - S4
      - BIST of the ten macros in parallel made about 13 times the workload's
        SRAM activity, outside what the power grid is signed off for.
      - moderate
      - BIST tests one macro at a time, in 46,080 cycles of March C-.
-     - ``+test=spi_bist`` (planned), and a static IR run in the ``bist``
-       mode (planned)
+     - ``+test=spi_bist`` (BUSY for about 46,400 cycles, which only a serial
+       test gives); a static IR run in the ``bist`` mode is not run

@@ -2,9 +2,41 @@ include = "signoff/dsa_chip.limits.toml"
 design = "design.json"
 
 [files]
-synth = "build/flow/results/1_synth.v"
-odb = "build/flow/results/6_final.odb"
-gds = "build/flow/results/6_final.gds"
+synth = "build/flow/results/ihp-sg13g2/dsa_chip/base/1_2_yosys.v"
+odb = "build/flow/results/ihp-sg13g2/dsa_chip/base/6_final.odb"
+gds = "build/flow/results/ihp-sg13g2/dsa_chip/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["flow/sdc/func.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["flow/sdc/bist.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/sdc/shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["flow/sdc/capture.sdc"]
+
+[[timing.macro_pin]]
+name = ["u_core.u_back.u_bank*.u_macro/A_DOUT*", "u_core.u_back.u_emap*.u_macro/A_DOUT*"]
+reason = "the macros' views give A_DOUT a max_capacitance of 6.4e-14 pF, a unit slip for the 64 fF that their delay tables reach; the read registers sit beside the macro"
+
+[[timing.macro_pin]]
+name = ["u_pad_hst_clk/pad", "u_pad_hst_valid/pad", "u_pad_hst_last/pad", "u_pad_hst_data_*/pad", "u_pad_hst_erase_*/pad", "u_pad_spi_miso/pad", "u_pad_irq/pad"]
+reason = "the output pads drive the 10 pF board load, above their Liberty max_capacitance (0.5 pF at 4 mA, 2.2 pF at 16 mA) but within their delay tables"
+
+[power]
+mode = "func"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+stage = "layout"
+reason = "scan flops are swapped in at the floorplan and stitched into eight chains after global placement; the chains end on the hst_data[7:0] pads through the scan output muxes, and functional use holds both test pins at 0"
 
 [[corner]]
 name = "slow_1p08V_125C"

@@ -28,10 +28,25 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   lappend scan_inputs [pad_net $block "lnk_data\[$chain\]" p2c]
   set out_net [pad_net $block "hst_data\[$chain\]" c2p]
   set mux_input ""
-  foreach iterm [$out_net getITerms] {
-    if {[$iterm isOutputSignal] && [[$iterm getInst] getMaster] ne "NULL"
-        && [[[$iterm getInst] getMaster] getName] eq "sg13g2_mux2_1"} {
-      set mux_input [[$iterm getInst] findITerm A1]
+
+  # timing-driven placement may have buffered the mux output
+  for {set depth 0} {$depth < 8 && $mux_input eq ""} {incr depth} {
+    set driver ""
+    foreach iterm [$out_net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      break
+    }
+    set master [[$driver getMaster] getName]
+    if {$master eq "sg13g2_mux2_1"} {
+      set mux_input [$driver findITerm A1]
+    } elseif {[string match "sg13g2_buf_*" $master]} {
+      set out_net [[$driver findITerm A] getNet]
+    } else {
+      break
     }
   }
   if {$mux_input eq ""} {
@@ -40,8 +55,41 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   lappend scan_outputs $mux_input
 }
 
-# serpentine order: bands of row_pitch, alternating direction
-set flops {}
+# the clock domain of a flop, traced from its clock pin through clock gates
+# and buffers to a test clock mux
+proc flop_domain {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  for {set step 0} {$step < 16} {incr step} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return core
+    }
+    foreach domain {link spi host} {
+      if {[string match "*u_${domain}_clock_mux*" [$driver getName]]} {
+        return $domain
+      }
+    }
+    set master [[$driver getMaster] getName]
+    if {$master eq "sg13g2_slgcp_1"} {
+      set net [[$driver findITerm CLK] getNet]
+    } elseif {[string match "sg13g2_buf_*" $master]} {
+      set net [[$driver findITerm A] getNet]
+    } else {
+      return core
+    }
+  }
+  return core
+}
+
+# serpentine order within each domain: bands of row_pitch, alternating direction
+foreach domain {core link spi host} {
+  set flops($domain) {}
+}
 foreach inst [$block getInsts] {
   if {![string match "sg13g2_sdf*" [[$inst getMaster] getName]]} {
     continue
@@ -51,31 +99,56 @@ foreach inst [$block getInsts] {
   set y [expr {([$box yMin] + [$box yMax]) / 2000.0}]
   set band [expr {int($y / $row_pitch)}]
   set key [expr {$band % 2 ? -$x : $x}]
-  lappend flops [list $band $key $inst]
+  lappend flops([flop_domain $inst]) [list $band $key $inst]
 }
-set flops [lsort -real -index 1 $flops]
-set flops [lsort -integer -stable -index 0 $flops]
-set total [llength $flops]
-if {$total < $chain_count} {
-  error "only $total scan flops"
+foreach domain {core link spi host} {
+  set sorted [lsort -real -index 1 $flops($domain)]
+  set flops($domain) {}
+  foreach entry [lsort -integer -index 0 $sorted] {
+    lappend flops($domain) [lindex $entry 2]
+  }
+  puts "scan flops on the $domain clock: [llength $flops($domain)]"
 }
+set total 0
+foreach domain {core link spi host} {
+  incr total [llength $flops($domain)]
+}
+if {[llength $flops(host)] < $chain_count} {
+  error "only [llength $flops(host)] host flops for $chain_count chain tails"
+}
+
+# every chain starts and ends away from the small domains: its head takes the
+# link pad in functional and capture timing, so it is a core flop, and its
+# tail drives an hst_data pad, so it is a host flop that capture times
+# against the host clock like the functional outputs; the link, spi and
+# other host flops sit in the middle of chains 1, 3 and 5, so each scan link
+# joins core_clk to one other clock
+set tails [lrange $flops(host) 0 [expr {$chain_count - 1}]]
+set middle(1) $flops(link)
+set middle(3) $flops(spi)
+set middle(5) [lrange $flops(host) $chain_count end]
+set core_flops $flops(core)
 
 # balanced lengths, within one flop
-set start 0
+set core_next 0
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   set length [expr {$total / $chain_count + ($chain < $total % $chain_count ? 1 : 0)}]
-  set members [lrange $flops $start [expr {$start + $length - 1}]]
-  set start [expr {$start + $length}]
-
-  # a chain must not end on a synchronizer's first stage
-  set last [lindex $members end 2]
-  if {[string match "*stage1*" [$last getName]]} {
-    set members [linsert [lrange $members 0 end-2] end [lindex $members end] [lindex $members end-1]]
+  set inner {}
+  if {[info exists middle($chain)]} {
+    set inner $middle($chain)
+  }
+  set core_length [expr {$length - 1 - [llength $inner]}]
+  set head_length [expr {$core_length / 2}]
+  set core_part [lrange $core_flops $core_next [expr {$core_next + $core_length - 1}]]
+  incr core_next $core_length
+  set members [concat [lrange $core_part 0 [expr {$head_length - 1}]] $inner \
+    [lrange $core_part $head_length end] [list [lindex $tails $chain]]]
+  if {[llength $members] != $length} {
+    error "scan chain $chain: [llength $members] flops, expected $length"
   }
 
   set previous [lindex $scan_inputs $chain]
-  foreach entry $members {
-    set inst [lindex $entry 2]
+  foreach inst $members {
     set scd [$inst findITerm SCD]
     set sce [$inst findITerm SCE]
     if {[$scd getNet] ne "NULL"} {

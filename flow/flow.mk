@@ -1,0 +1,90 @@
+FLOW_WORK := build/flow
+FLOW_RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/dsa_chip/base
+FLOW_LOGS := $(FLOW_WORK)/logs/ihp-sg13g2/dsa_chip/base
+FLOW_STAMPS := $(FLOW_WORK)/stamps
+FLOW_PLACED := $(FLOW_RESULTS)/3_place.odb
+FLOW_CONFIG := $(CURDIR)/flow/config.mk
+FLOW_RTL := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+
+# runs repeat exactly only at a fixed thread count
+ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_CONFIG) \
+  WORK_HOME=$(CURDIR)/$(FLOW_WORK) NUM_CORES=6
+
+.PHONY: synth floorplan place early check-floorplan picture mode-timing FORCE
+
+# a stage runs again when the content of its inputs changes: each stamp holds
+# the hashes of its inputs and is rewritten only when they differ
+define stamp
+	@mkdir -p $(FLOW_STAMPS)
+	@new=$@.$$$$; sha256sum $(1) > $$new && if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
+endef
+
+# sram views with the A_DOUT load limit read as 64 fF (see config.mk)
+SRAM_VIEWS := $(foreach m,RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist,\
+  $(foreach c,slow_1p08V_125C fast_1p32V_m55C typ_1p20V_25C,$(FLOW_WORK)/lib/$(m)_$(c).lib))
+
+$(FLOW_WORK)/lib/%.lib: $(FLOW_HOME)/platforms/ihp-sg13g2/lib/%.lib
+	@mkdir -p $(@D)
+	sed 's/max_capacitance  : "6.4e-14"/max_capacitance  : "0.064"/' $< > $@
+	grep -q 'max_capacitance  : "0.064"' $@
+
+# synthesis
+$(FLOW_STAMPS)/synth.sha: FORCE
+	$(call stamp,design.json $(FLOW_RTL) flow/config.mk flow/sdc/flow.sdc flow/sdc/dsa_chip.sdc)
+
+$(FLOW_STAMPS)/synth.done: $(FLOW_STAMPS)/synth.sha $(SRAM_VIEWS)
+	$(ORFS) clean_synth
+	$(ORFS) synth
+	touch $@
+
+synth: $(FLOW_STAMPS)/synth.done
+
+# floorplan: pad ring, l-shaped core, macros, power grid
+$(FLOW_STAMPS)/floorplan.sha: $(FLOW_STAMPS)/synth.done FORCE
+	$(call stamp,$(FLOW_RESULTS)/1_2_yosys.v flow/config.mk flow/scripts/floorplan.tcl \
+	  flow/scripts/tracks.tcl flow/scripts/fastroute.tcl flow/scripts/macro_place.tcl flow/scripts/rows.tcl \
+	  flow/scripts/pdn.tcl flow/scripts/scan_replace.tcl)
+
+$(FLOW_STAMPS)/floorplan.done: $(FLOW_STAMPS)/floorplan.sha
+	$(ORFS) do-floorplan
+	touch $@
+
+floorplan: $(FLOW_STAMPS)/floorplan.done
+
+# placement: global placement, repair_design, detailed placement, then the
+# checks that stop the flow
+$(FLOW_STAMPS)/place.sha: $(FLOW_STAMPS)/floorplan.done FORCE
+	$(call stamp,$(FLOW_STAMPS)/floorplan.sha flow/scripts/place.tcl flow/scripts/place_repair.tcl \
+	  flow/scripts/place_scan.tcl flow/scripts/scan_stitch.tcl)
+
+$(FLOW_STAMPS)/place.done: $(FLOW_STAMPS)/place.sha
+	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp do-3_4_place_resized \
+	  do-3_5_place_dp do-3_place do-3_place.sdc
+	touch $@
+
+place: $(FLOW_STAMPS)/place.done
+	set -o pipefail; ODB=$(FLOW_PLACED) \
+	  DSA_NOTCH_AREA="$$(sed -n 's/^export DSA_NOTCH_AREA = //p' flow/config.mk)" \
+	  openroad -no_splash -threads 6 -exit flow/scripts/check_place.tcl 2>&1 | tee $(FLOW_WORK)/check_place.log
+	@$(PYTHON) $(FLOW_HOME)/util/genElapsedTime.py -d $(FLOW_LOGS)
+
+early: $(FLOW_STAMPS)/place.done
+	signoff run signoff/dsa_chip.toml --early $(FLOW_PLACED) -j 6 --out build/signoff/early
+
+check-floorplan: $(FLOW_STAMPS)/place.done
+	$(PYTHON) scripts/check_floorplan.py $(FLOW_PLACED)
+
+# layout picture of the placed design
+picture: $(FLOW_STAMPS)/place.done
+	ODB_FILE=$(FLOW_PLACED) DEF_FILE=$(FLOW_WORK)/placed.def openroad -no_splash -exit $(FLOW_HOME)/scripts/write_def.tcl
+	klayout -zz -rd def_path=$(FLOW_WORK)/placed.def -rd png=$(FLOW_WORK)/place.png -r flow/scripts/picture.py
+
+# slack of the placed database in each sign-off mode, slow corner
+mode-timing: $(FLOW_STAMPS)/place.done
+	@mkdir -p $(FLOW_WORK)/timing
+	for mode in func bist shift capture; do \
+	  MODE=$$mode ODB=$(FLOW_PLACED) openroad -no_splash -threads 4 -exit flow/scripts/mode_timing.tcl \
+	    > $(FLOW_WORK)/timing/$$mode.log 2>&1 || exit 1; \
+	  grep -A3 '^mode ' $(FLOW_WORK)/timing/$$mode.log | tr '\n' ' ' || exit 1; \
+	  echo; \
+	done

@@ -1,0 +1,2 @@
+set dsa_mode bist
+source flow/sdc/dsa_chip.sdc

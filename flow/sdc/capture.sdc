@@ -1,0 +1,2 @@
+set dsa_mode capture
+source flow/sdc/dsa_chip.sdc

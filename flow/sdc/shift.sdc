@@ -1,0 +1,2 @@
+set dsa_mode shift
+source flow/sdc/dsa_chip.sdc

@@ -1,0 +1,10 @@
+run,date,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,cells,utilization_pct
+001,2026-12-20,place (checks failed),0.561,0.000,-0.547,,,,,
+002,2026-12-20,place (checks failed),0.306,0.000,-0.537,,,535077,31089,49.0
+003,2026-12-20,place,0.702,0.000,-0.556,748,,542232,32486,49.2
+004,2026-12-20,place,0.645,0.000,-0.540,1586,,553457,33223,49.5
+005,2026-12-20,place,-0.044,-0.093,-0.495,3,,635390,37441,51.6
+006,2026-12-20,place,-0.264,-47.333,-0.468,,,638417,37416,51.7
+007,2026-12-20,place,0.190,0.000,0.004,,,652500,38224,49.0
+008,2026-12-20,place,0.190,0.000,-0.491,0,,637477,37304,48.6
+009,2026-12-20,place,0.096,0.000,-0.374,,,763304,38966,51.6
