@@ -10,7 +10,7 @@ FLOW_RTL := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('de
 ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_CONFIG) \
   WORK_HOME=$(CURDIR)/$(FLOW_WORK) NUM_CORES=6
 
-.PHONY: synth floorplan place early check-floorplan picture mode-timing FORCE
+.PHONY: synth floorplan place early check-floorplan picture mode-timing scan-sim FORCE
 
 # a stage runs again when the content of its inputs changes: each stamp holds
 # the hashes of its inputs and is rewritten only when they differ
@@ -88,3 +88,7 @@ mode-timing: $(FLOW_STAMPS)/place.done
 	  grep -A3 '^mode ' $(FLOW_WORK)/timing/$$mode.log | tr '\n' ' ' || exit 1; \
 	  echo; \
 	done
+
+# flush a pattern through every scan chain of the placed netlist
+scan-sim: $(FLOW_STAMPS)/place.done
+	$(PYTHON) scripts/scan_shift_sim.py $(FLOW_PLACED) $(FLOW_WORK)/scan_sim

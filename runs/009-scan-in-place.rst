@@ -67,5 +67,15 @@ and stitch 323 s, ``repair_design`` 36 s, detailed placement with setup repair
 75 s. ``make early`` and ``make check-floorplan`` passed on this database.
 The global route was not repeated for this run (run 008: no overflow).
 
-Not run: the clock tree, hold repair, routing, the scan shift simulation and
-every sign-off check after placement.
+``scripts/scan_shift_sim.py`` traced the eight chains in the database
+(968, 968, 968, 968, 968, 967, 967 and 967 flops) and flushed a random
+pattern through all of them in Icarus, at 40 ns with ``test_mode`` and
+``scan_en`` high, in 2 minutes::
+
+    SCAN PASS: 8 chains of 968, 968, 968, 968, 968, 967, 967, 967 flops
+
+A copy of the database with one scan flop's ``SCE`` tied low failed it
+(``SCAN FAIL``).
+
+Not run: the clock tree, hold repair, routing and every sign-off check after
+placement.

@@ -31,7 +31,7 @@ routing, GDS and the whole sign-off run have not been run yet.
 | Pads | 89 (71 signal, 18 supply) | 89 | `rtl/dsa_chip.sv` |
 | Utilization over the L-shaped core | 53% | 51.6% after placement (53% expected with the tree and repairs) | runs/009 |
 | Southeast notch kept clear | no cell, wire or strap | clear | `scripts/check_floorplan.py`, runs/009 |
-| Scan | eight balanced chains | 8 chains of 967 to 968 flops | runs/009 |
+| Scan | eight balanced chains | 8 chains of 967 to 968 flops, flushed in simulation of the placed netlist | runs/009, `make scan-sim` |
 | Static IR drop | 2% at 1.25 times the workload power | not run | |
 | Electromigration | under 70% of half the LEF DC limit | not run | |
 | DRC and LVS | clean, no waiver | not run | |
@@ -62,8 +62,9 @@ It runs the model tests (pytest), `signoff run --only lock,design,bench,coverage
 the flow through placement (`make place`, which fails on an unconstrained
 endpoint, a constraint that matches nothing, an illegal macro, a cell in the
 notch or an unconnected supply), `signoff run --early` on the placed database
-(`make early`) and the floorplan and scan check (`make check-floorplan`). It
-takes about 25 minutes on 15 cores.
+(`make early`), the floorplan and scan check (`make check-floorplan`) and a
+flush of every scan chain in Icarus (`make scan-sim`). It takes about 25
+minutes on 15 cores.
 
 Other targets: `make model` runs the Murphi models (outside CI, about six
 minutes), `make synth`, `make floorplan`, `make picture`, and `make signoff`
