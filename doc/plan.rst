@@ -644,10 +644,12 @@ current. It has not been run.
 Floorplan
 ---------
 
-The die is about 3160 x 2860 um with the pad ring, bond pads and seal ring.
-The core is an L with a bounding box of 2400 x 2100 um. The southeast notch,
-about 1040 x 970 um, holds no cell, signal wire or core strap, and is reserved
-for the next revision's temperature sensor and bandgap.
+The die is 3160.32 x 2933.28 um with the pad ring, bond pads and seal ring
+offset. The core is an L with a bounding box of 2400 x 2169.72 um (574 rows).
+The southeast notch, 990.72 x 1050.84 um, holds no cell, signal wire or core
+strap, and is reserved for the next revision's temperature sensor and
+bandgap. The figures come from runs/007, which derived the outline from the
+synthesized area at a queue depth of 4.
 
 .. list-table::
    :header-rows: 1
@@ -655,41 +657,40 @@ for the next revision's temperature sensor and bandgap.
    * - Area
      - Value
    * - L, without the notch
-     - 4.03 mm²
+     - 4.17 mm²
    * - Notch
-     - 1.01 mm², a fifth of the bounding box
+     - 1.04 mm², 20.0% of the bounding box
    * - Macros (eight 784.48 x 191.34 um, two 784.48 x 118.78 um)
-     - 1.39 mm², 34% of the L
-   * - Standard cells allowed at 53% utilization
-     - 0.75 mm²
-   * - Standard cells by the cell estimate (scan flip-flops at 69 um²)
-     - about 0.53 mm², giving about 48%
+     - 1.39 mm², 33% of the L
+   * - Standard cells after synthesis, without ABC buffers
+     - 0.59 mm² (runs/007)
+   * - Expected with scan flip-flops and 17% for the tree and repairs
+     - 0.82 mm², giving 53%
+   * - Standard cells placed with scan, before the tree (runs/009)
+     - 0.76 mm², 51.6%
 
 Utilization counts standard cells and macros over the L's own area. The
-outline is derived again at RTL freeze from the measured cell area, the stack
-heights and the west pads, keeping the notch at a fifth of the core. The
-macros fix most of it. Stack S needs 885 um beside the notch at queue depth 2
-(four macros and two 60 um channels) and 965 um at depth 4 (100 um channels),
-against the notch's 970 um. The west edge holds 26 pads in its 27 slots.
+width is set by the 31 north pads, and the notch was made 75 um taller than
+the first sketch so that stack S gets 140 um pin channels.
 
 Macros
 ~~~~~~
 
-- Stack S holds ``u_bank0`` to ``u_bank3`` in the west arm beside the notch,
-  in R0 and MX in turn so that each pair of macros faces a shared pin channel.
-  A corridor of about 150 um between the stack and the notch lets the
-  channels open east toward the inner corner as well as west. Each channel
-  holds its two banks' queues, output registers and hold delay cells.
+- Stack S holds ``u_bank0`` to ``u_bank3`` in the west arm, against the west
+  edge of the core, in R0 and MX in turn so that each pair of macros faces a
+  shared 140 um pin channel. The 611 um between the stack and the notch form
+  one corridor from the channel mouths to the inner corner. The first sketch
+  left a 150 um corridor with logic on both sides of the stack, and global
+  routing overflowed where nets from the upper channel crossed the macros
+  (runs/003 to runs/005).
 - Stack N holds ``u_bank4`` to ``u_bank7`` in the north arm above the notch,
-  with its channels opening west toward the inner corner. The arm is 1130 um
-  high.
-- ``u_emap0`` and ``u_emap1`` sit side by side or stacked near the drain, with
-  their pins facing it.
+  with 127 um channels opening west toward the inner corner.
+- ``u_emap0`` and ``u_emap1`` lie side by side along the north edge with their
+  pins down, toward the drain.
 
-The link receiver lies in the west strip beside the link pads. The track
-contexts, the directory and the mapper lie at the notch's inner corner, where
-the eight bank buses meet. The drain lies between that corner and the north
-and east pads, and SPI and BIST control lie near the south pads.
+The track contexts, the directory, the mapper and the link receiver lie in
+the corridor and the north arm around the inner corner, where the eight bank
+buses meet, as the placer put them (runs/005, runs/009).
 
 Pads
 ~~~~
@@ -737,11 +738,11 @@ the macros only where the straps leave tracks.
 Clock
 ~~~~~
 
-The ``clk`` pad sits on the south edge next to the notch. A trunk under a
-double-width, double-spacing rule runs from it up the corridor to the inner
+The ``clk`` pad sits on the south edge next to the notch. The planned trunk,
+under a double-width, double-spacing rule, runs from it up the corridor to the inner
 corner and on to the buffers above the clock gates, and the tree builder
-does the rest. Insertion must be at most 3.5 ns from the pad. By estimate the
-input pad takes about 0.7 ns, the trunk about 0.6 ns and the tree with the
+does the rest. The clock tree has not been built yet. Insertion must be at
+most 3.5 ns from the pad. By estimate the input pad takes about 0.7 ns, the trunk about 0.6 ns and the tree with the
 clock gates about 1.3 ns, and the farthest sinks (link receiver and host
 boundary registers) add up to 0.5 ns, so 2.6 to 3.1 ns. The clock tree run
 gives the figure.
