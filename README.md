@@ -38,6 +38,25 @@ routing, GDS and the whole sign-off run have not been run yet.
 | Line and branch coverage | 90% | 98.6% and 97.4% | signoff coverage |
 | Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | signoff mutants |
 
+## Open items
+
+- Clock tree, hold repair, routing, GDS and the whole `signoff run` have not
+  been run, so no figure after placement exists and `signoff/pending` is not
+  written yet. The SDC does not yet count port budgets from the mean clock
+  arrival, which the whole run needs once the tree is built.
+- Placed hold is -0.374 ns at the slow corner before the tree, on the SRAM
+  data inputs, whose hold time is about 1 ns (runs/009).
+- Four mutants survive the bench: two flops without a reset (track context
+  hunting flag, a registered copy of the link-down level) that no port
+  sequence found exposes, an output FIFO entry's `hst_last` bit that
+  1,920-word sets never reach, and the window term that frees a slot in the
+  exact cycle a drain ends, which the interface leaves free.
+- The protocol models' decision 5, to confirm the first hunted number after a
+  reset, is not in the interface or the RTL (doc/models.rst). A copy that
+  loses words and is then cut short by a close or a link reset can leave
+  misaligned words under restored flags, which the link format cannot show.
+- The bench's twelve runs take 33 to 42 s together, near the 40 s aim.
+
 ## Layout of the repository
 
 | Folder | Contents |
