@@ -70,6 +70,5 @@ export SETUP_SLACK_MARGIN = 0.0
 export HOLD_SLACK_MARGIN = 0.05
 export TNS_END_PERCENT = 100
 
-# clock tree
-export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
+# clock tree, routing and finishing
+include $(DSA_ROOT)/flow/config_route.mk

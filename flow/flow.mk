@@ -3,14 +3,19 @@ FLOW_RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/dsa_chip/base
 FLOW_LOGS := $(FLOW_WORK)/logs/ihp-sg13g2/dsa_chip/base
 FLOW_STAMPS := $(FLOW_WORK)/stamps
 FLOW_PLACED := $(FLOW_RESULTS)/3_place.odb
+FLOW_FINAL := $(FLOW_RESULTS)/6_final.odb
+FLOW_GDS := $(FLOW_RESULTS)/dsa_chip.gds
 FLOW_CONFIG := $(CURDIR)/flow/config.mk
 FLOW_RTL := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 
-# runs repeat exactly only at a fixed thread count
-ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_CONFIG) \
-  WORK_HOME=$(CURDIR)/$(FLOW_WORK) NUM_CORES=6
+# runs repeat exactly only at a fixed thread count; detailed routing, the
+# longest step, takes twelve
+ORFS_CALL := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_CONFIG) \
+  WORK_HOME=$(CURDIR)/$(FLOW_WORK)
+ORFS := $(ORFS_CALL) NUM_CORES=6
+ORFS_ROUTE := $(ORFS_CALL) NUM_CORES=12
 
-.PHONY: synth floorplan place early check-floorplan picture mode-timing scan-sim FORCE
+.PHONY: synth floorplan place cts grt route final gds final-checks early check-floorplan picture mode-timing scan-sim xprop-sim FORCE
 
 # a stage runs again when the content of its inputs changes: each stamp holds
 # the hashes of its inputs and is rewritten only when they differ
@@ -68,6 +73,68 @@ place: $(FLOW_STAMPS)/place.done
 	  openroad -no_splash -threads 6 -exit flow/scripts/check_place.tcl 2>&1 | tee $(FLOW_WORK)/check_place.log
 	@$(PYTHON) $(FLOW_HOME)/util/genElapsedTime.py -d $(FLOW_LOGS)
 
+# clock tree: trunk rule, timing repair at both corners, sram diodes
+$(FLOW_STAMPS)/cts.sha: $(FLOW_STAMPS)/place.done FORCE
+	$(call stamp,$(FLOW_STAMPS)/place.sha flow/config_route.mk flow/scripts/cts_trunk.tcl \
+	  flow/scripts/clock_trunk.tcl flow/scripts/cts_repair.tcl flow/scripts/sram_antenna.tcl)
+
+$(FLOW_STAMPS)/cts.done: $(FLOW_STAMPS)/cts.sha
+	$(ORFS) do-4_1_cts
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/cts_repair.tcl RUN_LOG_NAME_STEM=4_2_slow_setup \
+	  REPAIR_STEP=slow_setup REPAIR_IN=4_1_cts.odb REPAIR_OUT=4_2_slow_setup.odb
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/cts_repair.tcl RUN_LOG_NAME_STEM=4_3_fast_hold \
+	  REPAIR_STEP=fast_hold REPAIR_IN=4_2_slow_setup.odb REPAIR_OUT=4_3_fast_hold.odb
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/cts_repair.tcl RUN_LOG_NAME_STEM=4_4_slow_final \
+	  REPAIR_STEP=slow_final REPAIR_IN=4_3_fast_hold.odb REPAIR_OUT=4_cts.odb
+	touch $@
+
+cts: $(FLOW_STAMPS)/cts.done
+
+# global routing with antenna repair
+$(FLOW_STAMPS)/grt.sha: $(FLOW_STAMPS)/cts.done FORCE
+	$(call stamp,$(FLOW_STAMPS)/cts.sha flow/scripts/route_layers.tcl)
+
+$(FLOW_STAMPS)/grt.done: $(FLOW_STAMPS)/grt.sha
+	$(ORFS) do-5_1_grt
+	touch $@
+
+grt: $(FLOW_STAMPS)/grt.done
+
+# detailed routing and fill cells
+$(FLOW_STAMPS)/route.done: $(FLOW_STAMPS)/grt.done
+	$(ORFS_ROUTE) do-5_2_route
+	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
+	touch $@
+
+route: $(FLOW_STAMPS)/route.done
+
+# final database, netlist and the streamed layout
+$(FLOW_STAMPS)/final.done: $(FLOW_STAMPS)/route.done
+	$(ORFS) do-finish do-gds
+	touch $@
+
+final: $(FLOW_STAMPS)/final.done
+
+# seal ring and density fill on the streamed layout
+$(FLOW_STAMPS)/gds.sha: $(FLOW_STAMPS)/final.done FORCE
+	$(call stamp,$(FLOW_STAMPS)/grt.sha flow/scripts/finish_gds.py)
+
+$(FLOW_STAMPS)/gds.done: $(FLOW_STAMPS)/gds.sha
+	PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout klayout -n sg13g2 -zz \
+	  -rd input=$(FLOW_RESULTS)/6_final.gds -rd output=$(FLOW_GDS) -r flow/scripts/finish_gds.py
+	touch $@
+
+gds: $(FLOW_STAMPS)/gds.done
+
+# the project's own checks of the final database
+final-checks: $(FLOW_STAMPS)/final.done
+	status=0; \
+	$(PYTHON) scripts/scan_shift_sim.py $(FLOW_FINAL) $(FLOW_WORK)/final_scan_sim || status=1; \
+	$(PYTHON) scripts/xprop_sim.py $(FLOW_FINAL) $(FLOW_WORK)/final_xprop_sim || status=1; \
+	$(PYTHON) scripts/check_clock.py $(FLOW_FINAL) || status=1; \
+	$(PYTHON) scripts/check_floorplan.py $(FLOW_FINAL) || status=1; \
+	exit $$status
+
 early: $(FLOW_STAMPS)/place.done
 	signoff run signoff/dsa_chip.toml --early $(FLOW_PLACED) -j 6 --out build/signoff/early
 
@@ -92,3 +159,7 @@ mode-timing: $(FLOW_STAMPS)/place.done
 # flush a pattern through every scan chain of the placed netlist
 scan-sim: $(FLOW_STAMPS)/place.done
 	$(PYTHON) scripts/scan_shift_sim.py $(FLOW_PLACED) $(FLOW_WORK)/scan_sim
+
+# no control output of the placed netlist is unknown after reset
+xprop-sim: $(FLOW_STAMPS)/place.done
+	$(PYTHON) scripts/xprop_sim.py $(FLOW_PLACED) $(FLOW_WORK)/xprop_sim

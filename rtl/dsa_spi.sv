@@ -112,15 +112,25 @@ module dsa_spi (
   assign spi_miso = shift_q[31];
 
   // requests to the core
-  // these flops have no reset, because they must keep their state after
-  // spi_cs_n rises until the core has seen them, and the core ignores their
-  // value at reset
-  always_ff @(posedge spi_clk) begin
-    if (command_edge && !command_next[7] && session_valid) begin
-      read_toggle_q <= ~read_toggle_q;
+  // the toggles must keep their state after spi_cs_n rises until the core
+  // has seen them, so only rst_n resets them; a transfer that meets the
+  // release of rst_n is dropped, so no toggle changes at that edge
+  always_ff @(posedge spi_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_toggle_q <= 1'b0;
+      write_toggle_q <= 1'b0;
+    end else begin
+      if (command_edge && !command_next[7] && session_valid) begin
+        read_toggle_q <= ~read_toggle_q;
+      end
+      if (last_edge && command_q[7] && session_valid) begin
+        write_toggle_q <= ~write_toggle_q;
+      end
     end
+  end
+
+  always_ff @(posedge spi_clk) begin
     if (last_edge && command_q[7] && session_valid) begin
-      write_toggle_q <= ~write_toggle_q;
       write_address_q <= command_q[6:0];
       write_data_q <= shift_next;
     end
@@ -138,8 +148,6 @@ module dsa_spi (
 
   // the copies follow the synchronized toggles while armed_q fills, so a
   // toggle that changed during reset raises no request
-  // the write strobe is set under an if, so that the unknown toggles of a
-  // four-state simulation raise no write
   assign write_request = armed_q[2] & (write_toggle_sync ^ write_seen_q);
   assign read_request = armed_q[2] & (read_toggle_sync ^ read_seen_q);
 

@@ -22,10 +22,13 @@ SRAM_FILES = [SRAM / "RM_IHPSG13_1P_core_behavioral_bm_bist.v",
               SRAM / "RM_IHPSG13_1P_512x64_c2_bm_bist.v",
               SRAM / "RM_IHPSG13_1P_256x64_c2_bm_bist.v"]
 
-TRACE = r"""
+NETLIST = r"""
 read_db $::env(ODB)
-set block [ord::get_db_block]
 write_verilog $::env(NETLIST)
+"""
+
+TRACE = NETLIST + r"""
+set block [ord::get_db_block]
 
 # follow each chain from its lnk_data pad to its scan output mux
 for {set chain 0} {$chain < 8} {incr chain} {
@@ -87,6 +90,24 @@ def cell_models(folder):
     return path
 
 
+def openroad(folder, database, name, script):
+    """Run a Tcl script on the database, with the netlist path in NETLIST."""
+    netlist = folder / "netlist.v"
+    (folder / name).write_text(script)
+    ran = subprocess.run(["openroad", "-no_splash", "-no_init", "-exit", str(folder / name)],
+                         env={**os.environ, "ODB": str(database), "NETLIST": str(netlist)},
+                         capture_output=True, text=True)
+    return netlist, ran
+
+
+def compile_bench(folder, top, bench_path, netlist):
+    program = folder / f"{top}.vvp"
+    built = subprocess.run(["iverilog", "-g2012", "-DFUNCTIONAL", "-o", str(program), "-s", top,
+                            str(bench_path), str(netlist), str(cell_models(folder)),
+                            *map(str, SRAM_FILES)], capture_output=True, text=True)
+    return program, built
+
+
 def bench(folder, lengths):
     longest = max(lengths)
     cycles = 2 * longest + 64
@@ -146,11 +167,7 @@ def main():
     database = Path(sys.argv[1]).resolve()
     folder = Path(sys.argv[2] if len(sys.argv) > 2 else "build/scan_sim").resolve()
     folder.mkdir(parents=True, exist_ok=True)
-    netlist = folder / "netlist.v"
-    (folder / "trace.tcl").write_text(TRACE)
-    traced = subprocess.run(["openroad", "-no_splash", "-no_init", "-exit", str(folder / "trace.tcl")],
-                            env={**os.environ, "ODB": str(database), "NETLIST": str(netlist)},
-                            capture_output=True, text=True)
+    netlist, traced = openroad(folder, database, "trace.tcl", TRACE)
     lengths = [int(value) for value in re.findall(r"^chain \d+ length (\d+)$", traced.stdout, re.M)]
     if traced.returncode or len(lengths) != CHAINS:
         print(traced.stdout[-2000:], traced.stderr[-2000:])
@@ -158,10 +175,7 @@ def main():
     if max(lengths) - min(lengths) > 1:
         sys.exit(f"SCAN FAIL: chain lengths {lengths} differ by more than one")
 
-    program = folder / "scan_tb.vvp"
-    built = subprocess.run(["iverilog", "-g2012", "-DFUNCTIONAL", "-o", str(program), "-s", "scan_tb",
-                            str(bench(folder, lengths)), str(netlist), str(cell_models(folder)),
-                            *map(str, SRAM_FILES)], capture_output=True, text=True)
+    program, built = compile_bench(folder, "scan_tb", bench(folder, lengths), netlist)
     if built.returncode:
         print(built.stdout[-3000:], built.stderr[-3000:])
         sys.exit("SCAN FAIL: the netlist does not build")

@@ -1,10 +1,12 @@
 include = "signoff/dsa_chip.limits.toml"
 design = "design.json"
+# a 3 mm die with 46,000 cells: the decks and the timing runs need longer
+patience = 4
 
 [files]
 synth = "build/flow/results/ihp-sg13g2/dsa_chip/base/1_2_yosys.v"
 odb = "build/flow/results/ihp-sg13g2/dsa_chip/base/6_final.odb"
-gds = "build/flow/results/ihp-sg13g2/dsa_chip/base/6_final.gds"
+gds = "build/flow/results/ihp-sg13g2/dsa_chip/base/dsa_chip.gds"
 
 [[mode]]
 name = "func"
@@ -32,6 +34,10 @@ reason = "the output pads drive the 10 pF board load, above their Liberty max_ca
 
 [power]
 mode = "func"
+
+[decks]
+# as at a release of over 10,000 cells; the main rules and density run
+extra_rules = false
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

@@ -1,9 +1,14 @@
-# slack of the placed database in one sign-off mode at the slow corner, with
-# placement parasitics and ideal clocks
+# slack of a database in one sign-off mode at one corner, with estimated
+# parasitics; clocks are propagated once the tree is built
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
-read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-read_liberty $platform/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
-foreach lib [glob build/flow/lib/*slow_1p08V_125C.lib] {
+set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "slow"}]
+set names [dict create \
+  slow {sg13g2_stdcell_slow_1p08V_125C sg13g2_io_slow_1p08V_3p0V_125C slow_1p08V_125C} \
+  fast {sg13g2_stdcell_fast_1p32V_m40C sg13g2_io_fast_1p32V_3p6V_m40C fast_1p32V_m55C}]
+lassign [dict get $names $corner] stdcell io sram
+read_liberty $platform/lib/$stdcell.lib
+read_liberty $platform/lib/$io.lib
+foreach lib [glob build/flow/lib/*_$sram.lib] {
   read_liberty $lib
 }
 read_db $::env(ODB)
@@ -11,10 +16,17 @@ source $platform/setRC.tcl
 
 set mode $::env(MODE)
 read_sdc flow/sdc/$mode.sdc
+set tree [expr {[llength [get_cells -quiet clkbuf_*]] > 0}]
+if {$tree} {
+  set_propagated_clock [all_clocks]
+}
 estimate_parasitics -placement
-puts "mode $mode"
+puts "mode $mode corner $corner tree $tree"
 report_worst_slack -max -digits 3
 report_tns -max -digits 3
 report_worst_slack -min -digits 3
+report_tns -min -digits 3
 report_checks -path_delay max -group_path_count 1 -format end
+report_checks -path_delay min -group_path_count 1 -format end
 report_checks -path_delay max -fields {fanout} -digits 3
+report_checks -path_delay min -fields {fanout} -digits 3
