@@ -7,7 +7,7 @@ PYTHON ?= python3
 .PHONY: ci test-model bench function signoff
 
 # the checks that run on every landing
-ci: test-model function place early check-floorplan scan-sim
+ci: test-model function place early check-floorplan scan-sim xprop-sim
 
 test-model:
 	$(PYTHON) -m pytest -q tests/test_model.py

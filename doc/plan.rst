@@ -738,14 +738,25 @@ the macros only where the straps leave tracks.
 Clock
 ~~~~~
 
-The ``clk`` pad sits on the south edge next to the notch. The planned trunk,
-under a double-width, double-spacing rule, runs from it up the corridor to the inner
-corner and on to the buffers above the clock gates, and the tree builder
-does the rest. The clock tree has not been built yet. Insertion must be at
-most 3.5 ns from the pad. By estimate the input pad takes about 0.7 ns, the trunk about 0.6 ns and the tree with the
-clock gates about 1.3 ns, and the farthest sinks (link receiver and host
-boundary registers) add up to 0.5 ns, so 2.6 to 3.1 ns. The clock tree run
-gives the figure.
+The ``clk`` pad sits on the south edge next to the notch. The tree builder
+takes the core clock from the pad, with a buffer every 200 um (100 um gave
+thirteen buffer levels and 3.9 ns of insertion in the first trial). Every net
+of the tree from the pad that drives a clock buffer is trunk, which covers the
+route to the inner corner and down to the buffers above the clock gates. After
+the tree is built, ``flow/scripts/cts_trunk.tcl`` gives those nets a rule of
+twice the width and twice the spacing on every routing layer. The builder
+itself applies no rule, so that the trunk has exactly one.
+
+Insertion must be at most 3.5 ns from the pad at the slow corner with the
+5% derate. ``scripts/check_clock.py`` reads it from the routed database and
+checks that every trunk net carries the rule and is routed at its width.
+
+The divided host clock and the clock forwarded on ``hst_clk`` are generated
+clocks of ``core_clk``. With the slow and fast libraries loaded in one
+session, OpenSTA gives them the slow latency at the fast corner as well, so
+timing repair after the tree runs one corner a session
+(``flow/scripts/cts_repair.tcl``): setup and hold at the slow corner, hold at
+the fast corner, and setup again at the slow corner without removing buffers.
 
 This sketch is a starting point. An arrangement found better from placement
 and congestion maps replaces it, with the reason in a run record.

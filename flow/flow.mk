@@ -15,7 +15,7 @@ ORFS_CALL := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG
 ORFS := $(ORFS_CALL) NUM_CORES=6
 ORFS_ROUTE := $(ORFS_CALL) NUM_CORES=12
 
-.PHONY: synth floorplan place cts grt route final gds final-checks early check-floorplan picture mode-timing scan-sim xprop-sim FORCE
+.PHONY: synth floorplan place cts grt route eco final gds final-checks handoff early check-floorplan picture mode-timing scan-sim xprop-sim FORCE
 
 # a stage runs again when the content of its inputs changes: each stamp holds
 # the hashes of its inputs and is rewritten only when they differ
@@ -108,8 +108,24 @@ $(FLOW_STAMPS)/route.done: $(FLOW_STAMPS)/grt.done
 
 route: $(FLOW_STAMPS)/route.done
 
+# timing eco on the routed database: hold at the fast corner, then setup at
+# the slow corner; each run starts from the routed and filled database
+ECO := $(ORFS_ROUTE) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl
+
+$(FLOW_STAMPS)/eco.sha: $(FLOW_STAMPS)/route.done FORCE
+	$(call stamp,$(FLOW_STAMPS)/grt.sha flow/scripts/eco.tcl)
+
+$(FLOW_STAMPS)/eco.done: $(FLOW_STAMPS)/eco.sha $(FLOW_STAMPS)/route.done
+	$(ECO) RUN_LOG_NAME_STEM=5_4_eco_fast_hold ECO_STEP=fast_hold \
+	  ECO_IN=5_3_fillcell.odb ECO_OUT=5_4_eco_fast_hold.odb
+	$(ECO) RUN_LOG_NAME_STEM=5_5_eco_slow_setup ECO_STEP=slow_setup \
+	  ECO_IN=5_4_eco_fast_hold.odb ECO_OUT=5_route.odb
+	touch $@
+
+eco: $(FLOW_STAMPS)/eco.done
+
 # final database, netlist and the streamed layout
-$(FLOW_STAMPS)/final.done: $(FLOW_STAMPS)/route.done
+$(FLOW_STAMPS)/final.done: $(FLOW_STAMPS)/eco.done
 	$(ORFS) do-finish do-gds
 	touch $@
 
@@ -125,6 +141,20 @@ $(FLOW_STAMPS)/gds.done: $(FLOW_STAMPS)/gds.sha
 	touch $@
 
 gds: $(FLOW_STAMPS)/gds.done
+
+# hand-off views: the finished GDS, LEF, Liberty at three corners, netlist,
+# SPEF from the flow's extraction at nominal RC, and the SDC of each mode
+HANDOFF := build/handoff
+
+handoff: $(FLOW_STAMPS)/gds.done
+	mkdir -p $(HANDOFF)
+	for corner in slow typ fast; do \
+	  HANDOFF_CORNER=$$corner HANDOFF_ODB=$(FLOW_FINAL) HANDOFF_SPEF=$(FLOW_RESULTS)/6_final.spef \
+	  HANDOFF_DIR=$(HANDOFF) openroad -no_splash -threads 4 -exit flow/scripts/handoff.tcl \
+	    > $(HANDOFF)/$$corner.log 2>&1 || exit 1; \
+	done
+	cp $(FLOW_GDS) $(HANDOFF)/dsa_chip.gds
+	cp flow/sdc/dsa_chip.sdc flow/sdc/func.sdc flow/sdc/bist.sdc flow/sdc/shift.sdc flow/sdc/capture.sdc $(HANDOFF)/
 
 # the project's own checks of the final database
 final-checks: $(FLOW_STAMPS)/final.done

@@ -268,6 +268,7 @@ module dsa_core #(
     .spi_mosi          (spi_mosi),
     .spi_miso          (spi_miso),
     .rst_n             (rst_n),
+    .test_mode         (test_mode),
     .clk               (clk),
     .reg_rst_n         (reg_rst_n),
     .reg_write         (reg_write),

@@ -4,6 +4,7 @@ module dsa_spi (
   input  logic        spi_mosi,
   output logic        spi_miso,
   input  logic        rst_n,
+  input  logic        test_mode,
   input  logic        clk,
   input  logic        reg_rst_n,
   output logic        reg_write,
@@ -28,6 +29,7 @@ module dsa_spi (
   logic        last_edge;
   logic        chip_reset;
   logic        chip_reset_seen_q;
+  logic        toggle_rst_n;
   logic        session_valid;
   logic        read_toggle_q;
   logic        write_toggle_q;
@@ -113,10 +115,18 @@ module dsa_spi (
 
   // requests to the core
   // the toggles must keep their state after spi_cs_n rises until the core
-  // has seen them, so only rst_n resets them; a transfer that meets the
-  // release of rst_n is dropped, so no toggle changes at that edge
-  always_ff @(posedge spi_clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // has seen them, so only rst_n resets them; the release takes two spi_clk
+  // edges, well before the first toggle at the command's last bit
+  dsa_reset_sync u_toggle_reset_sync (
+    .clk        (spi_clk),
+    .arst_n     (rst_n),
+    .test_mode  (test_mode),
+    .test_rst_n (rst_n),
+    .rst_n      (toggle_rst_n)
+  );
+
+  always_ff @(posedge spi_clk or negedge toggle_rst_n) begin
+    if (!toggle_rst_n) begin
       read_toggle_q <= 1'b0;
       write_toggle_q <= 1'b0;
     end else begin

@@ -1,6 +1,8 @@
-# metal2 holds the cells' pins and is the slowest layer for the detailed
-# router, so the global router leaves most of it free; the placer keeps the
-# flat 0.3 of the floorplan
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4-Metal5 0.15
+# the global router keeps some of each layer for the detailed router, most
+# on metal2, which holds the cells' pins; the east ends of the pin channels
+# of stack S overflowed with 0.65 on metal2 and 0.5 on metal3, and still
+# with 0.35 and 0.3 (run 010)
+set_global_routing_layer_adjustment Metal2 0.25
+set_global_routing_layer_adjustment Metal3 0.1
+set_global_routing_layer_adjustment Metal4 0.1
+set_global_routing_layer_adjustment Metal5 0.05
