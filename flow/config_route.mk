@@ -11,14 +11,5 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export DSA_FLOW_SDC = $(DSA_ROOT)/flow/sdc/flow.sdc
 export POST_CTS_TCL = $(DSA_ROOT)/flow/scripts/cts_trunk.tcl
 
-# routing
-# timing is repaired after the tree with margin and by eco on the routed
-# database, so global routing does no repair of its own
-export PRE_GLOBAL_ROUTE_TCL = $(DSA_ROOT)/flow/scripts/route_layers.tcl
-export SKIP_INCREMENTAL_REPAIR = 1
-export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
-export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
-
-# finishing
-# plain fill cells only, since the decap cells break metal1 spacing
-export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+# routing and finishing
+include $(DSA_ROOT)/flow/config_detail.mk

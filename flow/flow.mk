@@ -92,7 +92,8 @@ cts: $(FLOW_STAMPS)/cts.done
 
 # global routing with antenna repair
 $(FLOW_STAMPS)/grt.sha: $(FLOW_STAMPS)/cts.done FORCE
-	$(call stamp,$(FLOW_STAMPS)/cts.sha flow/scripts/route_layers.tcl)
+	$(call stamp,$(FLOW_STAMPS)/cts.sha flow/config_detail.mk flow/scripts/route_layers.tcl \
+	  flow/scripts/route_antennas.tcl)
 
 $(FLOW_STAMPS)/grt.done: $(FLOW_STAMPS)/grt.sha
 	$(ORFS) do-5_1_grt

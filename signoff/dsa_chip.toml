@@ -3,10 +3,13 @@ design = "design.json"
 # a 3 mm die with 46,000 cells: the decks and the timing runs need longer
 patience = 4
 
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/results/ihp-sg13g2/dsa_chip/base/1_2_yosys.v"
-odb = "build/flow/results/ihp-sg13g2/dsa_chip/base/6_final.odb"
-gds = "build/flow/results/ihp-sg13g2/dsa_chip/base/dsa_chip.gds"
+synth = "$flow/results/ihp-sg13g2/dsa_chip/base/1_2_yosys.v"
+odb = "$flow/results/ihp-sg13g2/dsa_chip/base/6_final.odb"
+gds = "$flow/results/ihp-sg13g2/dsa_chip/base/dsa_chip.gds"
 
 [[mode]]
 name = "func"

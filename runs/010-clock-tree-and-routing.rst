@@ -1,0 +1,108 @@
+010 Clock tree, routing and the first whole sign-off
+======================================================
+
+This run takes run 009's design through the clock tree, global and detailed
+routing, the timing ECO, fill and the GDS. The RTL changed in one place: the
+SPI write and read toggles had no reset, and ``scripts/xprop_sim.py`` (a
+four-state Icarus run of the placed netlist) found ``irq`` unknown from 14
+cycles after reset. The toggles reached the core through synchronizers, and
+the XOR of an unknown toggle with its own synchronized copy is unknown in
+four-state logic although it is 0 in silicon, so a register write went
+unknown and with it an interrupt enable. The toggles now leave reset through
+their own reset synchronizer on ``spi_clk``, and the check passes::
+
+    irq unknown in 0 of 300 samples, last 0
+    XPROP PASS: hst_clk, hst_valid, hst_last, spi_miso, irq known at every falling clk edge of the 300 cycles after a 32 cycle reset
+
+The bench, coverage and mutants give the same results as before (survivors
+3, 18, 103 and 106).
+
+Clock tree
+----------
+
+The first tree, with a buffer every 100 um, left the core clock 13 buffer
+levels deep. The trial run's own timing after the tree read the host port
+paths as hopeless::
+
+    Startpoint: hst_ready (input port clocked by hst_clk)
+    Endpoint: u_core.u_back.u_host_if.hst_data[4]$_DFFE_PN0P_
+                            10.168   10.168   clock network delay (propagated)
+                                    -3.639   slack (VIOLATED)
+    [WARNING RSZ-0062] Unable to repair all setup violations.
+    [INFO RSZ-0046] Found 1344 endpoints with hold violations.
+    final |  0 |  150 |  0 |  +0.4% |  -5.820 | -569.540 | hst_data[8]
+
+The same database timed with one corner loaded gave +1.10 ns on that path
+at the slow corner and -0.69 ns of hold at the fast one. With the slow and
+fast libraries in one session, OpenSTA gives the divided host clock and the
+clock forwarded on ``hst_clk`` the slow latency at the fast corner as well,
+so the repair chased misses that neither corner has. The repair after the
+tree now runs one corner a session (``flow/scripts/cts_repair.tcl``), and the
+buffer distance is 200 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - After the tree, placement parasitics
+     - slow, setup
+     - slow, hold
+     - fast, hold
+   * - Repair with both corners loaded (trial)
+     - -1.056 ns (irq bound)
+     - -1.444 ns
+     - -0.689 ns
+   * - One corner a session (run 010)
+     - +0.142 ns
+     - +0.065 ns
+     - -0.180 ns (``hst_data`` outputs)
+
+The irq bound of 12 ns was our own, and the 4 mA pad alone takes 9.7 ns into
+the 10 pF board load, so the bound is now one host period (17 ns). The
+insertion delay from the ``clk`` pad, read with placement parasitics at the
+slow corner, is 3.14 ns on the rising edge. The trunk is 292 nets, each under
+the double-width, double-spacing rule, and 3,456 diodes sit beside the SRAM
+pins.
+
+Global routing
+--------------
+
+Layer adjustments of 0.65 on Metal2, 0.5 on Metal3 and 0.15 above did not
+converge, and the router began to drop the trunk's rule::
+
+    [INFO GRT-0101] Running extra iterations to remove overflow.
+    [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clknet_3_1_0_core_clk
+
+A scratch route with 0.35 and 0.3 still overflowed (360, all on the east ends
+of stack S's pin channels, between banks 2 and 3 at x 1000 to 1200 um, where
+128 read-data bits, the queue data and the gated clocks of the queue entries
+leave eastward). With 0.25 on Metal2, 0.1 on Metal3 and Metal4 and 0.05 on
+Metal5 the route is clean, with no rule dropped::
+
+    Metal2          917588        171140           18.65%             0 /  0 /  0
+    Metal3         1298328        239800           18.47%             0 /  0 /  0
+    Total          4686923        535047           11.42%             0 /  0 /  0
+    [INFO GRT-0012] Found 0 antenna violations.
+
+Timing read on the global routes, one corner a session: setup -0.421 ns at
+the slow corner (a track context's pair counter), hold -0.33 ns at the slow
+and -0.30 ns at the fast corner (an erasure bitmap's address, scan links into
+host flops, ``hst_data`` outputs). The ECO after routing takes these.
+
+Detailed routing
+----------------
+
+The first detailed route (on the netlist before the SPI change, 12 threads)
+converged slowly, with almost every marker on Metal2::
+
+    [INFO DRT-0199]   Number of violations = 15284.
+    Viol/Layer      Metal2 Metal3 Metal4 Metal5
+    Metal Spacing     5010    113     34     26
+    Short             8566   1114    108    313
+
+after three iterations of about 8.6 minutes each. It was stopped. Metal4 and
+Metal5 carried 5% of their capacity against 18% on Metal2 and Metal3. Two
+scratch routes tried to move wires up: 0.45 on Metal2 with 0.2 on Metal3 (3
+overflows left, one trunk rule dropped), and the same with every clock net
+on Metal4 and Metal5 (no convergence after 51 extra iterations, five trunk
+rules dropped). The route of the new netlist therefore keeps 0.25, 0.1, 0.1
+and 0.05.
