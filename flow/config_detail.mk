@@ -14,3 +14,4 @@ export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 # finishing
 # plain fill cells only, since the decap cells break metal1 spacing
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+export ADDITIONAL_GDS = $(foreach m,$(SRAM_MACROS),$(FLOW_HOME)/platforms/ihp-sg13g2/gds/$(m).gds)

@@ -126,7 +126,9 @@ $(FLOW_STAMPS)/eco.done: $(FLOW_STAMPS)/eco.sha $(FLOW_STAMPS)/route.done
 eco: $(FLOW_STAMPS)/eco.done
 
 # final database, netlist and the streamed layout
-$(FLOW_STAMPS)/final.done: $(FLOW_STAMPS)/eco.done
+# the eco above is not in the chain yet: its incremental detailed route stops
+# on non-orthogonal wires at the macro pins (DRT-1010, run 010)
+$(FLOW_STAMPS)/final.done: $(FLOW_STAMPS)/route.done
 	$(ORFS) do-finish do-gds
 	touch $@
 

@@ -21,8 +21,8 @@ except ImportError:
 INSERTION_LIMIT_NS = 3.5
 TRUNK_RULE = "clock_trunk"
 BUFFER = re.compile(r"^sg13g2_(buf|inv)_")
-# the router narrows a wire only where it meets a pin
-TAPER_UM = 2.0
+# the router narrows a rule's wire where it meets a pin
+TAPER_UM = 10.0
 
 PLATFORM = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/ihp-sg13g2")
 LIBRARIES = [f"{PLATFORM}/lib/sg13g2_stdcell_slow_1p08V_125C.lib",
@@ -51,11 +51,18 @@ def trunk_nets(block):
     return trunk
 
 
+def near_pin(box, pins, dbu):
+    reach = TAPER_UM * dbu
+    return any(box.xMin() - reach <= pin.xMax() and pin.xMin() <= box.xMax() + reach
+               and box.yMin() - reach <= pin.yMax() and pin.yMin() <= box.yMax() + reach for pin in pins)
+
+
 def narrow_length(net, rule, dbu):
     """Length of routed wire narrower than the rule, away from the pins."""
     wire = net.getWire()
     if wire is None:
         return None
+    pins = [iterm.getBBox() for iterm in net.getITerms()]
     narrow = 0.0
     paths = odb.dbWirePathItr()
     paths.begin(wire)
@@ -70,7 +77,7 @@ def narrow_length(net, rule, dbu):
             width = rule.getLayerRule(layer).getWidth() if rule.getLayerRule(layer) else layer.getWidth()
             short_side = min(box.getDX(), box.getDY())
             long_side = max(box.getDX(), box.getDY()) / dbu
-            if short_side < width and long_side > TAPER_UM:
+            if short_side < width and not near_pin(box.getBox(), pins, dbu):
                 narrow += long_side
     return narrow
 

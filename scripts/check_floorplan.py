@@ -48,6 +48,18 @@ def inside(a, b, margin=0.0):
     return (min(a[2], b[2]) - max(a[0], b[0]) > margin) and (min(a[3], b[3]) - max(a[1], b[1]) > margin)
 
 
+def wire_in(wire, area, dbu):
+    paths = odb.dbWirePathItr()
+    paths.begin(wire)
+    path = odb.dbWirePath()
+    while paths.getNextPath(path):
+        shape = odb.dbWirePathShape()
+        while paths.getNextShape(shape):
+            if inside(box_um(shape.shape, dbu), area):
+                return True
+    return False
+
+
 def main():
     odb_path = sys.argv[1]
     config = settings(sys.argv[2] if len(sys.argv) > 2 else "flow/config.mk")
@@ -99,10 +111,8 @@ def main():
     # rail into it (the rail on its top edge also feeds the row above)
     for net in block.getNets():
         wire = net.getWire()
-        if wire is not None:
-            box = box_um(wire.getBBox(), dbu) if wire.getBBox() is not None else None
-            if box is not None and inside(box, notch):
-                check(False, f"net {net.getName()} is routed into the notch")
+        if wire is not None and wire_in(wire, notch, dbu):
+            check(False, f"net {net.getName()} is routed into the notch")
         for special in net.getSWires():
             for shape in special.getWires():
                 if inside(box_um(shape, dbu), notch, margin=0.5):

@@ -49,7 +49,7 @@ for {set chain 0} {$chain < 8} {incr chain} {
           set next [[$inst findITerm Q] getNet]
         } elseif {$name eq "A1" && [string match "u_scan_mux_*" [$inst getName]]} {
           set ended 1
-        } elseif {$name eq "A" && [string match "sg13g2_buf_*" $master]} {
+        } elseif {$name eq "A" && [regexp {^sg13g2_(buf|dlygate)} $master]} {
           lappend nets [[$inst findITerm X] getNet]
         }
       }

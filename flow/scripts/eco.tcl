@@ -28,6 +28,13 @@ report_tns -max -digits 3
 report_worst_slack -min -digits 3
 report_tns -min -digits 3
 
+# a database that already meets setup at the slow corner is left as it is
+if {$step eq "slow_setup" && [sta::worst_slack_cmd max] >= 0.0} {
+  puts "after $step: no setup violation, nothing changed"
+  write_db $::env(RESULTS_DIR)/$::env(ECO_OUT)
+  exit
+}
+
 # edits
 remove_fillers
 set block [ord::get_db_block]
@@ -78,7 +85,9 @@ detailed_placement
 foreach inst $fixed {
   $inst setPlacementStatus PLACED
 }
-global_route -end_incremental
+# a few hundred hold buffers crowd the pin channels where they sit, and the
+# detailed router clears the few overflows left there
+global_route -end_incremental -allow_congestion
 
 # routing of the changed nets
 detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_$step.rpt -verbose 1
