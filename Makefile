@@ -1,7 +1,7 @@
 # krems-DSA build and check targets
 SHELL := /bin/bash
 CONFIG := signoff/dsa_chip.toml
-SIGNOFF_CORES ?= 8
+SIGNOFF_CORES ?= 14
 PYTHON ?= python3
 
 .PHONY: ci test-model bench function signoff
@@ -18,8 +18,14 @@ bench:
 function:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff/function
 
-signoff:
-	signoff run $(CONFIG) -j $(SIGNOFF_CORES)
+# the chip from a clean checkout to the whole sign-off run; the project's own
+# checks and the sign-off run all run, and any failure fails the target
+signoff: gds
+	status=0; \
+	$(MAKE) final-checks || status=1; \
+	signoff run $(CONFIG) -j $(SIGNOFF_CORES) || status=1; \
+	$(MAKE) em-check || status=1; \
+	exit $$status
 
 -include flow/flow.mk
 -include model/model.mk

@@ -15,7 +15,7 @@ ORFS_CALL := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG
 ORFS := $(ORFS_CALL) NUM_CORES=6
 ORFS_ROUTE := $(ORFS_CALL) NUM_CORES=12
 
-.PHONY: synth floorplan place cts grt route eco final gds final-checks handoff early check-floorplan picture mode-timing scan-sim xprop-sim FORCE
+.PHONY: synth floorplan place cts grt route eco final gds final-checks handoff early check-floorplan em-check picture mode-timing scan-sim xprop-sim FORCE
 
 # a stage runs again when the content of its inputs changes: each stamp holds
 # the hashes of its inputs and is rewritten only when they differ
@@ -173,6 +173,9 @@ early: $(FLOW_STAMPS)/place.done
 
 check-floorplan: $(FLOW_STAMPS)/place.done
 	$(PYTHON) scripts/check_floorplan.py $(FLOW_PLACED)
+
+em-check:
+	$(PYTHON) scripts/check_em.py build/signoff/dsa_chip $(FLOW_FINAL)
 
 # layout picture of the placed design
 picture: $(FLOW_STAMPS)/place.done

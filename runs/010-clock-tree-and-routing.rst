@@ -86,7 +86,7 @@ Metal5 the route is clean, with no rule dropped::
 Timing read on the global routes, one corner a session: setup -0.421 ns at
 the slow corner (a track context's pair counter), hold -0.33 ns at the slow
 and -0.30 ns at the fast corner (an erasure bitmap's address, scan links into
-host flops, ``hst_data`` outputs). The ECO after routing takes these.
+host flops, ``hst_data`` outputs).
 
 Detailed routing
 ----------------
@@ -105,4 +105,34 @@ scratch routes tried to move wires up: 0.45 on Metal2 with 0.2 on Metal3 (3
 overflows left, one trunk rule dropped), and the same with every clock net
 on Metal4 and Metal5 (no convergence after 51 extra iterations, five trunk
 rules dropped). The route of the new netlist therefore keeps 0.25, 0.1, 0.1
-and 0.05.
+and 0.05. It reached 0 markers after 22 iterations in about 25 minutes with
+12 threads. The antenna repair that followed (91 nets) then stalled: one
+worker ran alone for over 20 minutes at 40% of an iteration, its memory
+growing, and the run was stopped. Antennas are now repaired once after global
+routing, with a 30% margin on the ratio (``flow/scripts/route_antennas.tcl``),
+which cleared every net there::
+
+    [INFO GRT-0015] Inserted 407 diodes.
+    [INFO GRT-0012] Found 0 antenna violations.
+
+The detailed route of that database again reached 0 markers, but
+``check_antennas`` then found the same 91 nets, so the ratios that the
+detailed route gives are higher than the global route's estimate.
+
+Timing ECO
+----------
+
+``flow/scripts/eco.tcl`` works on the routed database one corner a session.
+At the fast corner, with the wires extracted at nominal RC, it found 3,901
+endpoints under the 0.1 ns hold margin (-0.319 ns, -170.6 ns in all), mostly
+scan links. ``repair_timing`` brought them to -0.301 ns and -8.0 ns with 0.7%
+more cell area, and left the host outputs, where the only net it could
+buffer lies between the pad and the port. The script then put 37 delay cells
+on the pads' input nets. The incremental global route first stopped on
+congestion (GRT-0116) and, with congestion allowed, the incremental detailed
+route stopped on non-orthogonal wires at the stack N macro pins::
+
+    [ERROR DRT-1010] Unsupported non-orthogonal wire begin=(2163.44, 1623.83) end=(2163.84, 1624.56), layer Metal3 on net net593
+
+The final database of this run is therefore the routed one without the ECO,
+and ``make`` no longer puts the ECO in the chain to the final database.

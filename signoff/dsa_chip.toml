@@ -64,3 +64,55 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_link_fifo.overflow_toggle_q", "u_core.u_link_fifo.read_gray_q", "u_core.u_link_fifo.read_pointer_q[4]", "u_core.u_link_fifo.write_gray_q", "u_core.u_link_fifo.write_pointer_q[4]", "u_core.u_spi.answer_toggle_q", "u_core.u_spi.answer_valid_q", "u_core.u_spi.read_toggle_q", "u_core.u_spi.write_toggle_q"]
+reason = "the link fifo's Gray pointers (their top bits equal the binary pointers' top bits, which synthesis shares), its overflow toggle, and the spi request and answer toggles each pass a dsa_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core.u_spi.u_chip_reset_sync.stage1"]
+reason = "the spi side samples rst_n through its own synchronizer to drop a transfer that meets a chip reset"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "u_core.u_clock_reset.link_hold", "u_core.u_link_fifo.link_active_q"]
+reason = "rst_n and the register-driven link and datapath resets are released through dsa_reset_sync in each clock domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_spi.command_q"]
+to = ["u_core.u_spi.snapshot_q"]
+reason = "the read address is held from the command byte until the core has taken the snapshot, which the synchronized read toggle enables"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_spi.snapshot_q"]
+to = ["u_core.u_spi.shift_q"]
+reason = "the snapshot is held until the next read, and the spi side loads it only when the synchronized answer toggle matches its request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_link_fifo.storage_q"]
+to = ["u_core.u_link_fifo.out_word"]
+reason = "a fifo word is read two core cycles after the synchronized write pointer shows it, and it stays unchanged until the read pointer passes it"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_spi.reg_write_address", "u_core.u_spi.reg_write_data"]
+reason = "address and data of a register write are held from the last spi edge until the next transfer, and the core applies them on the synchronized write toggle"
+
+[[crossing]]
+scheme = "other"
+modes = ["capture"]
+from = ["spi_mosi"]
+to = ["u_core.u_spi.command_q", "u_core.u_spi.reg_write_data", "u_core.u_spi.shift_q"]
+reason = "in capture the spi flops run on clk, and the tester holds spi_mosi still; its paths are bounded by set_max_delay"
+
+[[crossing]]
+scheme = "other"
+modes = ["capture"]
+from = ["rst_n"]
+reason = "test mode bypasses every reset synchronizer so that rst_n resets all flops directly, and the tester holds rst_n inactive through capture"
