@@ -22,8 +22,8 @@ function:
 # checks and the sign-off run all run, and any failure fails the target
 signoff: gds
 	status=0; \
-	$(MAKE) final-checks || status=1; \
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES) || status=1; \
+	$(MAKE) final-checks || status=1; \
 	$(MAKE) em-check || status=1; \
 	exit $$status
 

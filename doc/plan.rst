@@ -767,7 +767,8 @@ Power
 The peak workload is ``+test=workload``, at the full link rate with every pair
 rewritten once, a fifth of the copies failing their header CRC and the drain
 running. Its simulation on the final netlist gives the activity, and the power
-and IR drop runs give the figures. None has been run.
+and IR drop runs give the figures. In run 010 the static drop at the workload
+was 0.50% on VDD and 0.47% on VSS, fed at the five pads of each rail.
 
 The static IR drop must stay within 2% of the supply on each rail at 1.25
 times the peak workload power. A static drop scales with the current, so the
@@ -779,9 +780,11 @@ Each supply wire and via, the pad connections included, must carry less than
 70% of a limit set at half the technology LEF's DC current density, that is
 35% of the LEF value, at the peak workload power. The derating covers the
 125 °C junction and the fifteen years of service that the chip is rated for.
-Sign-off writes the current of each grid segment without judging it, and a
-project script compares those currents with the limit. That script is not
-written yet.
+Sign-off writes the current of each grid segment without judging it, and
+``scripts/check_em.py`` compares those currents with the limit. It finds each
+segment's width and each via's cut count in the routed database, so that a
+segment it cannot place fails. In run 010 the worst segment carried 96.1% of
+the budget, on a macro's TopMetal1 supply pin shape.
 
 By the typical Liberty's access energies the SRAMs take about 6 mW in the
 workload (estimate). The rest of the power comes from the power run.

@@ -76,7 +76,8 @@ place: $(FLOW_STAMPS)/place.done
 # clock tree: trunk rule, timing repair at both corners, sram diodes
 $(FLOW_STAMPS)/cts.sha: $(FLOW_STAMPS)/place.done FORCE
 	$(call stamp,$(FLOW_STAMPS)/place.sha flow/config_route.mk flow/scripts/cts_trunk.tcl \
-	  flow/scripts/clock_trunk.tcl flow/scripts/cts_repair.tcl flow/scripts/sram_antenna.tcl)
+	  flow/scripts/clock_trunk.tcl flow/scripts/cts_repair.tcl flow/scripts/corner_libs.tcl \
+	  flow/scripts/sram_antenna.tcl)
 
 $(FLOW_STAMPS)/cts.done: $(FLOW_STAMPS)/cts.sha
 	$(ORFS) do-4_1_cts
@@ -114,7 +115,7 @@ route: $(FLOW_STAMPS)/route.done
 ECO := $(ORFS_ROUTE) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl
 
 $(FLOW_STAMPS)/eco.sha: $(FLOW_STAMPS)/route.done FORCE
-	$(call stamp,$(FLOW_STAMPS)/grt.sha flow/scripts/eco.tcl)
+	$(call stamp,$(FLOW_STAMPS)/grt.sha flow/scripts/eco.tcl flow/scripts/corner_libs.tcl)
 
 $(FLOW_STAMPS)/eco.done: $(FLOW_STAMPS)/eco.sha $(FLOW_STAMPS)/route.done
 	$(ECO) RUN_LOG_NAME_STEM=5_4_eco_fast_hold ECO_STEP=fast_hold \
@@ -159,12 +160,14 @@ handoff: $(FLOW_STAMPS)/gds.done
 	cp $(FLOW_GDS) $(HANDOFF)/dsa_chip.gds
 	cp flow/sdc/dsa_chip.sdc flow/sdc/func.sdc flow/sdc/bist.sdc flow/sdc/shift.sdc flow/sdc/capture.sdc $(HANDOFF)/
 
-# the project's own checks of the final database
+# the project's own checks of the final database, after the sign-off run,
+# whose slow-corner parasitics time the clock insertion
 final-checks: $(FLOW_STAMPS)/final.done
 	status=0; \
 	$(PYTHON) scripts/scan_shift_sim.py $(FLOW_FINAL) $(FLOW_WORK)/final_scan_sim || status=1; \
 	$(PYTHON) scripts/xprop_sim.py $(FLOW_FINAL) $(FLOW_WORK)/final_xprop_sim || status=1; \
-	$(PYTHON) scripts/check_clock.py $(FLOW_FINAL) || status=1; \
+	$(PYTHON) scripts/check_clock.py $(FLOW_FINAL) build/signoff/dsa_chip/parasitics/slow_1p08V_125C.spef \
+	  || status=1; \
 	$(PYTHON) scripts/check_floorplan.py $(FLOW_FINAL) || status=1; \
 	exit $$status
 

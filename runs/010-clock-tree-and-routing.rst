@@ -136,3 +136,64 @@ route stopped on non-orthogonal wires at the stack N macro pins::
 
 The final database of this run is therefore the routed one without the ECO,
 and ``make`` no longer puts the ECO in the chain to the final database.
+
+Whole sign-off
+--------------
+
+``signoff run signoff/dsa_chip.toml`` ran on the routed database and the
+finished GDS, all four modes at the three corners, in about 25 minutes with
+14 cores, of which DRC took 23::
+
+    SIGNOFF FAIL dsa_chip (not signed off): 22 passed; failed: crossings, routing, antenna, drc, slack, clocks, electrical
+    figures: ... cell_area_um2=8.9621e+05 wire_length_um=3.8136e+06 power_mw=57.768 period_ns=8.503 setup_slack_ns=-2.7176 hold_slack_ns=-2.2331
+
+Function (bench, coverage, mutants and gatesim, which runs the BIST on the
+final netlist), logic (size, structure, equiv, rtl), placement, macros,
+grid, power, IR, LVS and the timing set-up checks (corners, parasitics, sdc,
+constrained, exceptions) pass. Crossings failed only for want of
+``[[crossing]]`` entries; the entries that its drafts suggested, each with its
+reason, pass in a run of that check alone (``build/signoff/crossings``). Each
+other miss is a row of ``signoff/pending``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, run 010
+     - slow
+     - typical
+     - fast
+   * - Setup, func and bist
+     - -1.092 ns
+     - +2.015 ns
+     - +2.504 ns
+   * - Setup, capture
+     - -2.718 ns (spi_miso bound)
+     - +2.636 ns
+     - +3.417 ns
+   * - Setup, shift
+     - +2.040 ns
+     - +4.393 ns
+     - +5.707 ns
+   * - Hold, func and bist
+     - -1.020 ns
+     - -0.605 ns
+     - -0.403 ns
+   * - Hold, shift and capture
+     - -2.233 ns
+     - -1.508 ns
+     - -1.073 ns
+
+Power at the workload is 57.8 mW (pads 28.2 mW, clock 13.9 mW, macros
+0.6 mW), the static drop 0.50% on VDD and 0.47% on VSS. The electromigration
+script finds every supply wire and via within its budget, the worst at 96.1%.
+
+The own clock check first reported 2.00 ns of insertion: it extracted the
+wires but never passed them to the timer. It now reads a SPEF, and with the
+sign-off run's slow-corner SPEF it reports 4.98 ns against 3.5 ns, at the bank
+queue entries behind their clock gates.
+
+What the next run takes up, in order: the spacing between back-to-back
+macros (the NW.b1 markers), hold and setup repair after routing with an ECO
+that reroutes cleanly, the scan input hold in the flow's own constraints,
+the gated clocks' insertion and slew, antennas after detailed routing, and
+the electrical limits.

@@ -4,7 +4,8 @@
 Usage: scripts/check_clock.py ROUTED.odb [SLOW.spef]
 
 Without a SPEF the routed wires are extracted with the platform's rules at
-nominal RC, which reads slightly faster than the slow corner's maximum RC.
+nominal RC, which reads faster than the slow corner's maximum RC; the
+sign-off run's slow SPEF gives the figure that counts.
 """
 
 import os
@@ -113,10 +114,12 @@ def check_trunk(block):
 def check_insertion(design, spef):
     commands = [*(f"read_liberty {library}" for library in LIBRARIES),
                 "set dsa_mode func", "source flow/sdc/dsa_chip.sdc", "set_propagated_clock [all_clocks]"]
-    if spef:
-        commands.append(f"read_spef {spef}")
-    else:
-        commands.append(f"extract_parasitics -ext_model_file {PLATFORM}/IHP_rcx_patterns.rules")
+    if not spef:
+        # the extraction reaches the timer only through a spef
+        spef = "build/check_clock.spef"
+        commands += [f"extract_parasitics -ext_model_file {PLATFORM}/IHP_rcx_patterns.rules",
+                     f"write_spef {spef}"]
+    commands.append(f"read_spef {spef}")
     for command in commands:
         design.evalTclString(command)
     report = design.evalTclString("sta::redirect_string_begin; "

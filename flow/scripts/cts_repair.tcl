@@ -4,15 +4,7 @@
 # chases host port misses that neither corner has
 set step $::env(REPAIR_STEP)
 set corner [dict get {slow_setup slow fast_hold fast slow_final slow} $step]
-set names [dict create \
-  slow {sg13g2_stdcell_slow_1p08V_125C sg13g2_io_slow_1p08V_3p0V_125C slow_1p08V_125C} \
-  fast {sg13g2_stdcell_fast_1p32V_m40C sg13g2_io_fast_1p32V_3p6V_m40C fast_1p32V_m55C}]
-lassign [dict get $names $corner] stdcell io sram
-read_liberty $::env(PLATFORM_DIR)/lib/$stdcell.lib
-read_liberty $::env(PLATFORM_DIR)/lib/$io.lib
-foreach lib [glob $::env(DSA_ROOT)/build/flow/lib/*_$sram.lib] {
-  read_liberty $lib
-}
+source $::env(DSA_ROOT)/flow/scripts/corner_libs.tcl
 read_db $::env(RESULTS_DIR)/$::env(REPAIR_IN)
 source $::env(PLATFORM_DIR)/setRC.tcl
 

@@ -2,15 +2,7 @@
 # parasitics; clocks are propagated once the tree is built
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "slow"}]
-set names [dict create \
-  slow {sg13g2_stdcell_slow_1p08V_125C sg13g2_io_slow_1p08V_3p0V_125C slow_1p08V_125C} \
-  fast {sg13g2_stdcell_fast_1p32V_m40C sg13g2_io_fast_1p32V_3p6V_m40C fast_1p32V_m55C}]
-lassign [dict get $names $corner] stdcell io sram
-read_liberty $platform/lib/$stdcell.lib
-read_liberty $platform/lib/$io.lib
-foreach lib [glob build/flow/lib/*_$sram.lib] {
-  read_liberty $lib
-}
+source flow/scripts/corner_libs.tcl
 read_db $::env(ODB)
 source $platform/setRC.tcl
 

@@ -29,7 +29,7 @@ project's own scripts) unless another run is named.
 | Core clock setup, slow corner 1.08 V 125 C, 5% OCV | 8.503 ns, slack >= 0 | -1.092 ns in func and bist (188 endpoints, the BIST compare of the macro read registers) | signoff slack |
 | Hold, every corner | slack >= 0 | -1.02 ns slow, -0.40 ns fast (scan links between bank queue entries); -2.23 ns in shift at the scan inputs | signoff slack |
 | Host output hold, fast corner | slack >= 0 | -0.17 ns on 21 of 39 host outputs | signoff slack |
-| Clock insertion from the `clk` pad | <= 3.5 ns | 2.00 ns, rising edge, slow corner, nominal RC | `scripts/check_clock.py` |
+| Clock insertion from the `clk` pad | <= 3.5 ns | 4.98 ns, rising edge, slow corner, sign-off's maximum-RC parasitics (the gated clocks of the bank queue entries) | `scripts/check_clock.py` |
 | Clock trunk rule | double width, double spacing | 291 trunk nets under the rule and routed at its width | `scripts/check_clock.py` |
 | Link rate sustained | >= 99% | 100% | bench `+test=workload` |
 | Pairs lost at the peak workload | 0 | 0 | bench `+test=workload` |
@@ -41,8 +41,8 @@ project's own scripts) unless another run is named.
 | Scan | eight balanced chains | 8 chains of 967 to 968 flops, flushed in simulation of the routed netlist | `scripts/scan_shift_sim.py` |
 | No unknown control output after reset | none | none in 300 cycles (four-state, routed netlist) | `scripts/xprop_sim.py` |
 | BIST on the final netlist | all ten macros pass | passes, with every other bench run, from random and all-ones starts | signoff gatesim |
-| Static IR drop | 2% at 1.25 times the workload power | passes the 1.6% limit at the workload | signoff ir |
-| Electromigration | under 70% of half the LEF DC limit | see `signoff/pending` | `scripts/check_em.py` |
+| Static IR drop | 2% at 1.25 times the workload power | 0.50% on VDD and 0.47% on VSS at the workload, so 0.63% at 1.25 times | signoff ir |
+| Electromigration | under 70% of half the LEF DC limit | every supply wire and via passes; worst at 96.1% of that budget, a TopMetal1 macro pin shape on VDD | `scripts/check_em.py` |
 | DRC and LVS | clean, no waiver | see `signoff/pending` | signoff drc, lvs |
 | Line and branch coverage | 90% | 98.6% and 97.4% | signoff coverage |
 | Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | signoff mutants |
@@ -67,6 +67,8 @@ runs/010). Further changes go through the ECO process. Measured in run 010:
   (`flow/scripts/eco.tcl`, `make eco`) repaired hold at the fast corner but
   its incremental detailed route stopped on non-orthogonal wires at the macro
   pins (DRT-1010), so the final database does not include it.
+- The core clock's insertion from the `clk` pad is 4.98 ns at the slow corner
+  against 3.5 ns, at the gated clocks of the bank queue entries.
 - 91 nets break an antenna ratio after detailed routing; the repair after
   detailed routing stalled and is switched off.
 - Slew, capacitance and fanout limits, clock-pin slew at the typical corner,
