@@ -158,6 +158,7 @@ handoff: $(FLOW_STAMPS)/gds.done
 	    > $(HANDOFF)/$$corner.log 2>&1 || exit 1; \
 	done
 	cp $(FLOW_GDS) $(HANDOFF)/dsa_chip.gds
+	cp $(FLOW_RESULTS)/6_final.spef $(HANDOFF)/dsa_chip.spef
 	cp flow/sdc/dsa_chip.sdc flow/sdc/func.sdc flow/sdc/bist.sdc flow/sdc/shift.sdc flow/sdc/capture.sdc $(HANDOFF)/
 
 # the project's own checks of the final database, after the sign-off run,

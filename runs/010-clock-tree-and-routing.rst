@@ -183,6 +183,17 @@ other miss is a row of ``signoff/pending``.
      - -1.508 ns
      - -1.073 ns
 
+DRC in the whole run failed four rules. Metal2, Metal3 and Metal4 were under
+the 25% minimum in 800 um windows over the routed logic (M2Fil.h to M4Fil.h),
+since the fill kept the platform's 1.2 um fill spacing and 1.0 um to other
+metal. With the kit's own 0.6 um fill spacing, 0.65 um to other metal (over
+the 0.6 um next to wide metal) and 2 um squares in the gaps, a run of DRC
+alone left one Metal2 window and took Metal5 over its 60% global maximum
+(M5.k), so Metal5 went back to the platform's spacings. The fourth rule,
+NW.b1 (1,040 markers), sits on the macro edges where two banks stand back to
+back 1.44 um apart, and along the bitmaps' top edge next to the top row: a
+floorplan fault that the next placement must fix.
+
 Power at the workload is 57.8 mW (pads 28.2 mW, clock 13.9 mW, macros
 0.6 mW), the static drop 0.50% on VDD and 0.47% on VSS. The electromigration
 script finds every supply wire and via within its budget, the worst at 96.1%.

@@ -137,15 +137,17 @@ print(f"activ and gatpoly fill done at {time.time() - started:.0f} s")
 # shape sizes and spacings follow the platform fill config. Each tile carries
 # half the fill spacing around its shape, so the keep-out is cut by that much.
 # Fill already in the input is kept at the fill spacing.
-# Metal1 to Metal5 keep the kit's fill spacing (0.6 um) and 0.65 um from
+# Metal1 to Metal4 keep the kit's fill spacing (0.6 um) and 0.65 um from
 # other metal, which covers the 0.6 um next to wide metal; the platform's
-# 1.2 and 1.0 um left 800 um windows over the routed logic under 25%
+# 1.2 and 1.0 um left 800 um windows over the routed logic under 25%. Metal5
+# keeps the platform's spacings, as the tighter ones took it over its 60%
+# global maximum (run 010)
 metals = [
     ("Metal1", 8, 2.0, 5.0, 0.6, 0.65),
     ("Metal2", 10, 5.0, 2.0, 0.6, 0.65),
     ("Metal3", 30, 2.0, 5.0, 0.6, 0.65),
     ("Metal4", 50, 5.0, 2.0, 0.6, 0.65),
-    ("Metal5", 67, 2.0, 5.0, 0.6, 0.65),
+    ("Metal5", 67, 2.0, 5.0, 1.2, 1.0),
     ("TopMetal1", 126, 10.0, 5.0, 3.0, 4.9),
     ("TopMetal2", 134, 5.0, 10.0, 3.0, 4.9),
 ]
@@ -172,7 +174,7 @@ print(f"Metal1 strips done at {time.time() - started:.0f} s")
 
 # squares of the kit's smallest fill (2 x 2 um) in the gaps that the long
 # shapes leave between routed wires
-for name, number, *_ in metals[:5]:
+for name, number, *_ in metals[:4]:
     gaps = free[number] - top_region(number, 22).sized(um(0.3))
     fill(gaps, 2.6, 2.6, [(number, 22, 0.3, 0.3, 2.3, 2.3)])
 print(f"small metal fill done at {time.time() - started:.0f} s")

@@ -14,5 +14,4 @@ write_timing_model -library_name dsa_chip_$corner $out/dsa_chip_$corner.lib
 if {$corner eq "typ"} {
   write_abstract_lef $out/dsa_chip.lef
   write_verilog $out/dsa_chip.v
-  write_spef $out/dsa_chip.spef
 }

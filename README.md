@@ -15,8 +15,9 @@ eight chains on the data pads.
 
 The design is **not signed off**. Run 010 took it from RTL to a GDS with seal
 ring and fill and ran the whole `signoff run` in all four modes at the three
-corners: the function, logic, power and IR checks pass, and timing, electrical
-limits, clock slew, antennas and the top routing layer do not yet. Every miss
+corners: the function, logic, power, IR and LVS checks pass, and timing,
+electrical limits, clock slew and insertion, antennas, DRC and the top
+routing layer do not yet. Every miss
 stands in `signoff/pending` with its figure and cause.
 
 ## Targets and results
@@ -43,7 +44,7 @@ project's own scripts) unless another run is named.
 | BIST on the final netlist | all ten macros pass | passes, with every other bench run, from random and all-ones starts | signoff gatesim |
 | Static IR drop | 2% at 1.25 times the workload power | 0.50% on VDD and 0.47% on VSS at the workload, so 0.63% at 1.25 times | signoff ir |
 | Electromigration | under 70% of half the LEF DC limit | every supply wire and via passes; worst at 96.1% of that budget, a TopMetal1 macro pin shape on VDD | `scripts/check_em.py` |
-| DRC and LVS | clean, no waiver | see `signoff/pending` | signoff drc, lvs |
+| DRC and LVS | clean, no waiver | LVS clean; DRC leaves 1,040 n-well spacing markers at back-to-back macros and one Metal2 density window (see `signoff/pending`) | signoff drc, lvs |
 | Line and branch coverage | 90% | 98.6% and 97.4% | signoff coverage |
 | Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | signoff mutants |
 
@@ -74,6 +75,8 @@ runs/010). Further changes go through the ECO process. Measured in run 010:
 - Slew, capacitance and fanout limits, clock-pin slew at the typical corner,
   and one port-register skew in capture are missed; `signoff/pending` has the
   figures.
+- DRC finds n-well spacing faults where two banks stand back to back 1.44 um
+  apart, and one 800 um window short of Metal2 density.
 - The 71 signal pads' bond-pad connections are TopMetal2 shapes, which the
   routing check counts as signal nets above Metal5.
 - Four mutants survive the bench: two flops without a reset (track context
@@ -113,17 +116,20 @@ endpoint, a constraint that matches nothing, an illegal macro, a cell in the
 notch or an unconnected supply), `signoff run --early` on the placed database
 (`make early`), the floorplan and scan check (`make check-floorplan`), a flush
 of every scan chain in Icarus (`make scan-sim`) and a four-state run of the
-placed netlist (`make xprop-sim`). It takes about 25 minutes on 15 cores.
+placed netlist (`make xprop-sim`). A run in a fresh clone took about 14
+minutes on 15 cores.
 
 `make signoff` rebuilds the chip from a clean checkout: synthesis, floorplan,
-placement, clock tree, routing, the final database, the GDS with seal ring and
-fill (`make gds`), the project's own checks of the routed database
-(`make final-checks`: scan flush, four-state run, clock insertion and trunk,
-floorplan), the whole `signoff run`, and the electromigration check
-(`make em-check`). It takes about four hours on 15 cores. `make handoff`
+placement, clock tree, routing, the final database and the GDS with seal ring
+and fill (`make gds`), then the whole `signoff run`, the project's own checks
+of the routed database (`make final-checks`: scan flush, four-state run,
+clock insertion with the sign-off run's slow-corner parasitics, trunk rule,
+floorplan) and the electromigration check (`make em-check`). Its stages took
+about two and a half hours together on 15 cores in run 010, which ran them
+one at a time rather than as one `make signoff`. `make handoff`
 writes the views for integration (GDS, LEF, Liberty at three corners,
-netlist, SPEF, SDC) to `build/handoff/`. `make model` runs the Murphi models
-(outside CI, about six minutes).
+netlist, SPEF, SDC) to `build/handoff/`. `make model` runs the Murphi models (outside CI, about
+six minutes).
 
 Each flow stage is redone when the content of its inputs changes; results go
 to `build/`, which may be a link to a cache folder.
