@@ -189,7 +189,15 @@ since the fill kept the platform's 1.2 um fill spacing and 1.0 um to other
 metal. With the kit's own 0.6 um fill spacing, 0.65 um to other metal (over
 the 0.6 um next to wide metal) and 2 um squares in the gaps, a run of DRC
 alone left one Metal2 window and took Metal5 over its 60% global maximum
-(M5.k), so Metal5 went back to the platform's spacings. The fourth rule,
+(M5.k), so Metal5 went back to the platform's spacings. DRC alone on that
+GDS (build/signoff/drc) then failed only M2Fil.h, in one window (1200 to
+2000 um by 1600 to 2400 um), and NW.b1::
+
+    FAIL  drc          3 of 5 items passed, 1185 s
+            fail rule/M2Fil.h: 1 of '5.18. M2Fil.h: Min. Metal2 and Metal2:filler coverage ratio ...' at (1200.00, 1600.00)
+            fail rule/NW.b1: 1040 of '5.1.NW.b1 : Min. PWell width between NWell regions (different net) is 1.8 um' ...
+
+The fourth rule,
 NW.b1 (1,040 markers), sits on the macro edges where two banks stand back to
 back 1.44 um apart, and along the bitmaps' top edge next to the top row: a
 floorplan fault that the next placement must fix.
