@@ -67,7 +67,7 @@ export SKIP_REPORT_METRICS = 1
 
 # timing repair
 export SETUP_SLACK_MARGIN = 0.0
-export HOLD_SLACK_MARGIN = 0.05
+export HOLD_SLACK_MARGIN = 0.1
 export TNS_END_PERCENT = 100
 
 # clock tree, routing and finishing

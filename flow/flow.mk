@@ -9,11 +9,11 @@ FLOW_CONFIG := $(CURDIR)/flow/config.mk
 FLOW_RTL := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 
 # runs repeat exactly only at a fixed thread count; detailed routing, the
-# longest step, takes twelve
+# longest step, takes ten
 ORFS_CALL := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_CONFIG) \
   WORK_HOME=$(CURDIR)/$(FLOW_WORK)
 ORFS := $(ORFS_CALL) NUM_CORES=6
-ORFS_ROUTE := $(ORFS_CALL) NUM_CORES=12
+ORFS_ROUTE := $(ORFS_CALL) NUM_CORES=10
 
 .PHONY: synth floorplan place cts grt route eco final gds final-checks handoff early check-floorplan em-check picture mode-timing scan-sim xprop-sim FORCE
 
@@ -75,9 +75,9 @@ place: $(FLOW_STAMPS)/place.done
 
 # clock tree: trunk rule, timing repair at both corners, sram diodes
 $(FLOW_STAMPS)/cts.sha: $(FLOW_STAMPS)/place.done FORCE
-	$(call stamp,$(FLOW_STAMPS)/place.sha flow/config_route.mk flow/scripts/cts_trunk.tcl \
+	$(call stamp,$(FLOW_STAMPS)/place.sha flow/config_route.mk flow/scripts/cts_gates.tcl flow/scripts/cts_trunk.tcl \
 	  flow/scripts/clock_trunk.tcl flow/scripts/cts_repair.tcl flow/scripts/corner_libs.tcl \
-	  flow/scripts/sram_antenna.tcl)
+	  flow/scripts/sram_antenna.tcl flow/sdc/shift.sdc flow/sdc/dsa_chip.sdc)
 
 $(FLOW_STAMPS)/cts.done: $(FLOW_STAMPS)/cts.sha
 	$(ORFS) do-4_1_cts
@@ -85,8 +85,12 @@ $(FLOW_STAMPS)/cts.done: $(FLOW_STAMPS)/cts.sha
 	  REPAIR_STEP=slow_setup REPAIR_IN=4_1_cts.odb REPAIR_OUT=4_2_slow_setup.odb
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/cts_repair.tcl RUN_LOG_NAME_STEM=4_3_fast_hold \
 	  REPAIR_STEP=fast_hold REPAIR_IN=4_2_slow_setup.odb REPAIR_OUT=4_3_fast_hold.odb
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/cts_repair.tcl RUN_LOG_NAME_STEM=4_4_slow_final \
-	  REPAIR_STEP=slow_final REPAIR_IN=4_3_fast_hold.odb REPAIR_OUT=4_cts.odb
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/cts_repair.tcl RUN_LOG_NAME_STEM=4_4_shift_slow_hold \
+	  REPAIR_STEP=shift_slow_hold REPAIR_IN=4_3_fast_hold.odb REPAIR_OUT=4_4_shift_slow_hold.odb
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/cts_repair.tcl RUN_LOG_NAME_STEM=4_5_shift_fast_hold \
+	  REPAIR_STEP=shift_fast_hold REPAIR_IN=4_4_shift_slow_hold.odb REPAIR_OUT=4_5_shift_fast_hold.odb
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/cts_repair.tcl RUN_LOG_NAME_STEM=4_6_slow_final \
+	  REPAIR_STEP=slow_final REPAIR_IN=4_5_shift_fast_hold.odb REPAIR_OUT=4_cts.odb
 	touch $@
 
 cts: $(FLOW_STAMPS)/cts.done

@@ -45,14 +45,14 @@ def drawn(number):
     return region
 
 
-def fill(area, tile_width, tile_height, shapes, row_pitch=None, row_offset=0.0):
+def fill(area, tile_width, tile_height, shapes, row_pitch=None, row_offset=0.0, column_offset=0.0):
     tile = layout.create_cell("fill_tile")
     for number, datatype, left, bottom, right, top_edge in shapes:
         tile.shapes(layout.layer(number, datatype)).insert(pya.DBox(left, bottom, right, top_edge))
     scratch = layout.create_cell("fill_scratch")
     scratch.fill_region(area, tile.cell_index(), pya.Box(0, 0, um(tile_width), um(tile_height)),
                         pya.Vector(um(tile_width), 0), pya.Vector(0, um(row_pitch or tile_height)),
-                        pya.Point(0, um(row_offset)))
+                        pya.Point(um(column_offset), um(row_offset)))
     for number, datatype in sorted({(shape[0], shape[1]) for shape in shapes}):
         index = layout.layer(number, datatype)
         added = pya.Region(scratch.begin_shapes_rec(index))
@@ -137,16 +137,18 @@ print(f"activ and gatpoly fill done at {time.time() - started:.0f} s")
 # shape sizes and spacings follow the platform fill config. Each tile carries
 # half the fill spacing around its shape, so the keep-out is cut by that much.
 # Fill already in the input is kept at the fill spacing.
-# Metal1 to Metal4 keep the kit's fill spacing (0.6 um) and 0.65 um from
-# other metal, which covers the 0.6 um next to wide metal; the platform's
-# 1.2 and 1.0 um left 800 um windows over the routed logic under 25%. Metal5
-# keeps the platform's spacings, as the tighter ones took it over its 60%
-# global maximum (run 010)
+# Metal1 to Metal4 keep the kit's fill spacing (0.6 um), 0.45 um from other
+# metal (MFil.c, 0.42 um) and 0.65 um from metal 10 um wide or more (Mn.f,
+# 0.6 um); the platform's 1.2 and 1.0 um, and then 0.65 um from all metal,
+# left an 800 um Metal2 window over the densest logic under 25% (run 010).
+# Metal5 keeps the platform's spacings, as the tighter ones took it over its
+# 60% global maximum
+wide_space = 0.65
 metals = [
-    ("Metal1", 8, 2.0, 5.0, 0.6, 0.65),
-    ("Metal2", 10, 5.0, 2.0, 0.6, 0.65),
-    ("Metal3", 30, 2.0, 5.0, 0.6, 0.65),
-    ("Metal4", 50, 5.0, 2.0, 0.6, 0.65),
+    ("Metal1", 8, 2.0, 5.0, 0.6, 0.45),
+    ("Metal2", 10, 5.0, 2.0, 0.6, 0.45),
+    ("Metal3", 30, 2.0, 5.0, 0.6, 0.45),
+    ("Metal4", 50, 5.0, 2.0, 0.6, 0.45),
     ("Metal5", 67, 2.0, 5.0, 1.2, 1.0),
     ("TopMetal1", 126, 10.0, 5.0, 3.0, 4.9),
     ("TopMetal2", 134, 5.0, 10.0, 3.0, 4.9),
@@ -154,7 +156,10 @@ metals = [
 free = {}
 for name, number, shape_width, shape_height, fill_space, metal_space in metals:
     margin = fill_space / 2
-    keepout = drawn(number).sized(um(metal_space - margin)) + flat_region(number, 22).sized(um(fill_space - margin))
+    metal = drawn(number).merged()
+    wide = metal.sized(-um(4.99)).sized(um(4.99)) & metal
+    keepout = metal.sized(um(metal_space - margin)) + wide.sized(um(max(metal_space, wide_space) - margin)) \
+        + flat_region(number, 22).sized(um(fill_space - margin))
     free[number] = inside - keepout - flat_region(number, 23) - no_metal_fill
     fill(free[number], shape_width + fill_space, shape_height + fill_space, [
         (number, 22, margin, margin, margin + shape_width, margin + shape_height),
@@ -173,10 +178,14 @@ fill(free[8] - top_region(8, 22).sized(um(0.3)), 5.6, 2.5, [(8, 22, 0.3, 0.3, 5.
 print(f"Metal1 strips done at {time.time() - started:.0f} s")
 
 # squares of the kit's smallest fill (2 x 2 um) in the gaps that the long
-# shapes leave between routed wires
+# shapes leave between routed wires, in four passes on grids offset by half
+# a pitch, since one grid left an 800 um window over the densest logic 1.4%
+# under M2Fil.h (run 010)
 for name, number, *_ in metals[:4]:
-    gaps = free[number] - top_region(number, 22).sized(um(0.3))
-    fill(gaps, 2.6, 2.6, [(number, 22, 0.3, 0.3, 2.3, 2.3)])
+    for column_offset, row_offset in [(0.0, 0.0), (1.3, 1.3), (1.3, 0.0), (0.0, 1.3)]:
+        gaps = free[number] - top_region(number, 22).sized(um(0.3))
+        fill(gaps, 2.6, 2.6, [(number, 22, 0.3, 0.3, 2.3, 2.3)],
+             row_offset=row_offset, column_offset=column_offset)
 print(f"small metal fill done at {time.time() - started:.0f} s")
 
 options = pya.SaveLayoutOptions()

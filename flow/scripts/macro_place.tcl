@@ -44,14 +44,20 @@ proc macro_size {inst} {
 # the stack's height is split between its channels, at least 100 um each
 set pin_channel 100.0
 
-proc place_stack {instances x y0 y1 min_channel grid} {
+# the n-well runs to the macro's top edge on a net of its own, and two top
+# edges 1.44 um apart broke the 1.8 um well spacing (NW.b1, run 010); pairs
+# stand two rows apart, and rows.tcl keeps rows off the macro edges
+set back_gap [expr {2 * $row_height}]
+
+proc place_stack {instances x y0 y1 min_channel back_gap grid} {
   lassign $grid x_origin y_origin site_width row_height
   set heights 0.0
   foreach inst $instances {
     set heights [expr {$heights + [lindex [macro_size $inst] 1]}]
   }
   set channels [expr {[llength $instances] / 2}]
-  set channel [expr {($y1 - $y0 - $heights) / $channels}]
+  set backs [expr {$channels - 1}]
+  set channel [expr {($y1 - $y0 - $heights - $backs * ($back_gap + $row_height)) / $channels}]
   if {$channel < $min_channel} {
     utl::error FLW 12 "stack needs [expr {$heights + $channels * $min_channel}] um, has [expr {$y1 - $y0}]"
   }
@@ -63,7 +69,7 @@ proc place_stack {instances x y0 y1 min_channel grid} {
     set location [list [snap_down $x $x_origin $site_width] [snap_up $y $y_origin $row_height]]
     place_macro -macro_name [$inst getName] -location $location -orientation $orient
     set top [expr {[[$inst getBBox] yMax] / double($dbu)}]
-    set y [expr {$top + ($index % 2 == 0 ? $channel : 0.0)}]
+    set y [expr {$top + ($index % 2 == 0 ? $channel : $back_gap)}]
     incr index
   }
 }
@@ -75,7 +81,7 @@ set west_margin 10.0
 lassign [macro_size [dict get $banks 0]] bank_width bank_height
 set stack_s_x [expr {$core_x0 + $west_margin}]
 place_stack [list [dict get $banks 0] [dict get $banks 1] [dict get $banks 2] [dict get $banks 3]] \
-  $stack_s_x $core_y0 [expr {$notch_y1 - $row_height}] $pin_channel $grid
+  $stack_s_x $core_y0 [expr {$notch_y1 - $row_height}] $pin_channel $back_gap $grid
 
 # stack n: banks 4 to 7 above the notch, flush with the east edge, with
 # room above it for the host wires to the north pads
@@ -83,7 +89,7 @@ set stack_n_x [expr {$core_x1 - $bank_width - 1.0}]
 set north_margin 100.0
 set stack_n_top [expr {$core_y1 - $north_margin}]
 place_stack [list [dict get $banks 4] [dict get $banks 5] [dict get $banks 6] [dict get $banks 7]] \
-  $stack_n_x $notch_y1 $stack_n_top $pin_channel $grid
+  $stack_n_x $notch_y1 $stack_n_top $pin_channel $back_gap $grid
 
 # bitmaps side by side along the north edge from the west, pins down toward the drain
 lassign [macro_size [dict get $bitmaps 0]] bitmap_width bitmap_height

@@ -117,14 +117,42 @@ if {[llength $flops(host)] < $chain_count} {
   error "only [llength $flops(host)] host flops for $chain_count chain tails"
 }
 
-# every chain starts and ends away from the small domains: its head takes the
-# link pad in functional and capture timing, so it is a core flop, and its
-# tail drives an hst_data pad, so it is a host flop that capture times
-# against the host clock like the functional outputs; the link, spi and
-# other host flops sit in the middle of chains 1, 3 and 5, so each scan link
+# every chain starts on a link flop, which takes its lnk_data pad on the
+# link clock in functional timing as the pad's own inputs do; a core flop
+# there took the pad across the link to core bound in functional timing, and
+# the scan hold into it in shift needed more delay than that bound allows
+# (run 011). Heads are taken nearest their pads, away from synchronizers.
+# Each tail drives an hst_data pad, so it is a host flop that capture times
+# against the host clock like the functional outputs; the other link, spi
+# and host flops sit in the middle of chains 1, 3 and 5, so each scan link
 # joins core_clk to one other clock
+set heads {}
+set links $flops(link)
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  foreach iterm [[lindex $scan_inputs $chain] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lassign [$iterm getAvgXY] found pad_x pad_y
+    }
+  }
+  set best ""
+  set best_distance ""
+  foreach inst $links {
+    if {[string match "*sync*" [$inst getName]]} continue
+    lassign [$inst getLocation] x y
+    set distance [expr {abs($x - $pad_x) + abs($y - $pad_y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $inst
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    error "no link flop left for the head of scan chain $chain"
+  }
+  lappend heads $best
+  set links [lsearch -all -inline -not -exact $links $best]
+}
 set tails [lrange $flops(host) 0 [expr {$chain_count - 1}]]
-set middle(1) $flops(link)
+set middle(1) $links
 set middle(3) $flops(spi)
 set middle(5) [lrange $flops(host) $chain_count end]
 set core_flops $flops(core)
@@ -137,11 +165,11 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   if {[info exists middle($chain)]} {
     set inner $middle($chain)
   }
-  set core_length [expr {$length - 1 - [llength $inner]}]
+  set core_length [expr {$length - 2 - [llength $inner]}]
   set head_length [expr {$core_length / 2}]
   set core_part [lrange $core_flops $core_next [expr {$core_next + $core_length - 1}]]
   incr core_next $core_length
-  set members [concat [lrange $core_part 0 [expr {$head_length - 1}]] $inner \
+  set members [concat [list [lindex $heads $chain]] [lrange $core_part 0 [expr {$head_length - 1}]] $inner \
     [lrange $core_part $head_length end] [list [lindex $tails $chain]]]
   if {[llength $members] != $length} {
     error "scan chain $chain: [llength $members] flops, expected $length"

@@ -110,9 +110,10 @@ if {$dsa_mode eq "shift"} {
   set_output_delay -clock core_clk -min 0.0 [get_ports spi_miso]
 } elseif {$test} {
   # the spi pins have no budget in capture, where the tester holds them;
-  # their paths are bounded like the interrupt's instead
+  # their paths are bounded like the interrupt's instead, the output by one
+  # host period, which covers its 4 ma pad's 9.7 ns into the board load
   set_max_delay 8.0 -from $spi_inputs
-  set_max_delay 12.0 -to [get_ports spi_miso]
+  set_max_delay 17.0 -to [get_ports spi_miso]
   set_false_path -hold -from $spi_inputs
   set_false_path -hold -to [get_ports spi_miso]
 } else {
@@ -131,6 +132,11 @@ if {$dsa_mode eq "flow"} {
   # test_mode changes only between modes, and each sign-off mode holds it by
   # case analysis; here its net is buffered but its paths are not timed
   set_false_path -from [get_ports test_mode]
+
+  # scan_en switches only between shift and capture, with clk stopped, and
+  # each sign-off mode holds it; its hold into the late host flops asked for
+  # 2.3 ns of delay cells that no mode needs (run 011)
+  set_false_path -hold -from [get_ports scan_en]
 
   # the scan outputs carry data only in shift, where every flop runs on clk
   # at 40 ns; this mode skips their setup against the host clock and repairs
