@@ -1,9 +1,59 @@
+# clock gate clones
+# a queue entry's registers span the 784 um channel, and the tree under its
+# one gate took four levels and 1.0 ns (run 011); a gate whose registers
+# span more than 250 um is cloned, up to four times, each clone taking the
+# registers of its stretch, which took the latest register from 3.28 to
+# 2.88 ns with placement parasitics
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+set clone_span 250.0
+set cloned 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} continue
+  set net [[$inst findITerm GCLK] getNet]
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend sinks [list $x $y $iterm]
+    }
+  }
+  if {[llength $sinks] < 16} continue
+  set xs [lmap sink $sinks {lindex $sink 0}]
+  set ys [lmap sink $sinks {lindex $sink 1}]
+  set width [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) / double($dbu)}]
+  set height [expr {([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
+  set groups [expr {min(4, int(ceil(max($width, $height) / $clone_span)))}]
+  if {$groups < 2} continue
+  set axis [expr {$width >= $height ? 0 : 1}]
+  set sinks [lsort -integer -index $axis $sinks]
+  set size [expr {int(ceil([llength $sinks] / double($groups)))}]
+  for {set group 1} {$group < $groups} {incr group} {
+    set clone [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_clone$group"]
+    foreach pin {CLK GATE SCE} {
+      [$clone findITerm $pin] connect [[$inst findITerm $pin] getNet]
+    }
+    set clone_net [odb::dbNet_create $block "[$net getName]_clone$group"]
+    $clone_net setSigType CLOCK
+    [$clone findITerm GCLK] connect $clone_net
+    foreach sink [lrange $sinks [expr {$group * $size}] [expr {($group + 1) * $size - 1}]] {
+      set iterm [lindex $sink 2]
+      $iterm disconnect
+      $iterm connect $clone_net
+    }
+    $clone setLocation {*}[$inst getLocation]
+    $clone setPlacementStatus PLACED
+    incr cloned
+  }
+}
+global_connect
+puts "clock gate clones: $cloned"
+
 # clock gates beside their registers
 # the placer left four gates 200 to 400 um from the registers they clock, and
 # a gate's weak output then drove the wire to its tree: 1.4 ns and a 1.7 ns
 # slew, the source of run 010's worst hold, removal and insertion figures.
 # each gate moves to the middle of its registers before the tree is built
-set block [ord::get_db_block]
 set moved 0
 set farthest 0.0
 foreach inst [$block getInsts] {
