@@ -114,26 +114,37 @@ $(FLOW_STAMPS)/route.done: $(FLOW_STAMPS)/grt.done
 
 route: $(FLOW_STAMPS)/route.done
 
-# timing eco on the routed database: hold at the fast corner, then setup at
-# the slow corner; each run starts from the routed and filled database
+# timing eco on the routed database, one corner a session: electrical, setup
+# and hold at the slow corner with one round of antenna repair, hold at the
+# fast corner, then setup again at the slow corner. Each session reads the
+# sign-off extraction of its input, which a scratch folder hands to signoff
+# as that folder's final database
 ECO := $(ORFS_ROUTE) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl
+ECO_WORK := $(FLOW_WORK)/eco
+
+define eco_step
+	mkdir -p $(ECO_WORK)/$(2)/results/ihp-sg13g2/dsa_chip/base
+	ln -sfn $(CURDIR)/$(FLOW_RESULTS)/$(3) $(ECO_WORK)/$(2)/results/ihp-sg13g2/dsa_chip/base/6_final.odb
+	signoff run signoff/dsa_chip.toml --only parasitics -D flow=$(ECO_WORK)/$(2) \
+	  --out $(ECO_WORK)/$(2)/signoff -j $(SIGNOFF_CORES)
+	$(ECO) RUN_LOG_NAME_STEM=$(1) ECO_STEP=$(2) ECO_IN=$(3) ECO_OUT=$(4) ECO_ANTENNA_ROUNDS=$(5) \
+	  ECO_PARASITICS=$(CURDIR)/$(ECO_WORK)/$(2)/signoff/parasitics
+endef
 
 $(FLOW_STAMPS)/eco.sha: $(FLOW_STAMPS)/route.done FORCE
-	$(call stamp,$(FLOW_STAMPS)/grt.sha flow/scripts/eco.tcl flow/scripts/corner_libs.tcl)
+	$(call stamp,$(FLOW_STAMPS)/grt.sha flow/scripts/eco.tcl flow/scripts/eco_route.tcl \
+	  flow/scripts/eco_hold_ports.tcl flow/scripts/corner_libs.tcl)
 
 $(FLOW_STAMPS)/eco.done: $(FLOW_STAMPS)/eco.sha $(FLOW_STAMPS)/route.done
-	$(ECO) RUN_LOG_NAME_STEM=5_4_eco_fast_hold ECO_STEP=fast_hold \
-	  ECO_IN=5_3_fillcell.odb ECO_OUT=5_4_eco_fast_hold.odb
-	$(ECO) RUN_LOG_NAME_STEM=5_5_eco_slow_setup ECO_STEP=slow_setup \
-	  ECO_IN=5_4_eco_fast_hold.odb ECO_OUT=5_route.odb
+	$(call eco_step,5_4_eco_slow,slow,5_3_fillcell.odb,5_4_eco_slow.odb,1)
+	$(call eco_step,5_5_eco_fast,fast,5_4_eco_slow.odb,5_5_eco_fast.odb,0)
+	$(call eco_step,5_6_eco_slow_final,slow_final,5_5_eco_fast.odb,5_route.odb,0)
 	touch $@
 
 eco: $(FLOW_STAMPS)/eco.done
 
 # final database, netlist and the streamed layout
-# the eco above is not in the chain yet: its incremental detailed route stops
-# on non-orthogonal wires at the macro pins (DRT-1010, run 010)
-$(FLOW_STAMPS)/final.done: $(FLOW_STAMPS)/route.done
+$(FLOW_STAMPS)/final.done: $(FLOW_STAMPS)/eco.done
 	$(ORFS) do-finish do-gds
 	touch $@
 
