@@ -144,7 +144,10 @@ $(FLOW_STAMPS)/eco.done: $(FLOW_STAMPS)/eco.sha $(FLOW_STAMPS)/route.done
 eco: $(FLOW_STAMPS)/eco.done
 
 # final database, netlist and the streamed layout
-$(FLOW_STAMPS)/final.done: $(FLOW_STAMPS)/eco.done
+# the eco is not in the chain: its first reroute left 121 clock nets open,
+# which the router did not count as violations, and with those nets routed
+# anew its new nets came out longer than the repair assumed (run 012)
+$(FLOW_STAMPS)/final.done: $(FLOW_STAMPS)/route.done
 	$(ORFS) do-finish do-gds
 	touch $@
 

@@ -113,6 +113,13 @@ foreach net [$block getNets] {
     dict set touched $name $net
   }
 }
+# nets under a non-default rule are routed anew too: kept, 121 of them came
+# out of the reroute open, with no router violation counted (run 012)
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getNonDefaultRule] ne "NULL"} {
+    dict set touched [$net getName] $net
+  }
+}
 set destroyed 0
 dict for {name net} $touched {
   set wire [$net getWire]
