@@ -210,13 +210,24 @@ def main():
             check(orient == "R0", f"{name} is {orient}, not R0")
 
     # scan: eight chains from lnk_data[7:0] once the flops are stitched
+    # the hold repair puts buffers and delay cells between a pad and its head
     if scan_flops:
         heads = 0
         for bit in range(SCAN_CHAINS):
             pad = pads.get(f"u_pad_lnk_data_{bit}")
-            net = pad.findITerm("p2c").getNet() if pad is not None else None
-            if net is not None and any(i.getMTerm().getName() == "SCD" for i in net.getITerms()):
-                heads += 1
+            nets = [pad.findITerm("p2c").getNet()] if pad is not None else []
+            found = False
+            for _ in range(16):
+                nets = [net for net in nets if net is not None]
+                if not nets:
+                    break
+                if any(i.getMTerm().getName() == "SCD" for net in nets for i in net.getITerms()):
+                    found = True
+                    break
+                nets = [o.getNet() for net in nets for i in net.getITerms() if i.isInputSignal()
+                        and re.match(r"sg13g2_(buf|dlygate)", i.getInst().getMaster().getName())
+                        for o in i.getInst().getITerms() if o.isOutputSignal()]
+            heads += found
         check(heads == SCAN_CHAINS, f"{heads} scan chains start on lnk_data, not {SCAN_CHAINS}")
         unstitched = [f.getName() for f in scan_flops if f.findITerm("SCD").getNet() is None]
         check(not unstitched, f"{len(unstitched)} scan flops are not stitched")

@@ -137,18 +137,19 @@ print(f"activ and gatpoly fill done at {time.time() - started:.0f} s")
 # shape sizes and spacings follow the platform fill config. Each tile carries
 # half the fill spacing around its shape, so the keep-out is cut by that much.
 # Fill already in the input is kept at the fill spacing.
-# Metal1 to Metal4 keep the kit's fill spacing (0.6 um), 0.45 um from other
+# Metal1 to Metal3 keep the kit's fill spacing (0.6 um), 0.45 um from other
 # metal (MFil.c, 0.42 um) and 0.65 um from metal 10 um wide or more (Mn.f,
 # 0.6 um); the platform's 1.2 and 1.0 um, and then 0.65 um from all metal,
 # left an 800 um Metal2 window over the densest logic under 25% (run 010).
-# Metal5 keeps the platform's spacings, as the tighter ones took it over its
-# 60% global maximum
+# Metal4 keeps 0.65 um from all metal, since 0.45 um took it over its 60%
+# global maximum (M4.k, run 012), and Metal5 the platform's spacings, since
+# the kit's took it over the same maximum (M5.k, run 010)
 wide_space = 0.65
 metals = [
     ("Metal1", 8, 2.0, 5.0, 0.6, 0.45),
     ("Metal2", 10, 5.0, 2.0, 0.6, 0.45),
     ("Metal3", 30, 2.0, 5.0, 0.6, 0.45),
-    ("Metal4", 50, 5.0, 2.0, 0.6, 0.45),
+    ("Metal4", 50, 5.0, 2.0, 0.6, 0.65),
     ("Metal5", 67, 2.0, 5.0, 1.2, 1.0),
     ("TopMetal1", 126, 10.0, 5.0, 3.0, 4.9),
     ("TopMetal2", 134, 5.0, 10.0, 3.0, 4.9),

@@ -11,40 +11,44 @@ cells of logic, eight 512x64 set-buffer SRAMs and two 256x64 erasure bitmaps.
 Control, counters and memory BIST are reached over SPI, and full scan uses
 eight chains on the data pads.
 
-![Routed chip, run 010](runs/010-routed.png)
+![Routed chip, run 012](runs/012-routed.png)
 
-The design is **not signed off**. Run 010 took it from RTL to a GDS with seal
-ring and fill and ran the whole `signoff run` in all four modes at the three
-corners: the function, logic, power, IR and LVS checks pass, and timing,
-electrical limits, clock slew and insertion, antennas, DRC and the top
-routing layer do not yet. Every miss
+The design is **not signed off**. Run 012 took it from the placed netlist to
+a GDS with seal ring and fill and ran the whole `signoff run` in all four
+modes at the three corners: the function, logic, power, IR, LVS and DRC
+checks pass, the clock insertion meets its 3.5 ns, and setup on the BIST
+compare paths, small hold misses at the fast corner, electrical limits,
+clock-pin slew, antennas and the top routing layer do not yet. Every miss
 stands in `signoff/pending` with its figure and cause.
 
 ## Targets and results
 
-Figures are from run 010 (`signoff run` on the routed database, and the
+Figures are from run 012 (`signoff run` on the routed database, and the
 project's own scripts) unless another run is named.
 
 | Target | Specification | Measured | From |
 |---|---|---|---|
-| Core clock setup, slow corner 1.08 V 125 C, 5% OCV | 8.503 ns, slack >= 0 | -1.092 ns in func and bist (188 endpoints, the BIST compare of the macro read registers) | signoff slack |
-| Hold, every corner | slack >= 0 | -1.02 ns slow, -0.40 ns fast (scan links between bank queue entries); -2.23 ns in shift at the scan inputs | signoff slack |
-| Host output hold, fast corner | slack >= 0 | -0.17 ns on 21 of 39 host outputs | signoff slack |
-| Clock insertion from the `clk` pad | <= 3.5 ns | 4.98 ns, rising edge, slow corner, sign-off's maximum-RC parasitics (the gated clocks of the bank queue entries) | `scripts/check_clock.py` |
-| Clock trunk rule | double width, double spacing | 291 trunk nets under the rule and routed at its width | `scripts/check_clock.py` |
+| Core clock setup, slow corner 1.08 V 125 C, 5% OCV | 8.503 ns, slack >= 0 | -1.513 ns in func, bist and capture (685 endpoints, the BIST compare behind a small gate on a long routed wire) | signoff slack |
+| Hold, every corner | slack >= 0 | met at the slow corner; -0.033 ns fast and -0.024 ns typical at the bitmaps' BIST address pins (5 endpoints) | signoff slack |
+| Host output hold, fast corner | slack >= 0 | -0.157 ns on 4 of 39 host outputs | signoff slack |
+| Clock insertion from the `clk` pad | <= 3.5 ns | 3.028 ns, rising edge, slow corner, sign-off's maximum-RC parasitics | `scripts/check_clock.py` |
+| Clock trunk rule | double width, double spacing | 312 trunk nets under the rule and routed at its width | `scripts/check_clock.py` |
+| Clock-pin slew, typical corner | <= 150 ps | 309 ps on 70 of 7,743 clock pins (bank queue 1's gated trees) | signoff clocks |
 | Link rate sustained | >= 99% | 100% | bench `+test=workload` |
 | Pairs lost at the peak workload | 0 | 0 | bench `+test=workload` |
 | Drain, clk cycles per word | <= 4.04 | 4.001 | bench `+test=workload` |
-| Standard cells | about 31,000 | 29,680 logic cells after synthesis (signoff size) | signoff size |
+| Standard cells | about 31,000 | 29,680 logic cells after synthesis, 32,515 with buffers and ties (signoff size) | signoff size |
 | Pads | 89 (71 signal, 18 supply) | 89 | `rtl/dsa_chip.sv` |
-| Utilization over the L-shaped core | 53% | 54.8% routed, cells and macros without fill | `scripts/check_floorplan.py` |
+| Utilization over the L-shaped core | 53% | 54.9% routed, cells and macros without fill | `scripts/check_floorplan.py` |
 | Southeast notch kept clear | no cell, wire or strap | clear | `scripts/check_floorplan.py` |
-| Scan | eight balanced chains | 8 chains of 967 to 968 flops, flushed in simulation of the routed netlist | `scripts/scan_shift_sim.py` |
+| Scan | eight balanced chains | 8 chains of 967 to 968 flops, each starting on a link flop, flushed in simulation of the routed netlist | `scripts/scan_shift_sim.py` |
 | No unknown control output after reset | none | none in 300 cycles (four-state, routed netlist) | `scripts/xprop_sim.py` |
 | BIST on the final netlist | all ten macros pass | passes, with every other bench run, from random and all-ones starts | signoff gatesim |
-| Static IR drop | 2% at 1.25 times the workload power | 0.50% on VDD and 0.47% on VSS at the workload, so 0.63% at 1.25 times | signoff ir |
-| Electromigration | under 70% of half the LEF DC limit | every supply wire and via passes; worst at 96.1% of that budget, a TopMetal1 macro pin shape on VDD | `scripts/check_em.py` |
-| DRC and LVS | clean, no waiver | LVS clean; DRC leaves 1,040 n-well spacing markers at back-to-back macros and one Metal2 density window (see `signoff/pending`) | signoff drc, lvs |
+| Power at the workload | | 59.7 mW (pads 28.2 mW, clock 15.7 mW, macros 0.6 mW) | signoff power |
+| Static IR drop | 2% at 1.25 times the workload power | 0.52% on VDD and 0.49% on VSS at the workload, so 0.64% at 1.25 times | signoff ir |
+| Electromigration | under 70% of half the LEF DC limit | 3 supply wires and vias over, worst 101.7% on a 1 um VDD TopMetal1 segment | `scripts/check_em.py` |
+| DRC and LVS | clean, no waiver | clean, with density, on the GDS remade with Metal4 fill at 0.65 um | signoff drc, lvs |
+| Antennas | none | 105 nets after detailed routing | signoff antenna |
 | Line and branch coverage | 90% | 98.6% and 97.4% | signoff coverage |
 | Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | signoff mutants |
 
@@ -62,23 +66,25 @@ runs/010). Further changes go through the ECO process. Measured in run 010:
 
 ## Open items
 
-- Timing after routing misses setup by 1.09 ns on the BIST compare paths and
-  hold by up to 1.02 ns (2.23 ns in shift at the scan inputs), and 21 host
-  outputs miss hold at the fast corner. The timing ECO
-  (`flow/scripts/eco.tcl`, `make eco`) repaired hold at the fast corner but
-  its incremental detailed route stopped on non-orthogonal wires at the macro
-  pins (DRT-1010), so the final database does not include it.
-- The core clock's insertion from the `clk` pad is 4.98 ns at the slow corner
-  against 3.5 ns, at the gated clocks of the bank queue entries.
-- 91 nets break an antenna ratio after detailed routing; the repair after
-  detailed routing stalled and is switched off.
-- Slew, capacitance and fanout limits, clock-pin slew at the typical corner,
-  and one port-register skew in capture are missed; `signoff/pending` has the
-  figures.
-- DRC finds n-well spacing faults where two banks stand back to back 1.44 um
-  apart, and one 800 um window short of Metal2 density.
+- Setup misses by 1.51 ns on the BIST compare paths at the slow corner: small
+  gates drive routed wires longer than the global routes showed, after the
+  electrical repair on those routes. The timing ECO on the routed database
+  (`make eco`, `flow/scripts/eco.tcl`) repairs them, but is out of the chain:
+  its first reroute left 121 clock nets under the trunk rule open without a
+  router violation, and with those nets routed anew its own new nets came out
+  longer than its repair assumed (run 012).
+- Hold misses by 0.033 ns at the bitmaps' BIST address pins and by 0.157 ns
+  at four host outputs at the fast corner.
+- Slew and capacitance limits (147 pins at the slow corner, led by the enable
+  nets of cloned clock gates) and clock-pin slew at the typical corner (309 ps
+  on 70 pins) are missed.
+- 105 nets break an antenna ratio after detailed routing; the repair round
+  after detailed routing is only in the ECO.
+- Three supply wires and vias exceed the electromigration budget of
+  `scripts/check_em.py`, worst 101.7%.
 - The 71 signal pads' bond-pad connections are TopMetal2 shapes, which the
-  routing check counts as signal nets above Metal5.
+  routing check counts as signal nets above Metal5; the limit, which counts
+  ports, cannot be met by pads on TopMetal2.
 - Four mutants survive the bench: two flops without a reset (track context
   hunting flag, a registered copy of the link-down level) that no port
   sequence found exposes, an output FIFO entry's `hst_last` bit that
@@ -120,16 +126,21 @@ placed netlist (`make xprop-sim`). A run in a fresh clone took about 14
 minutes on 15 cores.
 
 `make signoff` rebuilds the chip from a clean checkout: synthesis, floorplan,
-placement, clock tree, routing, the final database and the GDS with seal ring
-and fill (`make gds`), then the whole `signoff run`, the project's own checks
-of the routed database (`make final-checks`: scan flush, four-state run,
-clock insertion with the sign-off run's slow-corner parasitics, trunk rule,
-floorplan) and the electromigration check (`make em-check`). Its stages took
-about two and a half hours together on 15 cores in run 010, which ran them
-one at a time rather than as one `make signoff`. `make handoff`
-writes the views for integration (GDS, LEF, Liberty at three corners,
-netlist, SPEF, SDC) to `build/handoff/`. `make model` runs the Murphi models (outside CI, about
-six minutes).
+placement, clock tree with its repairs, global routing with electrical and
+antenna repair, detailed routing, the final database and the GDS with seal
+ring and fill (`make gds`), then the whole `signoff run`, the project's own
+checks of the routed database (`make final-checks`: scan flush, four-state
+run, clock insertion with the sign-off run's slow-corner parasitics, trunk
+rule, floorplan) and the electromigration check (`make em-check`). Run 012
+ran it as one `make signoff` from the global route on, about 1 hour 40
+minutes on 15 cores (detailed routing 43 minutes, the sign-off run 26); the
+stages before it took about 40 minutes. Its GDS was then remade with
+`make gds` after a fill change and the sign-off run repeated with `--record`,
+so a `make signoff` from a clean checkout in one go has still not been run. The
+timing ECO on the routed database (`make eco`) is not in that chain (see
+Open items). `make handoff` writes the views for integration (GDS, LEF,
+Liberty at three corners, netlist, SPEF, SDC) to `build/handoff/`.
+`make model` runs the Murphi models (outside CI, about six minutes).
 
 Each flow stage is redone when the content of its inputs changes; results go
 to `build/`, which may be a link to a cache folder.
