@@ -134,11 +134,22 @@ def short_side(box):
     return min(box[2] - box[0], box[3] - box[1])
 
 
+def cross_section(box, x0, y0, x1, y1):
+    # current along a segment crosses a shape over its extent across that
+    # segment: a pad ring's supply rail is sliced by the i/o fillers into
+    # pieces 1 to 5 um long and 18 um wide, and its current runs along them
+    if y0 == y1 and x0 != x1:
+        return box[3] - box[1]
+    if x0 == x1 and y0 != y1:
+        return box[2] - box[0]
+    return short_side(box)
+
+
 def segment_width(wires, layer, x0, y0, x1, y1):
     holders = [box for box, kind in wires.at(layer, x0, y0)
                if box[0] <= x1 <= box[2] and box[1] <= y1 <= box[3]]
     if holders:
-        return max(short_side(box) for box in holders)
+        return max(cross_section(box, x0, y0, x1, y1) for box in holders)
 
     # a segment from a rail into a cell pin crosses several shapes, so each sample
     # point along it must lie in a shape and the narrowest of those is used
@@ -149,7 +160,7 @@ def segment_width(wires, layer, x0, y0, x1, y1):
         boxes = wires.at(layer, x, y)
         if not boxes:
             return None
-        widths.append(max(short_side(box) for box, kind in boxes))
+        widths.append(max(cross_section(box, x0, y0, x1, y1) for box, kind in boxes))
     return min(widths)
 
 
