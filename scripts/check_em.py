@@ -307,9 +307,10 @@ def main():
     nets = ", ".join(os.path.basename(path).split(".")[0] for path in files)
     if over or unmatched:
         fail(f"{over} wires and vias at or over 70% of half the LEF limit, "
-             f"{unmatched} rows not matched to a database shape, worst {100 * worst_all[0]:.1f}% {worst_all[1]}")
+             f"{unmatched} rows not matched to a database shape, worst at {100 * worst_all[0]:.1f}% of that "
+             f"budget, {worst_all[1]}")
     print(f"EM PASS: every wire and via of {nets} under 70% of half the LEF DC limit, "
-          f"worst {100 * worst_all[0]:.1f}% {worst_all[1]}")
+          f"worst at {100 * worst_all[0]:.1f}% of that budget, {worst_all[1]}")
 
 
 if __name__ == "__main__":

@@ -46,7 +46,7 @@ project's own scripts) unless another run is named.
 | BIST on the final netlist | all ten macros pass | passes, with every other bench run, from random and all-ones starts | signoff gatesim |
 | Power at the workload | | 59.7 mW (pads 28.2 mW, clock 15.7 mW, macros 0.6 mW) | signoff power |
 | Static IR drop | 2% at 1.25 times the workload power | 0.52% on VDD and 0.49% on VSS at the workload, so 0.64% at 1.25 times | signoff ir |
-| Electromigration | under 70% of half the LEF DC limit | 3 supply wires and vias over, worst 101.7% on a 1 um VDD TopMetal1 segment | `scripts/check_em.py` |
+| Electromigration | under 70% of half the LEF DC limit | every supply wire and via under, worst at 76.5% of that budget (a cell's Metal1 connection); runs 012 and 013 | `scripts/check_em.py` |
 | DRC and LVS | clean, no waiver | clean, with density, on the GDS remade with Metal4 fill at 0.65 um | signoff drc, lvs |
 | Antennas | none | 105 nets after detailed routing | signoff antenna |
 | Line and branch coverage | 90% | 98.6% and 97.4% | signoff coverage |
@@ -80,8 +80,6 @@ runs/010). Further changes go through the ECO process. Measured in run 010:
   on 70 pins) are missed.
 - 105 nets break an antenna ratio after detailed routing; the repair round
   after detailed routing is only in the ECO.
-- Three supply wires and vias exceed the electromigration budget of
-  `scripts/check_em.py`, worst 101.7%.
 - The 71 signal pads' bond-pad connections are TopMetal2 shapes, which the
   routing check counts as signal nets above Metal5; the limit, which counts
   ports, cannot be met by pads on TopMetal2.
@@ -131,12 +129,10 @@ antenna repair, detailed routing, the final database and the GDS with seal
 ring and fill (`make gds`), then the whole `signoff run`, the project's own
 checks of the routed database (`make final-checks`: scan flush, four-state
 run, clock insertion with the sign-off run's slow-corner parasitics, trunk
-rule, floorplan) and the electromigration check (`make em-check`). Run 012
-ran it as one `make signoff` from the global route on, about 1 hour 40
-minutes on 15 cores (detailed routing 43 minutes, the sign-off run 26); the
-stages before it took about 40 minutes. Its GDS was then remade with
-`make gds` after a fill change and the sign-off run repeated with `--record`,
-so a `make signoff` from a clean checkout in one go has still not been run. The
+rule, floorplan) and the electromigration check (`make em-check`). Run 013
+ran it in a fresh clone with an empty build folder in 1 hour 46 minutes on
+15 cores shared with other work (detailed routing 39 minutes, the sign-off
+run 31), and its databases came out bit for bit equal to run 012's. The
 timing ECO on the routed database (`make eco`) is not in that chain (see
 Open items). `make handoff` writes the views for integration (GDS, LEF,
 Liberty at three corners, netlist, SPEF, SDC) to `build/handoff/`.
