@@ -1,15 +1,18 @@
 # routing
-# timing is repaired after the tree with margin and by eco on the routed
-# database, so global routing does no repair of its own
+# timing is repaired on the global routes in sessions of their own (flow.mk),
+# so the global routing step does no repair
 export PRE_GLOBAL_ROUTE_TCL = $(DSA_ROOT)/flow/scripts/route_layers.tcl
 export SKIP_INCREMENTAL_REPAIR = 1
 
-# antennas are repaired once, after global routing and with a 30% margin on
-# the ratio; a repair after detailed routing stalled for over 20 minutes on
-# one region (run 010)
+# antennas are repaired in the last session on the global routes, with a
+# 50% margin on the ratio. A repair after detailed routing reruns the router
+# from its first pass, and in run 014 the first detailed route held one
+# Metal2 spacing marker beside a trunk net from about its ninth pass on, at
+# a minute a pass, until it was stopped at the 41st of 64. The router now
+# stops after 12 passes, and antennas are not repaired after it
 export MAX_REPAIR_ANTENNAS_ITER_GRT =
-export POST_GLOBAL_ROUTE_TCL = $(DSA_ROOT)/flow/scripts/route_antennas.tcl
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+export DETAILED_ROUTE_END_ITERATION = 12
 
 # finishing
 # plain fill cells only, since the decap cells break metal1 spacing

@@ -95,13 +95,24 @@ $(FLOW_STAMPS)/cts.done: $(FLOW_STAMPS)/cts.sha
 
 cts: $(FLOW_STAMPS)/cts.done
 
-# global routing with antenna repair
+# global routing, then repair on the global routes one corner a session,
+# with the layer capacitances fitted to the sign-off extraction, and antenna
+# repair once no cell moves
+GRT_REPAIR := $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/grt_repair.tcl
+
 $(FLOW_STAMPS)/grt.sha: $(FLOW_STAMPS)/cts.done FORCE
 	$(call stamp,$(FLOW_STAMPS)/cts.sha flow/config_detail.mk flow/scripts/route_layers.tcl \
-	  flow/scripts/route_antennas.tcl)
+	  flow/scripts/grt_repair.tcl flow/scripts/layer_rc.tcl flow/scripts/corner_libs.tcl)
 
 $(FLOW_STAMPS)/grt.done: $(FLOW_STAMPS)/grt.sha
 	$(ORFS) do-5_1_grt
+	mv $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_RESULTS)/5_1_0_grt.odb
+	$(GRT_REPAIR) RUN_LOG_NAME_STEM=5_1_1_slow_setup REPAIR_STEP=slow_setup \
+	  REPAIR_IN=5_1_0_grt.odb REPAIR_OUT=5_1_1_slow_setup.odb
+	$(GRT_REPAIR) RUN_LOG_NAME_STEM=5_1_2_fast_hold REPAIR_STEP=fast_hold \
+	  REPAIR_IN=5_1_1_slow_setup.odb REPAIR_OUT=5_1_2_fast_hold.odb
+	$(GRT_REPAIR) RUN_LOG_NAME_STEM=5_1_3_slow_final REPAIR_STEP=slow_final \
+	  REPAIR_IN=5_1_2_fast_hold.odb REPAIR_OUT=5_1_grt.odb
 	touch $@
 
 grt: $(FLOW_STAMPS)/grt.done

@@ -1,9 +1,13 @@
 # clock gate clones
 # a queue entry's registers span the 784 um channel, and the tree under its
 # one gate took four levels and 1.0 ns (run 011); a gate whose registers
-# span more than 250 um is cloned, up to four times, each clone taking the
-# registers of its stretch, which took the latest register from 3.28 to
-# 2.88 ns with placement parasitics
+# span more than 250 um is cloned, up to four times, which took the latest
+# register from 3.28 to 2.88 ns with placement parasitics. The registers are
+# halved across the wider side of the widest group until each group spans
+# 250 um or there are four: split into four stretches along the channel, the
+# entries of queues 0 and 1, whose registers lie in two channels 470 um
+# apart, kept both channels in every clone's tree, and their leaf nets broke
+# the clock slew limit (run 012)
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 set clone_span 250.0
@@ -19,16 +23,37 @@ foreach inst [$block getInsts] {
     }
   }
   if {[llength $sinks] < 16} continue
-  set xs [lmap sink $sinks {lindex $sink 0}]
-  set ys [lmap sink $sinks {lindex $sink 1}]
-  set width [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) / double($dbu)}]
-  set height [expr {([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
-  set groups [expr {min(4, int(ceil(max($width, $height) / $clone_span)))}]
-  if {$groups < 2} continue
-  set axis [expr {$width >= $height ? 0 : 1}]
-  set sinks [lsort -integer -index $axis $sinks]
-  set size [expr {int(ceil([llength $sinks] / double($groups)))}]
-  for {set group 1} {$group < $groups} {incr group} {
+  set groups [list $sinks]
+  while {[llength $groups] < 4} {
+    set widest -1
+    set widest_span $clone_span
+    for {set index 0} {$index < [llength $groups]} {incr index} {
+      set xs [lmap sink [lindex $groups $index] {lindex $sink 0}]
+      set ys [lmap sink [lindex $groups $index] {lindex $sink 1}]
+      set width [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) / double($dbu)}]
+      set height [expr {([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
+      if {max($width, $height) > $widest_span} {
+        set widest $index
+        set widest_span [expr {max($width, $height)}]
+        set axis [expr {$width >= $height ? 0 : 1}]
+      }
+    }
+    if {$widest < 0} break
+    # halved at the widest gap where a macro lies between, else at the middle
+    set group [lsort -integer -index $axis [lindex $groups $widest]]
+    set half [expr {[llength $group] / 2}]
+    set gap [expr {50.0 * $dbu}]
+    for {set index 1} {$index < [llength $group]} {incr index} {
+      set step [expr {[lindex $group $index $axis] - [lindex $group [expr {$index - 1}] $axis]}]
+      if {$step > $gap} {
+        set gap $step
+        set half $index
+      }
+    }
+    set groups [lreplace $groups $widest $widest [lrange $group 0 [expr {$half - 1}]] [lrange $group $half end]]
+  }
+  if {[llength $groups] < 2} continue
+  for {set group 1} {$group < [llength $groups]} {incr group} {
     set clone [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_clone$group"]
     foreach pin {CLK GATE SCE} {
       [$clone findITerm $pin] connect [[$inst findITerm $pin] getNet]
@@ -36,7 +61,7 @@ foreach inst [$block getInsts] {
     set clone_net [odb::dbNet_create $block "[$net getName]_clone$group"]
     $clone_net setSigType CLOCK
     [$clone findITerm GCLK] connect $clone_net
-    foreach sink [lrange $sinks [expr {$group * $size}] [expr {($group + 1) * $size - 1}]] {
+    foreach sink [lindex $groups $group] {
       set iterm [lindex $sink 2]
       $iterm disconnect
       $iterm connect $clone_net
