@@ -11,44 +11,47 @@ cells of logic, eight 512x64 set-buffer SRAMs and two 256x64 erasure bitmaps.
 Control, counters and memory BIST are reached over SPI, and full scan uses
 eight chains on the data pads.
 
-![Routed chip, run 012](runs/012-routed.png)
+![Routed chip, run 014](runs/014-routed.png)
 
-The design is **not signed off**. Run 012 took it from the placed netlist to
-a GDS with seal ring and fill and ran the whole `signoff run` in all four
-modes at the three corners: the function, logic, power, IR, LVS and DRC
-checks pass, the clock insertion meets its 3.5 ns, and setup on the BIST
-compare paths, small hold misses at the fast corner, electrical limits,
-clock-pin slew, antennas and the top routing layer do not yet. Every miss
-stands in `signoff/pending` with its figure and cause.
+The design is **not signed off**. Run 013 built it from a clean checkout to a
+GDS with seal ring and fill and ran the whole `signoff run` in all four modes
+at the three corners. Run 014 added timing repair on the global routes with
+layer capacitance fitted to the sign-off extraction: the function, logic,
+power, IR and LVS checks pass, the clock insertion meets its 3.5 ns, and the
+remaining misses are one setup path (-0.158 ns), hold at two bitmap BIST
+address pins and four host outputs (under 0.025 ns), slew and capacitance on
+66 pins, clock-pin slew on 2 pins, 98 antenna nets, one Metal2 spacing marker
+left by the router, and the top routing layer. Every miss stands in
+`signoff/pending` with its figure and cause.
 
 ## Targets and results
 
-Figures are from run 012 (`signoff run` on the routed database, and the
+Figures are from run 014 (`signoff run` on the routed database, and the
 project's own scripts) unless another run is named.
 
 | Target | Specification | Measured | From |
 |---|---|---|---|
-| Core clock setup, slow corner 1.08 V 125 C, 5% OCV | 8.503 ns, slack >= 0 | -1.513 ns in func, bist and capture (685 endpoints, the BIST compare behind a small gate on a long routed wire) | signoff slack |
-| Hold, every corner | slack >= 0 | met at the slow corner; -0.033 ns fast and -0.024 ns typical at the bitmaps' BIST address pins (5 endpoints) | signoff slack |
-| Host output hold, fast corner | slack >= 0 | -0.157 ns on 4 of 39 host outputs | signoff slack |
-| Clock insertion from the `clk` pad | <= 3.5 ns | 3.028 ns, rising edge, slow corner, sign-off's maximum-RC parasitics | `scripts/check_clock.py` |
-| Clock trunk rule | double width, double spacing | 312 trunk nets under the rule and routed at its width | `scripts/check_clock.py` |
-| Clock-pin slew, typical corner | <= 150 ps | 309 ps on 70 of 7,743 clock pins (bank queue 1's gated trees) | signoff clocks |
+| Core clock setup, slow corner 1.08 V 125 C, 5% OCV | 8.503 ns, slack >= 0 | -0.158 ns in func, bist and capture (1 endpoint, a BIST compare behind a small gate on a long routed wire); -1.513 ns on 685 endpoints in run 012 | signoff slack |
+| Hold, every corner | slack >= 0 | -0.018 ns fast, -0.015 ns typical and -0.002 ns slow at the bitmap BIST address pins (1 to 2 endpoints) | signoff slack |
+| Host output hold, fast corner | slack >= 0 | -0.024 ns on 4 of 39 host outputs | signoff slack |
+| Clock insertion from the `clk` pad | <= 3.5 ns | 2.739 ns, rising edge, slow corner, sign-off's maximum-RC parasitics | `scripts/check_clock.py` |
+| Clock trunk rule | double width, double spacing | 313 trunk nets under the rule and routed at its width | `scripts/check_clock.py` |
+| Clock-pin slew, typical corner | <= 150 ps | 178 ps on 2 of 7,743 clock pins (one gated tree of bank queue 1) | signoff clocks |
 | Link rate sustained | >= 99% | 100% | bench `+test=workload` |
 | Pairs lost at the peak workload | 0 | 0 | bench `+test=workload` |
 | Drain, clk cycles per word | <= 4.04 | 4.001 | bench `+test=workload` |
 | Standard cells | about 31,000 | 29,680 logic cells after synthesis, 32,515 with buffers and ties (signoff size) | signoff size |
 | Pads | 89 (71 signal, 18 supply) | 89 | `rtl/dsa_chip.sv` |
-| Utilization over the L-shaped core | 53% | 54.9% routed, cells and macros without fill | `scripts/check_floorplan.py` |
+| Utilization over the L-shaped core | 53% | 55.4% routed, cells and macros without fill | `scripts/check_floorplan.py` |
 | Southeast notch kept clear | no cell, wire or strap | clear | `scripts/check_floorplan.py` |
 | Scan | eight balanced chains | 8 chains of 967 to 968 flops, each starting on a link flop, flushed in simulation of the routed netlist | `scripts/scan_shift_sim.py` |
 | No unknown control output after reset | none | none in 300 cycles (four-state, routed netlist) | `scripts/xprop_sim.py` |
 | BIST on the final netlist | all ten macros pass | passes, with every other bench run, from random and all-ones starts | signoff gatesim |
-| Power at the workload | | 59.7 mW (pads 28.2 mW, clock 15.7 mW, macros 0.6 mW) | signoff power |
-| Static IR drop | 2% at 1.25 times the workload power | 0.52% on VDD and 0.49% on VSS at the workload, so 0.64% at 1.25 times | signoff ir |
-| Electromigration | under 70% of half the LEF DC limit | every supply wire and via under, worst at 76.5% of that budget (a cell's Metal1 connection); runs 012 and 013 | `scripts/check_em.py` |
-| DRC and LVS | clean, no waiver | clean, with density, on the GDS remade with Metal4 fill at 0.65 um | signoff drc, lvs |
-| Antennas | none | 105 nets after detailed routing | signoff antenna |
+| Power at the workload | | 60.0 mW (pads 28.2 mW, macros 0.6 mW) | signoff power |
+| Static IR drop | 2% at 1.25 times the workload power | 0.52% on VDD and 0.49% on VSS at the workload, so 0.65% at 1.25 times | signoff ir |
+| Electromigration | under 70% of half the LEF DC limit | every supply wire and via under, worst at 76.7% of that budget (a cell's Metal1 connection) | `scripts/check_em.py` |
+| DRC and LVS | clean, no waiver | LVS clean; DRC with density clean but for one M2.b marker, the router's last (run 013: clean) | signoff drc, lvs |
+| Antennas | none | 98 nets after detailed routing | signoff antenna |
 | Line and branch coverage | 90% | 98.6% and 97.4% | signoff coverage |
 | Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | signoff mutants |
 
@@ -66,20 +69,22 @@ runs/010). Further changes go through the ECO process. Measured in run 010:
 
 ## Open items
 
-- Setup misses by 1.51 ns on the BIST compare paths at the slow corner: small
-  gates drive routed wires longer than the global routes showed, after the
-  electrical repair on those routes. The timing ECO on the routed database
-  (`make eco`, `flow/scripts/eco.tcl`) repairs them, but is out of the chain:
-  its first reroute left 121 clock nets under the trunk rule open without a
-  router violation, and with those nets routed anew its own new nets came out
-  longer than its repair assumed (run 012).
-- Hold misses by 0.033 ns at the bitmaps' BIST address pins and by 0.157 ns
-  at four host outputs at the fast corner.
-- Slew and capacitance limits (147 pins at the slow corner, led by the enable
-  nets of cloned clock gates) and clock-pin slew at the typical corner (309 ps
-  on 70 pins) are missed.
-- 105 nets break an antenna ratio after detailed routing; the repair round
-  after detailed routing is only in the ECO.
+- Setup misses by 0.158 ns on one BIST compare path at the slow corner: an
+  `sg13g2_inv_1` drives 335 fF of routed wire, and the launching read
+  register is clocked late behind a capture gate clone. The timing ECO on
+  the routed database (`make eco`, `flow/scripts/eco.tcl`) is out of the
+  chain: its first reroute left 121 clock nets under the trunk rule open
+  without a router violation, and with those nets routed anew its own new
+  nets came out longer than its repair assumed (run 012).
+- Hold misses by up to 0.018 ns at the bitmap BIST address pins and by
+  0.024 ns at four host outputs at the fast corner.
+- Slew at the banks' write data pins (55 pins at the slow corner), load on 11
+  pins and clock-pin slew on 2 pins at the typical corner are over their
+  limits.
+- 98 nets break an antenna ratio after detailed routing; the flow repairs
+  antennas only on the global routes.
+- The detailed router leaves one Metal2 spacing marker beside a clock trunk
+  net, which DRC also reports (M2.b).
 - The 71 signal pads' bond-pad connections are TopMetal2 shapes, which the
   routing check counts as signal nets above Metal5; the limit, which counts
   ports, cannot be met by pads on TopMetal2.
