@@ -28,4 +28,5 @@ signoff: gds
 	exit $$status
 
 -include flow/flow.mk
+-include flow/handoff.mk
 -include model/model.mk

@@ -644,12 +644,19 @@ current. It has not been run.
 Floorplan
 ---------
 
-The die is 3160.32 x 2933.28 um with the pad ring, bond pads and seal ring
-offset. The core is an L with a bounding box of 2400 x 2169.72 um (574 rows).
-The southeast notch, 990.72 x 1050.84 um, holds no cell, signal wire or core
-strap, and is reserved for the next revision's temperature sensor and
-bandgap. The figures come from runs/007, which derived the outline from the
-synthesized area at a queue depth of 4.
+The die is 3214.56 x 2971.08 um with the pad ring, bond pads and seal ring
+offset. The core is an L with a bounding box of 2454.24 x 2207.52 um (584
+rows). The southeast notch, 990.72 x 1050.84 um, holds no cell, signal wire
+or core strap, and is reserved for the next revision's temperature sensor
+and bandgap.
+
+The outline is derived from the routed cell area at RTL freeze. Run 014
+routed 919,492 um² of standard cells beside 1,387,180 um² of macros, which
+is 55.4% of the earlier L of 4,166,240 um² (2400 x 2169.72 um less the same
+notch). At 53% those 2,306,673 um² need an L of 4,352,200 um². The core
+grows by 54.24 um (113 sites) in width and 37.8 um (10 rows) in height,
+which gives an L of 4,376,696 um² and 52.7% at run 014's cell area, with
+room for the cells that the closure repairs add.
 
 .. list-table::
    :header-rows: 1
@@ -657,34 +664,40 @@ synthesized area at a queue depth of 4.
    * - Area
      - Value
    * - L, without the notch
-     - 4.17 mm²
+     - 4.38 mm²
    * - Notch
-     - 1.04 mm², 20.0% of the bounding box
+     - 1.04 mm², 19.2% of the bounding box
    * - Macros (eight 784.48 x 191.34 um, two 784.48 x 118.78 um)
-     - 1.39 mm², 33% of the L
-   * - Standard cells after synthesis, without ABC buffers
-     - 0.59 mm² (runs/007)
-   * - Expected with scan flip-flops and 17% for the tree and repairs
-     - 0.82 mm², giving 53%
-   * - Standard cells placed with scan, before the tree (runs/009)
-     - 0.76 mm², 51.6%
+     - 1.39 mm², 31.7% of the L
+   * - Standard cells routed in run 014, without fill
+     - 0.92 mm², 52.7% with the macros
+   * - Die
+     - 9.55 mm²
 
 Utilization counts standard cells and macros over the L's own area. The
-width is set by the 31 north pads, and the notch was made 75 um taller than
-the first sketch so that stack S gets 140 um pin channels.
+width was first set by the 31 north pads, and the notch was made 75 um
+taller than the first sketch so that stack S gets 140 um pin channels
+(runs/007). The added room goes where run 014's layout picture and
+congestion map showed the bank buses and the drain crowding the inner
+corner. The notch and stack N keep their size and move east with the
+core's east edge, so that the corridor between stack S and the notch
+widens from 615 to 669 um, and a 70 um gap opens between ``u_emap1`` and
+stack N for the wires from the north arm to the corner. The added height
+goes to stack N, whose two pin channels grow from 122 to 141 um, and to the
+north arm above the corridor.
 
 Macros
 ~~~~~~
 
 - Stack S holds ``u_bank0`` to ``u_bank3`` in the west arm, against the west
   edge of the core, in R0 and MX in turn so that each pair of macros faces a
-  shared 140 um pin channel. The 611 um between the stack and the notch form
+  shared 140 um pin channel. The 669 um between the stack and the notch form
   one corridor from the channel mouths to the inner corner. The first sketch
   left a 150 um corridor with logic on both sides of the stack, and global
   routing overflowed where nets from the upper channel crossed the macros
   (runs/003 to runs/005).
 - Stack N holds ``u_bank4`` to ``u_bank7`` in the north arm above the notch,
-  with 127 um channels opening west toward the inner corner.
+  with 141 um channels opening west toward the inner corner.
 - ``u_emap0`` and ``u_emap1`` lie side by side along the north edge with their
   pins down, toward the drain.
 

@@ -43,11 +43,12 @@ export SYNTH_HIERARCHICAL = 0
 export REMOVE_ABC_BUFFERS = 1
 
 # floorplan
-# an l of 4166k um2: 2400 x 2169.72 less a 990.72 x 1050.84 notch (see the
-# floorplan records in runs/); the core starts on the row and site grid
-export DIE_AREA = 0 0 3160.32 2933.28
-export CORE_AREA = 380.16 381.78 2780.16 2551.50
-export DSA_NOTCH_AREA = 1789.44 381.78 2780.16 1432.62
+# an l of 4377k um2 for 53% of the routed cells and macros: 2454.24 x 2207.52
+# less a 990.72 x 1050.84 notch (doc/plan.rst, Floorplan); the core starts on
+# the row and site grid
+export DIE_AREA = 0 0 3214.56 2971.08
+export CORE_AREA = 380.16 381.78 2834.40 2589.30
+export DSA_NOTCH_AREA = 1843.68 381.78 2834.40 1432.62
 export FOOTPRINT_TCL = $(DSA_ROOT)/flow/scripts/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(DSA_ROOT)/flow/scripts/scan_replace.tcl
 export MAKE_TRACKS = $(DSA_ROOT)/flow/scripts/tracks.tcl

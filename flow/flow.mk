@@ -175,21 +175,6 @@ $(FLOW_STAMPS)/gds.done: $(FLOW_STAMPS)/gds.sha
 
 gds: $(FLOW_STAMPS)/gds.done
 
-# hand-off views: the finished GDS, LEF, Liberty at three corners, netlist,
-# SPEF from the flow's extraction at nominal RC, and the SDC of each mode
-HANDOFF := build/handoff
-
-handoff: $(FLOW_STAMPS)/gds.done
-	mkdir -p $(HANDOFF)
-	for corner in slow typ fast; do \
-	  HANDOFF_CORNER=$$corner HANDOFF_ODB=$(FLOW_FINAL) HANDOFF_SPEF=$(FLOW_RESULTS)/6_final.spef \
-	  HANDOFF_DIR=$(HANDOFF) openroad -no_splash -threads 4 -exit flow/scripts/handoff.tcl \
-	    > $(HANDOFF)/$$corner.log 2>&1 || exit 1; \
-	done
-	cp $(FLOW_GDS) $(HANDOFF)/dsa_chip.gds
-	cp $(FLOW_RESULTS)/6_final.spef $(HANDOFF)/dsa_chip.spef
-	cp flow/sdc/dsa_chip.sdc flow/sdc/func.sdc flow/sdc/bist.sdc flow/sdc/shift.sdc flow/sdc/capture.sdc $(HANDOFF)/
-
 # the project's own checks of the final database, after the sign-off run,
 # whose slow-corner parasitics time the clock insertion
 final-checks: $(FLOW_STAMPS)/final.done

@@ -12,7 +12,12 @@ except ImportError:
     os.execvp("openroad", ["openroad", "-python", "-exit", "-no_splash", *sys.argv])
 
 UTILIZATION_TARGET = 53.0
-UTILIZATION_BAND = (45.0, 58.0)
+UTILIZATION_BAND = (52.0, 54.0)
+# a placed database has no clock tree and no repair buffers yet; they
+# raised the cells and macros by a factor of 1.078 from placement to the
+# routed database in run 014, so a placed database is held to the band
+# divided by that
+PLACED_GROWTH = 1.078
 NOTCH_SHARE = (0.18, 0.22)
 SIGNAL_LAYERS = {"Metal1", "Metal2", "Metal3", "Metal4", "Metal5"}
 SCAN_CHAINS = 8
@@ -104,8 +109,14 @@ def main():
             cell_area += (box[2] - box[0]) * (box[3] - box[1])
         check(not inside(box, notch), f"{name} lies in the notch")
     utilization = 100.0 * cell_area / l_area
-    check(UTILIZATION_BAND[0] <= utilization <= UTILIZATION_BAND[1],
-          f"utilization over the l is {utilization:.1f}%, outside {UTILIZATION_BAND}")
+    routed = any(net.getWire() is not None for net in block.getNets() if net.getSigType() == "SIGNAL")
+    if routed:
+        band = UTILIZATION_BAND
+    else:
+        band = tuple(round(limit / PLACED_GROWTH, 1) for limit in UTILIZATION_BAND)
+    check(band[0] <= utilization <= band[1],
+          f"utilization over the l is {utilization:.1f}%, outside {band} for a "
+          f"{'routed' if routed else 'placed'} database")
 
     # no signal wire anywhere in the notch, no supply wire more than half a
     # rail into it (the rail on its top edge also feeds the row above)
@@ -238,7 +249,7 @@ def main():
     print(f"core {core[2] - core[0]:.2f} x {core[3] - core[1]:.2f} um, notch {notch[2] - notch[0]:.2f} x "
           f"{notch[3] - notch[1]:.2f} um ({100 * share:.1f}%), l {l_area:.0f} um2")
     print(f"cells and macros {cell_area:.0f} um2, utilization over the l {utilization:.1f}% "
-          f"(target {UTILIZATION_TARGET}%)")
+          f"({'routed' if routed else 'placed'}, band {band[0]}% to {band[1]}%, target {UTILIZATION_TARGET}%)")
     print(f"pads: " + ", ".join(f"{e} {len(edges.get(e, []))}" for e in "nesw") + f"; {scan_note}")
     for message in failures:
         print(f"FAIL {message}")

@@ -115,3 +115,10 @@ max = 0
 [[goal]]
 figure = "bench_drain_cycles_per_word"
 max = 4.04
+
+# outline at RTL freeze: the L at 53% utilization (cells and macros over the
+# L, one point either side) inside the fixed pad ring
+[[goal]]
+figure = "die_area_um2"
+min = 9.38e6
+max = 9.79e6
