@@ -4,11 +4,62 @@ Integration notes
 krems-DSA is a complete chip with its own pad ring. It sits between the read
 channel, which drives the link, and the host controller, which takes the
 assembled sub data sets and runs the chip over SPI. The ports and registers
-are specified in the Interface, and the pad order in the Plan (section
-Floorplan).
+are specified in the Interface. Measured figures below come from run 014, the
+latest routed database, unless another run is named. Figures that rest on the
+SRAMs' abstract views or on their typical-only power data are marked as
+estimates.
 
-Supplies and pads
------------------
+Die and pad ring
+----------------
+
+The die is 3214.56 x 2971.08 um, with seal ring and metal fill. The core is an
+L whose bounding box is 2454.24 x 2207.52 um, from (380.16, 381.78) to
+(2834.40, 2589.30) um. The southeast notch of the L, from (1843.68, 381.78) to
+(2834.40, 1432.62) um, holds no cell, wire or strap and is reserved for the
+next revision's temperature sensor and bandgap. The L covers 4.38 mm². This
+outline is the one that the flow sets from run 015 on. Run 014, which gives
+the measured figures and coordinates below, had a die of 3160.32 x 2933.28 um
+with the same pad order.
+
+Each pad cell is 80 um wide and 180 um deep, and its 70 x 70 um bond pad on
+TopMetal2 lies between 70 um and 140 um from the die edge. The signal pads are
+3.3 V CMOS (``sg13g2_IOPadIn``, ``sg13g2_IOPadOut16mA`` for the host bus and
+``hst_clk``, ``sg13g2_IOPadOut4mA`` for ``spi_miso`` and ``irq``). Pads of
+each edge are spread evenly over their span, in this order:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pads, in order
+     - Count
+   * - West, south to north
+     - IOVSS, VSS, ``lnk_valid``, ``lnk_track[0]`` to ``[3]``,
+       ``lnk_data[0]`` to ``[4]``, ``lnk_clk``, ``lnk_data[5]`` to ``[15]``,
+       VDD, IOVDD
+     - 22 signal, 4 supply
+   * - North, west to east
+     - IOVDD, ``hst_data[0]`` to ``[12]``, VDD, ``hst_data[13]`` to ``[15]``,
+       ``hst_erase[0]``, ``hst_erase[1]``, ``hst_valid``, ``hst_ready``,
+       ``hst_clk``, ``hst_last``, ``hst_erase[2]``, ``hst_erase[3]``,
+       ``hst_data[16]`` to ``[18]``, VSS, IOVSS
+     - 27 signal, 4 supply
+   * - East, south to north
+     - IOVSS and IOVDD beside the notch, VDD and VSS at the height of the
+       notch's top edge, then ``hst_data[31]`` to ``[19]`` above the notch
+     - 13 signal, 4 supply
+   * - South, west to east
+     - IOVDD, ``spi_sclk``, ``spi_cs_n``, ``spi_mosi``, ``spi_miso``, ``irq``,
+       IOVSS, ``test_mode``, ``scan_en``, ``rst_n``, ``clk``, then VDD, VDD,
+       VSS, VSS from the notch's western corner eastwards
+     - 9 signal, 6 supply
+
+The host bus runs clockwise from ``hst_data[0]`` on the north edge to
+``hst_data[31]`` on the east edge, with ``hst_clk`` and ``hst_ready`` in its
+middle. The bond pad centres of the present outline are in the LEF view.
+
+Supplies
+--------
 
 .. list-table::
    :header-rows: 1
@@ -18,20 +69,25 @@ Supplies and pads
      - Nominal
      - Timing corners
    * - Core VDD and VSS
-     - five of each
+     - five of each, one on each edge and a second pair on the south edge
      - 1.2 V
      - 1.08 V to 1.32 V
    * - IOVDD and IOVSS
-     - four of each
+     - four of each, one on each edge
      - 3.3 V
      - 3.0 V to 3.6 V
 
-All supply pads must be bonded. There is at least one core VDD and VSS pad
-on every edge, and the core supply pads of the south and east edges sit next
-to the notch, nearest the inner corner of the L where the current
-converges. The signal pads are
-3.3 V CMOS. ``test_mode`` and ``scan_en`` must be tied low on the board for
-functional use.
+All supply pads must be bonded. The core supply pads of the south and east
+edges sit at the notch, nearest the inner corner of the L, where the current
+from both arms converges. ``test_mode`` and ``scan_en`` must be tied low on
+the board for functional use.
+
+At the peak workload (``+test=workload``, full link rate, every pair rewritten
+once, the drain running) the chip takes 60.0 mW at the typical corner, of
+which 28.2 mW in the pads with 10 pF board loads and 0.6 mW in the SRAMs, and
+the core supply carries 31.9 mW, about 26.6 mA (run 014, estimates). The
+static IR drop at that power, and the electromigration check of the core
+grid, are in the section Power grid.
 
 Clocks
 ------
@@ -64,16 +120,17 @@ Clocks
 ``lnk_clk`` and ``spi_sclk`` have no phase relation to ``clk``. The SPI
 budgets are input and output delays of 20 ns against ``spi_sclk``, and the
 chip launches ``spi_miso`` on the rising edge after the one at which the
-master sampled the previous bit.
+master sampled the previous bit. The clock insertion from the ``clk`` pin is
+2.739 ns at the slow corner (run 014).
 
 Reset and bring-up
 ------------------
 
 ``rst_n`` may be asserted at any time, and it should be held low until the
-supplies and ``clk`` are stable. The core works from the second rising ``clk``
-edge after ``rst_n`` rises. An SPI transfer must start (``spi_cs_n`` falling)
-after ``rst_n`` has risen. A read while ``rst_n`` is low returns
-``0xFFFFFFFF``.
+supplies and ``clk`` are stable. Each clock domain leaves reset at its second
+rising clock edge after ``rst_n`` rises, through its own synchronizer. An SPI
+transfer must start (``spi_cs_n`` falling) after ``rst_n`` has risen. A read
+while ``rst_n`` is low returns ``0xFFFFFFFF``.
 
 ``CTRL`` resets to 0, so the datapath runs as soon as ``rst_n`` is released
 and checks link traffic against the reset configuration. Either the read
@@ -119,28 +176,6 @@ Otherwise the close timer closes each sub data set, which leaves the drain
 only 0.48 us of margin at the full link rate (Plan, section Budgets). A
 ``CLOSE_TIMER`` above about 1,150 cycles removes that margin.
 
-Memory BIST
------------
-
-With ``CORE_RESET`` and ``LINK_RESET`` set, write ``BIST_CTRL`` = 1 (``A0 00
-00 00 00 01``). The test runs on one macro after another for about 392 us at
-117.6 MHz, with ``BIST_STATUS.BUSY`` set. At the end ``DONE`` and
-``IRQ_STATUS.BIST_DONE`` are set, and ``BIST_STATUS`` bits 17 to 8 hold the
-ten pass flags, all ones (``0x3FF``) for a good part. A start at any other
-time sets ``REJECTED``. BIST overwrites every row, and the datapath stays in
-reset until ``CTRL`` is written with ``CORE_RESET`` cleared. Writing
-``IRQ_STATUS`` = 8 (``86 00 00 00 00 08``) clears ``BIST_DONE``.
-
-Test mode
----------
-
-With ``test_mode`` at 1 the chip is in scan test. ``clk`` drives all
-flip-flops (25 MHz in shift, 117.6 MHz in capture), ``rst_n`` drives the
-resets directly, ``scan_en`` selects shift, ``lnk_data[7:0]`` are the inputs of
-the eight chains and ``hst_data[7:0]`` their outputs. The other pins keep
-their pads but have no test function. The test program gets the chain
-description and the exception endpoints to mask from the scan insertion.
-
 Host port
 ---------
 
@@ -160,9 +195,10 @@ forwarded ``hst_clk``:
      - Changes from 0 ns to 8 ns after a rising ``hst_clk`` edge
 
 The host's own setup and the skew between the ``hst_clk`` trace and the bus
-traces must fit in these budgets, so the traces should be matched. The chip
-has about 1 ns of slack on ``hst_ready`` by estimate, and none of it is
-available to the board.
+traces must fit in these budgets, so the traces should be matched. Four host
+outputs miss the 0 ns hold by up to 0.024 ns at the fast corner (run 014).
+Until that is repaired, the bus traces should be at least that much slower
+than the ``hst_clk`` trace.
 
 With ``hst_ready`` high the port sends one 64-bit word every four ``clk``
 cycles (235 MB/s), and a sub data set takes 65.3 us. At the full link rate the
@@ -172,28 +208,286 @@ close timer closes the sets. A longer pause drops the first headers of a
 later sub data set as overruns (``CNT_OVERRUN`` and ``IRQ_STATUS.OVERRUN``),
 and the chip recovers by itself.
 
-Hand-off views
---------------
+Memory BIST
+-----------
+
+With ``CORE_RESET`` and ``LINK_RESET`` set, write ``BIST_CTRL`` = 1 (``A0 00
+00 00 00 01``). March C- runs through the BIST ports of one macro after
+another, one operation a cycle, 46,080 cycles (392 us at 117.6 MHz), with
+``BIST_STATUS.BUSY`` set. At the end ``DONE`` and ``IRQ_STATUS.BIST_DONE`` are
+set, and ``BIST_STATUS`` bits 17 to 8 hold the ten pass flags, all ones
+(``0x3FF``) for a good part. The testbench finds ``DONE`` within 46,436
+cycles of the start. A start at any other time sets ``REJECTED``. BIST
+overwrites every row, and the datapath stays in reset until ``CTRL`` is
+written with ``CORE_RESET`` cleared. Writing ``IRQ_STATUS`` = 8 (``86 00 00 00
+00 08``) clears ``BIST_DONE``.
+
+Test mode
+---------
+
+``test_mode`` at 1 selects scan test. ``clk`` then clocks every flip-flop
+(25 MHz in shift, 117.6 MHz in capture, where the host flip-flops keep ``clk``
+divided by two), ``rst_n`` drives the resets directly, and ``scan_en`` selects
+shift. ``lnk_data[7:0]`` are the inputs and ``hst_data[7:0]`` the outputs of
+the eight chains, which hold 967 or 968 flip-flops each (run 014). The other
+pins keep their pads but have no test function. Mode entry, the pattern
+timing and the pins that the tester holds or leaves unstrobed are described
+in Production test (sections Mode entry and Held pins and masks). The timing
+exceptions that concern the test program are listed below.
+
+Timing exceptions
+-----------------
+
+The constraints of the four modes share one file, in which each mode sets
+``dsa_mode`` and takes its own branches. A path between ``link_clk`` or
+``spi_clk`` and ``core_clk`` is bounded rather than cut. In capture every
+flip-flop runs on ``clk``, so a path that ``func`` or ``bist`` bounds loosely
+is an ordinary path at 8.503 ns there, and capture times it without the
+exception. Every flip-flop is a scan flip-flop, so an endpoint on a flip-flop
+can be masked by the test program. An endpoint on an output pad is not part
+of a chain, and the test program can only leave that pin uncompared.
 
 .. list-table::
    :header-rows: 1
 
-   * - View
-     - Content
-   * - GDS
-     - Full chip with seal ring and fill
-   * - LEF
-     - Abstract of the die with its pads
-   * - Liberty
-     - Timing at the pins, slow, typical and fast corners
-   * - Netlist
-     - Final Verilog netlist with scan
-   * - SPEF
-     - Parasitics at the maximum, nominal and minimum RC corners
-   * - SDC
-     - One file for each mode: ``func``, ``bist``, ``shift`` and ``capture``
+   * - Exception
+     - Modes
+     - Reason
+     - Proof or assertion
+     - Production test
+   * - ``set_disable_timing -from A1 -to X`` on the host clock multiplexer
+     - ``func``, ``bist``, ``capture``
+     - Outside shift ``clk`` reaches the host clock only through the divider.
+       The case analysis already holds the select, but clock tracing ignores
+       it and would see two clocks on the host flip-flops
+     - A clock arc, not a data path. The select is held by the case analysis
+       on ``test_mode`` and ``scan_en``
+     - Nothing to mask. Capture uses the same setting
+   * - ``set_disable_timing -from A1 -to X`` on the link and SPI clock
+       multiplexers
+     - ``func``, ``bist``
+     - Outside test mode ``clk`` never passes these multiplexers, for the
+       same tracing reason
+     - A clock arc, held by ``test_mode`` = 0
+     - Nothing to mask. Capture times the ``clk`` arcs
+   * - ``set_case_analysis`` on ``test_mode`` and ``scan_en``
+     - all four
+     - Both pins are static in each mode and select the clock multiplexers,
+       the reset bypass, the scan outputs and the scan inputs
+     - No mode times a change of either pin. The scan flush of the routed
+       netlist holds ``scan_en`` through each shift, and no testbench
+       assertion covers a change
+     - ``scan_en`` must change only with ``clk`` stopped, and ``test_mode``
+       only between modes
+   * - ``set_case_analysis`` on the BIST enable register
+       (``u_core.u_bist.bist_en*/Q``)
+     - ``func`` (0), ``bist`` (1)
+     - The register changes only with every memory enable low, so each
+       setting is timed as a mode of its own
+     - A false path inside ``core_clk``. The assertion in ``dsa_bist`` that
+       ``A_BIST_EN`` changes only with the BIST memory enables low in the
+       cycle before and after runs in every testbench run, and
+       ``+test=spi_bist`` runs a whole BIST. The functional enables are low
+       because a start needs ``CORE_RESET`` and ``LINK_RESET``, which the same
+       test exercises, and no assertion checks them
+     - Nothing to mask. Capture times the register's paths at 8.503 ns, and
+       the registers beside the macros are masked in any case
+   * - ``set_max_delay 8.0 -from`` ``spi_cs_n`` and ``spi_mosi``,
+       ``set_false_path -hold`` from them
+     - ``capture``
+     - The tester holds the SPI inputs through capture, so they get a bound
+       instead of a clocked budget
+     - No clock starts these paths. The sign-off configuration lists
+       ``spi_mosi`` in capture as a crossing held by the tester, which is
+       not verified
+     - Nothing to mask while the tester holds the pins. The endpoints are
+       scan flip-flops
+   * - ``set_max_delay 17.0 -to spi_miso``, ``set_false_path -hold`` to it
+     - ``capture``
+     - Bounded like ``irq``. One host period covers the 4 mA pad's 9.7 ns
+       into 10 pF
+     - No clock ends these paths
+     - An output pad, not maskable in a chain. The program leaves
+       ``spi_miso`` uncompared in capture cycles
+   * - ``set_max_delay 17.0 -to irq``, ``set_false_path -hold`` to it
+     - ``func``, ``bist``, ``capture``
+     - ``irq`` is a level that the host reads without a clock. One host
+       period covers the 4 mA pad's 9.7 ns into 10 pF
+     - No clock ends these paths
+     - An output pad, not maskable in a chain. The program leaves ``irq``
+       uncompared in capture cycles
+   * - ``set_max_delay`` (8 ns past the pin, 18 ns in shift)
+       ``-ignore_clock_latency -from rst_n``
+     - all four
+     - ``rst_n`` is asserted asynchronously and released through a
+       synchronizer in each domain, or straight to every flip-flop in test
+       mode
+     - A bound, not a cut
+     - ``rst_n`` must be held high through shift and capture, and pulsed only
+       with ``clk`` stopped
+   * - ``set_false_path -hold -from rst_n``
+     - all four
+     - No removal check on an asynchronous reset
+     - A false path inside ``core_clk``, since ``rst_n`` is timed against it.
+       In ``func`` and ``bist`` the release passes ``dsa_reset_sync``, whose
+       second stage absorbs a removal miss at the first. Sign-off found these
+       synchronizers in place (structure only). In shift and capture
+       ``rst_n`` reaches every flip-flop directly, and only the tester's
+       protocol covers it. No testbench assertion covers either case
+     - Not maskable, since it starts at a pin. The tester releases ``rst_n``
+       only with ``clk`` stopped
+   * - ``set_max_delay 8.0 -ignore_clock_latency`` between ``link_clk`` and
+       ``core_clk`` both ways, ``set_false_path -hold`` both ways
+     - ``func``, ``bist``
+     - The link FIFO's Gray pointers and its overflow toggle pass
+       ``dsa_sync``, and the link reset passes ``dsa_reset_sync``. A FIFO word
+       is read two core cycles after its pointer, and the bound keeps pointer
+       bits and words within one cycle of either clock
+     - Between asynchronous clocks. The sign-off configuration lists the
+       synchronizers and the qualified FIFO words, which sign-off found in
+       place (structure only, Gray coding and data stability left to the
+       testbench). The assertion in ``dsa_link_fifo`` holds an offered word
+       until it is taken
+     - Nothing to mask. In capture these are ordinary paths on ``clk``, timed
+       at 8.503 ns
+   * - ``set_max_delay 8.0 -ignore_clock_latency`` between ``spi_clk`` and
+       ``core_clk`` both ways, ``set_false_path -hold`` both ways
+     - ``func``, ``bist``
+     - The SPI request and answer toggles pass ``dsa_sync``, and the address,
+       data and snapshot that they qualify are held until the other side has
+       taken them
+     - Between asynchronous clocks. The sign-off configuration lists the
+       toggles and the qualified words, found in place (structure only)
+     - Nothing to mask. In capture these are ordinary paths on ``clk``
+   * - ``set_false_path -from test_mode``, ``set_false_path -hold -from
+       scan_en``, ``set_false_path -setup -through`` the scan output
+       multiplexers
+     - the flow's own mode only
+     - The flow buffers these nets without timing their switching, and skips
+       the scan outputs' setup against the host clock
+     - In no sign-off or hand-off mode. Shift times the scan outputs, and
+       every mode holds both pins by case analysis
+     - Not in a test mode
 
-Make builds the views from the final routed database into ``build/``, and
-they are not kept in the repository. The IR drop and electromigration reports
-at the peak workload and the scan and BIST description go with them. The
-Makefile has no target for the views yet, so none has been built.
+The ``capture`` constraints thus hold exceptions on the SPI pins, ``irq`` and
+``rst_n``, all of them at the pins.
+
+Power grid
+----------
+
+A core ring of TopMetal1 and TopMetal2 runs round the bounding box of the L
+and is fed at the five VDD and five VSS pads. TopMetal1 and TopMetal2 straps
+at a 75.6 um pitch cover the core outside the notch, Metal1 rails run in the
+rows, and Metal5 straps at a 24 um pitch cross each macro's Metal4 supply
+pins. IOVDD and IOVSS feed only the pad ring.
+
+Sign-off analyses the static drop of VDD and VSS at the workload's power, with
+ideal supplies at the pads and without the pads' own current. A static drop
+scales linearly with current, so the limit of 2% at 1.25 times the workload
+power is 1.6% at the workload itself. The drops of run 014 are estimates,
+because the analysis stops at the SRAMs' abstract pins and takes their
+current from the typical Liberty:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Worst drop at the workload
+     - At 1.25 times the workload power
+     - Limit at 1.25 times
+   * - VDD
+     - 6.28 mV (0.52%)
+     - 7.85 mV (0.65%)
+     - 2%
+   * - VSS
+     - 5.84 mV (0.49%)
+     - 7.30 mV (0.61%)
+     - 2%
+
+Both worst points lie in the logic west of the inner corner of the L, at
+(1249.9, 1587.6) um on VDD and (1087.2, 1583.8) um on VSS, and the SRAMs' VDD
+pins sit 2.9 mV to 4.8 mV below VDD (run 014, estimates).
+
+Every supply wire and via, the pad connections included, must carry less than
+70% of half the technology LEF's DC current limit. In run 014 the worst is at
+76.7% of that budget, a cell's Metal1 connection to a VSS rail. The worst
+inside the pad ring is at 21.6%, a TopMetal1 connection from the core ring
+into the pad ring near the northeast corner, and no via exceeds 14.4% (run
+014, estimates).
+
+The memory BIST case was not analysed. BIST makes one SRAM access every
+cycle on the macro under test and none on the other nine (46,080 operations
+in the 46,436 cycles that the testbench measures). In the workload run that
+sets the power and IR figures, a set-buffer macro is accessed in 2.4% of
+cycles (1.3% writes, 1.1% reads) and a bitmap in 5.1% (0.7% writes, 4.4%
+reads), 0.29 accesses a cycle over all ten (run 014). BIST thus makes 3.4
+times the workload's accesses in total, but 42 times a set-buffer macro's and
+20 times a bitmap's, all on one macro. The power run gives a set-buffer macro
+0.071 mW at the workload (run 014, estimate). At one access a cycle the
+typical Liberty's access energies (80.0 pJ a write and 68.9 pJ a read for
+512x64, 63.4 pJ and 49.6 pJ for 256x64) give 8.8 mW, about 7.3 mA, for a
+set-buffer macro under test and 6.6 mW (5.5 mA) for a bitmap (estimates).
+Whether the chip's total stays below the workload's is not known. The
+datapath is held in reset, but the clock tree, 16.0 mW of the workload, keeps
+running, and no power run in the ``bist`` mode exists. The drop at the macro
+under test and the current in its Metal4 pins, Metal5 straps and their vias
+depend on its own current, which is over 100 times what the workload run puts
+there, and the workload run gives no resistance from a macro to the pads. The
+BIST case therefore cannot be bounded by the workload run. No static IR run in
+the ``bist`` mode and no electromigration check at the BIST current have been
+made.
+
+Hand-off views
+--------------
+
+``make handoff`` builds the views from the final routed database and
+sign-off's results for that same database into ``build/handoff/``, and fails
+when sign-off's results are of another database or any view is missing or
+empty. The views are not kept in the repository.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Content
+     - Use
+   * - ``dsa_chip.gds``
+     - Full chip with the SRAMs' and pads' own layout, seal ring and fill
+     - Mask data and package design
+   * - ``dsa_chip.lef``
+     - Die outline, bond pads on TopMetal2 as pins (71 signal, VDD, VSS,
+       IOVDD, IOVSS) and obstructions
+     - Placing the die in a package or a multi-die assembly
+   * - ``dsa_chip_slow.lib``, ``dsa_chip_typ.lib``, ``dsa_chip_fast.lib``
+     - Timing at the pins in ``func`` at each corner, from the sign-off
+       parasitics of that corner
+     - Board and system timing of the link, SPI, ``irq`` and the clock
+       insertion
+   * - ``dsa_chip.v``
+     - Final netlist with pads and scan, without fill, tap and antenna
+       cells
+     - Gate-level simulation and pattern generation
+   * - ``dsa_chip_slow.spef``, ``dsa_chip_typ.spef``, ``dsa_chip_fast.spef``
+     - Parasitics at the maximum, nominal and minimum RC corners, as signed
+       off
+     - Timing and delay annotation of the netlist
+   * - ``dsa_chip.sdc``, ``func.sdc``, ``bist.sdc``, ``shift.sdc``,
+       ``capture.sdc``
+     - The common constraints and one file for each mode, which sources the
+       common file beside it
+     - Timing of the netlist in each mode
+   * - ``ir_report.txt``, ``ir_vdd.png``
+     - Static drop of VDD and VSS at 1.0 and 1.25 times the workload power,
+       and a map of the VDD drop over the core, from sign-off's IR results
+     - Supply design of the board and package
+   * - ``em_report.txt``
+     - Worst wire and via of each layer, also inside the pad ring, against the
+       electromigration budget
+     - Reliability review
+
+The Liberty views model only the ``func`` mode. They carry no arcs for
+``hst_valid``, ``hst_last``, ``hst_data``, ``hst_erase`` and ``hst_ready``,
+which are timed against the forwarded ``hst_clk``, a clock generated inside
+the chip, and the model writer gives them none. Its arcs on ``hst_clk`` name
+``hst_clk`` itself as the related pin and cannot be used either. The host port
+is specified by the budgets above and by the SDC.

@@ -15,7 +15,7 @@ ORFS_CALL := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG
 ORFS := $(ORFS_CALL) NUM_CORES=6
 ORFS_ROUTE := $(ORFS_CALL) NUM_CORES=10
 
-.PHONY: synth floorplan place cts grt route eco final gds final-checks handoff early check-floorplan em-check picture mode-timing scan-sim xprop-sim FORCE
+.PHONY: synth floorplan place cts grt route eco final gds final-checks handoff early check-floorplan em-check picture mode-timing scan-chains scan-sim xprop-sim FORCE
 
 # a stage runs again when the content of its inputs changes: each stamp holds
 # the hashes of its inputs and is rewritten only when they differ
@@ -126,10 +126,10 @@ $(FLOW_STAMPS)/route.done: $(FLOW_STAMPS)/grt.done
 route: $(FLOW_STAMPS)/route.done
 
 # timing eco on the routed database, one corner a session: electrical, setup
-# and hold at the slow corner with one round of antenna repair, hold at the
-# fast corner, then setup again at the slow corner. Each session reads the
-# sign-off extraction of its input, which a scratch folder hands to signoff
-# as that folder's final database
+# and hold at the slow corner, hold at the fast corner, then setup again at
+# the slow corner, each with rounds of antenna repair after its reroute. Each
+# session reads the sign-off extraction of its input, which a scratch folder
+# hands to signoff as that folder's final database
 ECO := $(ORFS_ROUTE) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl
 ECO_WORK := $(FLOW_WORK)/eco
 
@@ -147,18 +147,15 @@ $(FLOW_STAMPS)/eco.sha: $(FLOW_STAMPS)/route.done FORCE
 	  flow/scripts/eco_hold_ports.tcl flow/scripts/corner_libs.tcl)
 
 $(FLOW_STAMPS)/eco.done: $(FLOW_STAMPS)/eco.sha $(FLOW_STAMPS)/route.done
-	$(call eco_step,5_4_eco_slow,slow,5_3_fillcell.odb,5_4_eco_slow.odb,1)
-	$(call eco_step,5_5_eco_fast,fast,5_4_eco_slow.odb,5_5_eco_fast.odb,0)
-	$(call eco_step,5_6_eco_slow_final,slow_final,5_5_eco_fast.odb,5_route.odb,0)
+	$(call eco_step,5_4_eco_slow,slow,5_3_fillcell.odb,5_4_eco_slow.odb,3)
+	$(call eco_step,5_5_eco_fast,fast,5_4_eco_slow.odb,5_5_eco_fast.odb,3)
+	$(call eco_step,5_6_eco_slow_final,slow_final,5_5_eco_fast.odb,5_route.odb,3)
 	touch $@
 
 eco: $(FLOW_STAMPS)/eco.done
 
 # final database, netlist and the streamed layout
-# the eco is not in the chain: its first reroute left 121 clock nets open,
-# which the router did not count as violations, and with those nets routed
-# anew its new nets came out longer than the repair assumed (run 012)
-$(FLOW_STAMPS)/final.done: $(FLOW_STAMPS)/route.done
+$(FLOW_STAMPS)/final.done: $(FLOW_STAMPS)/eco.done
 	$(ORFS) do-finish do-gds
 	touch $@
 
@@ -166,7 +163,7 @@ final: $(FLOW_STAMPS)/final.done
 
 # seal ring and density fill on the streamed layout
 $(FLOW_STAMPS)/gds.sha: $(FLOW_STAMPS)/final.done FORCE
-	$(call stamp,$(FLOW_STAMPS)/grt.sha flow/scripts/finish_gds.py)
+	$(call stamp,$(FLOW_STAMPS)/eco.sha flow/scripts/finish_gds.py)
 
 $(FLOW_STAMPS)/gds.done: $(FLOW_STAMPS)/gds.sha
 	PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout klayout -n sg13g2 -zz \
@@ -209,6 +206,11 @@ mode-timing: $(FLOW_STAMPS)/place.done
 	  grep -A3 '^mode ' $(FLOW_WORK)/timing/$$mode.log | tr '\n' ' ' || exit 1; \
 	  echo; \
 	done
+
+# the test program's chain list, from the final database; it is committed,
+# and every scan flush checks the netlist against it
+scan-chains: $(FLOW_STAMPS)/final.done
+	$(PYTHON) scripts/scan_chains.py $(FLOW_FINAL)
 
 # flush a pattern through every scan chain of the placed netlist
 scan-sim: $(FLOW_STAMPS)/place.done

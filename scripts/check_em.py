@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Usage: scripts/check_em.py SIGNOFF_OUT_FOLDER ODB [TECH_LEF]"""
+"""Usage: scripts/check_em.py [--report FILE] SIGNOFF_OUT_FOLDER ODB [TECH_LEF]"""
 
 import csv
 import glob
@@ -84,6 +84,7 @@ def load_net(block, net, dbu, kinds):
     wires = Index()
     vias = Index()
     pads = []
+    pad_outlines = Index()
 
     # special wires and vias
     for swire in net.getSWires():
@@ -114,6 +115,7 @@ def load_net(block, net, dbu, kinds):
         master = instance.getMaster()
         if master.isPad():
             pads.append((instance.getName(), rect_um(instance.getBBox(), dbu)))
+            pad_outlines.add("pad", rect_um(instance.getBBox(), dbu), instance.getName())
         cuts = defaultdict(list)
         for layer, rect in iterm.getGeometries():
             name = layer.getName()
@@ -127,7 +129,7 @@ def load_net(block, net, dbu, kinds):
                 via = {"layer": cut_layer, "cuts": 1, "name": "pin cut of " + instance.getName(),
                        "x": (box[0] + box[2]) / 2, "y": (box[1] + box[3]) / 2, "current": 0.0, "rows": 0}
                 vias.add(cut_layer, box, via)
-    return wires, vias, pads
+    return wires, vias, pads, pad_outlines
 
 
 def short_side(box):
@@ -192,10 +194,16 @@ def check_net(net_name, path, block, dbu, order, kinds, limits):
     net = block.findNet(net_name)
     if net is None or not net.isSpecial():
         fail(f"no special net {net_name} in the database for {path}")
-    wires, vias, pads = load_net(block, net, dbu, kinds)
+    wires, vias, pads, pad_outlines = load_net(block, net, dbu, kinds)
     rows = read_rows(path)
 
+    # wires and vias inside a pad, corner or i/o filler: the pad connections
+    # and the pad ring's own rails
+    def at_pad(*points):
+        return any(pad_outlines.at("pad", x, y) for x, y in points)
+
     worst = {}
+    worst_pad = {}
     unmatched = []
     segments = 0
     pad_segments = 0
@@ -218,6 +226,8 @@ def check_net(net_name, path, block, dbu, order, kinds, limits):
             over += ratio >= 1.0
             if ratio > worst.get(layer0, (-1.0, ""))[0]:
                 worst[layer0] = (ratio, label, current, allowed)
+            if ratio > worst_pad.get(layer0, (-1.0, ""))[0] and at_pad((x0, y0), (x1, y1)):
+                worst_pad[layer0] = (ratio, label, current, allowed)
             continue
 
         cut_layer = cut_between(order, kinds, layer0, layer1)
@@ -243,6 +253,8 @@ def check_net(net_name, path, block, dbu, order, kinds, limits):
         over += ratio >= 1.0
         if ratio > worst.get(via["layer"], (-1.0, ""))[0]:
             worst[via["layer"]] = (ratio, label, via["current"], allowed)
+        if ratio > worst_pad.get(via["layer"], (-1.0, ""))[0] and at_pad((via["x"], via["y"])):
+            worst_pad[via["layer"]] = (ratio, label, via["current"], allowed)
 
     print(f"{net_name}: {len(rows)} rows, {segments} wire segments and {len(judged_vias)} vias judged")
     print(f"{net_name}: {pad_segments} {order_top(order, kinds)} segments at {len(pads)} pads judged "
@@ -259,19 +271,46 @@ def check_net(net_name, path, block, dbu, order, kinds, limits):
         for text in unmatched[:5]:
             print(f"{net_name}:   {text}")
     print(f"{net_name}: {over} wires and vias at or over the budget")
-    return worst, over, len(unmatched), segments + len(judged_vias)
+    summary = (f"{len(rows)} rows, {segments} wire segments and {len(judged_vias)} vias judged, "
+               f"{over} at or over the budget, {len(unmatched)} rows not matched to a database shape")
+    return worst, over, len(unmatched), segments + len(judged_vias), worst_pad, summary
 
 
 def order_top(order, kinds):
     return [name for name in order if kinds.get(name) == "ROUTING"][-1]
 
 
+def report_rows(worst, order):
+    lines = []
+    for layer in sorted(worst, key=order.index):
+        ratio, label, current, allowed = worst[layer]
+        lines.append(f"  {layer:<10}{100 * ratio:>8.2f}%{1e3 * current:>10.4f} mA{1e3 * allowed:>9.3f} mA  {label}")
+    return lines
+
+
+def write_report(path, lines, results, order, verdict):
+    for net_name, worst, worst_pad, summary in results:
+        lines += ["", f"{net_name}: {summary}",
+                  f"  {'layer':<10}{'of budget':>9}{'current':>13}{'budget':>12}  worst wire or via"]
+        lines += report_rows(worst, order)
+        lines += ["  at the pads, inside a pad, corner or i/o filler cell:"]
+        lines += report_rows(worst_pad, order) or ["  nothing judged there"]
+    lines += ["", verdict]
+    with open(path, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+
+
 def main():
-    if len(sys.argv) not in (3, 4):
+    arguments = sys.argv[1:]
+    report_path = None
+    if arguments[:1] == ["--report"] and len(arguments) >= 2:
+        report_path = arguments[1]
+        arguments = arguments[2:]
+    if len(arguments) not in (2, 3):
         print(__doc__.strip())
         sys.exit(2)
-    folder, odb_path = sys.argv[1], sys.argv[2]
-    lef_path = sys.argv[3] if len(sys.argv) == 4 else TECH_LEF
+    folder, odb_path = arguments[0], arguments[1]
+    lef_path = arguments[2] if len(arguments) == 3 else TECH_LEF
     if not os.path.isfile(lef_path):
         fail(f"no technology LEF at {lef_path}")
     order, kinds, limits = lef_layers(lef_path)
@@ -288,29 +327,46 @@ def main():
     block = db.getChip().getBlock()
     dbu = block.getDbUnitsPerMicron()
 
-    print("limits: " + ", ".join(f"{name} {value:g}" for name, value in limits.items())
-          + f" (mA per um or per cut), budget {BUDGET:.2f} of it")
+    limits_text = ", ".join(f"{name} {value:g}" for name, value in limits.items())
+    print(f"limits: {limits_text} (mA per um or per cut), budget {BUDGET:.2f} of it")
     over = 0
     worst_all = (0.0, "")
     unmatched = 0
+    results = []
     for path in files:
         net_name = os.path.basename(path).split(".")[0]
-        worst, count, missing, judged = check_net(net_name, path, block, dbu, order, kinds, limits)
+        worst, count, missing, judged, worst_pad, summary = check_net(
+            net_name, path, block, dbu, order, kinds, limits)
         if not judged:
             fail(f"nothing judged in {path}")
         unmatched += missing
         over += count
+        results.append((net_name, worst, worst_pad, summary))
         for entry in worst.values():
             if entry[0] > worst_all[0]:
                 worst_all = (entry[0], f"{net_name} {entry[1]}")
 
     nets = ", ".join(os.path.basename(path).split(".")[0] for path in files)
+    failure = (f"{over} wires and vias at or over 70% of half the LEF limit, "
+               f"{unmatched} rows not matched to a database shape, worst at {100 * worst_all[0]:.1f}% of that "
+               f"budget, {worst_all[1]}")
+    success = (f"EM PASS: every wire and via of {nets} under 70% of half the LEF DC limit, "
+               f"worst at {100 * worst_all[0]:.1f}% of that budget, {worst_all[1]}")
+    if report_path:
+        header = [
+            "Electromigration of the supply grid at the workload",
+            "",
+            f"database  {odb_path}",
+            f"currents  {', '.join(files)}",
+            f"limits    {limits_text} (mA per um of width or per cut, {lef_path})",
+            f"budget    70% of half the LEF DC limit, {BUDGET:.2f} of it; each row gives the worst wire "
+            f"or via of a layer in percent of its budget",
+        ]
+        write_report(report_path, header, results, order,
+                     "EM FAIL: " + failure if over or unmatched else success)
     if over or unmatched:
-        fail(f"{over} wires and vias at or over 70% of half the LEF limit, "
-             f"{unmatched} rows not matched to a database shape, worst at {100 * worst_all[0]:.1f}% of that "
-             f"budget, {worst_all[1]}")
-    print(f"EM PASS: every wire and via of {nets} under 70% of half the LEF DC limit, "
-          f"worst at {100 * worst_all[0]:.1f}% of that budget, {worst_all[1]}")
+        fail(failure)
+    print(success)
 
 
 if __name__ == "__main__":

@@ -1,17 +1,25 @@
 #!/usr/bin/env python3
-"""Flush a pattern through every scan chain of a netlist in Icarus.
+"""Flush a pattern through every scan chain of a netlist in Icarus, in the
+order of a chain list.
 
-Usage: scripts/scan_shift_sim.py DATABASE.odb [WORK_FOLDER]
+Usage: scripts/scan_shift_sim.py DATABASE.odb [WORK_FOLDER] [--chains LIST]
+
+LIST defaults to doc/scan_chains.txt.
 """
 
+import argparse
 import os
 import re
 import subprocess
 import sys
 from pathlib import Path
 
+from scan_chains import DEFAULT_LIST, TRACE, differences, parse_trace, read_list
+
 CHAINS = 8
 SHIFT_PERIOD_NS = 40.0
+# snapshots of every flop against the list, after the longest chain is full
+ORDER_CHECKS = 32
 
 KIT = Path(os.environ["PDK_ROOT"]) / "ihp-sg13g2" / "libs.ref"
 STDCELL = KIT / "sg13g2_stdcell" / "verilog" / "sg13g2_stdcell.v"
@@ -27,45 +35,7 @@ read_db $::env(ODB)
 write_verilog $::env(NETLIST)
 """
 
-TRACE = NETLIST + r"""
-set block [ord::get_db_block]
-
-# follow each chain from its lnk_data pad to its scan output mux
-for {set chain 0} {$chain < 8} {incr chain} {
-  set pad [$block findInst u_pad_lnk_data_$chain]
-  set net [[$pad findITerm p2c] getNet]
-  set length 0
-  set ended 0
-  while {!$ended} {
-    set next ""
-    set nets [list $net]
-    while {[llength $nets] > 0 && $next eq "" && !$ended} {
-      set nets [lassign $nets current]
-      foreach iterm [$current getITerms] {
-        set inst [$iterm getInst]
-        set name [[$iterm getMTerm] getName]
-        set master [[$inst getMaster] getName]
-        if {$name eq "SCD" && [string match "sg13g2_sdf*" $master]} {
-          set next [[$inst findITerm Q] getNet]
-        } elseif {$name eq "A1" && [string match "u_scan_mux_*" [$inst getName]]} {
-          set ended 1
-        } elseif {$name eq "A" && [regexp {^sg13g2_(buf|dlygate)} $master]} {
-          lappend nets [[$inst findITerm X] getNet]
-        }
-      }
-    }
-    if {$ended} {
-      break
-    }
-    if {$next eq ""} {
-      error "chain $chain breaks after $length flops at net [$net getName]"
-    }
-    incr length
-    set net $next
-  }
-  puts "chain $chain length $length"
-}
-"""
+TRACE_NETLIST = NETLIST + TRACE
 
 
 def cell_models(folder):
@@ -108,13 +78,30 @@ def compile_bench(folder, top, bench_path, netlist):
     return program, built
 
 
-def bench(folder, lengths):
+def port_bit(port, bus):
+    match = re.fullmatch(rf"{bus}\[(\d+)\]", port)
+    if not match:
+        raise ValueError(f"{port} is not a bit of {bus}")
+    return int(match[1])
+
+
+def bench(folder, chains):
+    lengths = [chain["length"] for chain in chains]
     longest = max(lengths)
     cycles = 2 * longest + 64
     checks = "\n".join(
         f"    for (i = {length}; i < {cycles}; i = i + 1) "
-        f"if (seen[{chain}][i] !== sent[{chain}][i - {length}]) errors = errors + 1;"
-        for chain, length in enumerate(lengths))
+        f"if (seen[{index}][i] !== sent[{index}][i - {length}]) errors = errors + 1;"
+        for index, length in enumerate(lengths))
+    drives = "\n".join(f"      lnk_data[{port_bit(chain['input'], 'lnk_data')}] = sent[{index}][cycle];"
+                       for index, chain in enumerate(chains))
+    samples = "\n".join(f"      seen[{index}][cycle] = hst_data[{port_bit(chain['output'], 'hst_data')}];"
+                        for index, chain in enumerate(chains))
+
+    # flop k of a chain holds the bit sent k + 1 cycles before the sample
+    order = "\n".join(
+        f"      if (dut.\\{flop} .Q !== sent[{index}][cycle - {position + 1}]) misplaced({index}, {position}, cycle);"
+        for index, chain in enumerate(chains) for position, flop in enumerate(chain["flops"]))
     path = folder / "scan_tb.v"
     path.write_text(f"""`timescale 1ns/1ps
 module scan_tb;
@@ -128,6 +115,7 @@ module scan_tb;
   integer chain;
   integer i;
   integer errors;
+  integer order_errors;
 
   dsa_chip dut (
     .clk(clk), .rst_n(rst_n), .lnk_clk(1'b0), .lnk_valid(1'b0), .lnk_track(4'd0),
@@ -137,23 +125,38 @@ module scan_tb;
 
   always #{SHIFT_PERIOD_NS / 2} clk = ~clk;
 
+  task misplaced(input integer index, input integer position, input integer at);
+    begin
+      order_errors = order_errors + 1;
+      if (order_errors <= 20) $display("ORDER chain %0d position %0d cycle %0d", index, position, at);
+    end
+  endtask
+
+  task check_order;
+    begin
+{order}
+    end
+  endtask
+
   initial begin
     errors = 0;
+    order_errors = 0;
     for (chain = 0; chain < {CHAINS}; chain = chain + 1)
       for (cycle = 0; cycle < {cycles}; cycle = cycle + 1)
         sent[chain][cycle] = $random;
     #({SHIFT_PERIOD_NS} * 3) rst_n = 1;
     for (cycle = 0; cycle < {cycles}; cycle = cycle + 1) begin
       @(negedge clk);
-      for (chain = 0; chain < {CHAINS}; chain = chain + 1)
-        lnk_data[chain] = sent[chain][cycle];
+{drives}
       #({SHIFT_PERIOD_NS} / 4);
-      for (chain = 0; chain < {CHAINS}; chain = chain + 1)
-        seen[chain][cycle] = hst_data[chain];
+{samples}
+      if (cycle > {longest} && cycle <= {longest + ORDER_CHECKS}) check_order;
     end
 {checks}
-    if (errors == 0) $display("SCAN PASS: {CHAINS} chains of {', '.join(map(str, lengths))} flops");
-    else $display("SCAN FAIL: %0d shifted bits differ", errors);
+    if (errors == 0 && order_errors == 0)
+      $display("SCAN PASS: {CHAINS} chains of {', '.join(map(str, lengths))} flops, every flop in list order in {ORDER_CHECKS} snapshots");
+    if (errors != 0) $display("SCAN FAIL: %0d shifted bits differ", errors);
+    if (order_errors != 0) $display("SCAN FAIL: %0d flop values out of list order", order_errors);
     $finish;
   end
 endmodule
@@ -162,27 +165,62 @@ endmodule
 
 
 def main():
-    if len(sys.argv) < 2:
-        sys.exit(__doc__)
-    database = Path(sys.argv[1]).resolve()
-    folder = Path(sys.argv[2] if len(sys.argv) > 2 else "build/scan_sim").resolve()
+    parser = argparse.ArgumentParser(usage="scripts/scan_shift_sim.py DATABASE.odb [WORK_FOLDER] [--chains LIST]")
+    parser.add_argument("database")
+    parser.add_argument("folder", nargs="?", default="build/scan_sim")
+    parser.add_argument("--chains", default=str(DEFAULT_LIST))
+    options = parser.parse_args()
+    database = Path(options.database).resolve()
+    folder = Path(options.folder).resolve()
     folder.mkdir(parents=True, exist_ok=True)
-    netlist, traced = openroad(folder, database, "trace.tcl", TRACE)
-    lengths = [int(value) for value in re.findall(r"^chain \d+ length (\d+)$", traced.stdout, re.M)]
-    if traced.returncode or len(lengths) != CHAINS:
+    try:
+        listed = read_list(options.chains)
+    except (OSError, ValueError) as error:
+        sys.exit(f"SCAN FAIL: chain list: {error}")
+
+    netlist, traced = openroad(folder, database, "trace.tcl", TRACE_NETLIST)
+    try:
+        if traced.returncode:
+            raise ValueError("openroad failed")
+        chains, _ = parse_trace(traced.stdout)
+    except ValueError as error:
         print(traced.stdout[-2000:], traced.stderr[-2000:])
-        sys.exit(f"SCAN FAIL: {len(lengths)} of {CHAINS} chains traced")
+        sys.exit(f"SCAN FAIL: {error}")
+    lengths = [chain["length"] for chain in chains]
     if max(lengths) - min(lengths) > 1:
         sys.exit(f"SCAN FAIL: chain lengths {lengths} differ by more than one")
 
-    program, built = compile_bench(folder, "scan_tb", bench(folder, lengths), netlist)
+    # the flush follows the list, so it runs whenever pads and lengths agree
+    found = differences(listed, chains)
+    for message in found:
+        print(f"LIST {options.chains}: {message}")
+    shape = [(chain["chain"], chain["input"], chain["output"], chain["length"]) for chain in chains]
+    if [(chain["chain"], chain["input"], chain["output"], chain["length"]) for chain in listed] != shape:
+        sys.exit("SCAN FAIL: the chain list differs from the netlist in its chains, pads or lengths, "
+                 "so no flush was run")
+
+    try:
+        bench_path = bench(folder, listed)
+    except ValueError as error:
+        sys.exit(f"SCAN FAIL: {error}")
+    program, built = compile_bench(folder, "scan_tb", bench_path, netlist)
     if built.returncode:
         print(built.stdout[-3000:], built.stderr[-3000:])
         sys.exit("SCAN FAIL: the netlist does not build")
     ran = subprocess.run(["vvp", "-n", str(program)], capture_output=True, text=True, timeout=1800)
-    print(ran.stdout[-2000:])
+    for line in ran.stdout.splitlines()[-40:]:
+        placed = re.match(r"ORDER chain (\d+) position (\d+) cycle (\d+)", line)
+        if placed:
+            index, position = int(placed[1]), int(placed[2])
+            line += f" {listed[index]['flops'][position]}"
+        print(line)
+    reasons = []
+    if found:
+        reasons.append("the chain list differs from the netlist in its order")
     if ran.returncode or "SCAN PASS" not in ran.stdout:
-        sys.exit("SCAN FAIL")
+        reasons.append("the flush does not follow the list")
+    if reasons:
+        sys.exit("SCAN FAIL: " + ", and ".join(reasons))
 
 
 if __name__ == "__main__":
