@@ -609,14 +609,17 @@ enables.
 Capture runs at the functional clock, 117.6 MHz on all flip-flops, as the
 production test program requires. A path that the ``func`` or ``bist``
 constraints bound loosely, such as a crossing, is then an ordinary path at
-8.503 ns. The ``capture`` constraints hold no exception, and every exception
-in the other modes must end on a scan flip-flop so that the test program can
-mask that endpoint where the path does not meet the capture clock. An
-exception that ends on a pad, a macro pin or a non-scan cell cannot be masked,
-and it would fail good parts at the tester or hide a fault. Masking at the
-endpoints of exception paths, and its cost in lost observability, is
-described in "Improved handling of timing-exception paths in at-speed test"
-(Electronic Test, 2011, no. 11, sections 2 and 3).
+8.503 ns. Between registers the ``capture`` constraints hold no exception.
+Their exceptions are at pins that the tester holds or does not strobe in
+capture (``spi_cs_n``, ``spi_mosi``, ``spi_miso``, ``irq`` and ``rst_n``), and
+the Production test manual lists each with its mask. Every exception in the
+other modes must end on a scan flip-flop so that the test program can mask
+that endpoint where the path does not meet the capture clock. An exception
+that ends on a macro pin or a non-scan cell cannot be masked, and it would
+fail good parts at the tester or hide a fault. Masking at the endpoints of
+exception paths, and its cost in lost observability, is described in
+"Improved handling of timing-exception paths in at-speed test" (Electronic
+Test, 2011, no. 11, sections 2 and 3).
 
 The macros are outside the chains. The registers beside each macro capture
 unknown data when a capture cycle reads it, so the test program masks them.
@@ -628,18 +631,16 @@ plus a few cycles around each change of ``A_BIST_EN``, which needs the memory
 enables low in the cycle before and after. The controller reports the exact
 count.
 
-One macro at a time keeps the SRAM activity near that of the workload. The
-workload makes about 0.74 accesses a cycle (0.21 set-buffer writes, 0.25 drain
-reads, 0.25 bitmap reads and 0.03 bitmap writes), while the serial BIST makes
-one a cycle, about 1.35 times as many. The ten macros in parallel would make
-ten a cycle, about 13 times the workload, which is outside what the power grid
-is signed off for. With the datapath in reset during BIST, the chip's power is
-expected to stay below the workload's (estimate), so the IR drop and
-electromigration sign-off at the workload covers BIST at chip level. The
-macro under test, however, draws about 7 mA (one access a cycle at the typical
-Liberty's 70 to 80 pJ) where a bank averages under 1 mA in the workload. A
-static IR run in the ``bist`` mode checks the straps of one macro at that
-current. It has not been run.
+One macro at a time keeps the chip's SRAM activity within a few times that
+of the workload, but not the activity of the macro under test. The bench's
+workload run (run 014) accesses a set-buffer macro in 2.4% of cycles and a
+bitmap in 5.1%, 0.29 accesses a cycle over all ten, while BIST makes one
+access a cycle on one macro: 3.4 times the workload's total, and 42 times a
+set-buffer macro's own. At the typical Liberty's access energies that is
+about 7.3 mA in the macro under test (estimate). The workload's IR and
+electromigration sign-off therefore does not bound the straps and vias of
+that macro during BIST, and no static IR run in the ``bist`` mode has been
+made (Integration notes, section Power grid).
 
 Floorplan
 ---------

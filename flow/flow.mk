@@ -118,18 +118,24 @@ $(FLOW_STAMPS)/grt.done: $(FLOW_STAMPS)/grt.sha
 grt: $(FLOW_STAMPS)/grt.done
 
 # detailed routing and fill cells
-$(FLOW_STAMPS)/route.done: $(FLOW_STAMPS)/grt.done
+$(FLOW_STAMPS)/route.sha: $(FLOW_STAMPS)/grt.done FORCE
+	$(call stamp,$(FLOW_STAMPS)/grt.sha flow/config_drt.mk)
+
+$(FLOW_STAMPS)/route.done: $(FLOW_STAMPS)/route.sha
 	$(ORFS_ROUTE) do-5_2_route
 	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
 route: $(FLOW_STAMPS)/route.done
 
-# timing eco on the routed database, one corner a session: electrical, setup
-# and hold at the slow corner, hold at the fast corner, then setup again at
-# the slow corner, each with rounds of antenna repair after its reroute. Each
-# session reads the sign-off extraction of its input, which a scratch folder
-# hands to signoff as that folder's final database
+# timing eco on the routed database: electrical, setup and hold at the slow
+# corner, on the sign-off extraction of its input, which a scratch folder
+# hands to signoff as that folder's final database. It repairs no antennas:
+# the reroute after the diodes went in took over 15 minutes a pass from its
+# fourth pass on, after the detailed route and in the eco alike (run 015).
+# The fast-corner session (ECO_STEP=fast) is left out, because its reroute
+# in run 015 ended on one Metal2 spacing marker between a changed net and an
+# untouched trunk net that the reroute holds as an obstruction
 ECO := $(ORFS_ROUTE) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl
 ECO_WORK := $(FLOW_WORK)/eco
 
@@ -143,13 +149,12 @@ define eco_step
 endef
 
 $(FLOW_STAMPS)/eco.sha: $(FLOW_STAMPS)/route.done FORCE
-	$(call stamp,$(FLOW_STAMPS)/grt.sha flow/scripts/eco.tcl flow/scripts/eco_route.tcl \
-	  flow/scripts/eco_hold_ports.tcl flow/scripts/corner_libs.tcl)
+	$(call stamp,$(FLOW_STAMPS)/route.sha flow/scripts/eco.tcl flow/scripts/eco_route.tcl \
+	  flow/scripts/eco_hold_ports.tcl flow/scripts/eco_fixes.tcl flow/scripts/corner_libs.tcl)
 
 $(FLOW_STAMPS)/eco.done: $(FLOW_STAMPS)/eco.sha $(FLOW_STAMPS)/route.done
-	$(call eco_step,5_4_eco_slow,slow,5_3_fillcell.odb,5_4_eco_slow.odb,3)
-	$(call eco_step,5_5_eco_fast,fast,5_4_eco_slow.odb,5_5_eco_fast.odb,3)
-	$(call eco_step,5_6_eco_slow_final,slow_final,5_5_eco_fast.odb,5_route.odb,3)
+	$(call eco_step,5_4_eco_slow,slow,5_3_fillcell.odb,5_4_eco_slow.odb,0)
+	cp $(FLOW_RESULTS)/5_4_eco_slow.odb $(FLOW_RESULTS)/5_route.odb
 	touch $@
 
 eco: $(FLOW_STAMPS)/eco.done

@@ -2,16 +2,16 @@ name,figure,value
 dsa_chip,bench_drain_cycles_per_word,4.001
 dsa_chip,bench_link_rate_pct,100
 dsa_chip,bench_pairs_lost,0
-dsa_chip,cell_area_um2,919493
-dsa_chip,core_area_um2,5.20733e+06
-dsa_chip,die_area_um2,9.2701e+06
-dsa_chip,excepted_endpoints,32680
+dsa_chip,cell_area_um2,928710
+dsa_chip,core_area_um2,5.41778e+06
+dsa_chip,die_area_um2,9.55071e+06
+dsa_chip,excepted_endpoints,32588
 dsa_chip,exceptions,21
-dsa_chip,hold_slack_ns,-0.023738
+dsa_chip,hold_slack_ns,-0.04576
 dsa_chip,max_delays_ns,43
 dsa_chip,period_ns,8.503
 dsa_chip,power_mw,60.0196
-dsa_chip,setup_slack_ns,-0.158459
+dsa_chip,setup_slack_ns,0.390695
 dsa_chip,synth_cells,32515
-dsa_chip,timed_endpoints,100293
-dsa_chip,wire_length_um,3.79506e+06
+dsa_chip,timed_endpoints,100259
+dsa_chip,wire_length_um,3.87142e+06

@@ -62,12 +62,17 @@ global_route -start_incremental
 # parasitics until they are routed and extracted; the last slow session
 # repairs what the fast one broke, and routes only if it changed something
 set hold_margin $::env(HOLD_SLACK_MARGIN)
+source $::env(DSA_ROOT)/flow/scripts/eco_fixes.tcl
 if {$step ne "fast"} {
-  repair_design -slew_margin 10 -cap_margin 10 -verbose
+  repair_design -slew_margin 20 -cap_margin 20 -verbose
+  eco_buffer_macro_inputs $step
   repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffer_removal -verbose
 }
 if {$step ne "slow_final"} {
   repair_timing -hold -hold_margin $hold_margin -verbose
+  if {$step eq "fast"} {
+    eco_hold_endpoints $step $hold_margin
+  }
   source $::env(DSA_ROOT)/flow/scripts/eco_hold_ports.tcl
 }
 
@@ -113,13 +118,25 @@ foreach net [$block getNets] {
     dict set touched $name $net
   }
 }
-# nets under a non-default rule are routed anew too: kept, 121 of them came
-# out of the reroute open, with no router violation counted (run 012)
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getNonDefaultRule] ne "NULL"} {
-    dict set touched [$net getName] $net
+
+# nets in a marker that the routing step left are kept as they are, with the
+# trunk: the eco does not repair them, and with the trunk fixed the router
+# cannot either. Run 014 left one, on Metal2 between a trunk net and the
+# via on a buffer pin below it, and rerouting both nets anew gave it again
+set kept [dict create]
+set file [open $::env(REPORTS_DIR)/5_route_drc.rpt]
+foreach {- name} [regexp -all -inline -line {net:(\S+)} [read $file]] {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    error "5_route_drc.rpt names net $name, which is not in the design"
+  }
+  if {![$net isSpecial] && ![dict exists $touched $name]} {
+    dict set kept $name $net
   }
 }
+close $file
+puts "nets in markers of the routing step, kept: [join [dict keys $kept]]"
+
 set destroyed 0
 dict for {name net} $touched {
   set wire [$net getWire]

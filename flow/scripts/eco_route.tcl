@@ -4,19 +4,143 @@ if {[dict size $touched] == 0} {
   global_connect
   return
 }
+
+# untouched trunk nets as obstructions
+# the router puts a net's non-default rule on every shape that it reads
+# back, also on the default-width stubs and vias at the pins that it drew
+# itself, so run 014's trunk read as 2287 spacing markers with nothing
+# changed. Clearing them rewrote every trunk net and left 130 of them open
+# without a marker, as in run 012. Each untouched net under such a rule, and
+# each net that eco.tcl keeps, goes to the router as obstructions with its
+# pins, wire and guides taken off, and comes back unchanged after the last
+# detailed route. Other nets read back as they were drawn and stay movable:
+# with every clock net fixed, one new net kept a marker against a leaf
+proc freeze_net {net} {
+  set block [$net getBlock]
+  set wire [$net getWire]
+  set rects {}
+  set paths [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  $paths begin $wire
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $path_shape]} {
+      set shape [odb::dbWirePathShape_shape_get $path_shape]
+      if {[$shape isVia]} {
+        set point [odb::dbWirePathShape_point_get $path_shape]
+        set x [$point getX]
+        set y [$point getY]
+        foreach box [[$shape getTechVia] getBoxes] {
+          lappend rects [list [$box getTechLayer] [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
+            [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
+        }
+      } else {
+        lappend rects [list [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      }
+    }
+  }
+
+  # patches (opcode 14 and three operands): the path iterator skips them
+  # and the decoder cannot return their offsets to tcl
+  set offsets {}
+  for {set index 0} {$index < [$wire length]} {incr index} {
+    if {([$wire getOpcode $index] & 0x1f) == 14} {
+      lappend offsets [list [$wire getData $index] [$wire getData [expr {$index + 1}]] \
+        [$wire getData [expr {$index + 2}]] [$wire getData [expr {$index + 3}]]]
+    }
+  }
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$op == $odb::dbWireDecoder_PATH || $op == $odb::dbWireDecoder_JUNCTION
+        || $op == $odb::dbWireDecoder_SHORT || $op == $odb::dbWireDecoder_VWIRE} {
+      set layer [$decoder getLayer]
+    } elseif {$op == $odb::dbWireDecoder_POINT} {
+      lassign [$decoder getPoint] x y
+    } elseif {$op == $odb::dbWireDecoder_POINT_EXT} {
+      lassign [$decoder getPoint_ext] x y
+    } elseif {$op == $odb::dbWireDecoder_TECH_VIA} {
+      set via [$decoder getTechVia]
+      set layer [expr {$layer eq [$via getTopLayer] ? [$via getBottomLayer] : [$via getTopLayer]}]
+    } elseif {$op == $odb::dbWireDecoder_RECT} {
+      lassign [lindex $offsets 0] x1 y1 x2 y2
+      set offsets [lrange $offsets 1 end]
+      lappend rects [list $layer [expr {$x + $x1}] [expr {$y + $y1}] [expr {$x + $x2}] [expr {$y + $y2}]]
+    }
+  }
+  if {[llength $offsets] != 0} {
+    error "patches of [$net getName] not decoded"
+  }
+
+  set obstructions {}
+  foreach rect $rects {
+    lappend obstructions [odb::dbObstruction_create $block {*}$rect]
+  }
+  set guides {}
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    set guides [linsert $guides 0 [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] \
+      [$box xMax] [$box yMax] [$guide isCongested] [$guide isConnectedToTerm] [$guide isJumper]]]
+  }
+  $net clearGuides
+  $wire detach
+  set iterms [$net getITerms]
+  foreach iterm $iterms {
+    $iterm disconnect
+  }
+  return [list $net $wire $obstructions $guides $iterms]
+}
+
+proc thaw_net {frozen} {
+  lassign $frozen net wire obstructions guides iterms
+  foreach obstruction $obstructions {
+    odb::dbObstruction_destroy $obstruction
+  }
+  if {[$net getWire] ne "NULL"} {
+    error "router wrote a wire on frozen net [$net getName]"
+  }
+  foreach iterm $iterms {
+    $iterm connect $net
+  }
+  $wire attach $net
+  foreach saved $guides {
+    lassign $saved layer via_layer x1 y1 x2 y2 congested term jumper
+    set guide [odb::dbGuide_create $net $layer $via_layer [odb::Rect x $x1 $y1 $x2 $y2] $congested]
+    $guide setIsConnectedToTerm $term
+    $guide setIsJumper $jumper
+  }
+}
+
+set frozen {}
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$net isSpecial] || [$net getWire] eq "NULL" || [dict exists $touched $name]} continue
+  if {[$net getNonDefaultRule] ne "NULL" || [dict exists $kept $name]} {
+    lappend frozen [freeze_net $net]
+  }
+}
+puts "nets fixed while routing: [llength $frozen]"
+
+# the router stops after as many passes as in the routing step, since a
+# marker that it cannot clear holds it for minutes a pass
 set drc_report $::env(REPORTS_DIR)/5_4_eco_$step.rpt
 file delete -force $drc_report
-detailed_route -output_drc $drc_report -verbose 1
+set passes $::env(DETAILED_ROUTE_END_ITERATION)
+detailed_route -output_drc $drc_report -droute_end_iter $passes -verbose 1
 
 # rerouted long nets can break the antenna rules again; a round of repair
 # and reroute stalled for over 15 minutes on one region twice (runs 010 and
 # 011), so the rounds are a setting, and nets left over are reported for
-# the sign-off antenna check
+# the sign-off antenna check. The fixed nets have no pins until they are
+# put back, so they get no diodes
 set round 0
 while {$round < $::env(ECO_ANTENNA_ROUNDS) && [check_antennas] > 0} {
   repair_antennas
-  detailed_route -output_drc $drc_report -verbose 1
+  detailed_route -output_drc $drc_report -droute_end_iter $passes -verbose 1
   incr round
+}
+foreach net $frozen {
+  thaw_net $net
 }
 
 # a step that leaves routing violations writes no output

@@ -22,9 +22,59 @@ report_worst_slack -min -digits 3
 
 # the margins hold room for what the detailed route adds to the global
 # routes' length and coupling (run 012: -0.80 ns on the global routes, -1.51
-# ns at sign-off, on the same path)
+# ns at sign-off, on the same path). A margin of 10% on slew and load left
+# 66 pins over their limits at sign-off in run 014, the worst 28% over the
+# estimate of its last session
+set electrical_margin 20
+
+# the write data pins of the banks are driven by the queues' output muxes,
+# single-strength and-or cells up to 110 um from the pin, and repair_design
+# leaves the pins' slew over the views' 0.595 ns (0.76 ns on these routes in
+# run 014). A buffer at the pin edge takes each pin whose slew is over 0.45 ns
+proc buffer_macro_inputs {step} {
+  set block [ord::get_db_block]
+  set pins {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || ![$iterm isInputSignal] || [$net getSigType] ne "SIGNAL"} continue
+      set name [[$iterm getMTerm] getName]
+      if {[string match *CLK* $name]} continue
+      set pin [get_pins [$inst getName]/$name]
+      if {[get_property $pin slew_max] > 0.45} {
+        lappend pins [list $iterm $pin]
+      }
+    }
+  }
+  set count 0
+  foreach entry $pins {
+    lassign $entry iterm pin
+    lassign [$iterm getAvgXY] found x y
+    insert_buffer -buffer_cell sg13g2_buf_2 -load_pins [list $pin] \
+      -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+      -buffer_name grt_${step}_pin_$count -net_name grt_${step}_pin_net_$count
+    incr count
+  }
+  puts "buffers at macro input pins: $count"
+  return $count
+}
+
+# the detailed placer moves the repair's buffers onto rows, which leaves
+# their global routes short of the pins (EST-0026) unless the moves are
+# routed incrementally
+proc buffer_and_legalize {step} {
+  global_route -start_incremental
+  detailed_placement
+  buffer_macro_inputs $step
+  detailed_placement
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+}
+
 if {$step eq "slow_setup"} {
-  repair_design -slew_margin 10 -cap_margin 10 -verbose
+  repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin -verbose
+  buffer_and_legalize $step
   repair_timing -setup -hold -setup_margin 0.4 -hold_margin $::env(HOLD_SLACK_MARGIN) \
     -repair_tns 100 -verbose
 } elseif {$step eq "fast_hold"} {
@@ -83,7 +133,8 @@ if {$step eq "slow_setup"} {
     if {$count == 0} break
   }
 } else {
-  repair_design -slew_margin 10 -cap_margin 10 -verbose
+  repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin -verbose
+  buffer_and_legalize $step
   repair_timing -setup -setup_margin 0.3 -repair_tns 100 -skip_buffer_removal -verbose
 }
 
@@ -92,7 +143,8 @@ if {$step eq "slow_setup"} {
 detailed_placement
 global_route -congestion_iterations 30
 
-# antennas last, once no cell moves
+# antennas last, once no cell moves; the load of their diodes and jumpers
+# is left to the eco on the routed database
 if {$step eq "slow_final"} {
   repair_antennas -iterations 5 -ratio_margin 50
   check_placement -verbose

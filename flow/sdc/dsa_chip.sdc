@@ -109,9 +109,10 @@ if {$dsa_mode eq "shift"} {
   set_output_delay -clock core_clk -max [expr {0.25 * $core_period}] [get_ports spi_miso]
   set_output_delay -clock core_clk -min 0.0 [get_ports spi_miso]
 } elseif {$test} {
-  # the spi pins have no budget in capture, where the tester holds them;
-  # their paths are bounded like the interrupt's instead, the output by one
-  # host period, which covers its 4 ma pad's 9.7 ns into the board load
+  # the spi pins have no budget in capture, where the tester holds the
+  # inputs and does not strobe spi_miso; their paths are bounded like the
+  # interrupt's instead, the output by one host period, which covers its 4 ma
+  # pad's 9.7 ns into the board load, and have no hold check
   set_max_delay 8.0 -from $spi_inputs
   set_max_delay 17.0 -to [get_ports spi_miso]
   set_false_path -hold -from $spi_inputs
@@ -172,18 +173,24 @@ set_false_path -hold -from [get_ports rst_n]
 if {!$test} {
   # link fifo: gray pointers and the flag of a link side out of reset pass
   # dsa_sync, and a fifo word is read two core cycles after its pointer; the
-  # bound keeps pointer bits and words within one cycle of either clock
+  # bound keeps pointer bits and words within one cycle of either clock, and
+  # the clocks are unrelated, so no hold is checked between them
   set_max_delay 8.0 -ignore_clock_latency -from [get_clocks link_clk] -to [get_clocks core_clk]
   set_false_path -hold -from [get_clocks link_clk] -to [get_clocks core_clk]
-  # read pointer into the link side, and the link reset hold into its synchronizer
+  # read pointer into the link side, and the link reset hold into its
+  # synchronizer: the gray bits pass dsa_sync and the reset passes
+  # dsa_reset_sync, so the bound only keeps the pointer bits within a cycle
+  # of each other
   set_max_delay 8.0 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks link_clk]
   set_false_path -hold -from [get_clocks core_clk] -to [get_clocks link_clk]
 
   # spi: toggles pass dsa_sync, and the address, data and snapshot they
-  # qualify are held until the other side has taken them
+  # qualify are held until the other side has taken them, so the bound only
+  # limits their skew and no hold is checked between the unrelated clocks
   set_max_delay 8.0 -ignore_clock_latency -from [get_clocks spi_clk] -to [get_clocks core_clk]
   set_false_path -hold -from [get_clocks spi_clk] -to [get_clocks core_clk]
-  # the read snapshot and the answer toggle into the spi side
+  # the read snapshot and the answer toggle into the spi side, the toggle
+  # through dsa_sync and the snapshot held until the next read
   set_max_delay 8.0 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks spi_clk]
   set_false_path -hold -from [get_clocks core_clk] -to [get_clocks spi_clk]
 }

@@ -11,47 +11,52 @@ cells of logic, eight 512x64 set-buffer SRAMs and two 256x64 erasure bitmaps.
 Control, counters and memory BIST are reached over SPI, and full scan uses
 eight chains on the data pads.
 
-![Routed chip, run 014](runs/014-routed.png)
+![Routed chip, run 015](runs/015-routed.png)
 
-The design is **not signed off**. Run 013 built it from a clean checkout to a
-GDS with seal ring and fill and ran the whole `signoff run` in all four modes
-at the three corners. Run 014 added timing repair on the global routes with
-layer capacitance fitted to the sign-off extraction: the function, logic,
-power, IR and LVS checks pass, the clock insertion meets its 3.5 ns, and the
-remaining misses are one setup path (-0.158 ns), hold at two bitmap BIST
-address pins and four host outputs (under 0.025 ns), slew and capacitance on
-66 pins, clock-pin slew on 2 pins, 98 antenna nets, one Metal2 spacing marker
-left by the router, and the top routing layer. Every miss stands in
-`signoff/pending` with its figure and cause.
+The design is **not signed off**. Run 015 is the first on the outline that
+holds 53% of the L (a 3214.56 x 2971.08 um die). It went from synthesis to
+the GDS with seal ring and fill, with the timing eco on the routed database
+in the chain, and ran the whole `signoff run` in all four modes at the three
+corners. Setup is met everywhere (+0.391 ns at the slow corner), hold is met
+on every register and macro pin, load is within every limit, DRC and LVS
+are clean, the router leaves no marker, and the function, logic, power, IR
+and electromigration checks pass. The misses are hold at four host outputs
+at the fast corner (-0.046 ns), slew at one SRAM address pin, clock-pin
+slew on 27 pins of one gated tree, 111 antenna nets, and the top routing
+layer, which the sign-off command counts at the bond pads. Every miss
+stands in `signoff/pending` with its figure and cause.
 
 ## Targets and results
 
-Figures are from run 014 (`signoff run` on the routed database, and the
+Figures are from run 015 (`signoff run` on the routed database, and the
 project's own scripts) unless another run is named.
 
 | Target | Specification | Measured | From |
 |---|---|---|---|
-| Core clock setup, slow corner 1.08 V 125 C, 5% OCV | 8.503 ns, slack >= 0 | -0.158 ns in func, bist and capture (1 endpoint, a BIST compare behind a small gate on a long routed wire); -1.513 ns on 685 endpoints in run 012 | signoff slack |
-| Hold, every corner | slack >= 0 | -0.018 ns fast, -0.015 ns typical and -0.002 ns slow at the bitmap BIST address pins (1 to 2 endpoints) | signoff slack |
-| Host output hold, fast corner | slack >= 0 | -0.024 ns on 4 of 39 host outputs | signoff slack |
-| Clock insertion from the `clk` pad | <= 3.5 ns | 2.739 ns, rising edge, slow corner, sign-off's maximum-RC parasitics | `scripts/check_clock.py` |
-| Clock trunk rule | double width, double spacing | 313 trunk nets under the rule and routed at its width | `scripts/check_clock.py` |
-| Clock-pin slew, typical corner | <= 150 ps | 178 ps on 2 of 7,743 clock pins (one gated tree of bank queue 1) | signoff clocks |
+| Core clock setup, slow corner 1.08 V 125 C, 5% OCV | 8.503 ns, slack >= 0 | +0.391 ns in func, bist and capture, +2.069 ns in shift (run 014: -0.158 ns) | signoff slack |
+| Hold, every corner | slack >= 0 | met at every register and macro pin: +0.112 ns slow, +0.053 ns typical; at the fast corner only the host outputs miss (next row) | signoff slack |
+| Host output hold, fast corner | slack >= 0 | -0.046 ns on 4 of 39 host outputs (`hst_data[16]` worst), met at the typical corner | signoff slack |
+| Clock insertion from the `clk` pad | <= 3.5 ns | 3.021 ns, rising edge, slow corner, sign-off's maximum-RC parasitics | `scripts/check_clock.py` |
+| Clock trunk rule | double width, double spacing | 296 trunk nets under the rule and routed at its width | `scripts/check_clock.py` |
+| Clock-pin slew, typical corner | <= 150 ps | 298 ps on 27 of 7,743 clock pins (one gated tree of bank queue 1) | signoff clocks |
+| Slew and load | Liberty's limits | load within every limit; slew over at one pin, `u_bank4`'s `A_ADDR[0]` at 0.693 ns against 0.595 ns | signoff electrical |
 | Link rate sustained | >= 99% | 100% | bench `+test=workload` |
 | Pairs lost at the peak workload | 0 | 0 | bench `+test=workload` |
 | Drain, clk cycles per word | <= 4.04 | 4.001 | bench `+test=workload` |
 | Standard cells | about 31,000 | 29,680 logic cells after synthesis, 32,515 with buffers and ties (signoff size) | signoff size |
 | Pads | 89 (71 signal, 18 supply) | 89 | `rtl/dsa_chip.sv` |
-| Utilization over the L-shaped core | 53% | 55.4% routed, cells and macros without fill | `scripts/check_floorplan.py` |
+| Die | 9.38e6 to 9.79e6 um2 (outline at RTL freeze) | 9.551e6 um2, 3214.56 x 2971.08 um | signoff placement |
+| Utilization over the L-shaped core | 53%, 52% to 54% | 52.9% routed, cells and macros without fill | `scripts/check_floorplan.py` |
 | Southeast notch kept clear | no cell, wire or strap | clear | `scripts/check_floorplan.py` |
-| Scan | eight balanced chains | 8 chains of 967 to 968 flops, each starting on a link flop, flushed in simulation of the routed netlist | `scripts/scan_shift_sim.py` |
+| Signal routing layers | Metal1 to Metal5 | no routed signal wire above Metal5; the sign-off count of nets above Metal5 (71, the bond pads) stands open as a tool row | `scripts/check_floorplan.py` |
+| Scan | eight balanced chains | 8 chains of 967 to 968 flops, flushed in simulation of the routed netlist in the order of `doc/scan_chains.txt` | `scripts/scan_shift_sim.py` |
 | No unknown control output after reset | none | none in 300 cycles (four-state, routed netlist) | `scripts/xprop_sim.py` |
 | BIST on the final netlist | all ten macros pass | passes, with every other bench run, from random and all-ones starts | signoff gatesim |
-| Power at the workload | | 60.0 mW (pads 28.2 mW, macros 0.6 mW) | signoff power |
-| Static IR drop | 2% at 1.25 times the workload power | 0.52% on VDD and 0.49% on VSS at the workload, so 0.65% at 1.25 times | signoff ir |
-| Electromigration | under 70% of half the LEF DC limit | every supply wire and via under, worst at 76.7% of that budget (a cell's Metal1 connection) | `scripts/check_em.py` |
-| DRC and LVS | clean, no waiver | LVS clean; DRC with density clean but for one M2.b marker, the router's last (run 013: clean) | signoff drc, lvs |
-| Antennas | none | 98 nets after detailed routing | signoff antenna |
+| Power at the workload | | 60.0 mW (pads 28.2 mW, clock 15.9 mW, macros 0.6 mW, estimate for the macros) | signoff power |
+| Static IR drop | 2% at 1.25 times the workload power | 0.56% at the workload on the worse rail, so 0.69% at 1.25 times | signoff ir |
+| Electromigration | under 70% of half the LEF DC limit | every supply wire and via under, worst at 75.9% of that budget (a cell's Metal1 connection to VSS) | `scripts/check_em.py` |
+| DRC and LVS | clean, no waiver | clean, density included; no router marker | signoff drc, lvs, routing |
+| Antennas | none | 111 nets after detailed routing (run 014: 98) | signoff antenna |
 | Line and branch coverage | 90% | 98.6% and 97.4% | signoff coverage |
 | Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | signoff mutants |
 
@@ -65,29 +70,49 @@ runs/010). Further changes go through the ECO process. Measured in run 010:
 |---|---|
 | Standard-cell area, routed, without fill | 896,209 um2 |
 | Macro area, ten SRAMs | 1,387,180 um2 |
-| Outline at 53% over the L | an L of 4,308,300 um2 (the present L is 4,166,240 um2, 2400 x 2169.72 um less a 990.72 x 1050.84 um notch, on a die of 3160.32 x 2933.28 um) |
+| Outline at 53% over the L | an L of 4,308,300 um2 (the L was then 4,166,240 um2; the outline from run 015 on, 4,376,696 um2, is derived from run 014's routed area in doc/plan.rst, Floorplan) |
 
 ## Open items
 
-- Setup misses by 0.158 ns on one BIST compare path at the slow corner: an
-  `sg13g2_inv_1` drives 335 fF of routed wire, and the launching read
-  register is clocked late behind a capture gate clone. The timing ECO on
-  the routed database (`make eco`, `flow/scripts/eco.tcl`) is out of the
-  chain: its first reroute left 121 clock nets under the trunk rule open
-  without a router violation, and with those nets routed anew its own new
-  nets came out longer than its repair assumed (run 012).
-- Hold misses by up to 0.018 ns at the bitmap BIST address pins and by
-  0.024 ns at four host outputs at the fast corner.
-- Slew at the banks' write data pins (55 pins at the slow corner), load on 11
-  pins and clock-pin slew on 2 pins at the typical corner are over their
-  limits.
-- 98 nets break an antenna ratio after detailed routing; the flow repairs
-  antennas only on the global routes.
-- The detailed router leaves one Metal2 spacing marker beside a clock trunk
-  net, which DRC also reports (M2.b).
-- The 71 signal pads' bond-pad connections are TopMetal2 shapes, which the
-  routing check counts as signal nets above Metal5; the limit, which counts
-  ports, cannot be met by pads on TopMetal2.
+- Hold misses by 0.046 ns at four host outputs at the fast corner. The delay
+  cells on the pads' inputs are sized on the global routes, and the eco's
+  fast-corner session, which took these outputs past 0 on the sign-off
+  extraction, is out of the chain: its reroute ended on one Metal2 marker
+  between a changed net and an untouched trunk net, which the reroute holds
+  as an obstruction (runs/015). The eco chain runs its slow-corner session
+  only.
+- Slew at one SRAM address pin (`u_bank4`'s `A_ADDR[0]`, 0.693 ns) and
+  clock-pin slew on 27 pins of one gated tree are over their limits. The
+  tree's worst leaf runs under a clock gate clone whose registers sit in two
+  pin channels on either side of `u_bank2`; the clones are split at the
+  widest gap of their group, which left that group whole.
+- 111 nets break an antenna ratio after detailed routing, all at
+  standard-cell inputs on Metal2 to Metal4. The sessions on the global
+  routes clear every one at a 50% margin, and diodes after detailed routing
+  stalled the router in its fourth pass at 15 minutes a pass, after the
+  detailed route and in the eco alike (runs/015), so no round runs there.
+- The sign-off routing check counts the 71 signal pads' bond-pad connections,
+  TopMetal2 shapes of the kit's pad cells, as signal nets above Metal5; no
+  setting exempts them. That row is a tool row in `signoff/pending`, and the
+  signal-layer check of `scripts/check_floorplan.py` (no routed signal wire
+  above Metal5) stands in for it. The limit stays.
+- The layer capacitance of the repairs on the global routes
+  (`flow/scripts/layer_rc.tcl`) was fitted on run 012's outline and has not
+  been fitted again on run 015's.
+- The release run (one `make signoff` and `make handoff` from a clean
+  checkout of the closed design) has not been made. Run 015 ran stage by
+  stage in the project's build folder, and the hand-off views and reports
+  were built only from run 014's database.
+- In scan shift and capture the SRAMs are clocked by `clk`, and their enables
+  and `A_BIST_EN` come from chain contents, so `A_BIST_EN` can change while a
+  memory enable is high, which the datasheet rule that the design review's
+  R8 made a requirement forbids; ATPG must treat the macros as unknown. The
+  host clock divider flop must be loaded with 0 in every pattern (Production
+  test, section Capture). The logic that feeds only the macros'
+  functional inputs is tested neither by scan nor by BIST.
+- The Liberty views of the hand-off have no arcs for the host bus, whose
+  timing refers to the forwarded `hst_clk`; the integration notes give its
+  budgets instead.
 - Four mutants survive the bench: two flops without a reset (track context
   hunting flag, a registered copy of the link-down level) that no port
   sequence found exposes, an output FIFO entry's `hst_last` bit that
@@ -130,19 +155,24 @@ minutes on 15 cores.
 
 `make signoff` rebuilds the chip from a clean checkout: synthesis, floorplan,
 placement, clock tree with its repairs, global routing and three repair
-sessions on the global routes (slow-corner electrical and setup, fast-corner
-hold, then slow-corner setup again and antennas), detailed routing with two
-rounds of antenna repair, the final database and the GDS with seal ring and
-fill (`make gds`), then the whole `signoff run`, the project's own
-checks of the routed database (`make final-checks`: scan flush, four-state
-run, clock insertion with the sign-off run's slow-corner parasitics, trunk
-rule, floorplan) and the electromigration check (`make em-check`). Run 013
-ran it in a fresh clone with an empty build folder in 1 hour 46 minutes on
-15 cores shared with other work (detailed routing 39 minutes, the sign-off
-run 31), and its databases came out bit for bit equal to run 012's. The
-timing ECO on the routed database (`make eco`) is not in that chain (see
-Open items). `make handoff` writes the views for integration (GDS, LEF,
-Liberty at three corners, netlist, SPEF, SDC) to `build/handoff/`.
+sessions on the global routes (slow-corner electrical and setup with buffers
+at the SRAM input pins, fast-corner hold, then slow-corner setup again and
+antennas), detailed routing, the timing eco on the routed database with the
+sign-off extraction (`make eco`, slow-corner electrical, setup and hold), the
+final database and the GDS with seal ring and fill (`make gds`), then the
+whole `signoff run`, the project's own checks of the routed database (`make
+final-checks`: scan flush against the chain list, four-state run, clock
+insertion with the sign-off run's slow-corner parasitics, trunk rule,
+floorplan) and the electromigration check (`make em-check`). Run 013 ran it
+in a fresh clone with an empty build folder in 1 hour 46 minutes on 15
+cores, and its databases came out bit for bit equal to run 012's; run 015
+ran its stages one at a time in the project's build folder (detailed routing
+37 minutes, the eco 11, the sign-off run 29). `make scan-chains` writes the
+test program's chain list `doc/scan_chains.txt` from the final database.
+`make handoff` writes the views for integration (GDS, LEF, Liberty at three
+corners, netlist, SPEF, SDC) and the IR and electromigration reports to
+`build/handoff/`, and fails when a view is missing; it needs the sign-off
+run of the same database.
 `make model` runs the Murphi models (outside CI, about six minutes).
 
 Each flow stage is redone when the content of its inputs changes; results go
@@ -160,3 +190,9 @@ its SIGNOFF PASS signs the design off), OpenROAD with OpenROAD-flow-scripts in
 Magic and Netgen (used by `signoff`), the IHP SG13G2 kit in `$PDK_ROOT`,
 Python 3 with pytest, and rumur for the Murphi models. `.ci/run` installs
 pytest.
+
+Where the command cannot serve the design, its row in `signoff/pending`
+starts with 'tool:' and a check of the project's own stands in. One does:
+the routing check counts the bond pads of the signal pads as signal nets
+above Metal5, and the signal-layer check of `scripts/check_floorplan.py`
+stands in for it.
