@@ -275,3 +275,31 @@ What failed or went unchecked
   capture mode's SPI pins and the hold halves of the crossings) were
   written after run 015 ran; the constraints themselves are unchanged, but
   the flow redoes every stage from synthesis for the changed file.
+
+Hand-off views and reports
+--------------------------
+
+``make handoff`` was run on run 015's final database after its sign-off run
+(with ``-o`` on the GDS stamp, since the eco scripts had changed since the
+eco ran). It wrote every view (GDS, LEF, Liberty at the three corners,
+netlist, the sign-off SPEF at the three corners, the common SDC and the
+four mode files) and the two reports. From the IR report::
+
+    net       power   average      worst   of VDD   limit      x1.25   of VDD   limit
+    VDD     31.8 mW   4.70 mV   6.664 mV   0.555%   1.60%   8.330 mV   0.694%   2.00%  within
+    VSS     31.8 mW   3.90 mV   5.870 mV   0.489%   1.60%   7.338 mV   0.611%   2.00%  within
+
+From the electromigration report (worst wire or via of a layer, in percent
+of 70% of half the LEF DC limit)::
+
+    VDD:   Metal1 71.88%  TopVia1 14.66%  TopVia2 14.08%  TopMetal2 11.45%
+           at the pads: Metal4 18.00%, TopMetal2 5.79%
+    VSS:   Metal1 75.92%  Metal3 11.10%  Metal4 11.10%
+
+.. image:: 015-ir-vdd.png
+   :width: 320
+
+The map gives the largest VDD drop of each 7.56 um pixel, from 0 (blue) to
+6.664 mV (red); the worst point lies west of the inner corner, where the
+logic is densest. The drops rest on the SRAMs' abstract pins and typical
+Liberty currents and are estimates. This is not the release run.

@@ -101,8 +101,8 @@ runs/010). Further changes go through the ECO process. Measured in run 010:
   been fitted again on run 015's.
 - The release run (one `make signoff` and `make handoff` from a clean
   checkout of the closed design) has not been made. Run 015 ran stage by
-  stage in the project's build folder, and the hand-off views and reports
-  were built only from run 014's database.
+  stage in the project's build folder; its hand-off views and IR and
+  electromigration reports were built from its final database (runs/015).
 - In scan shift and capture the SRAMs are clocked by `clk`, and their enables
   and `A_BIST_EN` come from chain contents, so `A_BIST_EN` can change while a
   memory enable is high, which the datasheet rule that the design review's
