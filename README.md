@@ -150,8 +150,8 @@ endpoint, a constraint that matches nothing, an illegal macro, a cell in the
 notch or an unconnected supply), `signoff run --early` on the placed database
 (`make early`), the floorplan and scan check (`make check-floorplan`), a flush
 of every scan chain in Icarus (`make scan-sim`) and a four-state run of the
-placed netlist (`make xprop-sim`). A run in a fresh clone took about 14
-minutes on 15 cores.
+placed netlist (`make xprop-sim`). A run in a fresh clone took 15
+minutes on 15 cores (at commit 15407ae).
 
 `make signoff` rebuilds the chip from a clean checkout: synthesis, floorplan,
 placement, clock tree with its repairs, global routing and three repair
