@@ -5,7 +5,7 @@
 # ended clean after 10 passes, so the flow leaves it out. In run 014 the
 # first detailed route held one Metal2 spacing marker beside a trunk net from
 # about its ninth pass on, at a minute a pass, so the router stops after 12
-# passes and the eco's reroute clears what is left
+# passes; the eco keeps the nets of such a marker as they are
 export MAX_REPAIR_ANTENNAS_ITER_GRT =
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 export DETAILED_ROUTE_END_ITERATION = 12

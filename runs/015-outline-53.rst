@@ -142,14 +142,10 @@ session read, with signoff's extraction::
 
 It routed clean in six passes (11 minutes with the extraction). That
 session ran with an earlier revision of ``eco.tcl`` and ``eco_route.tcl``
-than the one committed with this record. The earlier one held only the nets
-under a non-default rule (296), routed the nets of the input's markers anew
-rather than holding them, and set no pass bound on the router. The
-committed one also holds every other untouched clock net, so that the
-tree's leaves keep their delays, and stops the router after as many passes
-as the routing step. Run 015's input had no marker and the router ended at
-its sixth pass, but the clock leaves differ, so the committed eco has not
-been run on run 015's database.
+than the one committed with this record. The earlier one routed the nets of
+the input's markers anew rather than keeping them, and set no pass bound on
+the router; run 015's input had no marker and the router ended at its sixth
+pass, so on this input those two changes take the same steps.
 
 A first try of the session with antenna rounds stalled as the detailed
 route's had: 107 nets, 270 diodes, then 95 markers and no progress in the
@@ -165,8 +161,16 @@ marker it could not clear::
 
 The session writes nothing when its route is not clean, so the chain now
 runs the slow-corner session alone and takes its output as the routed
-database (``flow/flow.mk``), and the fast and final sessions wait for a
-reroute that spaces changed nets from the held trunk shapes.
+database (``flow/flow.mk``). The marker came from a delay cell placed under
+a trunk wire, 0.18 um from it, where the held trunk could not move. The
+committed ``eco.tcl`` therefore routes anew every trunk net with Metal2
+within 0.5 um of a pin of a new or moved cell. A scratch session on run
+014's routed database, with six delay cells placed under trunk wires and a
+few resized gates and buffers, routed 6 trunk nets anew and held 308, and
+ended at 0 markers (364, 63, 36, 0 over its passes); signoff's extraction
+found every net connected, and 307 of the 313 trunk nets came out wire for
+wire as before. That revision has not been run on run 015's database, and
+the fast and final sessions stay out of the chain until it has.
 
 Sign-off
 --------

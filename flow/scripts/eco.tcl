@@ -100,6 +100,7 @@ check_placement -verbose
 # pins, and the router stops on them (DRT-1010), so they are destroyed and
 # the net is routed anew
 set touched [dict create]
+set pin_boxes {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
@@ -108,6 +109,8 @@ foreach inst [$block getInsts] {
     set net [$iterm getNet]
     if {$net ne "NULL" && ![$net isSpecial]} {
       dict set touched [$net getName] $net
+      set box [$iterm getBBox]
+      lappend pin_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     }
   }
 }
@@ -118,6 +121,111 @@ foreach net [$block getNets] {
     dict set touched $name $net
   }
 }
+
+# shapes of a routed wire: segments, via layers and patches
+proc wire_rects {wire} {
+  set rects {}
+  set paths [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  $paths begin $wire
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $path_shape]} {
+      set shape [odb::dbWirePathShape_shape_get $path_shape]
+      if {[$shape isVia]} {
+        set point [odb::dbWirePathShape_point_get $path_shape]
+        set x [$point getX]
+        set y [$point getY]
+        foreach box [[$shape getTechVia] getBoxes] {
+          lappend rects [list [$box getTechLayer] [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
+            [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
+        }
+      } else {
+        lappend rects [list [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      }
+    }
+  }
+
+  # patches (opcode 14 and three operands): the path iterator skips them
+  # and the decoder cannot return their offsets to tcl
+  set offsets {}
+  for {set index 0} {$index < [$wire length]} {incr index} {
+    if {([$wire getOpcode $index] & 0x1f) == 14} {
+      lappend offsets [list [$wire getData $index] [$wire getData [expr {$index + 1}]] \
+        [$wire getData [expr {$index + 2}]] [$wire getData [expr {$index + 3}]]]
+    }
+  }
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$op == $odb::dbWireDecoder_PATH || $op == $odb::dbWireDecoder_JUNCTION
+        || $op == $odb::dbWireDecoder_SHORT || $op == $odb::dbWireDecoder_VWIRE} {
+      set layer [$decoder getLayer]
+    } elseif {$op == $odb::dbWireDecoder_POINT} {
+      lassign [$decoder getPoint] x y
+    } elseif {$op == $odb::dbWireDecoder_POINT_EXT} {
+      lassign [$decoder getPoint_ext] x y
+    } elseif {$op == $odb::dbWireDecoder_TECH_VIA} {
+      set via [$decoder getTechVia]
+      set layer [expr {$layer eq [$via getTopLayer] ? [$via getBottomLayer] : [$via getTopLayer]}]
+    } elseif {$op == $odb::dbWireDecoder_RECT} {
+      lassign [lindex $offsets 0] x1 y1 x2 y2
+      set offsets [lrange $offsets 1 end]
+      lappend rects [list $layer [expr {$x + $x1}] [expr {$y + $y1}] [expr {$x + $x2}] [expr {$y + $y2}]]
+    }
+  }
+  if {[llength $offsets] != 0} {
+    error "patches of [[$wire getNet] getName] not decoded"
+  }
+  return $rects
+}
+
+# a trunk net with Metal2 within 0.5 um of a pin of a new or moved cell is
+# routed anew too, because the trunk stays fixed while the eco routes and a
+# via on that pin may find no room beside it: in run 015's fast session a
+# delay cell placed under a trunk wire kept a marker 0.18 um from it. A via
+# landing reaches 0.145 um past its point and keeps 0.24 um from a wide
+# wire, which with some margin gives the 0.5 um
+set reach [expr {[$block getDbUnitsPerMicron] / 2}]
+set bucket [expr {20 * [$block getDbUnitsPerMicron]}]
+set near_pins [dict create]
+foreach box $pin_boxes {
+  lassign $box x1 y1 x2 y2
+  for {set bx [expr {($x1 - $reach) / $bucket}]} {$bx <= ($x2 + $reach) / $bucket} {incr bx} {
+    for {set by [expr {($y1 - $reach) / $bucket}]} {$by <= ($y2 + $reach) / $bucket} {incr by} {
+      dict lappend near_pins $bx,$by $box
+    }
+  }
+}
+set metal2 [[ord::get_db_tech] findLayer Metal2]
+set trunk_near_pins {}
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] eq "NULL" || [$net getWire] eq "NULL"
+      || [dict exists $touched [$net getName]]} continue
+  foreach rect [wire_rects [$net getWire]] {
+    lassign $rect layer x1 y1 x2 y2
+    if {$layer ne $metal2} continue
+    set hit 0
+    for {set bx [expr {$x1 / $bucket}]} {$bx <= $x2 / $bucket && !$hit} {incr bx} {
+      for {set by [expr {$y1 / $bucket}]} {$by <= $y2 / $bucket && !$hit} {incr by} {
+        if {![dict exists $near_pins $bx,$by]} continue
+        foreach box [dict get $near_pins $bx,$by] {
+          lassign $box px1 py1 px2 py2
+          if {$x1 < $px2 + $reach && $px1 - $reach < $x2 && $y1 < $py2 + $reach && $py1 - $reach < $y2} {
+            set hit 1
+            break
+          }
+        }
+      }
+    }
+    if {$hit} {
+      dict set touched [$net getName] $net
+      lappend trunk_near_pins [$net getName]
+      break
+    }
+  }
+}
+puts "trunk nets beside pins of new or moved cells, routed anew: [join $trunk_near_pins]"
 
 # nets in a marker that the routing step left are kept as they are, with the
 # trunk: the eco does not repair them, and with the trunk fixed the router

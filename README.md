@@ -78,8 +78,10 @@ runs/010). Further changes go through the ECO process. Measured in run 010:
   cells on the pads' inputs are sized on the global routes, and the eco's
   fast-corner session, which took these outputs past 0 on the sign-off
   extraction, is out of the chain: its reroute ended on one Metal2 marker
-  between a changed net and an untouched trunk net, which the reroute holds
-  as an obstruction (runs/015). The eco chain runs its slow-corner session
+  between a delay cell's net and an untouched trunk net, which the reroute
+  holds as an obstruction (runs/015). The eco now routes anew the trunk
+  nets beside new or moved cells, which routed clean in a scratch session
+  but has not run in the chain; the chain runs the slow-corner session
   only.
 - Slew at one SRAM address pin (`u_bank4`'s `A_ADDR[0]`, 0.693 ns) and
   clock-pin slew on 27 pins of one gated tree are over their limits. The
