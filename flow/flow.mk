@@ -129,13 +129,12 @@ $(FLOW_STAMPS)/route.done: $(FLOW_STAMPS)/route.sha
 route: $(FLOW_STAMPS)/route.done
 
 # timing eco on the routed database: electrical, setup and hold at the slow
-# corner, on the sign-off extraction of its input, which a scratch folder
-# hands to signoff as that folder's final database. It repairs no antennas:
-# the reroute after the diodes went in took over 15 minutes a pass from its
-# fourth pass on, after the detailed route and in the eco alike (run 015).
-# The fast-corner session (ECO_STEP=fast) is left out, because its reroute
-# in run 015 ended on one Metal2 spacing marker between a changed net and an
-# untouched trunk net that the reroute holds as an obstruction
+# corner, hold at the fast corner, then the slow corner again for what the
+# fast session broke, each on the sign-off extraction of its input, which a
+# scratch folder hands to signoff as that folder's final database. Then two
+# sessions of antenna diodes, the second for nets that the first one's
+# reroute broke again. The router's own antenna round stays off (see
+# config_drt.mk)
 ECO := $(ORFS_ROUTE) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl
 ECO_WORK := $(FLOW_WORK)/eco
 
@@ -144,8 +143,12 @@ define eco_step
 	ln -sfn $(CURDIR)/$(FLOW_RESULTS)/$(3) $(ECO_WORK)/$(2)/results/ihp-sg13g2/dsa_chip/base/6_final.odb
 	signoff run signoff/dsa_chip.toml --only parasitics -D flow=$(ECO_WORK)/$(2) \
 	  --out $(ECO_WORK)/$(2)/signoff -j $(SIGNOFF_CORES)
-	$(ECO) RUN_LOG_NAME_STEM=$(1) ECO_STEP=$(2) ECO_IN=$(3) ECO_OUT=$(4) ECO_ANTENNA_ROUNDS=$(5) \
+	$(ECO) RUN_LOG_NAME_STEM=$(1) ECO_STEP=$(2) ECO_IN=$(3) ECO_OUT=$(4) ECO_ANTENNA_ROUNDS=0 \
 	  ECO_PARASITICS=$(CURDIR)/$(ECO_WORK)/$(2)/signoff/parasitics
+endef
+
+define antenna_step
+	$(ECO) RUN_LOG_NAME_STEM=$(1) ECO_STEP=antenna ECO_IN=$(2) ECO_OUT=$(3) ECO_ANTENNA_ROUNDS=0
 endef
 
 $(FLOW_STAMPS)/eco.sha: $(FLOW_STAMPS)/route.done FORCE
@@ -153,8 +156,12 @@ $(FLOW_STAMPS)/eco.sha: $(FLOW_STAMPS)/route.done FORCE
 	  flow/scripts/eco_hold_ports.tcl flow/scripts/eco_fixes.tcl flow/scripts/corner_libs.tcl)
 
 $(FLOW_STAMPS)/eco.done: $(FLOW_STAMPS)/eco.sha $(FLOW_STAMPS)/route.done
-	$(call eco_step,5_4_eco_slow,slow,5_3_fillcell.odb,5_4_eco_slow.odb,0)
-	cp $(FLOW_RESULTS)/5_4_eco_slow.odb $(FLOW_RESULTS)/5_route.odb
+	$(call eco_step,5_4_eco_slow,slow,5_3_fillcell.odb,5_4_eco_slow.odb)
+	$(call eco_step,5_5_eco_fast,fast,5_4_eco_slow.odb,5_5_eco_fast.odb)
+	$(call eco_step,5_6_eco_slow_final,slow_final,5_5_eco_fast.odb,5_6_eco_slow_final.odb)
+	$(call antenna_step,5_7_eco_antenna,5_6_eco_slow_final.odb,5_7_eco_antenna.odb)
+	$(call antenna_step,5_8_eco_antenna,5_7_eco_antenna.odb,5_8_eco_antenna.odb)
+	cp $(FLOW_RESULTS)/5_8_eco_antenna.odb $(FLOW_RESULTS)/5_route.odb
 	touch $@
 
 eco: $(FLOW_STAMPS)/eco.done

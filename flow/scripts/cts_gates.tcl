@@ -1,13 +1,17 @@
 # clock gate clones
 # a queue entry's registers span the 784 um channel, and the tree under its
 # one gate took four levels and 1.0 ns (run 011); a gate whose registers
-# span more than 250 um is cloned, up to four times, which took the latest
-# register from 3.28 to 2.88 ns with placement parasitics. The registers are
-# halved across the wider side of the widest group until each group spans
-# 250 um or there are four: split into four stretches along the channel, the
-# entries of queues 0 and 1, whose registers lie in two channels 470 um
-# apart, kept both channels in every clone's tree, and their leaf nets broke
-# the clock slew limit (run 012)
+# span more than 250 um is cloned, which took the latest register from 3.28
+# to 2.88 ns with placement parasitics (run 011, up to four groups). The
+# registers are halved across the wider side of the widest group until each
+# group spans 250 um or there are eight: split into four stretches along
+# the channel, the entries of queues 0 and 1, whose registers lie in two
+# channels 470 um apart, kept both channels in every clone's tree, and
+# their leaf nets broke the clock slew limit (run 012). With four groups at
+# most, clone 2 of bank queue 1's entry 1 gate kept 15 registers over
+# 211 x 487 um across u_bank2, and one leaf net of its tree ran 200 x 484 um
+# to six of them at a slew of 298 ps (run 015), so a gate now gets up to
+# eight groups
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 set clone_span 250.0
@@ -24,7 +28,7 @@ foreach inst [$block getInsts] {
   }
   if {[llength $sinks] < 16} continue
   set groups [list $sinks]
-  while {[llength $groups] < 4} {
+  while {[llength $groups] < 8} {
     set widest -1
     set widest_span $clone_span
     for {set index 0} {$index < [llength $groups]} {incr index} {
@@ -53,6 +57,15 @@ foreach inst [$block getInsts] {
     set groups [lreplace $groups $widest $widest [lrange $group 0 [expr {$half - 1}]] [lrange $group $half end]]
   }
   if {[llength $groups] < 2} continue
+  set spans {}
+  foreach group $groups {
+    set xs [lmap sink $group {lindex $sink 0}]
+    set ys [lmap sink $group {lindex $sink 1}]
+    lappend spans [format "%d:%.0fx%.0f" [llength $group] \
+      [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) / double($dbu)}] \
+      [expr {([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]]
+  }
+  puts "[$inst getName]: registers and span of each group [join $spans]"
   for {set group 1} {$group < [llength $groups]} {incr group} {
     set clone [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_clone$group"]
     foreach pin {CLK GATE SCE} {

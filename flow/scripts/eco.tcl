@@ -1,8 +1,9 @@
 # timing eco on the routed database, one corner a session for the reason
-# given in cts_repair.tcl; a session writes its output only once the routing
-# is clean, so a failed step leaves nothing for the next one to read
+# given in cts_repair.tcl, and antenna diodes in sessions of their own; a
+# session writes its output only once the routing is clean, so a failed step
+# leaves nothing for the next one to read
 set step $::env(ECO_STEP)
-set corner [dict get {slow slow fast fast slow_final slow} $step]
+set corner [dict get {slow slow fast fast slow_final slow antenna slow} $step]
 set output $::env(RESULTS_DIR)/$::env(ECO_OUT)
 file delete -force $output
 source $::env(DSA_ROOT)/flow/scripts/corner_libs.tcl
@@ -16,18 +17,21 @@ set_dont_use $::env(DONT_USE_CELLS)
 
 # parasitics are the sign-off extraction of the input database; the flow's
 # own extraction read setup 0.67 ns and hold 0.15 ns better at the slow
-# corner (run 010), and without a spef in between 2 ns better
-set spef $::env(ECO_PARASITICS)/[dict get {slow slow_1p08V_125C fast fast_1p32V_m40C} $corner].spef
-if {[file mtime $spef] < [file mtime $::env(RESULTS_DIR)/$::env(ECO_IN)]} {
-  error "$spef is older than $::env(ECO_IN)"
+# corner (run 010), and without a spef in between 2 ns better. The antenna
+# sessions time nothing
+if {$step ne "antenna"} {
+  set spef $::env(ECO_PARASITICS)/[dict get {slow slow_1p08V_125C fast fast_1p32V_m40C} $corner].spef
+  if {[file mtime $spef] < [file mtime $::env(RESULTS_DIR)/$::env(ECO_IN)]} {
+    error "$spef is older than $::env(ECO_IN)"
+  }
+  read_spef $spef
+  puts "before $step"
+  report_worst_slack -max -digits 3
+  report_tns -max -digits 3
+  report_worst_slack -min -digits 3
+  report_tns -min -digits 3
+  report_check_types -max_slew -max_capacitance -max_fanout
 }
-read_spef $spef
-puts "before $step"
-report_worst_slack -max -digits 3
-report_tns -max -digits 3
-report_worst_slack -min -digits 3
-report_tns -min -digits 3
-report_check_types -max_slew -max_capacitance -max_fanout
 
 # state before the edits
 remove_fillers
@@ -63,17 +67,21 @@ global_route -start_incremental
 # repairs what the fast one broke, and routes only if it changed something
 set hold_margin $::env(HOLD_SLACK_MARGIN)
 source $::env(DSA_ROOT)/flow/scripts/eco_fixes.tcl
-if {$step ne "fast"} {
-  repair_design -slew_margin 20 -cap_margin 20 -verbose
-  eco_buffer_macro_inputs $step
-  repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffer_removal -verbose
-}
-if {$step ne "slow_final"} {
-  repair_timing -hold -hold_margin $hold_margin -verbose
-  if {$step eq "fast"} {
-    eco_hold_endpoints $step $hold_margin
+if {$step eq "antenna"} {
+  eco_antenna_diodes
+} else {
+  if {$step ne "fast"} {
+    repair_design -slew_margin 20 -cap_margin 20 -verbose
+    eco_buffer_macro_inputs $step $pins
+    repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffer_removal -verbose
   }
-  source $::env(DSA_ROOT)/flow/scripts/eco_hold_ports.tcl
+  if {$step ne "slow_final"} {
+    repair_timing -hold -hold_margin $hold_margin -verbose
+    if {$step eq "fast"} {
+      eco_hold_endpoints $step $hold_margin
+    }
+    source $::env(DSA_ROOT)/flow/scripts/eco_hold_ports.tcl
+  }
 }
 
 # only new and resized cells move
@@ -260,11 +268,13 @@ puts "nets touched [dict size $touched], wires destroyed $destroyed"
 global_route -end_incremental -allow_congestion
 
 # new nets have no parasitics until the next extraction
-puts "after $step edits"
-report_worst_slack -max -digits 3
-report_tns -max -digits 3
-report_worst_slack -min -digits 3
-report_tns -min -digits 3
+if {$step ne "antenna"} {
+  puts "after $step edits"
+  report_worst_slack -max -digits 3
+  report_tns -max -digits 3
+  report_worst_slack -min -digits 3
+  report_tns -min -digits 3
+}
 
 source $::env(DSA_ROOT)/flow/scripts/eco_route.tcl
 write_db $output

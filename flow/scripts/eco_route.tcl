@@ -69,7 +69,7 @@ puts "nets fixed while routing: [llength $frozen]"
 
 # the router stops after as many passes as in the routing step, since a
 # marker that it cannot clear holds it for minutes a pass
-set drc_report $::env(REPORTS_DIR)/5_4_eco_$step.rpt
+set drc_report $::env(REPORTS_DIR)/$::env(RUN_LOG_NAME_STEM).rpt
 file delete -force $drc_report
 set passes $::env(DETAILED_ROUTE_END_ITERATION)
 detailed_route -output_drc $drc_report -droute_end_iter $passes -verbose 1
@@ -90,7 +90,7 @@ foreach net $frozen {
 }
 
 # a step that leaves routing violations writes no output
-set violations [check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_${step}_antennas.log]
+set violations [check_antennas -report_file $::env(REPORTS_DIR)/$::env(RUN_LOG_NAME_STEM)_antennas.log]
 if {![file exists $drc_report]} {
   write_db $output.failed
   error "no routing report $drc_report"
