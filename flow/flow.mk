@@ -147,8 +147,16 @@ define eco_step
 	  ECO_PARASITICS=$(CURDIR)/$(ECO_WORK)/$(2)/signoff/parasitics
 endef
 
+# an antenna session routes at most eight passes and, if it leaves markers,
+# passes its input on (eco_route.tcl); the second is then not run, since
+# it would repeat the first
 define antenna_step
-	$(ECO) RUN_LOG_NAME_STEM=$(1) ECO_STEP=antenna ECO_IN=$(2) ECO_OUT=$(3) ECO_ANTENNA_ROUNDS=0
+	if [ -e $(FLOW_RESULTS)/$(2).passed_on ]; then \
+	  cp $(FLOW_RESULTS)/$(2) $(FLOW_RESULTS)/$(3); cp $(FLOW_RESULTS)/$(2).passed_on $(FLOW_RESULTS)/$(3).passed_on; \
+	else \
+	  $(ECO) RUN_LOG_NAME_STEM=$(1) ECO_STEP=antenna ECO_IN=$(2) ECO_OUT=$(3) ECO_ANTENNA_ROUNDS=0 \
+	    ECO_ROUTE_PASSES=8; \
+	fi
 endef
 
 $(FLOW_STAMPS)/eco.sha: $(FLOW_STAMPS)/route.done FORCE

@@ -5,7 +5,7 @@
 set step $::env(ECO_STEP)
 set corner [dict get {slow slow fast fast slow_final slow antenna slow} $step]
 set output $::env(RESULTS_DIR)/$::env(ECO_OUT)
-file delete -force $output
+file delete -force $output $output.passed_on
 source $::env(DSA_ROOT)/flow/scripts/corner_libs.tcl
 read_db $::env(RESULTS_DIR)/$::env(ECO_IN)
 source $::env(PLATFORM_DIR)/setRC.tcl

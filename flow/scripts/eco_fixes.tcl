@@ -97,16 +97,41 @@ proc eco_antenna_diodes {} {
       lappend locked $inst
     }
   }
+  set old_diodes [dict create]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "sg13g2_antennanp"} {
+      dict set old_diodes [$inst getName] 1
+    }
+  }
   set before [check_antennas]
   repair_antennas sg13g2_antennanp -ratio_margin 20
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
+  # no new diode on a net under the trunk rule: the eco reroutes a net that
+  # gets a pin, and run 016's first antenna session, which rerouted eight
+  # trunk nets with their diodes, stalled at 25 markers (Metal5 shorts)
+  # with 17 minutes a pass, as run 015's antenna round after detailed
+  # routing had. Those nets stay for the sign-off antenna check
   set diodes 0
+  set trunk_skipped {}
   foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq "sg13g2_antennanp"} {
-      incr diodes
+    if {[[$inst getMaster] getName] ne "sg13g2_antennanp"} continue
+    if {![dict exists $old_diodes [$inst getName]]} {
+      set net NULL
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
+          set net [$iterm getNet]
+        }
+      }
+      if {$net ne "NULL" && [$net getNonDefaultRule] ne "NULL"} {
+        lappend trunk_skipped [$net getName]
+        odb::dbInst_destroy $inst
+        continue
+      }
     }
+    incr diodes
   }
   puts "antenna nets before the diodes: $before, diodes in the design now: $diodes"
+  puts "diodes not added on trunk nets: [llength $trunk_skipped] ([join [lsort -unique $trunk_skipped]])"
 }

@@ -72,6 +72,9 @@ puts "nets fixed while routing: [llength $frozen]"
 set drc_report $::env(REPORTS_DIR)/$::env(RUN_LOG_NAME_STEM).rpt
 file delete -force $drc_report
 set passes $::env(DETAILED_ROUTE_END_ITERATION)
+if {[info exists ::env(ECO_ROUTE_PASSES)]} {
+  set passes $::env(ECO_ROUTE_PASSES)
+}
 detailed_route -output_drc $drc_report -droute_end_iter $passes -verbose 1
 
 # rerouted long nets can break the antenna rules again; a round of repair
@@ -99,8 +102,21 @@ set file [open $drc_report]
 set drc_count [regexp -all -line {^violation type:} [read $file]]
 close $file
 puts "routing violations $drc_count, antenna violations $violations"
+# an antenna session that leaves markers is discarded: its input, which is
+# clean, goes on unchanged, the antenna nets stay for the sign-off antenna
+# check, and a file beside the output says so
 if {$drc_count != 0 || ![design_is_routed]} {
   write_db $output.failed
+  if {$step eq "antenna"} {
+    puts "ANTENNA SESSION DISCARDED: $drc_count routing violations after $passes passes;\
+      $::env(ECO_IN) goes on unchanged as $::env(ECO_OUT)"
+    file copy -force $::env(RESULTS_DIR)/$::env(ECO_IN) $output
+    set note [open $output.passed_on w]
+    puts $note "$::env(RUN_LOG_NAME_STEM): $drc_count routing violations after $passes passes,\
+      antenna nets $violations; output discarded, $::env(ECO_IN) passed on"
+    close $note
+    exit 0
+  }
   error "$step left $drc_count routing violations"
 }
 
