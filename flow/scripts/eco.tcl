@@ -107,28 +107,32 @@ check_placement -verbose
 # the old wires of a net whose pins changed or moved still end on the old
 # pins, and the router stops on them (DRT-1010), so they are destroyed and
 # the net is routed anew
-set touched [dict create]
-set pin_boxes {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-  if {[dict exists $cells $name] && [dict get $cells $name] eq $now} continue
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched [$net getName] $net
-      set box [$iterm getBBox]
-      lappend pin_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+proc changed_nets {block cells pins} {
+  set touched [dict create]
+  set pin_boxes {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    if {[dict exists $cells $name] && [dict get $cells $name] eq $now} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] $net
+        set box [$iterm getBBox]
+        lappend pin_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
     }
   }
-}
-foreach net [$block getNets] {
-  if {[$net isSpecial]} continue
-  set name [$net getName]
-  if {![dict exists $pins $name] || [dict get $pins $name] ne [net_pins $net]} {
-    dict set touched $name $net
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set name [$net getName]
+    if {![dict exists $pins $name] || [dict get $pins $name] ne [net_pins $net]} {
+      dict set touched $name $net
+    }
   }
+  return [list $touched $pin_boxes]
 }
+lassign [changed_nets $block $cells $pins] touched pin_boxes
 
 # shapes of a routed wire: segments, via layers and patches
 proc wire_rects {wire} {
@@ -186,6 +190,60 @@ proc wire_rects {wire} {
     error "patches of [[$wire getNet] getName] not decoded"
   }
   return $rects
+}
+
+# an antenna session takes out a new diode whose pin lies within 0.5 um of a
+# trunk wire on Metal2 (the reach below) rather than route the trunk anew:
+# run 016's first antenna session routed eight trunk nets anew and stalled
+# at 25 markers, 11 of them Metal5 shorts. The nets of those diodes stay for
+# the sign-off antenna check
+if {$step eq "antenna"} {
+  set reach [expr {[$block getDbUnitsPerMicron] / 2}]
+  set bucket [expr {20 * [$block getDbUnitsPerMicron]}]
+  set metal2 [[ord::get_db_tech] findLayer Metal2]
+  set trunk_m2 [dict create]
+  foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] eq "NULL" || [$net getWire] eq "NULL"} continue
+    foreach rect [wire_rects [$net getWire]] {
+      lassign $rect layer x1 y1 x2 y2
+      if {$layer ne $metal2} continue
+      for {set bx [expr {$x1 / $bucket}]} {$bx <= $x2 / $bucket} {incr bx} {
+        for {set by [expr {$y1 / $bucket}]} {$by <= $y2 / $bucket} {incr by} {
+          dict lappend trunk_m2 $bx,$by [list $x1 $y1 $x2 $y2]
+        }
+      }
+    }
+  }
+  set dropped {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "sg13g2_antennanp" || [dict exists $cells [$inst getName]]} continue
+    set hit 0
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] eq "NULL" || [[$iterm getNet] isSpecial]} continue
+      set box [$iterm getBBox]
+      set px1 [$box xMin]; set py1 [$box yMin]; set px2 [$box xMax]; set py2 [$box yMax]
+      for {set bx [expr {($px1 - $reach) / $bucket}]} {$bx <= ($px2 + $reach) / $bucket && !$hit} {incr bx} {
+        for {set by [expr {($py1 - $reach) / $bucket}]} {$by <= ($py2 + $reach) / $bucket && !$hit} {incr by} {
+          if {![dict exists $trunk_m2 $bx,$by]} continue
+          foreach rect [dict get $trunk_m2 $bx,$by] {
+            lassign $rect x1 y1 x2 y2
+            if {$x1 < $px2 + $reach && $px1 - $reach < $x2 && $y1 < $py2 + $reach && $py1 - $reach < $y2} {
+              set hit 1
+              break
+            }
+          }
+        }
+      }
+      if {$hit} {
+        lappend dropped [[$iterm getNet] getName]
+      }
+    }
+    if {$hit} {
+      odb::dbInst_destroy $inst
+    }
+  }
+  puts "diodes beside trunk wires on Metal2, taken out: [llength $dropped] on nets [join [lsort -unique $dropped]]"
+  lassign [changed_nets $block $cells $pins] touched pin_boxes
 }
 
 # a trunk net with Metal2 within 0.5 um of a pin of a new or moved cell is
