@@ -131,10 +131,12 @@ route: $(FLOW_STAMPS)/route.done
 # timing eco on the routed database: electrical, setup and hold at the slow
 # corner, hold at the fast corner, then the slow corner again for what the
 # fast session broke, each on the sign-off extraction of its input, which a
-# scratch folder hands to signoff as that folder's final database. Then two
-# sessions of antenna diodes, the second for nets that the first one's
-# reroute broke again. The router's own antenna round stays off (see
-# config_drt.mk)
+# scratch folder hands to signoff as that folder's final database. Then one
+# session of antenna diodes: a second one, for the nets that the first
+# one's reroute left, crashed in repair_antennas (signal 11 in
+# RepairAntennas::setDiodeLoc) on run 017's first session output with 9
+# nets left, so it is not run. The router's own antenna round stays off
+# (see config_drt.mk)
 ECO := $(ORFS_ROUTE) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl
 ECO_WORK := $(FLOW_WORK)/eco
 
@@ -148,8 +150,8 @@ define eco_step
 endef
 
 # an antenna session routes at most eight passes and, if it leaves markers,
-# passes its input on (eco_route.tcl); the second is then not run, since
-# it would repeat the first
+# passes its input on (eco_route.tcl); a session whose input was passed on
+# is not run, since it would repeat the one before
 define antenna_step
 	if [ -e $(FLOW_RESULTS)/$(2).passed_on ]; then \
 	  cp $(FLOW_RESULTS)/$(2) $(FLOW_RESULTS)/$(3); cp $(FLOW_RESULTS)/$(2).passed_on $(FLOW_RESULTS)/$(3).passed_on; \
@@ -168,8 +170,7 @@ $(FLOW_STAMPS)/eco.done: $(FLOW_STAMPS)/eco.sha $(FLOW_STAMPS)/route.done
 	$(call eco_step,5_5_eco_fast,fast,5_4_eco_slow.odb,5_5_eco_fast.odb)
 	$(call eco_step,5_6_eco_slow_final,slow_final,5_5_eco_fast.odb,5_6_eco_slow_final.odb)
 	$(call antenna_step,5_7_eco_antenna,5_6_eco_slow_final.odb,5_7_eco_antenna.odb)
-	$(call antenna_step,5_8_eco_antenna,5_7_eco_antenna.odb,5_8_eco_antenna.odb)
-	cp $(FLOW_RESULTS)/5_8_eco_antenna.odb $(FLOW_RESULTS)/5_route.odb
+	cp $(FLOW_RESULTS)/5_7_eco_antenna.odb $(FLOW_RESULTS)/5_route.odb
 	touch $@
 
 eco: $(FLOW_STAMPS)/eco.done

@@ -161,11 +161,11 @@ sessions on the global routes (slow-corner electrical and setup with buffers
 at the SRAM input pins, fast-corner hold, then slow-corner setup again and
 antennas), detailed routing, the eco on the routed database (`make eco`:
 on the sign-off extraction, slow-corner electrical, setup and hold, then
-fast-corner hold, then slow-corner electrical and setup again; then two
-sessions of antenna diodes with every other cell locked, none on the clock
-trunk nets, at most eight router passes each; a session that leaves routing
-markers is discarded and its input goes on, with a `.passed_on` note beside
-its output), the final database and the GDS with seal ring and fill (`make gds`), then the
+fast-corner hold, then slow-corner electrical and setup again; then one
+session of antenna diodes with every other cell locked, none on or beside
+the clock trunk nets, at most eight router passes; a session that leaves
+routing markers is discarded and its input goes on, with a `.passed_on`
+note beside its output), the final database and the GDS with seal ring and fill (`make gds`), then the
 whole `signoff run`, the project's own checks of the routed database (`make
 final-checks`: scan flush against the chain list, four-state run, clock
 insertion with the sign-off run's slow-corner parasitics, trunk rule,
