@@ -1,0 +1,91 @@
+017 Release run: clean checkout, eco with one antenna session
+============================================================
+
+Run 017 ran ``make signoff``, then ``make handoff``, in a clean clone of the
+repository with an empty build folder, on a machine that had no earlier
+build. It started at commit e6763cb, at the first step of synthesis.
+
+- Before any flow stage read them, the clone was brought to commit d3751ee
+  (an antenna session takes out a new diode beside a trunk wire on Metal2
+  rather than route the trunk anew). That commit changed only the eco
+  scripts, so every stage ran as at d3751ee.
+- The chain stopped in the eco's second antenna session, whose
+  ``repair_antennas`` ended on signal 11 (below). Commit a4122f3 then took
+  the second session out of the chain, so that the eco's last session is
+  the first antenna session and its output becomes the routed database.
+  In the clone, after ``git pull`` to a4122f3, that output was copied to
+  ``5_route.odb`` and the eco stamp touched by hand, in place of running the
+  eco's first four sessions again, whose scripts a4122f3 did not change;
+  ``make signoff`` and ``make handoff`` then went on from the final
+  database. This is the one step of the run that was not the committed
+  chain running unattended.
+
+Stage figures (flow log)
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Figure
+   * - clock tree
+     - 252 clock gate clones, slow-corner setup after the tree's repairs
+       -0.346 ns (as run 016)
+   * - global routes, slow / fast / slow-final sessions
+     - setup -0.069 ns after the slow session; hold +0.004 ns after the
+       fast one; the slow-final session from setup -0.227 ns to -0.128 ns,
+       with hold -0.232 ns at the slow corner on the estimate (the
+       core-to-host crossing into ``u_host_if.hst_data[26]``, as run 016),
+       416 diodes
+   * - detailed routing
+     - 35,222 markers in the first pass, 0 at the end, 68 minutes at ten
+       threads
+   * - eco, slow session
+     - input setup +0.236 ns, hold +0.018 ns (sign-off extraction); 69
+       buffers, 5 cells sized, 25 buffers at macro input pins (1 for the
+       driver's distance); 3 hold buffers; one trunk net beside a new pin
+       routed anew; 0 markers
+   * - eco, fast session
+     - input hold -0.059 ns on 108 endpoints (sign-off extraction); 50 hold
+       buffers, 7 delay cells at ports; hold +0.100 ns on the input's
+       extraction; 0 markers after five passes
+   * - eco, slow-final session
+     - input setup -0.770 ns (``scan_en`` to the clone gates' ``SCE``
+       through the electrical repair's buffer chain, timed only in the
+       flow's constraints); 2 cells sized, 1 buffer; setup +0.071 ns;
+       0 markers; 126 antenna nets
+   * - eco, antenna session
+     - 126 antenna nets; 293 diodes inserted, 5 of them on trunk nets and
+       13 beside trunk wires on Metal2 taken out again; 120 nets routed
+       anew, no trunk net among them; markers 3,595, 281, 182, 2, 5, 0 in
+       six passes, 13 minutes at ten threads; 9 antenna nets left
+
+A scratch session of the same script on the detailed route's output
+(before the timing eco; four threads) took 114 antenna nets to 10 with 0
+markers in six passes.
+
+The second antenna session
+--------------------------
+
+The second session read the first one's output (9 antenna nets) and
+stopped in ``repair_antennas``::
+
+    [INFO GRT-0012] Found 9 antenna violations.
+    Signal 11 received
+     2# odb::dbInst::getBBox() in /usr/local/bin/openroad.bin
+     3# grt::RepairAntennas::setDiodeLoc(odb::dbInst*, odb::dbITerm*, int, bool, ...
+     4# grt::RepairAntennas::insertDiode(odb::dbNet*, odb::dbMTerm*, odb::dbITerm*, ...
+
+The scratch session's output (10 antenna nets) gives the same crash in a
+short script that reads it, removes the fill cells and calls
+``repair_antennas``, with every cell locked and with none locked. The
+first session's input, where ``repair_antennas`` ran clean, differs from
+its output in the diodes that the session inserted and in the 18 that it
+took out again by ``dbInst_destroy``; which of these the crash needs was
+not found. The nets left are, at least in part, those whose diodes were
+taken out. The second session is out of the chain.
+
+Sign-off
+--------
+
+To be filled from the sign-off run.
