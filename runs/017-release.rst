@@ -88,4 +88,90 @@ taken out. The second session is out of the chain.
 Sign-off
 --------
 
-To be filled from the sign-off run.
+The sign-off run of ``make signoff`` read::
+
+    OPEN  antenna      0 of 1 items passed, 217 s
+    FAIL  electrical   37 of 38 items passed, 334 s
+    FAIL  slack        78 of 79 items passed, 356 s
+    FAIL  clocks       38 of 39 items passed, 469 s
+    FAIL  routing      4 of 6 items passed, 1430 s
+    PASS  lvs          26 of 26 items passed, 2347 s
+    FAIL  drc          3 of 4 items passed, 2910 s
+    FAIL  record       16 of 18 items passed, 0 s
+    SIGNOFF FAIL dsa_chip (not signed off): 22 passed; failed: routing, drc, slack, clocks, electrical, record; open: antenna
+
+The electrical, slack and clocks failures are pending rows with nothing
+left under them (``nothing fails under the pending row
+dsa_chip:slack:output_hold/*: remove the row``, and the same for both slew
+rows): the eco's fast session closed the host output hold, and the slew
+misses of run 015 are gone. The record failed on the setup slack and the
+excepted endpoints, which differ from run 015's. What remains open:
+
+- 9 antenna nets (worst ``_07216_`` on Metal3 at ``place19797/A``, ratio
+  292.72 against 200);
+- two Metal2 spacing markers, found by the routing check and by DRC as
+  M2.e: ``_07270_`` and ``clknet_leaf_237_core_clk_regs`` at 1136.467
+  1526.970 um, ``clknet_leaf_12_core_clk_regs`` and ``u_core.in_word[14]``
+  at 758.230 1693.090 um. Both are beside trunk nets that the eco's
+  reroutes hold as obstructions; the router reported 0 markers in every
+  session, so it did not apply the wide-metal spacing to those
+  obstructions. Which session drew them was not traced;
+- the top routing layer (tool row, 71 bond pads).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 015
+     - Run 017
+   * - setup, slow corner
+     - +0.391 ns
+     - +0.028 ns (``u_bank5.valid_q`` to ``u_bist.all_ones_q``)
+   * - hold, worst
+     - -0.046 ns (host outputs, fast)
+     - +0.085 ns (shift and capture, fast)
+   * - slew over the limit
+     - 1 pin
+     - 0
+   * - clock-pin slew, typical corner
+     - 298 ps
+     - 112.5 ps
+   * - antenna nets
+     - 111
+     - 9
+   * - router and DRC markers
+     - 0
+     - 2
+   * - clock insertion, slow corner
+     - 3.021 ns
+     - 2.569 ns
+   * - utilization over the L, routed
+     - 52.9%
+     - 53.3%
+   * - power at the workload
+     - 60.0 mW
+     - 60.8 mW
+   * - static IR drop at the workload
+     - 0.56%
+     - 0.57% (6.8 mV)
+   * - electromigration, worst of the budget
+     - 75.9%
+     - 95.0% (VDD, a cell's Metal1 connection)
+
+The project's own checks of the final database passed::
+
+    SCAN PASS: 8 chains of 968, 968, 968, 968, 968, 968, 968, 967 flops, every flop in list order in 32 snapshots
+    XPROP PASS: hst_clk, hst_valid, hst_last, spi_miso, irq known at every falling clk edge of the 300 cycles after a 32 cycle reset
+    insertion delay from the clk pad, slow corner: 2.569 ns (limit 3.5)
+    CLOCK PASS
+    cells and macros 2330652 um2, utilization over the l 53.3% (routed, band 52.0% to 54.0%, target 53.0%)
+    floorplan checks passed
+    EM PASS: every wire and via of VDD, VSS under 70% of half the LEF DC limit, worst at 95.0% of that budget
+
+The setup margin fell from +0.391 ns to +0.028 ns on the BIST compare. The
+path runs from the read register of ``u_bank5`` through two ``sg13g2_buf_2``
+that drive about 200 fF each across the bank stack; it was not traced
+further in this run.
+
+.. image:: 017-routed.png
+   :width: 480

@@ -14,3 +14,5 @@ run,date,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,cells,utilizatio
 013,2026-12-20,signoff (whole run from a clean checkout),-1.513,-135.300,-0.157,0,0,900740,,54.9
 014,2026-12-21,signoff (whole run),-0.158,-0.158,-0.024,0,1,919490,,55.4
 015,2026-12-21,signoff (whole run; eco's slow session only),0.391,0.000,-0.046,0,0,928710,,52.9
+016,2026-12-21,eco (stalled in the antenna session; no sign-off run),,,,,,,,
+017,2026-12-21,signoff (whole run from a clean checkout; release),0.028,0.000,0.085,0,2,943472,,53.3

@@ -11,52 +11,50 @@ cells of logic, eight 512x64 set-buffer SRAMs and two 256x64 erasure bitmaps.
 Control, counters and memory BIST are reached over SPI, and full scan uses
 eight chains on the data pads.
 
-![Routed chip, run 015](runs/015-routed.png)
+![Routed chip, run 017](runs/017-routed.png)
 
-The design is **not signed off**. Run 015 is the first on the outline that
-holds 53% of the L (a 3214.56 x 2971.08 um die). It went from synthesis to
-the GDS with seal ring and fill, with the timing eco on the routed database
-in the chain, and ran the whole `signoff run` in all four modes at the three
-corners. Setup is met everywhere (+0.391 ns at the slow corner), hold is met
-on every register and macro pin, load is within every limit, DRC and LVS
-are clean, the router leaves no marker, and the function, logic, power, IR
-and electromigration checks pass. The misses are hold at four host outputs
-at the fast corner (-0.046 ns), slew at one SRAM address pin, clock-pin
-slew on 27 pins of one gated tree, 111 antenna nets, and the top routing
-layer, which the sign-off command counts at the bond pads. Every miss
-stands in `signoff/pending` with its figure and cause.
+The design is **not signed off**. Run 017, the release run, went from a
+clean checkout through synthesis, the clock tree, routing, the timing and
+antenna eco on the routed database, and the GDS with seal ring and fill,
+and ran the whole `signoff run` in all four modes at the three corners.
+Setup, hold, slew, load and clock-pin slew are met everywhere, LVS is clean,
+and the function, logic, power, IR and electromigration checks pass, as do
+the project's own scan, four-state, clock and floorplan checks. Three items
+stay open, each in `signoff/pending` with its figure and cause: 9 antenna
+nets, two Metal2 spacing markers beside clock trunk nets, and the top
+routing layer, which the sign-off command counts at the bond pads (a tool
+row).
 
 ## Targets and results
 
-Figures are from run 015 (`signoff run` on the routed database, and the
-project's own scripts) unless another run is named.
+Figures are from run 017 (`signoff run` on the final database at commit
+a4122f3, and the project's own scripts) unless another run is named.
 
 | Target | Specification | Measured | From |
 |---|---|---|---|
-| Core clock setup, slow corner 1.08 V 125 C, 5% OCV | 8.503 ns, slack >= 0 | +0.391 ns in func, bist and capture, +2.069 ns in shift (run 014: -0.158 ns) | signoff slack |
-| Hold, every corner | slack >= 0 | met at every register and macro pin: +0.112 ns slow, +0.053 ns typical; at the fast corner only the host outputs miss (next row) | signoff slack |
-| Host output hold, fast corner | slack >= 0 | -0.046 ns on 4 of 39 host outputs (`hst_data[16]` worst), met at the typical corner | signoff slack |
-| Clock insertion from the `clk` pad | <= 3.5 ns | 3.021 ns, rising edge, slow corner, sign-off's maximum-RC parasitics | `scripts/check_clock.py` |
-| Clock trunk rule | double width, double spacing | 296 trunk nets under the rule and routed at its width | `scripts/check_clock.py` |
-| Clock-pin slew, typical corner | <= 150 ps | 298 ps on 27 of 7,743 clock pins (one gated tree of bank queue 1) | signoff clocks |
-| Slew and load | Liberty's limits | load within every limit; slew over at one pin, `u_bank4`'s `A_ADDR[0]` at 0.693 ns against 0.595 ns | signoff electrical |
+| Core clock setup, slow corner 1.08 V 125 C, 5% OCV | 8.503 ns, slack >= 0 | +0.028 ns in func, bist and capture (BIST compare, `u_bank5.valid_q` to `u_bist.all_ones_q`), +2.574 ns in shift | signoff slack |
+| Hold, every corner | slack >= 0 | +0.085 ns worst (shift and capture, fast corner); func +0.096 ns fast, +0.137 ns typical, +0.178 ns slow; host outputs included | signoff slack |
+| Clock insertion from the `clk` pad | <= 3.5 ns | 2.569 ns, rising edge, slow corner, sign-off's maximum-RC parasitics | `scripts/check_clock.py` |
+| Clock trunk rule | double width, double spacing | 299 trunk nets under the rule and routed at its width | `scripts/check_clock.py` |
+| Clock-pin slew, typical corner | <= 150 ps | 112.5 ps worst | signoff clocks |
+| Slew and load | Liberty's limits | within every limit | signoff electrical |
 | Link rate sustained | >= 99% | 100% | bench `+test=workload` |
 | Pairs lost at the peak workload | 0 | 0 | bench `+test=workload` |
 | Drain, clk cycles per word | <= 4.04 | 4.001 | bench `+test=workload` |
 | Standard cells | about 31,000 | 29,680 logic cells after synthesis, 32,515 with buffers and ties (signoff size) | signoff size |
 | Pads | 89 (71 signal, 18 supply) | 89 | `rtl/dsa_chip.sv` |
 | Die | 9.38e6 to 9.79e6 um2 (outline at RTL freeze) | 9.551e6 um2, 3214.56 x 2971.08 um | signoff placement |
-| Utilization over the L-shaped core | 53%, 52% to 54% | 52.9% routed, cells and macros without fill | `scripts/check_floorplan.py` |
+| Utilization over the L-shaped core | 53%, 52% to 54% | 53.3% routed, cells and macros without fill | `scripts/check_floorplan.py` |
 | Southeast notch kept clear | no cell, wire or strap | clear | `scripts/check_floorplan.py` |
 | Signal routing layers | Metal1 to Metal5 | no routed signal wire above Metal5; the sign-off count of nets above Metal5 (71, the bond pads) stands open as a tool row | `scripts/check_floorplan.py` |
-| Scan | eight balanced chains | 8 chains of 967 to 968 flops, flushed in simulation of the routed netlist in the order of `doc/scan_chains.txt` | `scripts/scan_shift_sim.py` |
+| Scan | eight balanced chains | 7 chains of 968 flops and one of 967, flushed in simulation of the routed netlist in the order of `doc/scan_chains.txt` | `scripts/scan_shift_sim.py` |
 | No unknown control output after reset | none | none in 300 cycles (four-state, routed netlist) | `scripts/xprop_sim.py` |
 | BIST on the final netlist | all ten macros pass | passes, with every other bench run, from random and all-ones starts | signoff gatesim |
-| Power at the workload | | 60.0 mW (pads 28.2 mW, clock 15.9 mW, macros 0.6 mW, estimate for the macros) | signoff power |
-| Static IR drop | 2% at 1.25 times the workload power | 0.56% at the workload on the worse rail, so 0.69% at 1.25 times | signoff ir |
-| Electromigration | under 70% of half the LEF DC limit | every supply wire and via under, worst at 75.9% of that budget (a cell's Metal1 connection to VSS) | `scripts/check_em.py` |
-| DRC and LVS | clean, no waiver | clean, density included; no router marker | signoff drc, lvs, routing |
-| Antennas | none | 111 nets after detailed routing (run 014: 98) | signoff antenna |
+| Power at the workload | | 60.8 mW (pads 28.2 mW, clock 16.6 mW, macros 0.6 mW, estimate for the macros) | signoff power |
+| Static IR drop | 2% at 1.25 times the workload power | 0.57% (6.8 mV) at the workload on the worse rail, so 0.71% at 1.25 times | signoff ir |
+| Electromigration | under 70% of half the LEF DC limit | every supply wire and via under; worst on VDD at 95.0% of that budget (a cell's Metal1 connection) | `scripts/check_em.py` |
+| DRC and LVS | clean, no waiver | LVS clean; DRC clean but for two M2.e spacing markers beside clock trunk nets, which the router also reports | signoff drc, lvs, routing |
+| Antennas | none | 9 nets (run 015: 111) | signoff antenna |
 | Line and branch coverage | 90% | 98.6% and 97.4% | signoff coverage |
 | Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | signoff mutants |
 
@@ -74,37 +72,32 @@ runs/010). Further changes go through the ECO process. Measured in run 010:
 
 ## Open items
 
-- Hold misses by 0.046 ns at four host outputs at the fast corner. The delay
-  cells on the pads' inputs are sized on the global routes, and the eco's
-  fast-corner session, which took these outputs past 0 on the sign-off
-  extraction, is out of the chain: its reroute ended on one Metal2 marker
-  between a delay cell's net and an untouched trunk net, which the reroute
-  holds as an obstruction (runs/015). The eco now routes anew the trunk
-  nets beside new or moved cells, which routed clean in a scratch session
-  but has not run in the chain; the chain runs the slow-corner session
-  only.
-- Slew at one SRAM address pin (`u_bank4`'s `A_ADDR[0]`, 0.693 ns) and
-  clock-pin slew on 27 pins of one gated tree are over their limits. The
-  tree's worst leaf runs under a clock gate clone whose registers sit in two
-  pin channels on either side of `u_bank2`; the clones are split at the
-  widest gap of their group, which left that group whole.
-- 111 nets break an antenna ratio after detailed routing, all at
-  standard-cell inputs on Metal2 to Metal4. The sessions on the global
-  routes clear every one at a 50% margin, and diodes after detailed routing
-  stalled the router in its fourth pass at 15 minutes a pass, after the
-  detailed route and in the eco alike (runs/015), so no round runs there.
+- 9 nets break an antenna ratio, all at standard-cell inputs, worst 292.7
+  on Metal3 against 200. The sessions on the global routes clear every net
+  at a 50% margin, detailed routing and the timing eco leave 126, and the
+  eco's antenna session takes them to 9. It adds no diode on a clock trunk
+  net and takes out the diodes whose pins lie within 0.5 um of a trunk wire
+  on Metal2, because rerouting trunk nets with their diodes stalled the
+  router (runs 015 and 016), so the nets of those diodes stay. A second
+  session on the 9 crashed in `repair_antennas` (signal 11, runs/017) and is
+  not in the chain.
+- Two Metal2 spacing markers (M2.e, 0.24 um from a wide line) lie between a
+  clock trunk net and a net beside it. The eco's reroutes hold every
+  untouched trunk net as obstructions, and the router, which reported no
+  marker, did not keep the wide-metal spacing from them. Sign-off's own
+  router check and DRC both report them.
 - The sign-off routing check counts the 71 signal pads' bond-pad connections,
   TopMetal2 shapes of the kit's pad cells, as signal nets above Metal5; no
   setting exempts them. That row is a tool row in `signoff/pending`, and the
   signal-layer check of `scripts/check_floorplan.py` (no routed signal wire
   above Metal5) stands in for it. The limit stays.
-- The layer capacitance of the repairs on the global routes
-  (`flow/scripts/layer_rc.tcl`) was fitted on run 012's outline and has not
-  been fitted again on run 015's.
-- The release run (one `make signoff` and `make handoff` from a clean
-  checkout of the closed design) has not been made. Run 015 ran stage by
-  stage in the project's build folder; its hand-off views and IR and
-  electromigration reports were built from its final database (runs/015).
+- Setup is met with 0.028 ns at the slow corner on the BIST compare
+  (`u_bank5.valid_q` to `u_bist.all_ones_q`), a thin margin on a path
+  that the placement spreads across the bank stacks.
+- Run 017 is the release run, but one of its steps was done by hand: its
+  second antenna session crashed, the chain was changed to end at the first
+  one, and that session's output was copied to the routed database by hand
+  rather than the eco's first four sessions being run again (runs/017).
 - In scan shift and capture the SRAMs are clocked by `clk`, and their enables
   and `A_BIST_EN` come from chain contents, so `A_BIST_EN` can change while a
   memory enable is high, which the datasheet rule that the design review's
@@ -124,7 +117,19 @@ runs/010). Further changes go through the ECO process. Measured in run 010:
   reset, is not in the interface or the RTL (doc/models.rst). A copy that
   loses words and is then cut short by a close or a link reset can leave
   misaligned words under restored flags, which the link format cannot show.
-- The bench's twelve runs take 30 to 45 s together, near the 40 s aim.
+- The bench's twelve runs took 38.7 s of simulation in run 017's sign-off
+  run (46 s for the whole bench check on a loaded machine), near the 40 s
+  aim.
+
+## Release 1.0
+
+Release 1.0 is commit a4122f3 of 2026-12-21, built as run 017 (runs/017).
+Its databases and views are not committed; `make signoff` and `make
+handoff` rebuild them. The release run's `signoff run` gave SIGNOFF FAIL:
+the items that failed were the three open ones above, the pending rows of
+misses that run 017 had closed, and the figure record, which held run 015's
+figures. Those rows and the record were brought up to run 017 after it.
+`signoff run --release` on the same database gave RELEASE_VERDICT.
 
 ## Layout of the repository
 
@@ -152,8 +157,9 @@ endpoint, a constraint that matches nothing, an illegal macro, a cell in the
 notch or an unconnected supply), `signoff run --early` on the placed database
 (`make early`), the floorplan and scan check (`make check-floorplan`), a flush
 of every scan chain in Icarus (`make scan-sim`) and a four-state run of the
-placed netlist (`make xprop-sim`). A run in a fresh clone took 15
-minutes on 15 cores (at commit 15407ae).
+placed netlist (`make xprop-sim`). A run in a fresh clone with an empty
+home folder took 24 minutes on 15 cores with run 017 beside it, at commit
+e6763cb.
 
 `make signoff` rebuilds the chip from a clean checkout: synthesis, floorplan,
 placement, clock tree with its repairs, global routing and three repair
@@ -169,11 +175,11 @@ note beside its output), the final database and the GDS with seal ring and fill 
 whole `signoff run`, the project's own checks of the routed database (`make
 final-checks`: scan flush against the chain list, four-state run, clock
 insertion with the sign-off run's slow-corner parasitics, trunk rule,
-floorplan) and the electromigration check (`make em-check`). Run 013 ran it
-in a fresh clone with an empty build folder in 1 hour 46 minutes on 15
-cores, and its databases came out bit for bit equal to run 012's; run 015
-ran its stages one at a time in the project's build folder (detailed routing
-37 minutes, the eco 11, the sign-off run 29). `make scan-chains` writes the
+floorplan) and the electromigration check (`make em-check`). Run 017 ran it
+in a fresh clone with an empty build folder: 2 hours 58 minutes from the
+checkout to the end of the eco and 1 hour 15 minutes more to the end of the
+sign-off run, on 15 cores with scratch sessions beside it (detailed routing
+68 minutes, the eco 55, the sign-off run about 50). `make scan-chains` writes the
 test program's chain list `doc/scan_chains.txt` from the final database.
 `make handoff` writes the views for integration (GDS, LEF, Liberty at three
 corners, netlist, SPEF, SDC) and the IR and electromigration reports to
