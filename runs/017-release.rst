@@ -175,3 +175,36 @@ further in this run.
 
 .. image:: 017-routed.png
    :width: 480
+
+Hand-off views and reports
+--------------------------
+
+``make handoff`` then ran on the final database and its sign-off run and
+exited 0, with every view written (GDS, LEF, Liberty at the three corners,
+netlist, the sign-off SPEF at the three corners, the common SDC and the
+four mode files) and the two reports. From the IR report::
+
+    workload  60.75 mW on the run test=workload, mode func, corner typ_1p20V_25C
+    net       power   average      worst   of VDD   limit      x1.25   of VDD   limit
+    VDD     32.6 mW   4.82 mV   6.823 mV   0.569%   1.60%   8.529 mV   0.711%   2.00%  within
+    VSS     32.6 mW   4.00 mV   5.999 mV   0.500%   1.60%   7.499 mV   0.625%   2.00%  within
+
+From the electromigration report (worst wire or via of a layer, in percent
+of 70% of half the LEF DC limit)::
+
+    VDD:   Metal1 94.99%  Metal3 18.48%  Metal4 18.49%  Metal5 18.48%  TopVia1 14.98%  TopMetal2 11.66%
+           at the pads: Metal3 18.48%, Metal4 18.49%, Metal5 18.48%
+    VSS:   Metal1 77.64%  TopMetal1 21.71%  Metal3 11.42%  Metal4 11.43%  TopMetal2 8.88%
+           at the pads: TopMetal1 21.71%, TopVia2 1.80%
+
+.. image:: 017-ir-vdd.png
+   :width: 320
+
+The map gives the largest VDD drop of each 7.56 um pixel, from 0 (blue) to
+6.823 mV (red). The drops rest on the SRAMs' abstract pins and typical
+Liberty currents and are estimates. The worst Metal1 connection rose from
+71.9% (run 015) to 95.0% of its budget. It is a cell's own rail stub at
+(734.63, 1685.88) um and was not traced further.
+
+The committed chain list ``doc/scan_chains.txt`` is identical to the list
+that ``scripts/scan_chains.py`` writes from run 017's final database.
