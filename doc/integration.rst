@@ -4,7 +4,7 @@ Integration notes
 krems-DSA is a complete chip with its own pad ring. It sits between the read
 channel, which drives the link, and the host controller, which takes the
 assembled sub data sets and runs the chip over SPI. The ports and registers
-are specified in the Interface. Measured figures below come from run 014, the
+are specified in the Interface. Measured figures below come from run 017, the
 latest routed database, unless another run is named. Figures that rest on the
 SRAMs' abstract views or on their typical-only power data are marked as
 estimates.
@@ -16,10 +16,8 @@ The die is 3214.56 x 2971.08 um, with seal ring and metal fill. The core is an
 L whose bounding box is 2454.24 x 2207.52 um, from (380.16, 381.78) to
 (2834.40, 2589.30) um. The southeast notch of the L, from (1843.68, 381.78) to
 (2834.40, 1432.62) um, holds no cell, wire or strap and is reserved for the
-next revision's temperature sensor and bandgap. The L covers 4.38 mm². This
-outline is the one that the flow sets from run 015 on. Run 014, which gives
-the measured figures and coordinates below, had a die of 3160.32 x 2933.28 um
-with the same pad order.
+next revision's temperature sensor and bandgap. The L covers 4.38 mm². Run 017
+was built with this outline.
 
 Each pad cell is 80 um wide and 180 um deep, and its 70 x 70 um bond pad on
 TopMetal2 lies between 70 um and 140 um from the die edge. The signal pads are
@@ -83,9 +81,9 @@ from both arms converges. ``test_mode`` and ``scan_en`` must be tied low on
 the board for functional use.
 
 At the peak workload (``+test=workload``, full link rate, every pair rewritten
-once, the drain running) the chip takes 60.0 mW at the typical corner, of
+once, the drain running) the chip takes 60.8 mW at the typical corner, of
 which 28.2 mW in the pads with 10 pF board loads and 0.6 mW in the SRAMs, and
-the core supply carries 31.9 mW, about 26.6 mA (run 014, estimates). The
+the core supply carries 32.6 mW, about 27.2 mA (run 017, estimates). The
 static IR drop at that power, and the electromigration check of the core
 grid, are in the section Power grid.
 
@@ -121,7 +119,7 @@ Clocks
 budgets are input and output delays of 20 ns against ``spi_sclk``, and the
 chip launches ``spi_miso`` on the rising edge after the one at which the
 master sampled the previous bit. The clock insertion from the ``clk`` pin is
-2.739 ns at the slow corner (run 014).
+2.569 ns at the slow corner (run 017).
 
 Reset and bring-up
 ------------------
@@ -195,10 +193,9 @@ forwarded ``hst_clk``:
      - Changes from 0 ns to 8 ns after a rising ``hst_clk`` edge
 
 The host's own setup and the skew between the ``hst_clk`` trace and the bus
-traces must fit in these budgets, so the traces should be matched. Four host
-outputs miss the 0 ns hold by up to 0.024 ns at the fast corner (run 014).
-Until that is repaired, the bus traces should be at least that much slower
-than the ``hst_clk`` trace.
+traces must fit in these budgets, so the traces should be matched. Every host
+output meets the 0 ns hold at every corner, with at least 0.106 ns of margin
+at the fast corner (run 017).
 
 With ``hst_ready`` high the port sends one 64-bit word every four ``clk``
 cycles (235 MB/s), and a sub data set takes 65.3 us. At the full link rate the
@@ -229,7 +226,7 @@ Test mode
 (25 MHz in shift, 117.6 MHz in capture, where the host flip-flops keep ``clk``
 divided by two), ``rst_n`` drives the resets directly, and ``scan_en`` selects
 shift. ``lnk_data[7:0]`` are the inputs and ``hst_data[7:0]`` the outputs of
-the eight chains, which hold 967 or 968 flip-flops each (run 014). The other
+the eight chains, which hold 967 or 968 flip-flops each (run 017). The other
 pins keep their pads but have no test function. Mode entry, the pattern
 timing and the pins that the tester holds or leaves unstrobed are described
 in Production test (sections Mode entry and Held pins and masks). The timing
@@ -384,7 +381,7 @@ pins. IOVDD and IOVSS feed only the pad ring.
 Sign-off analyses the static drop of VDD and VSS at the workload's power, with
 ideal supplies at the pads and without the pads' own current. A static drop
 scales linearly with current, so the limit of 2% at 1.25 times the workload
-power is 1.6% at the workload itself. The drops of run 014 are estimates,
+power is 1.6% at the workload itself. The drops of run 017 are estimates,
 because the analysis stops at the SRAMs' abstract pins and takes their
 current from the typical Liberty:
 
@@ -396,39 +393,40 @@ current from the typical Liberty:
      - At 1.25 times the workload power
      - Limit at 1.25 times
    * - VDD
-     - 6.28 mV (0.52%)
-     - 7.85 mV (0.65%)
+     - 6.82 mV (0.57%)
+     - 8.53 mV (0.71%)
      - 2%
    * - VSS
-     - 5.84 mV (0.49%)
-     - 7.30 mV (0.61%)
+     - 6.00 mV (0.50%)
+     - 7.50 mV (0.62%)
      - 2%
 
 Both worst points lie in the logic west of the inner corner of the L, at
-(1249.9, 1587.6) um on VDD and (1087.2, 1583.8) um on VSS, and the SRAMs' VDD
-pins sit 2.9 mV to 4.8 mV below VDD (run 014, estimates).
+(1082.2, 1617.3) um on VDD and (1250.6, 1629.6) um on VSS (run 017,
+estimates). In run 014 the SRAMs' VDD pins sat 2.9 mV to 4.8 mV below VDD
+(estimates).
 
 Every supply wire and via, the pad connections included, must carry less than
-70% of half the technology LEF's DC current limit. In run 014 the worst is at
-76.7% of that budget, a cell's Metal1 connection to a VSS rail. The worst
-inside the pad ring is at 21.6%, a TopMetal1 connection from the core ring
-into the pad ring near the northeast corner, and no via exceeds 14.4% (run
-014, estimates).
+70% of half the technology LEF's DC current limit. In run 017 the worst is at
+95.0% of that budget, a cell's Metal1 connection to a VDD rail at
+(734.6, 1685.9) um. The worst inside the pad ring is at 21.7%, a TopMetal1
+connection of VSS from the core ring into the pad ring near the northeast
+corner, and no via exceeds 15.0% (run 017, estimates).
 
 The memory BIST case was not analysed. BIST makes one SRAM access every
 cycle on the macro under test and none on the other nine (46,080 operations
 in the 46,436 cycles that the testbench measures). In the workload run that
 sets the power and IR figures, a set-buffer macro is accessed in 2.4% of
 cycles (1.3% writes, 1.1% reads) and a bitmap in 5.1% (0.7% writes, 4.4%
-reads), 0.29 accesses a cycle over all ten (run 014). BIST thus makes 3.4
+reads), 0.29 accesses a cycle over all ten (run 017). BIST thus makes 3.4
 times the workload's accesses in total, but 42 times a set-buffer macro's and
 20 times a bitmap's, all on one macro. The power run gives a set-buffer macro
-0.071 mW at the workload (run 014, estimate). At one access a cycle the
+0.071 mW at the workload (run 017, estimate). At one access a cycle the
 typical Liberty's access energies (80.0 pJ a write and 68.9 pJ a read for
 512x64, 63.4 pJ and 49.6 pJ for 256x64) give 8.8 mW, about 7.3 mA, for a
 set-buffer macro under test and 6.6 mW (5.5 mA) for a bitmap (estimates).
 Whether the chip's total stays below the workload's is not known. The
-datapath is held in reset, but the clock tree, 16.0 mW of the workload, keeps
+datapath is held in reset, but the clock tree, 16.6 mW of the workload, keeps
 running, and no power run in the ``bist`` mode exists. The drop at the macro
 under test and the current in its Metal4 pins, Metal5 straps and their vias
 depend on its own current, which is over 100 times what the workload run puts
