@@ -176,6 +176,22 @@ further in this run.
 .. image:: 017-routed.png
    :width: 480
 
+With the pending rows brought up to run 017 (commit cbcb50c), two more
+sign-off runs of the same database ran side by side at seven cores each::
+
+    signoff run signoff/dsa_chip.toml --record -j 7 --out build/signoff/record
+    SIGNOFF OPEN dsa_chip (not signed off): 25 passed; open: routing, antenna, drc; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+    signoff run signoff/dsa_chip.toml --release -j 7 --out build/signoff/release
+    FAIL  record       16 of 18 items passed, 0 s
+            fail excepted_endpoints: 32574, recorded as 32588 (within 0.02)
+            fail setup_slack_ns: 0.027522, recorded as 0.3907 (within 0.17)
+    SIGNOFF FAIL dsa_chip (not signed off): 25 passed; failed: routing, antenna, drc, record; not applicable: lock, frozen, rebuilt, levels, faults
+
+The first wrote run 017's figures to ``runs/signoff.csv``; the release run
+compared with the record as it stood before, run 015's. Under the release
+bars every open item fails, so the release verdict stands as FAIL.
+
 Hand-off views and reports
 --------------------------
 

@@ -125,11 +125,15 @@ runs/010). Further changes go through the ECO process. Measured in run 010:
 
 Release 1.0 is commit a4122f3 of 2026-12-21, built as run 017 (runs/017).
 Its databases and views are not committed; `make signoff` and `make
-handoff` rebuild them. The release run's `signoff run` gave SIGNOFF FAIL:
-the items that failed were the three open ones above, the pending rows of
-misses that run 017 had closed, and the figure record, which held run 015's
-figures. Those rows and the record were brought up to run 017 after it.
-`signoff run --release` on the same database gave RELEASE_VERDICT.
+handoff` rebuild them. The `signoff run` of `make signoff` gave SIGNOFF
+FAIL: the items that failed were the three open ones above, the pending
+rows of misses that run 017 had closed, and the figure record, which held
+run 015's figures. With the pending rows brought up to run 017, a second
+`signoff run --record` of the same database gave SIGNOFF OPEN (open:
+routing, antenna, drc) and wrote `runs/signoff.csv`. `signoff run
+--release` of the same database, run beside it with the old record, gave
+SIGNOFF FAIL (failed: routing, antenna, drc, record). The design is not
+signed off.
 
 ## Layout of the repository
 
