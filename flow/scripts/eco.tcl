@@ -192,11 +192,52 @@ proc wire_rects {wire} {
   return $rects
 }
 
-# an antenna session takes out a new diode whose pin lies within 0.5 um of a
-# trunk wire on Metal2 (the reach below) rather than route the trunk anew:
-# run 016's first antenna session routed eight trunk nets anew and stalled
-# at 25 markers, 11 of them Metal5 shorts. The nets of those diodes stay for
-# the sign-off antenna check
+# an antenna session moves a new diode whose pin lies within 0.5 um of a
+# trunk wire on Metal2 (the reach below) along its row rather than route the
+# trunk anew: run 016's first antenna session routed eight trunk nets anew
+# and stalled at 25 markers, 11 of them Metal5 shorts, and run 017 took
+# those 13 diodes out, one of whose nets stayed over the ratio. The diode
+# goes to the nearest free sites of its row, up to 60 sites either way,
+# where its pin is out of reach of the trunk; the detailed placer, which
+# kept them where they were with placement blockages over the trunk (a
+# scratch run on run 017's database), is not asked. A diode with no such
+# place is taken out, and its net stays for the sign-off antenna check
+proc diode_near_trunk {inst dx trunk_m2 reach bucket} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] eq "NULL" || [[$iterm getNet] isSpecial]} continue
+    set box [$iterm getBBox]
+    set px1 [expr {[$box xMin] + $dx}]; set py1 [$box yMin]
+    set px2 [expr {[$box xMax] + $dx}]; set py2 [$box yMax]
+    for {set bx [expr {($px1 - $reach) / $bucket}]} {$bx <= ($px2 + $reach) / $bucket} {incr bx} {
+      for {set by [expr {($py1 - $reach) / $bucket}]} {$by <= ($py2 + $reach) / $bucket} {incr by} {
+        if {![dict exists $trunk_m2 $bx,$by]} continue
+        foreach rect [dict get $trunk_m2 $bx,$by] {
+          lassign $rect x1 y1 x2 y2
+          if {$x1 < $px2 + $reach && $px1 - $reach < $x2 && $y1 < $py2 + $reach && $py1 - $reach < $y2} {
+            return [$iterm getNet]
+          }
+        }
+      }
+    }
+  }
+  return NULL
+}
+
+proc box_is_free {occupied x1 y1 x2 y2 self bucket} {
+  for {set bx [expr {$x1 / $bucket}]} {$bx <= $x2 / $bucket} {incr bx} {
+    for {set by [expr {$y1 / $bucket}]} {$by <= $y2 / $bucket} {incr by} {
+      if {![dict exists $occupied $bx,$by]} continue
+      foreach item [dict get $occupied $bx,$by] {
+        lassign $item inst ox1 oy1 ox2 oy2
+        if {$inst ne $self && $ox1 < $x2 && $x1 < $ox2 && $oy1 < $y2 && $y1 < $oy2} {
+          return 0
+        }
+      }
+    }
+  }
+  return 1
+}
+
 if {$step eq "antenna"} {
   set reach [expr {[$block getDbUnitsPerMicron] / 2}]
   set bucket [expr {20 * [$block getDbUnitsPerMicron]}]
@@ -214,35 +255,87 @@ if {$step eq "antenna"} {
       }
     }
   }
-  set dropped {}
+  set near {}
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne "sg13g2_antennanp" || [dict exists $cells [$inst getName]]} continue
-    set hit 0
-    foreach iterm [$inst getITerms] {
-      if {[$iterm getNet] eq "NULL" || [[$iterm getNet] isSpecial]} continue
-      set box [$iterm getBBox]
-      set px1 [$box xMin]; set py1 [$box yMin]; set px2 [$box xMax]; set py2 [$box yMax]
-      for {set bx [expr {($px1 - $reach) / $bucket}]} {$bx <= ($px2 + $reach) / $bucket && !$hit} {incr bx} {
-        for {set by [expr {($py1 - $reach) / $bucket}]} {$by <= ($py2 + $reach) / $bucket && !$hit} {incr by} {
-          if {![dict exists $trunk_m2 $bx,$by]} continue
-          foreach rect [dict get $trunk_m2 $bx,$by] {
-            lassign $rect x1 y1 x2 y2
-            if {$x1 < $px2 + $reach && $px1 - $reach < $x2 && $y1 < $py2 + $reach && $py1 - $reach < $y2} {
-              set hit 1
-              break
+    if {[diode_near_trunk $inst 0 $trunk_m2 $reach $bucket] ne "NULL"} {
+      lappend near $inst
+    }
+  }
+  set moved 0
+  set dropped {}
+  if {[llength $near] > 0} {
+    # every cell's box, and the placement blockages, by 20 um buckets
+    set occupied [dict create]
+    foreach inst [$block getInsts] {
+      set box [$inst getBBox]
+      set item [list $inst [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      for {set bx [expr {[$box xMin] / $bucket}]} {$bx <= [$box xMax] / $bucket} {incr bx} {
+        for {set by [expr {[$box yMin] / $bucket}]} {$by <= [$box yMax] / $bucket} {incr by} {
+          dict lappend occupied $bx,$by $item
+        }
+      }
+    }
+    foreach blockage [$block getBlockages] {
+      set box [$blockage getBBox]
+      set item [list $blockage [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      for {set bx [expr {[$box xMin] / $bucket}]} {$bx <= [$box xMax] / $bucket} {incr bx} {
+        for {set by [expr {[$box yMin] / $bucket}]} {$by <= [$box yMax] / $bucket} {incr by} {
+          dict lappend occupied $bx,$by $item
+        }
+      }
+    }
+    set rows [$block getRows]
+    foreach inst $near {
+      set box [$inst getBBox]
+      set ix1 [$box xMin]; set iy1 [$box yMin]; set ix2 [$box xMax]; set iy2 [$box yMax]
+      set row NULL
+      foreach r $rows {
+        set rb [$r getBBox]
+        if {[$rb xMin] <= $ix1 && $ix2 <= [$rb xMax] && [$rb yMin] <= $iy1 && $iy2 <= [$rb yMax]} {
+          set row $r
+          break
+        }
+      }
+      set found 0
+      if {$row ne "NULL"} {
+        set rb [$row getBBox]
+        set site [[$row getSite] getWidth]
+        lassign [$inst getLocation] x0 y0
+        for {set k 1} {$k <= 60 && !$found} {incr k} {
+          foreach sign {1 -1} {
+            set dx [expr {$sign * $k * $site}]
+            if {$ix1 + $dx < [$rb xMin] || $ix2 + $dx > [$rb xMax]} continue
+            if {![box_is_free $occupied [expr {$ix1 + $dx}] $iy1 [expr {$ix2 + $dx}] $iy2 $inst $bucket]} continue
+            if {[diode_near_trunk $inst $dx $trunk_m2 $reach $bucket] ne "NULL"} continue
+            # repair_antennas leaves its diodes FIRM, which cannot move
+            set status [$inst getPlacementStatus]
+            $inst setPlacementStatus PLACED
+            $inst setLocation [expr {$x0 + $dx}] $y0
+            $inst setPlacementStatus $status
+            set item [list $inst [expr {$ix1 + $dx}] $iy1 [expr {$ix2 + $dx}] $iy2]
+            for {set bx [expr {($ix1 + $dx) / $bucket}]} {$bx <= ($ix2 + $dx) / $bucket} {incr bx} {
+              for {set by [expr {$iy1 / $bucket}]} {$by <= $iy2 / $bucket} {incr by} {
+                dict lappend occupied $bx,$by $item
+              }
             }
+            puts "  [$inst getName] moved [expr {$dx / double([$block getDbUnitsPerMicron])}] um along its row"
+            set found 1
+            break
           }
         }
       }
-      if {$hit} {
-        lappend dropped [[$iterm getNet] getName]
+      if {!$found} {
+        lappend dropped [[diode_near_trunk $inst 0 $trunk_m2 $reach $bucket] getName]
+        odb::dbInst_destroy $inst
+      } else {
+        incr moved
       }
     }
-    if {$hit} {
-      odb::dbInst_destroy $inst
-    }
+    check_placement -verbose
   }
-  puts "diodes beside trunk wires on Metal2, taken out: [llength $dropped] on nets [join [lsort -unique $dropped]]"
+  puts "diodes beside trunk wires on Metal2: [llength $near], moved along their rows: $moved,\
+    taken out: [llength $dropped] on nets [join [lsort -unique $dropped]]"
   lassign [changed_nets $block $cells $pins] touched pin_boxes
 }
 

@@ -15,12 +15,38 @@ if {[dict size $touched] == 0} {
 # pins, wire and guides taken off, and comes back unchanged after the last
 # detailed route. Other nets read back as they were drawn and stay movable:
 # with every clock net fixed, one new net kept a marker against a leaf
+#
+# The router keeps only the narrow spacing (0.21 um) from an obstruction,
+# also from a trunk wire 0.4 um wide, where the technology's spacing table
+# asks 0.24 um over a parallel run of more than 1 um (M2.e and its like on
+# Metal3 to Metal5): run 017 kept two Metal2 markers at 0.215 and 0.22 um,
+# and a scratch reroute of their nets on run 017's database with the
+# obstructions' effective width set to the wire's width gave 0.22 um again.
+# So each obstruction of a wire at least 0.39 um wide is widened by the
+# difference on its long sides, and the router's 0.21 um from it is 0.24 um
+# from the wire
+set ::wide_width [expr {round(0.39 * [$block getDbUnitsPerMicron])}]
+set ::wide_extra [expr {round((0.24 - 0.21) * [$block getDbUnitsPerMicron])}]
 proc freeze_net {net} {
   set block [$net getBlock]
   set wire [$net getWire]
   set obstructions {}
   foreach rect [wire_rects $wire] {
-    lappend obstructions [odb::dbObstruction_create $block {*}$rect]
+    lassign $rect layer x1 y1 x2 y2
+    set dx [expr {$x2 - $x1}]
+    set dy [expr {$y2 - $y1}]
+    if {[$layer getType] eq "ROUTING" && min($dx, $dy) >= $::wide_width} {
+      if {$dx >= $dy} {
+        set y1 [expr {$y1 - $::wide_extra}]
+        set y2 [expr {$y2 + $::wide_extra}]
+      }
+      if {$dy >= $dx} {
+        set x1 [expr {$x1 - $::wide_extra}]
+        set x2 [expr {$x2 + $::wide_extra}]
+      }
+      incr ::widened
+    }
+    lappend obstructions [odb::dbObstruction_create $block $layer $x1 $y1 $x2 $y2]
   }
   set guides {}
   foreach guide [$net getGuides] {
@@ -58,6 +84,7 @@ proc thaw_net {frozen} {
 }
 
 set frozen {}
+set ::widened 0
 foreach net [$block getNets] {
   set name [$net getName]
   if {[$net isSpecial] || [$net getWire] eq "NULL" || [dict exists $touched $name]} continue
@@ -65,7 +92,7 @@ foreach net [$block getNets] {
     lappend frozen [freeze_net $net]
   }
 }
-puts "nets fixed while routing: [llength $frozen]"
+puts "nets fixed while routing: [llength $frozen], wide wire obstructions widened: $::widened"
 
 # the router stops after as many passes as in the routing step, since a
 # marker that it cannot clear holds it for minutes a pass

@@ -23,8 +23,27 @@ read_db $::env(HANDOFF_ODB)
 read_spef $out/dsa_chip_$corner.spef
 report_parasitic_annotation
 
-# functional mode from the handed-off constraints
-source $out/func.sdc
+# functional mode from the handed-off constraints, less the board's driving
+# cell: write_timing_model counts an input's driving cell into every arc
+# from that input, and the integrator's own board model is to take its place.
+# The copies go to a folder of their own, which is removed again
+set sdc_dir $out/liberty_sdc_$corner
+file delete -force $sdc_dir
+file mkdir $sdc_dir
+foreach name {func.sdc dsa_chip.sdc} {
+  set in [open $out/$name]
+  set text [read $in]
+  close $in
+  set kept [regsub -all -line {^set_driving_cell .*$} $text "# (set_driving_cell left out for the timing model)"]
+  if {$name eq "dsa_chip.sdc" && $kept eq $text} {
+    error "no set_driving_cell line in $out/dsa_chip.sdc"
+  }
+  set outf [open $sdc_dir/$name w]
+  puts -nonewline $outf $kept
+  close $outf
+}
+source $sdc_dir/func.sdc
+file delete -force $sdc_dir
 set_propagated_clock [all_clocks]
 sta::set_analysis_type_cmd on_chip_variation
 write_timing_model -library_name dsa_chip_$corner $out/dsa_chip_$corner.lib
