@@ -15,7 +15,7 @@ ORFS_CALL := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG
 ORFS := $(ORFS_CALL) NUM_CORES=6
 ORFS_ROUTE := $(ORFS_CALL) NUM_CORES=10
 
-.PHONY: synth floorplan place cts grt route eco final gds final-checks handoff early check-floorplan em-check picture mode-timing scan-chains scan-sim xprop-sim FORCE
+.PHONY: synth floorplan place cts grt route eco antenna final gds final-checks handoff early check-floorplan em-check picture mode-timing scan-chains scan-sim xprop-sim FORCE
 
 # a stage runs again when the content of its inputs changes: each stamp holds
 # the hashes of its inputs and is rewritten only when they differ
@@ -131,12 +131,8 @@ route: $(FLOW_STAMPS)/route.done
 # timing eco on the routed database: electrical, setup and hold at the slow
 # corner, hold at the fast corner, then the slow corner again for what the
 # fast session broke, each on the sign-off extraction of its input, which a
-# scratch folder hands to signoff as that folder's final database. Then one
-# session of antenna diodes: a second one, for the nets that the first
-# one's reroute left, crashed in repair_antennas (signal 11 in
-# RepairAntennas::setDiodeLoc) on run 017's first session output with 9
-# nets left, so it is not run. The router's own antenna round stays off
-# (see config_drt.mk)
+# scratch folder hands to signoff as that folder's final database. The
+# router's own antenna round stays off (see config_drt.mk)
 ECO := $(ORFS_ROUTE) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl
 ECO_WORK := $(FLOW_WORK)/eco
 
@@ -149,18 +145,6 @@ define eco_step
 	  ECO_PARASITICS=$(CURDIR)/$(ECO_WORK)/$(2)/signoff/parasitics
 endef
 
-# an antenna session routes at most eight passes and, if it leaves markers,
-# passes its input on (eco_route.tcl); a session whose input was passed on
-# is not run, since it would repeat the one before
-define antenna_step
-	if [ -e $(FLOW_RESULTS)/$(2).passed_on ]; then \
-	  cp $(FLOW_RESULTS)/$(2) $(FLOW_RESULTS)/$(3); cp $(FLOW_RESULTS)/$(2).passed_on $(FLOW_RESULTS)/$(3).passed_on; \
-	else \
-	  $(ECO) RUN_LOG_NAME_STEM=$(1) ECO_STEP=antenna ECO_IN=$(2) ECO_OUT=$(3) ECO_ANTENNA_ROUNDS=0 \
-	    ECO_ROUTE_PASSES=8; \
-	fi
-endef
-
 $(FLOW_STAMPS)/eco.sha: $(FLOW_STAMPS)/route.done FORCE
 	$(call stamp,$(FLOW_STAMPS)/route.sha flow/scripts/eco.tcl flow/scripts/eco_route.tcl \
 	  flow/scripts/eco_hold_ports.tcl flow/scripts/eco_fixes.tcl flow/scripts/corner_libs.tcl)
@@ -169,14 +153,38 @@ $(FLOW_STAMPS)/eco.done: $(FLOW_STAMPS)/eco.sha $(FLOW_STAMPS)/route.done
 	$(call eco_step,5_4_eco_slow,slow,5_3_fillcell.odb,5_4_eco_slow.odb)
 	$(call eco_step,5_5_eco_fast,fast,5_4_eco_slow.odb,5_5_eco_fast.odb)
 	$(call eco_step,5_6_eco_slow_final,slow_final,5_5_eco_fast.odb,5_6_eco_slow_final.odb)
-	$(call antenna_step,5_7_eco_antenna,5_6_eco_slow_final.odb,5_7_eco_antenna.odb)
-	cp $(FLOW_RESULTS)/5_7_eco_antenna.odb $(FLOW_RESULTS)/5_route.odb
 	touch $@
 
 eco: $(FLOW_STAMPS)/eco.done
 
+# antenna diodes on the eco's output, in one session with one round of
+# repair and routing after its first route. A second session on a first
+# one's output crashed in repair_antennas (signal 11 in
+# RepairAntennas::setDiodeLoc, run 017); the round inside the session did
+# not, and took a scratch session on run 017's slow-final output from 10
+# antenna nets to 1. A session routes at most eight passes a route and, if
+# it leaves markers, passes its input on (eco_route.tcl); the session is
+# then run again without the round
+ANTENNA_ROUNDS := 1
+ANTENNA_SESSION = $(ECO) RUN_LOG_NAME_STEM=5_7_eco_antenna ECO_STEP=antenna ECO_IN=5_6_eco_slow_final.odb \
+  ECO_OUT=5_7_eco_antenna.odb ECO_ROUTE_PASSES=8
+
+$(FLOW_STAMPS)/antenna.sha: $(FLOW_STAMPS)/eco.done FORCE
+	$(call stamp,$(FLOW_STAMPS)/eco.sha flow/flow.mk)
+
+$(FLOW_STAMPS)/antenna.done: $(FLOW_STAMPS)/antenna.sha
+	$(ANTENNA_SESSION) ECO_ANTENNA_ROUNDS=$(ANTENNA_ROUNDS)
+	if [ -e $(FLOW_RESULTS)/5_7_eco_antenna.odb.passed_on ]; then \
+	  mv $(FLOW_LOGS)/5_7_eco_antenna.log $(FLOW_LOGS)/5_7_eco_antenna_rounds.log; \
+	  $(ANTENNA_SESSION) ECO_ANTENNA_ROUNDS=0; \
+	fi
+	cp $(FLOW_RESULTS)/5_7_eco_antenna.odb $(FLOW_RESULTS)/5_route.odb
+	touch $@
+
+antenna: $(FLOW_STAMPS)/antenna.done
+
 # final database, netlist and the streamed layout
-$(FLOW_STAMPS)/final.done: $(FLOW_STAMPS)/eco.done
+$(FLOW_STAMPS)/final.done: $(FLOW_STAMPS)/antenna.done
 	$(ORFS) do-finish do-gds
 	touch $@
 
@@ -184,7 +192,7 @@ final: $(FLOW_STAMPS)/final.done
 
 # seal ring and density fill on the streamed layout
 $(FLOW_STAMPS)/gds.sha: $(FLOW_STAMPS)/final.done FORCE
-	$(call stamp,$(FLOW_STAMPS)/eco.sha flow/scripts/finish_gds.py)
+	$(call stamp,$(FLOW_STAMPS)/antenna.sha flow/scripts/finish_gds.py)
 
 $(FLOW_STAMPS)/gds.done: $(FLOW_STAMPS)/gds.sha
 	PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout klayout -n sg13g2 -zz \
