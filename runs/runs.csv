@@ -16,3 +16,4 @@ run,date,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,cells,utilizatio
 015,2026-12-21,signoff (whole run; eco's slow session only),0.391,0.000,-0.046,0,0,928710,,52.9
 016,2026-12-21,eco (stalled in the antenna session; no sign-off run),,,,,,,,
 017,2026-12-21,signoff (whole run from a clean checkout; release),0.028,0.000,0.085,0,2,943472,,53.3
+018,2026-12-21,signoff (clean clone in three make steps; release),-0.066,-0.066,0.068,0,0,943624,,53.3

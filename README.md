@@ -11,32 +11,31 @@ cells of logic, eight 512x64 set-buffer SRAMs and two 256x64 erasure bitmaps.
 Control, counters and memory BIST are reached over SPI, and full scan uses
 eight chains on the data pads.
 
-![Routed chip, run 017](runs/017-routed.png)
+![Routed chip, run 018](runs/018-routed.png)
 
-The design is **not signed off**. Run 017, the release run, went from a
-clean checkout through synthesis, the clock tree, routing, the timing and
-antenna eco on the routed database, and the GDS with seal ring and fill,
-and ran the whole `signoff run` in all four modes at the three corners.
-Setup, hold, slew, load and clock-pin slew are met everywhere, LVS is clean,
-and the function, logic, power, IR and electromigration checks pass, as do
-the project's own scan, four-state, clock and floorplan checks. Three items
-stay open, each in `signoff/pending` with its figure and cause: 9 antenna
-nets, two Metal2 spacing markers beside clock trunk nets, and the top
-routing layer, which the sign-off command counts at the bond pads (a tool
-row).
+The design is **not signed off**. Run 018, the release run, went from a
+clean checkout through synthesis, the clock tree, routing, the timing eco
+and the antenna stage on the routed database, and the GDS with seal ring
+and fill, and ran the whole `signoff run` in all four modes at the three
+corners. Hold, slew, load and clock-pin slew are met everywhere, antennas,
+DRC and LVS are clean, and the function, logic, power, IR and
+electromigration checks pass, as do the project's own scan, four-state,
+clock and floorplan checks. Setup misses by 0.066 ns at the slow corner on
+one endpoint, the BIST compare, which run 017 met with 0.028 ns. The top
+routing layer stays a tool row: the sign-off command counts the bond pads.
 
 ## Targets and results
 
-Figures are from run 017 (`signoff run` on the final database at commit
-a4122f3, and the project's own scripts) unless another run is named.
+Figures are from run 018 (`signoff run` on the final database at commit
+05d8bf8, and the project's own scripts) unless another run is named.
 
 | Target | Specification | Measured | From |
 |---|---|---|---|
-| Core clock setup, slow corner 1.08 V 125 C, 5% OCV | 8.503 ns, slack >= 0 | +0.028 ns in func, bist and capture (BIST compare, `u_bank5.valid_q` to `u_bist.all_ones_q`), +2.574 ns in shift | signoff slack |
-| Hold, every corner | slack >= 0 | +0.085 ns worst (shift and capture, fast corner); func +0.096 ns fast, +0.137 ns typical, +0.178 ns slow; host outputs included | signoff slack |
+| Core clock setup, slow corner 1.08 V 125 C, 5% OCV | 8.503 ns, slack >= 0 | **-0.066 ns** on 1 endpoint in func, bist and capture (BIST compare, `u_bank5.valid_q` to `u_bist.all_ones_q`), +2.550 ns in shift | signoff slack |
+| Hold, every corner | slack >= 0 | +0.068 ns worst (func, bist and capture, typical corner); func +0.070 ns fast, +0.073 ns slow; shift +0.085 ns fast; host outputs included | signoff slack |
 | Clock insertion from the `clk` pad | <= 3.5 ns | 2.569 ns, rising edge, slow corner, sign-off's maximum-RC parasitics | `scripts/check_clock.py` |
 | Clock trunk rule | double width, double spacing | 299 trunk nets under the rule and routed at its width | `scripts/check_clock.py` |
-| Clock-pin slew, typical corner | <= 150 ps | 112.5 ps worst | signoff clocks |
+| Clock-pin slew, typical corner | <= 150 ps | 112.0 ps worst | signoff clocks |
 | Slew and load | Liberty's limits | within every limit | signoff electrical |
 | Link rate sustained | >= 99% | 100% | bench `+test=workload` |
 | Pairs lost at the peak workload | 0 | 0 | bench `+test=workload` |
@@ -50,11 +49,11 @@ a4122f3, and the project's own scripts) unless another run is named.
 | Scan | eight balanced chains | 7 chains of 968 flops and one of 967, flushed in simulation of the routed netlist in the order of `doc/scan_chains.txt` | `scripts/scan_shift_sim.py` |
 | No unknown control output after reset | none | none in 300 cycles (four-state, routed netlist) | `scripts/xprop_sim.py` |
 | BIST on the final netlist | all ten macros pass | passes, with every other bench run, from random and all-ones starts | signoff gatesim |
-| Power at the workload | | 60.8 mW (pads 28.2 mW, clock 16.6 mW, macros 0.6 mW, estimate for the macros) | signoff power |
+| Power at the workload | | 60.7 mW (pads 28.2 mW, clock 16.6 mW, macros 0.6 mW, estimate for the macros) | signoff power |
 | Static IR drop | 2% at 1.25 times the workload power | 0.57% (6.8 mV) at the workload on the worse rail, so 0.71% at 1.25 times | signoff ir |
-| Electromigration | under 70% of half the LEF DC limit | every supply wire and via under; worst on VDD at 95.0% of that budget (a cell's Metal1 connection) | `scripts/check_em.py` |
-| DRC and LVS | clean, no waiver | LVS clean; DRC clean but for two M2.e spacing markers beside clock trunk nets, which the router also reports | signoff drc, lvs, routing |
-| Antennas | none | 9 nets (run 015: 111) | signoff antenna |
+| Electromigration | under 70% of half the LEF DC limit | every supply wire and via under; worst on VDD at 94.8% of that budget (a cell's Metal1 connection) | `scripts/check_em.py` |
+| DRC and LVS | clean, no waiver | clean, no marker from DRC or the router | signoff drc, lvs, routing |
+| Antennas | none | none (run 017: 9 nets) | signoff antenna |
 | Line and branch coverage | 90% | 98.6% and 97.4% | signoff coverage |
 | Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | signoff mutants |
 
@@ -72,32 +71,25 @@ runs/010). Further changes go through the ECO process. Measured in run 010:
 
 ## Open items
 
-- 9 nets break an antenna ratio, all at standard-cell inputs, worst 292.7
-  on Metal3 against 200. The sessions on the global routes clear every net
-  at a 50% margin, detailed routing and the timing eco leave 126, and the
-  eco's antenna session takes them to 9. It adds no diode on a clock trunk
-  net and takes out the diodes whose pins lie within 0.5 um of a trunk wire
-  on Metal2, because rerouting trunk nets with their diodes stalled the
-  router (runs 015 and 016), so the nets of those diodes stay. A second
-  session on the 9 crashed in `repair_antennas` (signal 11, runs/017) and is
-  not in the chain.
-- Two Metal2 spacing markers (M2.e, 0.24 um from a wide line) lie between a
-  clock trunk net and a net beside it. The eco's reroutes hold every
-  untouched trunk net as obstructions, and the router, which reported no
-  marker, did not keep the wide-metal spacing from them. Sign-off's own
-  router check and DRC both report them.
+- Setup misses by 0.066 ns at the slow corner on one endpoint in the func,
+  bist and capture modes, the BIST compare from `u_bank5.valid_q` to
+  `u_bist.all_ones_q`. The path crosses the bank stack through
+  `sg13g2_buf_2` repeaters that drive 200 fF and more. The eco's last
+  timing session meets it, and the antenna stage after it, which times
+  nothing, adds diodes and reroutes nets. A slow-corner session after the
+  antenna stage took the estimate to +0.058 ns in a scratch run on run
+  018's database, but its antenna round crashed in `repair_antennas`, as
+  run 017's second antenna session did; it is not in the chain
+  (`signoff/pending`).
 - The sign-off routing check counts the 71 signal pads' bond-pad connections,
   TopMetal2 shapes of the kit's pad cells, as signal nets above Metal5; no
   setting exempts them. That row is a tool row in `signoff/pending`, and the
   signal-layer check of `scripts/check_floorplan.py` (no routed signal wire
   above Metal5) stands in for it. The limit stays.
-- Setup is met with 0.028 ns at the slow corner on the BIST compare
-  (`u_bank5.valid_q` to `u_bist.all_ones_q`), a thin margin on a path
-  that the placement spreads across the bank stacks.
-- Run 017 is the release run, but one of its steps was done by hand: its
-  second antenna session crashed, the chain was changed to end at the first
-  one, and that session's output was copied to the routed database by hand
-  rather than the eco's first four sessions being run again (runs/017).
+- Run 018's flow was built in three `make` steps at three commits, of which
+  the later ones changed only eco and antenna scripts and redid only the
+  stages whose inputs changed (runs/018). A single run of the release
+  commit from an empty build folder was not made.
 - In scan shift and capture the SRAMs are clocked by `clk`, and their enables
   and `A_BIST_EN` come from chain contents, so `A_BIST_EN` can change while a
   memory enable is high, which the datasheet rule that the design review's
@@ -117,23 +109,20 @@ runs/010). Further changes go through the ECO process. Measured in run 010:
   reset, is not in the interface or the RTL (doc/models.rst). A copy that
   loses words and is then cut short by a close or a link reset can leave
   misaligned words under restored flags, which the link format cannot show.
-- The bench's twelve runs took 38.7 s of simulation in run 017's sign-off
-  run (46 s for the whole bench check on a loaded machine), near the 40 s
-  aim.
+- The bench's twelve runs took 33.4 s of simulation in run 018's sign-off
+  run (74 s for the whole bench check with the release run beside it),
+  under the 40 s aim.
 
 ## Release 1.0
 
-Release 1.0 is commit a4122f3 of 2026-12-21, built as run 017 (runs/017).
+Release 1.0 is commit 05d8bf8 of 2026-12-21, built as run 018 (runs/018).
 Its databases and views are not committed; `make signoff` and `make
 handoff` rebuild them. The `signoff run` of `make signoff` gave SIGNOFF
-FAIL: the items that failed were the three open ones above, the pending
-rows of misses that run 017 had closed, and the figure record, which held
-run 015's figures. With the pending rows brought up to run 017, a second
-`signoff run --record` of the same database gave SIGNOFF OPEN (open:
-routing, antenna, drc) and wrote `runs/signoff.csv`. `signoff run
---release` of the same database, run beside it with the old record, gave
-SIGNOFF FAIL (failed: routing, antenna, drc, record). The design is not
-signed off.
+FAIL, with the setup miss above failed and the top-layer tool row open, and
+its figures lie within the record of `runs/signoff.csv`. `signoff run
+--release` of the same database gave SIGNOFF FAIL (failed: routing, slack).
+The design is not signed off. The pending row of the setup miss was added
+after these runs.
 
 ## Layout of the repository
 
@@ -169,21 +158,27 @@ e6763cb.
 placement, clock tree with its repairs, global routing and three repair
 sessions on the global routes (slow-corner electrical and setup with buffers
 at the SRAM input pins, fast-corner hold, then slow-corner setup again and
-antennas), detailed routing, the eco on the routed database (`make eco`:
-on the sign-off extraction, slow-corner electrical, setup and hold, then
-fast-corner hold, then slow-corner electrical and setup again; then one
-session of antenna diodes with every other cell locked, none on or beside
-the clock trunk nets, at most eight router passes; a session that leaves
-routing markers is discarded and its input goes on, with a `.passed_on`
-note beside its output), the final database and the GDS with seal ring and fill (`make gds`), then the
-whole `signoff run`, the project's own checks of the routed database (`make
+antennas), detailed routing, the timing eco on the routed database (`make
+eco`: on the sign-off extraction, slow-corner electrical, setup and hold,
+then fast-corner hold, then slow-corner electrical and setup again, with
+the untouched clock trunk nets held as obstructions widened to the
+wide-metal spacing), the antenna stage (`make antenna`: diodes with every
+other cell locked, none on the trunk nets, those beside trunk wires moved
+along their row, then one round of repair and routing in the same session,
+at most eight router passes a route; a session that leaves routing markers
+is run again without the round, and if that one leaves markers too its
+input goes on, with a `.passed_on` note beside its output), the final
+database and the GDS with seal ring and fill (`make gds`), then the whole
+`signoff run`, the project's own checks of the routed database (`make
 final-checks`: scan flush against the chain list, four-state run, clock
 insertion with the sign-off run's slow-corner parasitics, trunk rule,
 floorplan) and the electromigration check (`make em-check`). Run 017 ran it
 in a fresh clone with an empty build folder: 2 hours 58 minutes from the
 checkout to the end of the eco and 1 hour 15 minutes more to the end of the
 sign-off run, on 15 cores with scratch sessions beside it (detailed routing
-68 minutes, the eco 55, the sign-off run about 50). `make scan-chains` writes the
+68 minutes, the eco 55, the sign-off run about 50). Run 018's antenna stage
+took 21 minutes and its sign-off run 43, beside the release run.
+`make scan-chains` writes the
 test program's chain list `doc/scan_chains.txt` from the final database.
 `make handoff` writes the views for integration (GDS, LEF, Liberty at three
 corners, netlist, SPEF, SDC) and the IR and electromigration reports to
