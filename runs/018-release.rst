@@ -110,6 +110,19 @@ markers and with 4 antenna nets, then ended on signal 11 in
 ``RepairAntennas::setDiodeLoc``, as run 017's second antenna session had.
 No such session is in the chain.
 
+The crash has a plain cause. ``repair_antennas`` names a new diode
+``ANTENNA_`` and the count of those already in the design plus one, and
+stops on signal 11 when that name is taken. Each session that takes diodes
+out leaves gaps: run 017's second session read 727 such names up to
+``ANTENNA_745``, run 018's touch-up session 758 up to ``ANTENNA_763``. On
+run 017's crash input, a short script that renamed them first inserted 30
+diodes and ended normally, and the same script without the renaming
+crashed. With the names made dense, the touch-up session's round inserted
+24 diodes, but its reroute kept 2 markers after eight passes and the
+session passed its input on (scratch, six threads). Every eco session now
+renumbers the names before its edits; in run 018's chain no session found
+a gap there, so it changes nothing in this run.
+
 The project's own checks of the final database passed::
 
     SCAN PASS: 8 chains of 968, 968, 968, 968, 968, 968, 968, 967 flops, every flop in list order in 32 snapshots

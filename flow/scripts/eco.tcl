@@ -36,6 +36,29 @@ if {$step ne "antenna"} {
 # state before the edits
 remove_fillers
 set block [ord::get_db_block]
+
+# repair_antennas names a new diode ANTENNA_ and the count of those already
+# there plus one, and stops on signal 11 when that name is taken. Diodes
+# that an earlier session took out leave such gaps: run 017's 727 diodes up
+# to ANTENNA_745 gave the crash, and the same database with them renamed
+# took 30 new diodes (scratch). So the names are made dense again first
+set numbered {}
+foreach inst [$block getInsts] {
+  if {[regexp {^ANTENNA_(\d+)$} [$inst getName] - index]} {
+    lappend numbered [list $index $inst]
+  }
+}
+set numbered [lsort -integer -index 0 $numbered]
+if {[llength $numbered] > 0 && [lindex $numbered end 0] != [llength $numbered]} {
+  foreach item $numbered {
+    [lindex $item 1] rename renumbered_[lindex $item 0]
+  }
+  set index 0
+  foreach item $numbered {
+    [lindex $item 1] rename ANTENNA_[incr index]
+  }
+  puts "diodes renumbered: [llength $numbered], the highest was ANTENNA_[lindex $numbered end 0]"
+}
 set cells [dict create]
 foreach inst [$block getInsts] {
   dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]

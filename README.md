@@ -78,9 +78,15 @@ runs/010). Further changes go through the ECO process. Measured in run 010:
   timing session meets it, and the antenna stage after it, which times
   nothing, adds diodes and reroutes nets. A slow-corner session after the
   antenna stage took the estimate to +0.058 ns in a scratch run on run
-  018's database, but its antenna round crashed in `repair_antennas`, as
-  run 017's second antenna session did; it is not in the chain
-  (`signoff/pending`).
+  018's database. Its antenna round first crashed in `repair_antennas`;
+  with the diodes' names made dense (below) it inserted 24 diodes, but its
+  reroute kept 2 markers after eight passes, so the session passed its
+  input on. No such session is in the chain (`signoff/pending`).
+- `repair_antennas` names a new diode after the count of the `ANTENNA_`
+  diodes plus one and crashes when that name is taken, as it is once an
+  earlier session has taken diodes out. Each eco session now renumbers
+  those names first. This was shown in scratch runs only (runs/018); run
+  018's chain had no session that needed it.
 - The sign-off routing check counts the 71 signal pads' bond-pad connections,
   TopMetal2 shapes of the kit's pad cells, as signal nets above Metal5; no
   setting exempts them. That row is a tool row in `signoff/pending`, and the
