@@ -157,8 +157,8 @@ notch or an unconnected supply), `signoff run --early` on the placed database
 (`make early`), the floorplan and scan check (`make check-floorplan`), a flush
 of every scan chain in Icarus (`make scan-sim`) and a four-state run of the
 placed netlist (`make xprop-sim`). A run in a fresh clone with an empty
-home folder took 24 minutes on 15 cores with run 017 beside it, at commit
-e6763cb.
+home folder took 19 minutes on 15 cores with scratch sessions beside it,
+at commit 845a8e9.
 
 `make signoff` rebuilds the chip from a clean checkout: synthesis, floorplan,
 placement, clock tree with its repairs, global routing and three repair
