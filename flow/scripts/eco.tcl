@@ -96,7 +96,13 @@ if {$step eq "antenna"} {
   if {$step ne "fast"} {
     repair_design -slew_margin 20 -cap_margin 20 -verbose
     eco_buffer_macro_inputs $step $pins
-    repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffer_removal -verbose
+    # the antenna stage after the last slow session adds diodes and reroutes
+    # long nets without timing them. In run 018 the BIST compare from bank 5
+    # left that session at +0.071 ns and failed sign-off at -0.066 ns, so the
+    # last session repairs to a wider margin. At sign-off only one other
+    # endpoint of run 018 lay below 0.35 ns, so few paths are touched
+    set setup_margin [dict get {slow 0.05 slow_final 0.3} $step]
+    repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal -verbose
   }
   if {$step ne "slow_final"} {
     repair_timing -hold -hold_margin $hold_margin -verbose
