@@ -158,27 +158,33 @@ $(FLOW_STAMPS)/eco.done: $(FLOW_STAMPS)/eco.sha $(FLOW_STAMPS)/route.done
 eco: $(FLOW_STAMPS)/eco.done
 
 # antenna diodes on the eco's output, in one session with one round of
-# repair and routing after its first route. A second session on a first
-# one's output crashed in repair_antennas (signal 11 in
-# RepairAntennas::setDiodeLoc, run 017); the round inside the session did
-# not, and took a scratch session on run 017's slow-final output from 10
-# antenna nets to 1. A session routes at most eight passes a route and, if
-# it leaves markers, passes its input on (eco_route.tcl); the session is
-# then run again without the round
-ANTENNA_ROUNDS := 1
-ANTENNA_SESSION = $(ECO) RUN_LOG_NAME_STEM=5_7_eco_antenna ECO_STEP=antenna ECO_IN=5_6_eco_slow_final.odb \
-  ECO_OUT=5_7_eco_antenna.odb ECO_ROUTE_PASSES=8
+# repair and routing after its first route. A session routes at most eight
+# passes a route and, if it leaves markers, passes its input on
+# (eco_route.tcl); the session is then run again without the round. A
+# second session on the first one's output repairs the nets that the first
+# left, and runs only when the first reports any. Run 017's second session
+# crashed in repair_antennas, which the dense diode names of eco.tcl cure
+ANTENNA_SESSION = $(ECO) ECO_STEP=antenna ECO_ROUTE_PASSES=8
+FIRST_ANTENNA = $(ANTENNA_SESSION) RUN_LOG_NAME_STEM=5_7_eco_antenna ECO_IN=5_6_eco_slow_final.odb \
+  ECO_OUT=5_7_eco_antenna.odb
+SECOND_ANTENNA = $(ANTENNA_SESSION) RUN_LOG_NAME_STEM=5_8_eco_antenna_second ECO_IN=5_7_eco_antenna.odb \
+  ECO_OUT=5_8_eco_antenna_second.odb ECO_ANTENNA_ROUNDS=1
 
 $(FLOW_STAMPS)/antenna.sha: $(FLOW_STAMPS)/eco.done FORCE
 	$(call stamp,$(FLOW_STAMPS)/eco.sha flow/flow.mk)
 
 $(FLOW_STAMPS)/antenna.done: $(FLOW_STAMPS)/antenna.sha
-	$(ANTENNA_SESSION) ECO_ANTENNA_ROUNDS=$(ANTENNA_ROUNDS)
+	$(FIRST_ANTENNA) ECO_ANTENNA_ROUNDS=1
 	if [ -e $(FLOW_RESULTS)/5_7_eco_antenna.odb.passed_on ]; then \
 	  mv $(FLOW_LOGS)/5_7_eco_antenna.log $(FLOW_LOGS)/5_7_eco_antenna_rounds.log; \
-	  $(ANTENNA_SESSION) ECO_ANTENNA_ROUNDS=0; \
+	  $(FIRST_ANTENNA) ECO_ANTENNA_ROUNDS=0; \
 	fi
-	cp $(FLOW_RESULTS)/5_7_eco_antenna.odb $(FLOW_RESULTS)/5_route.odb
+	if grep -q '^routing violations 0, antenna violations 0$$' $(FLOW_LOGS)/5_7_eco_antenna.log; then \
+	  cp $(FLOW_RESULTS)/5_7_eco_antenna.odb $(FLOW_RESULTS)/5_8_eco_antenna_second.odb; \
+	else \
+	  $(SECOND_ANTENNA); \
+	fi
+	cp $(FLOW_RESULTS)/5_8_eco_antenna_second.odb $(FLOW_RESULTS)/5_route.odb
 	touch $@
 
 antenna: $(FLOW_STAMPS)/antenna.done

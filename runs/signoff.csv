@@ -7,11 +7,11 @@ dsa_chip,core_area_um2,5.41778e+06
 dsa_chip,die_area_um2,9.55071e+06
 dsa_chip,excepted_endpoints,32574
 dsa_chip,exceptions,21
-dsa_chip,hold_slack_ns,0.084817
+dsa_chip,hold_slack_ns,0.066197
 dsa_chip,max_delays_ns,43
 dsa_chip,period_ns,8.503
 dsa_chip,power_mw,60.7504
-dsa_chip,setup_slack_ns,0.027522
+dsa_chip,setup_slack_ns,0.297638
 dsa_chip,synth_cells,32515
 dsa_chip,timed_endpoints,100556
 dsa_chip,wire_length_um,3.86691e+06
