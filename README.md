@@ -11,31 +11,33 @@ cells of logic, eight 512x64 set-buffer SRAMs and two 256x64 erasure bitmaps.
 Control, counters and memory BIST are reached over SPI, and full scan uses
 eight chains on the data pads.
 
-![Routed chip, run 018](runs/018-routed.png)
+![Routed chip, run 019](runs/019-routed.png)
 
-The design is **not signed off**. Run 018, the release run, went from a
-clean checkout through synthesis, the clock tree, routing, the timing eco
-and the antenna stage on the routed database, and the GDS with seal ring
-and fill, and ran the whole `signoff run` in all four modes at the three
-corners. Hold, slew, load and clock-pin slew are met everywhere, antennas,
-DRC and LVS are clean, and the function, logic, power, IR and
-electromigration checks pass, as do the project's own scan, four-state,
-clock and floorplan checks. Setup misses by 0.066 ns at the slow corner on
-one endpoint, the BIST compare, which run 017 met with 0.028 ns. The top
-routing layer stays a tool row: the sign-off command counts the bond pads.
+The design is **not signed off**: its sign-off run ends SIGNOFF OPEN, with
+one tool row open. Run 019, the release run, went from a clean checkout
+with an empty build folder through synthesis, the clock tree, routing, the
+timing eco and the antenna stage on the routed database, and the GDS with
+seal ring and fill, and ran the whole `signoff run` in all four modes at the
+three corners. Setup, hold, slew, load and clock-pin slew are met
+everywhere, antennas, DRC and LVS are clean, and the function, logic,
+power, IR and electromigration checks pass, as do the project's own scan,
+four-state, clock and floorplan checks. The one item open is the top
+routing layer, a tool row: the sign-off command counts the bond pads of the
+signal pads as signal nets on TopMetal2. Run 019 was built by `make
+signoff` at two commits in the same clone (see Open items).
 
 ## Targets and results
 
-Figures are from run 018 (`signoff run` on the final database at commit
-05d8bf8, and the project's own scripts) unless another run is named.
+Figures are from run 019 (`signoff run` on the final database at commit
+9cbcd18, and the project's own scripts) unless another run is named.
 
 | Target | Specification | Measured | From |
 |---|---|---|---|
-| Core clock setup, slow corner 1.08 V 125 C, 5% OCV | 8.503 ns, slack >= 0 | **-0.066 ns** on 1 endpoint in func, bist and capture (BIST compare, `u_bank5.valid_q` to `u_bist.all_ones_q`), +2.550 ns in shift | signoff slack |
-| Hold, every corner | slack >= 0 | +0.068 ns worst (func, bist and capture, typical corner); func +0.070 ns fast, +0.073 ns slow; shift +0.085 ns fast; host outputs included | signoff slack |
+| Core clock setup, slow corner 1.08 V 125 C, 5% OCV | 8.503 ns, slack >= 0 | +0.298 ns in func, bist and capture (BIST compare, `u_bank5.valid_q` to `u_bist.all_ones_q`), +2.551 ns in shift | signoff slack |
+| Hold, every corner | slack >= 0 | +0.066 ns worst (func, bist and capture, typical corner); func +0.069 ns fast, +0.070 ns slow; shift +0.085 ns fast; host outputs included | signoff slack |
 | Clock insertion from the `clk` pad | <= 3.5 ns | 2.569 ns, rising edge, slow corner, sign-off's maximum-RC parasitics | `scripts/check_clock.py` |
 | Clock trunk rule | double width, double spacing | 299 trunk nets under the rule and routed at its width | `scripts/check_clock.py` |
-| Clock-pin slew, typical corner | <= 150 ps | 112.0 ps worst | signoff clocks |
+| Clock-pin slew, typical corner | <= 150 ps | 91.1 ps worst | signoff clocks |
 | Slew and load | Liberty's limits | within every limit | signoff electrical |
 | Link rate sustained | >= 99% | 100% | bench `+test=workload` |
 | Pairs lost at the peak workload | 0 | 0 | bench `+test=workload` |
@@ -53,7 +55,7 @@ Figures are from run 018 (`signoff run` on the final database at commit
 | Static IR drop | 2% at 1.25 times the workload power | 0.57% (6.8 mV) at the workload on the worse rail, so 0.71% at 1.25 times | signoff ir |
 | Electromigration | under 70% of half the LEF DC limit | every supply wire and via under; worst on VDD at 94.8% of that budget (a cell's Metal1 connection) | `scripts/check_em.py` |
 | DRC and LVS | clean, no waiver | clean, no marker from DRC or the router | signoff drc, lvs, routing |
-| Antennas | none | none (run 017: 9 nets) | signoff antenna |
+| Antennas | none | none | signoff antenna |
 | Line and branch coverage | 90% | 98.6% and 97.4% | signoff coverage |
 | Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | signoff mutants |
 
@@ -71,31 +73,29 @@ runs/010). Further changes go through the ECO process. Measured in run 010:
 
 ## Open items
 
-- Setup misses by 0.066 ns at the slow corner on one endpoint in the func,
-  bist and capture modes, the BIST compare from `u_bank5.valid_q` to
-  `u_bist.all_ones_q`. The path crosses the bank stack through
-  `sg13g2_buf_2` repeaters that drive 200 fF and more. The eco's last
-  timing session meets it, and the antenna stage after it, which times
-  nothing, adds diodes and reroutes nets. A slow-corner session after the
-  antenna stage took the estimate to +0.058 ns in a scratch run on run
-  018's database. Its antenna round first crashed in `repair_antennas`;
-  with the diodes' names made dense (below) it inserted 24 diodes, but its
-  reroute kept 2 markers after eight passes, so the session passed its
-  input on. No such session is in the chain (`signoff/pending`).
-- `repair_antennas` names a new diode after the count of the `ANTENNA_`
-  diodes plus one and crashes when that name is taken, as it is once an
-  earlier session has taken diodes out. Each eco session now renumbers
-  those names first. This was shown in scratch runs only (runs/018); run
-  018's chain had no session that needed it.
 - The sign-off routing check counts the 71 signal pads' bond-pad connections,
   TopMetal2 shapes of the kit's pad cells, as signal nets above Metal5; no
   setting exempts them. That row is a tool row in `signoff/pending`, and the
   signal-layer check of `scripts/check_floorplan.py` (no routed signal wire
   above Metal5) stands in for it. The limit stays.
-- Run 018's flow was built in three `make` steps at three commits, of which
-  the later ones changed only eco and antenna scripts and redid only the
-  stages whose inputs changed (runs/018). A single run of the release
-  commit from an empty build folder was not made.
+- Run 019 was not one `make signoff` from an empty build folder. `make
+  signoff` ran at commit 0842c54 in a clean clone until the eco's timing
+  sessions were done, and then again at commit 9cbcd18, which changed only
+  the antenna stage and the sign-off record, so that only the antenna
+  stage and what follows it were redone (runs/019). The routed database
+  and every eco output before the antenna stage are byte for byte those of
+  run 018 and of scratch sessions at the same thread counts, so the flow
+  repeats exactly, but a single run of the release commit was not made.
+- The sign-off record `runs/signoff.csv` holds setup and hold from a
+  scratch database that the committed scripts built from run 018's
+  fast-session output, and that equals run 019's antenna-stage output
+  byte for byte. Run 019's record check passed against it.
+- The worst setup path, the BIST compare from `u_bank5.valid_q` to
+  `u_bist.all_ones_q`, still crosses the bank stack through
+  `sg13g2_buf_2` and `sg13g2_buf_4` repeaters on nets of 200 fF and more.
+  It is met by 0.298 ns because the eco's last slow session repairs to a
+  margin of 0.3 ns, ahead of the antenna stage, which times nothing and
+  cost the path 94 ps in run 018.
 - In scan shift and capture the SRAMs are clocked by `clk`, and their enables
   and `A_BIST_EN` come from chain contents, so `A_BIST_EN` can change while a
   memory enable is high, which the datasheet rule that the design review's
@@ -115,20 +115,20 @@ runs/010). Further changes go through the ECO process. Measured in run 010:
   reset, is not in the interface or the RTL (doc/models.rst). A copy that
   loses words and is then cut short by a close or a link reset can leave
   misaligned words under restored flags, which the link format cannot show.
-- The bench's twelve runs took 33.4 s of simulation in run 018's sign-off
-  run (74 s for the whole bench check with the release run beside it),
+- The bench's twelve runs took 36.6 s of simulation in run 019's sign-off
+  run (72 s for the whole bench check with the release run beside it),
   under the 40 s aim.
 
 ## Release 1.0
 
-Release 1.0 is commit 05d8bf8 of 2026-12-21, built as run 018 (runs/018).
+Release 1.0 is commit 9cbcd18 of 2026-12-22, built as run 019 (runs/019).
 Its databases and views are not committed; `make signoff` and `make
 handoff` rebuild them. The `signoff run` of `make signoff` gave SIGNOFF
-FAIL, with the setup miss above failed and the top-layer tool row open, and
-its figures lie within the record of `runs/signoff.csv`. `signoff run
---release` of the same database gave SIGNOFF FAIL (failed: routing, slack).
-The design is not signed off. The pending row of the setup miss was added
-after these runs.
+OPEN, with only the top-layer tool row open, and its figures lie within
+the record of `runs/signoff.csv`. `signoff run --release` of the same
+database gave SIGNOFF FAIL (failed: routing, the same tool row). The
+project's own checks passed, and `make handoff` built every view. The
+design is not signed off.
 
 ## Layout of the repository
 
@@ -157,8 +157,8 @@ notch or an unconnected supply), `signoff run --early` on the placed database
 (`make early`), the floorplan and scan check (`make check-floorplan`), a flush
 of every scan chain in Icarus (`make scan-sim`) and a four-state run of the
 placed netlist (`make xprop-sim`). A run in a fresh clone with an empty
-home folder took 19 minutes on 15 cores with scratch sessions beside it,
-at commit 845a8e9.
+home folder took 22 minutes on 15 cores with run 019's routing beside it,
+at commit 9cbcd18.
 
 `make signoff` rebuilds the chip from a clean checkout: synthesis, floorplan,
 placement, clock tree with its repairs, global routing and three repair
@@ -166,14 +166,16 @@ sessions on the global routes (slow-corner electrical and setup with buffers
 at the SRAM input pins, fast-corner hold, then slow-corner setup again and
 antennas), detailed routing, the timing eco on the routed database (`make
 eco`: on the sign-off extraction, slow-corner electrical, setup and hold,
-then fast-corner hold, then slow-corner electrical and setup again, with
-the untouched clock trunk nets held as obstructions widened to the
-wide-metal spacing), the antenna stage (`make antenna`: diodes with every
-other cell locked, none on the trunk nets, those beside trunk wires moved
-along their row, then one round of repair and routing in the same session,
-at most eight router passes a route; a session that leaves routing markers
-is run again without the round, and if that one leaves markers too its
-input goes on, with a `.passed_on` note beside its output), the final
+then fast-corner hold, then slow-corner electrical and setup again to a
+margin of 0.3 ns, with the untouched clock trunk nets held as obstructions
+widened to the wide-metal spacing), the antenna stage (`make antenna`:
+diodes with every other cell locked, none on the trunk nets, those beside
+trunk wires moved along their row, then one round of repair and routing in
+the same session, at most eight router passes a route; a session that
+leaves routing markers is run again without the round, and if that one
+leaves markers too its input goes on, with a `.passed_on` note beside its
+output; a second session on the first one's output when that reports
+antenna nets), the final
 database and the GDS with seal ring and fill (`make gds`), then the whole
 `signoff run`, the project's own checks of the routed database (`make
 final-checks`: scan flush against the chain list, four-state run, clock
@@ -182,8 +184,10 @@ floorplan) and the electromigration check (`make em-check`). Run 017 ran it
 in a fresh clone with an empty build folder: 2 hours 58 minutes from the
 checkout to the end of the eco and 1 hour 15 minutes more to the end of the
 sign-off run, on 15 cores with scratch sessions beside it (detailed routing
-68 minutes, the eco 55, the sign-off run about 50). Run 018's antenna stage
-took 21 minutes and its sign-off run 43, beside the release run.
+68 minutes, the eco 55, the sign-off run about 50). In run 019 the
+checkout to detailed routing took 1 hour 56 minutes, the eco 41, the
+antenna stage's two sessions 24 and 8, the final database and GDS about
+20, and the sign-off run about 40 beside the release run.
 `make scan-chains` writes the
 test program's chain list `doc/scan_chains.txt` from the final database.
 `make handoff` writes the views for integration (GDS, LEF, Liberty at three
