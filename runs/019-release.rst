@@ -106,7 +106,13 @@ slow corner in ``func``, ``bist`` and ``capture``. Shift meets setup by
 ``u_host_if.g_entry[0].data_q[58]`` to ``u_host_if.hst_data[26]``, and
 +0.069 ns at the fast corner. The worst clock-pin slew at the typical
 corner is 91.1 ps at ``u_core.u_back.u_bank3.dout_q[45]``, where run 018
-read 112.0 ps at the same pin. The cause of that change was not traced.
+read 112.0 ps at the same pin. The leaf net that drives it from a
+``sg13g2_buf_16`` (``clknet_2_0__leaf_u_core.u_back.u_bank3.capture_clk_clone3``,
+same driver and sinks in both runs) has 140.4 fF in run 019's typical
+extraction and 150.2 fF in run 018's, so its wiring differs. The databases
+are identical up to the last slow session, which touched 19 nets, and the
+router may move neighbouring wires; which reroute moved this net was not
+traced.
 The bench's twelve runs took 36.6 s of simulation.
 
 The project's own checks of the final database passed::
