@@ -157,8 +157,8 @@ notch or an unconnected supply), `signoff run --early` on the placed database
 (`make early`), the floorplan and scan check (`make check-floorplan`), a flush
 of every scan chain in Icarus (`make scan-sim`) and a four-state run of the
 placed netlist (`make xprop-sim`). A run in a fresh clone with an empty
-home folder took 22 minutes on 15 cores with run 019's routing beside it,
-at commit 9cbcd18.
+home folder took 14 minutes on 15 cores at commit 943b2cd (22 minutes at
+9cbcd18, with run 019's routing beside it).
 
 `make signoff` rebuilds the chip from a clean checkout: synthesis, floorplan,
 placement, clock tree with its repairs, global routing and three repair
