@@ -4,7 +4,7 @@ Integration notes
 krems-DSA is a complete chip with its own pad ring. It sits between the read
 channel, which drives the link, and the host controller, which takes the
 assembled sub data sets and runs the chip over SPI. The ports and registers
-are specified in the Interface. Measured figures below come from run 019, the
+are specified in the Interface. Measured figures below come from run 020, the
 latest routed database, unless another run is named. Figures that rest on the
 SRAMs' abstract views or on their typical-only power data are marked as
 estimates.
@@ -16,7 +16,7 @@ The die is 3214.56 x 2971.08 um, with seal ring and metal fill. The core is an
 L whose bounding box is 2454.24 x 2207.52 um, from (380.16, 381.78) to
 (2834.40, 2589.30) um. The southeast notch of the L, from (1843.68, 381.78) to
 (2834.40, 1432.62) um, holds no cell, wire or strap and is reserved for the
-next revision's temperature sensor and bandgap. The L covers 4.38 mm². Run 019
+next revision's temperature sensor and bandgap. The L covers 4.38 mm². Run 020
 was built with this outline.
 
 Each pad cell is 80 um wide and 180 um deep, and its 70 x 70 um bond pad on
@@ -83,7 +83,7 @@ the board for functional use.
 At the peak workload (``+test=workload``, full link rate, every pair rewritten
 once, the drain running) the chip takes 60.7 mW at the typical corner, of
 which 28.2 mW in the pads with 10 pF board loads and 0.6 mW in the SRAMs, and
-the core supply carries 32.6 mW, about 27.2 mA (run 019, estimates). The
+the core supply carries 32.6 mW, about 27.2 mA (run 020, estimates). The
 static IR drop at that power, and the electromigration check of the core
 grid, are in the section Power grid.
 
@@ -119,7 +119,7 @@ Clocks
 budgets are input and output delays of 20 ns against ``spi_sclk``, and the
 chip launches ``spi_miso`` on the rising edge after the one at which the
 master sampled the previous bit. The clock insertion from the ``clk`` pin is
-2.569 ns at the slow corner (run 019).
+2.569 ns at the slow corner (run 020).
 
 Reset and bring-up
 ------------------
@@ -195,7 +195,7 @@ forwarded ``hst_clk``:
 The host's own setup and the skew between the ``hst_clk`` trace and the bus
 traces must fit in these budgets, so the traces should be matched. Every host
 output meets the 0 ns hold at every corner, with at least 0.106 ns of margin
-at the fast corner (run 019).
+at the fast corner (run 020).
 
 With ``hst_ready`` high the port sends one 64-bit word every four ``clk``
 cycles (235 MB/s), and a sub data set takes 65.3 us. At the full link rate the
@@ -219,7 +219,7 @@ overwrites every row, and the datapath stays in reset until ``CTRL`` is
 written with ``CORE_RESET`` cleared. Writing ``IRQ_STATUS`` = 8 (``86 00 00 00
 00 08``) clears ``BIST_DONE``.
 
-In run 019 the BIST compare register ``u_core.u_bist.all_ones_q`` meets setup
+In run 020 the BIST compare register ``u_core.u_bist.all_ones_q`` meets setup
 at the slow corner by 0.298 ns in ``func``, ``bist`` and ``capture``, the
 least setup margin of the chip.
 
@@ -230,7 +230,7 @@ Test mode
 (25 MHz in shift, 117.6 MHz in capture, where the host flip-flops keep ``clk``
 divided by two), ``rst_n`` drives the resets directly, and ``scan_en`` selects
 shift. ``lnk_data[7:0]`` are the inputs and ``hst_data[7:0]`` the outputs of
-the eight chains, which hold 967 or 968 flip-flops each (run 019). The other
+the eight chains, which hold 967 or 968 flip-flops each (run 020). The other
 pins keep their pads but have no test function. Mode entry, the pattern
 timing and the pins that the tester holds or leaves unstrobed are described
 in Production test (sections Mode entry and Held pins and masks). The timing exceptions that concern the test program are
@@ -385,7 +385,7 @@ pins. IOVDD and IOVSS feed only the pad ring.
 Sign-off analyses the static drop of VDD and VSS at the workload's power, with
 ideal supplies at the pads and without the pads' own current. A static drop
 scales linearly with current, so the limit of 2% at 1.25 times the workload
-power is 1.6% at the workload itself. The drops of run 019 are estimates,
+power is 1.6% at the workload itself. The drops of run 020 are estimates,
 because the analysis stops at the SRAMs' abstract pins and takes their
 current from the typical Liberty:
 
@@ -406,26 +406,26 @@ current from the typical Liberty:
      - 2%
 
 Both worst points lie in the logic west of the inner corner of the L, at
-(1082.2, 1617.3) um on VDD and (1250.6, 1629.6) um on VSS (run 019,
+(1082.2, 1617.3) um on VDD and (1250.6, 1629.6) um on VSS (run 020,
 estimates). In run 014 the SRAMs' VDD pins sat 2.9 mV to 4.8 mV below VDD
 (estimates).
 
 Every supply wire and via, the pad connections included, must carry less than
-70% of half the technology LEF's DC current limit. In run 019 the worst is at
+70% of half the technology LEF's DC current limit. In run 020 the worst is at
 94.8% of that budget, a cell's Metal1 connection to a VDD rail at
 (734.6, 1685.9) um. The worst inside the pad ring is at 21.7%, a TopMetal1
 connection of VSS from the core ring into the pad ring near the northeast
-corner, and no via exceeds 15.0% (run 019, estimates).
+corner, and no via exceeds 15.0% (run 020, estimates).
 
 The memory BIST case was not analysed. BIST makes one SRAM access every
 cycle on the macro under test and none on the other nine (46,080 operations
 in the 46,436 cycles that the testbench measures). In the workload run that
 sets the power and IR figures, a set-buffer macro is accessed in 2.4% of
 cycles (1.3% writes, 1.1% reads) and a bitmap in 5.1% (0.7% writes, 4.4%
-reads), 0.29 accesses a cycle over all ten (run 019). BIST thus makes 3.4
+reads), 0.29 accesses a cycle over all ten (run 020). BIST thus makes 3.4
 times the workload's accesses in total, but 42 times a set-buffer macro's and
 20 times a bitmap's, all on one macro. The power run gives a set-buffer macro
-0.071 mW at the workload (run 019, estimate). At one access a cycle the
+0.071 mW at the workload (run 020, estimate). At one access a cycle the
 typical Liberty's access energies (80.0 pJ a write and 68.9 pJ a read for
 512x64, 63.4 pJ and 49.6 pJ for 256x64) give 8.8 mW, about 7.3 mA, for a
 set-buffer macro under test and 6.6 mW (5.5 mA) for a bitmap (estimates).

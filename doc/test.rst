@@ -4,7 +4,7 @@ Production test
 krems-DSA is tested in production by full scan and by memory BIST. Every
 flip-flop of the chip is a scan flip-flop of the kit (``sg13g2_sdfrbpq_1`` or
 ``sg13g2_sdfrbpq_2``), and all of them sit in eight chains that load from
-``lnk_data[7:0]`` and unload on ``hst_data[7:0]``. In run 019 these are 7,743
+``lnk_data[7:0]`` and unload on ``hst_data[7:0]``. In run 020 these are 7,743
 flip-flops in seven chains of 968 and one of 967. The ten SRAMs are outside
 the chains and are tested by a March C- controller that is started and read
 over SPI. The ports and registers are specified in the Interface, and the
@@ -92,7 +92,7 @@ in shift and follow their functional enables in capture.
 .. list-table::
    :header-rows: 1
 
-   * - Domain (flip-flops in run 019)
+   * - Domain (flip-flops in run 020)
      - Functional clock
      - Shift
      - Capture
@@ -182,7 +182,7 @@ inversion, so a bit reaches the scan output as it was applied.
        edge. In shift ``hst_clk`` is ``clk`` forwarded through the host clock
        multiplexer.
 
-A load takes as many edges as the longest chain (968 in run 019, 38.72 us),
+A load takes as many edges as the longest chain (968 in run 020, 38.72 us),
 and the unload of the previous pattern is overlapped with it. The bit applied
 first ends in the last flip-flop of the list, next to the scan output. A
 shorter chain takes filler bits first, one for each flip-flop it lacks. On
@@ -304,7 +304,7 @@ and no flip-flop needs a mask for them.
 ``clk`` through the host clock multiplexer is disabled in capture, where the
 multiplexer selects the divider.
 
-The sign-off of run 019 meets every setup and hold path of shift and capture
+The sign-off of run 020 meets every setup and hold path of shift and capture
 at every corner. The closest setup path of capture is the BIST compare from
 ``u_core.u_back.u_bank5.valid_q`` to ``u_core.u_bist.all_ones_q``, met by
 0.298 ns at the slow corner at 117.6 MHz, and the worst hold path is met by
@@ -351,7 +351,7 @@ Chain list
 ``doc/scan_chains.txt`` lists the chains from scan input to scan output. It is
 generated from a routed database by ``scripts/scan_chains.py``, and its first
 line names the database. The committed list matches the final database of
-run 019, on which the scan flush below passes with it. Any later database
+run 020, on which the scan flush below passes with it. Any later database
 needs the list to be generated again or checked with the scan flush.
 
 .. list-table::
@@ -360,7 +360,7 @@ needs the list to be generated again or checked with the scan flush.
    * - Chain
      - Scan input
      - Scan output
-     - Length (run 019)
+     - Length (run 020)
    * - 0 to 6
      - ``lnk_data[0]`` to ``lnk_data[6]``
      - ``hst_data[0]`` to ``hst_data[6]``
@@ -397,7 +397,7 @@ list (chains, pads, lengths or order). It then shifts random data through
 the netlist in Icarus at 40 ns, checks that each scan output shows its input
 delayed by the chain length, and compares every listed flip-flop with the
 bit that the list order gives it, in 32 successive cycles once the chains
-are full. On the final database of run 019 it passes with the committed list.
+are full. On the final database of run 020 it passes with the committed list.
 On run 014 it failed with a copy of the list in which two flip-flops of
 chain 2 were swapped. ``LIST`` defaults to ``doc/scan_chains.txt``.
 
@@ -495,7 +495,7 @@ since ``irq`` rises at the end for a passing and a failing part alike and the
 host port stays idle while the datapath is in reset. A part that still reads
 ``BUSY`` at step 6, or ``DONE`` at 0, fails as well.
 
-In run 019's sign-off the BIST's own paths meet setup and hold at every
+In run 020's sign-off the BIST's own paths meet setup and hold at every
 corner, the BIST addresses of the macros included. The compare register
 ``u_core.u_bist.all_ones_q`` has the least setup margin of the ``bist`` mode,
 0.298 ns at the slow corner, on its path from ``u_core.u_back.u_bank5.valid_q``.
@@ -509,7 +509,7 @@ the wrapper's read register and the compare pipeline. That is 391.9 us at
 SPI bit and the accept follows at most two edges later, which gives the
 46,094 cycles of step 5.
 
-The sign-off gate-level run of run 019 ran ``+test=spi_bist`` on the final
+The sign-off gate-level run of run 020 ran ``+test=spi_bist`` on the final
 netlist from an all-ones start and from three random starts. In each the
 bench read ``BUSY`` still set 44,000 cycles after the start write, and read
 ``DONE`` with bits [17:8] at ``0x3FF`` within 46,436 cycles of it. That figure

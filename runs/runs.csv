@@ -18,3 +18,4 @@ run,date,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,cells,utilizatio
 017,2026-12-21,signoff (whole run from a clean checkout; release),0.028,0.000,0.085,0,2,943472,,53.3
 018,2026-12-21,signoff (clean clone in three make steps; release),-0.066,-0.066,0.068,0,0,943624,,53.3
 019,2026-12-22,signoff (clean clone; make signoff at two commits; release),0.298,0.000,0.066,0,0,943651,,53.3
+020,2026-12-22,signoff (one make signoff in a fresh clone; release),0.298,0.000,0.066,0,0,943651,,53.3

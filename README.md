@@ -11,25 +11,26 @@ cells of logic, eight 512x64 set-buffer SRAMs and two 256x64 erasure bitmaps.
 Control, counters and memory BIST are reached over SPI, and full scan uses
 eight chains on the data pads.
 
-![Routed chip, run 019](runs/019-routed.png)
+![Routed chip, run 020](runs/020-routed.png)
 
 The design is **not signed off**: its sign-off run ends SIGNOFF OPEN, with
-one tool row open. Run 019, the release run, went from a clean checkout
-with an empty build folder through synthesis, the clock tree, routing, the
-timing eco and the antenna stage on the routed database, and the GDS with
-seal ring and fill, and ran the whole `signoff run` in all four modes at the
-three corners. Setup, hold, slew, load and clock-pin slew are met
-everywhere, antennas, DRC and LVS are clean, and the function, logic,
+one tool row open. Run 020, the release run, went in one `make signoff` from
+a fresh clone with an empty build folder through synthesis, the clock tree,
+routing, the timing eco and the antenna stage on the routed database, and
+the GDS with seal ring and fill, and ran the whole `signoff run` in all four
+modes at the three corners. Setup, hold, slew, load and clock-pin slew are
+met everywhere, antennas, DRC and LVS are clean, and the function, logic,
 power, IR and electromigration checks pass, as do the project's own scan,
-four-state, clock and floorplan checks. The one item open is the top
-routing layer, a tool row: the sign-off command counts the bond pads of the
-signal pads as signal nets on TopMetal2. Run 019 was built by `make
-signoff` at two commits in the same clone (see Open items).
+four-state, clock and floorplan checks. The one item open is the top routing
+layer, a tool row: the sign-off command counts the bond pads of the signal
+pads as signal nets on TopMetal2.
 
 ## Targets and results
 
-Figures are from run 019 (`signoff run` on the final database at commit
-9cbcd18, and the project's own scripts) unless another run is named.
+Figures are from run 020 (`signoff run` on the final database at commit
+5446c63, and the project's own scripts) unless another run is named. Its
+databases are byte for byte those of run 019 (the GDS but for its date
+records), and every figure is the same but the bench's time.
 
 | Target | Specification | Measured | From |
 |---|---|---|---|
@@ -78,18 +79,15 @@ runs/010). Further changes go through the ECO process. Measured in run 010:
   setting exempts them. That row is a tool row in `signoff/pending`, and the
   signal-layer check of `scripts/check_floorplan.py` (no routed signal wire
   above Metal5) stands in for it. The limit stays.
-- Run 019 was not one `make signoff` from an empty build folder. `make
-  signoff` ran at commit 0842c54 in a clean clone until the eco's timing
-  sessions were done, and then again at commit 9cbcd18, which changed only
-  the antenna stage and the sign-off record, so that only the antenna
-  stage and what follows it were redone (runs/019). The routed database
-  and every eco output before the antenna stage are byte for byte those of
-  run 018 and of scratch sessions at the same thread counts, so the flow
-  repeats exactly, but a single run of the release commit was not made.
 - The sign-off record `runs/signoff.csv` holds setup and hold from a
   scratch database that the committed scripts built from run 018's
-  fast-session output, and that equals run 019's antenna-stage output
-  byte for byte. Run 019's record check passed against it.
+  fast-session output; run 020's antenna-stage output is byte for byte
+  that database, and its sign-off gave the same figures. Run 020's record
+  check passed against it.
+- The worst electromigration row (94.8% of the budget) is a Metal1 stub
+  into a clock gate whose own power is 2.35 uW; the IR solver sinks
+  86.2 uA at the stub's end, so it has attached other cells' current to
+  that node (runs/020). Which cells, and why, was not traced.
 - The worst setup path, the BIST compare from `u_bank5.valid_q` to
   `u_bist.all_ones_q`, still crosses the bank stack through
   `sg13g2_buf_2` and `sg13g2_buf_4` repeaters on nets of 200 fF and more.
@@ -115,14 +113,15 @@ runs/010). Further changes go through the ECO process. Measured in run 010:
   reset, is not in the interface or the RTL (doc/models.rst). A copy that
   loses words and is then cut short by a close or a link reset can leave
   misaligned words under restored flags, which the link format cannot show.
-- The bench's twelve runs took 36.6 s of simulation in run 019's sign-off
-  run (72 s for the whole bench check with the release run beside it),
-  under the 40 s aim.
+- The bench's twelve runs took 35.2 s of simulation in run 020's sign-off
+  run (59 s for the whole bench check), under the 40 s aim.
 
 ## Release 1.0
 
-Release 1.0 is commit 9cbcd18 of 2026-12-22, built as run 019 (runs/019).
-Its databases and views are not committed; `make signoff` and `make
+Release 1.0 is commit 5446c63 of 2026-12-22, built as run 020 (runs/020)
+by one `make signoff` in a fresh clone with an empty build folder, and
+`make handoff` after it. Its flow inputs are those of commit 9cbcd18 (run
+019). Its databases and views are not committed; `make signoff` and `make
 handoff` rebuild them. The `signoff run` of `make signoff` gave SIGNOFF
 OPEN, with only the top-layer tool row open, and its figures lie within
 the record of `runs/signoff.csv`. `signoff run --release` of the same
@@ -187,7 +186,10 @@ sign-off run, on 15 cores with scratch sessions beside it (detailed routing
 68 minutes, the eco 55, the sign-off run about 50). In run 019 the
 checkout to detailed routing took 1 hour 56 minutes, the eco 41, the
 antenna stage's two sessions 24 and 8, the final database and GDS about
-20, and the sign-off run about 40 beside the release run.
+20, and the sign-off run about 40 beside the release run. Run 020, the
+same stages in one make, took 3 hours 20 minutes from the checkout to the
+end of the sign-off run: detailed routing done after 1 hour 31 minutes,
+the eco after 2 hours 2 minutes, the GDS after 2 hours 43 minutes.
 `make scan-chains` writes the
 test program's chain list `doc/scan_chains.txt` from the final database.
 `make handoff` writes the views for integration (GDS, LEF, Liberty at three
