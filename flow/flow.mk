@@ -146,7 +146,7 @@ define eco_step
 endef
 
 $(FLOW_STAMPS)/eco.sha: $(FLOW_STAMPS)/route.done FORCE
-	$(call stamp,$(FLOW_STAMPS)/route.sha flow/scripts/eco.tcl flow/scripts/eco_route.tcl \
+	$(call stamp,$(FLOW_STAMPS)/route.sha flow/flow.mk flow/scripts/eco.tcl flow/scripts/eco_route.tcl \
 	  flow/scripts/eco_hold_ports.tcl flow/scripts/eco_fixes.tcl flow/scripts/corner_libs.tcl)
 
 $(FLOW_STAMPS)/eco.done: $(FLOW_STAMPS)/eco.sha $(FLOW_STAMPS)/route.done
