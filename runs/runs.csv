@@ -19,3 +19,4 @@ run,date,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,cells,utilizatio
 018,2026-12-21,signoff (clean clone in three make steps; release),-0.066,-0.066,0.068,0,0,943624,,53.3
 019,2026-12-22,signoff (clean clone; make signoff at two commits; release),0.298,0.000,0.066,0,0,943651,,53.3
 020,2026-12-22,signoff (one make signoff in a fresh clone; release),0.298,0.000,0.066,0,0,943651,,53.3
+021,2026-12-22,signoff (one make signoff in a fresh clone on a replaced machine; rebuild of run 020),0.298,0.000,0.066,0,0,943651,,53.3

@@ -30,7 +30,11 @@ pads as signal nets on TopMetal2.
 Figures are from run 020 (`signoff run` on the final database at commit
 5446c63, and the project's own scripts) unless another run is named. Its
 databases are byte for byte those of run 019 (the GDS but for its date
-records), and every figure is the same but the bench's time.
+records), and every figure is the same but the bench's time. Run 021
+rebuilt the chip by one `make signoff` on a replaced machine, from a fresh
+clone of commit 9a11957 with the same flow inputs, and gave the same
+figures, the same routed picture and IR map byte for byte, and the same
+chain list (runs/021).
 
 | Target | Specification | Measured | From |
 |---|---|---|---|
@@ -114,7 +118,8 @@ runs/010). Further changes go through the ECO process. Measured in run 010:
   loses words and is then cut short by a close or a link reset can leave
   misaligned words under restored flags, which the link format cannot show.
 - The bench's twelve runs took 35.2 s of simulation in run 020's sign-off
-  run (59 s for the whole bench check), under the 40 s aim.
+  run (59 s for the whole bench check), under the 40 s aim, and 14.1 s
+  (27 s) in run 021's on the machine that replaced it.
 
 ## Release 1.0
 
@@ -126,8 +131,10 @@ handoff` rebuild them. The `signoff run` of `make signoff` gave SIGNOFF
 OPEN, with only the top-layer tool row open, and its figures lie within
 the record of `runs/signoff.csv`. `signoff run --release` of the same
 database gave SIGNOFF FAIL (failed: routing, the same tool row). The
-project's own checks passed, and `make handoff` built every view. The
-design is not signed off.
+project's own checks passed, and `make handoff` built every view. Run
+021 repeated the build and `signoff run --release` on a replaced machine
+with the same verdicts and figures (runs/021). The design is not signed
+off.
 
 ## Layout of the repository
 
@@ -156,8 +163,8 @@ notch or an unconnected supply), `signoff run --early` on the placed database
 (`make early`), the floorplan and scan check (`make check-floorplan`), a flush
 of every scan chain in Icarus (`make scan-sim`) and a four-state run of the
 placed netlist (`make xprop-sim`). A run in a fresh clone with an empty
-home folder took 14 minutes on 15 cores at commit 943b2cd (22 minutes at
-9cbcd18, with run 019's routing beside it).
+home folder took 9 minutes on 15 cores at commit 9a11957, with run 021's
+flow beside it (14 minutes at 943b2cd on the earlier machine).
 
 `make signoff` rebuilds the chip from a clean checkout: synthesis, floorplan,
 placement, clock tree with its repairs, global routing and three repair
@@ -189,7 +196,9 @@ antenna stage's two sessions 24 and 8, the final database and GDS about
 20, and the sign-off run about 40 beside the release run. Run 020, the
 same stages in one make, took 3 hours 20 minutes from the checkout to the
 end of the sign-off run: detailed routing done after 1 hour 31 minutes,
-the eco after 2 hours 2 minutes, the GDS after 2 hours 43 minutes.
+the eco after 2 hours 2 minutes, the GDS after 2 hours 43 minutes. Run
+021, the same make on the machine that replaced it, took 1 hour 42
+minutes.
 `make scan-chains` writes the
 test program's chain list `doc/scan_chains.txt` from the final database.
 `make handoff` writes the views for integration (GDS, LEF, Liberty at three
