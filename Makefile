@@ -29,4 +29,5 @@ signoff: gds
 
 -include flow/flow.mk
 -include flow/handoff.mk
+-include flow/eco1.mk
 -include model/model.mk
