@@ -665,3 +665,12 @@ own period. Every reset synchronizer passes ``rst_n`` straight
 through, ``lnk_data[7:0]`` feed the eight scan chains, and ``hst_data[7:0]``
 carry the chain outputs. ``scan_en`` at 1 shifts the chains and opens every
 clock gate. ``test_mode`` and ``scan_en`` must be 0 in functional use.
+
+No SRAM is accessed while ``scan_en`` is 1, so the contents of the macros are
+kept through the load and unload of the chains. While ``test_mode`` is 1 the
+BIST ports of the macros are disabled, and a capture cycle can read or write a
+macro only through its functional port, from the enables, address and data
+loaded into the chains. The SRAM contents are therefore undefined after a scan
+test that captured with a memory enable high. Memory BIST must be run in
+functional mode, with ``test_mode`` and ``scan_en`` at 0. Parts of release 1.0
+lack this gating (Production test, section SRAMs in scan).

@@ -189,11 +189,19 @@ All on ``core_clk``, reset by the core datapath reset ``dp_rst_n``.
    * - core
      - front, back
      - ``scan_en`` to the clock gates' test enables
+   * - core
+     - back
+     - ``test_mode`` to the memory wrappers (release 1.1)
 
 The set-buffer wrapper registers the macro's read data in the cycle after a
 read and holds zero otherwise, so the drain and the BIST OR the eight banks'
 outputs. ``A_DLY`` is tied high, ``A_BM`` to all ones, and ``A_CLK`` and
 ``A_BIST_CLK`` share one clock net in the wrapper.
+Since release 1.1 both memory wrappers hold ``A_MEN`` and ``A_BIST_MEN`` low
+while ``scan_en`` is 1, and ``A_BIST_EN`` low while ``test_mode`` is 1, so that
+scan shift never accesses a macro and ``A_BIST_EN`` cannot change under a
+memory enable in test mode (section Test). The gates were added by an ECO on
+the layout of release 1.0.
 
 Budgets
 -------
@@ -621,8 +629,13 @@ exception paths, and its cost in lost observability, is described in
 "Improved handling of timing-exception paths in at-speed test" (Electronic
 Test, 2011, no. 11, sections 2 and 3).
 
-The macros are outside the chains. The registers beside each macro capture
-unknown data when a capture cycle reads it, so the test program masks them.
+The macros are outside the chains. Since release 1.1, an ECO on the layout of
+release 1.0, the memory wrappers gate the macro enables with ``scan_en`` and
+``A_BIST_EN`` with ``test_mode``. No macro is then accessed in shift,
+``A_BIST_EN`` stays at 0 through the scan test so that the datasheet rule on
+its changes (below) holds in every mode, and a capture pulse reaches a macro
+only through its functional port. The registers beside each macro capture
+unknown data in capture, so the test program masks them.
 
 Memory BIST runs March C- through the BIST ports of one macro at a time,
 ``u_bank0`` to ``u_bank7`` and then ``u_emap0`` and ``u_emap1``, at 117.6 MHz.

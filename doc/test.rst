@@ -313,17 +313,58 @@ at every corner. The closest setup path of capture is the BIST compare from
 SRAMs in scan
 -------------
 
-The ten macros are not scanned. In test mode their ``A_CLK`` and
-``A_BIST_CLK`` take ``clk``, and their enables, addresses, data and
-``A_BIST_EN`` decode from flip-flops in the chains. They are therefore read
-and written at random during shift and capture, ``A_BIST_EN`` can change with
-the memory enables high, and their contents are undefined after a scan test.
-No power or IR analysis covers these accesses.
+The ten macros are not scanned. Their ``A_CLK`` and ``A_BIST_CLK`` take
+``clk`` in every mode, and their address, data, write and read pins are driven
+by the functional logic and the BIST controller as in release 1.0. Since
+release 1.1 each memory wrapper gates three pins with the test pins:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro pin
+     - Driven with
+     - Shift
+     - Capture
+   * - ``A_MEN``
+     - ``(read_en | write_en) & ~scan_en``
+     - 0
+     - Decoded from the chains
+   * - ``A_BIST_MEN``
+     - ``bist_men & ~scan_en``
+     - 0
+     - Decoded from the chains, without effect
+   * - ``A_BIST_EN``
+     - ``bist_en & ~test_mode``
+     - 0
+     - 0
+
+No macro is accessed in shift. The macros keep their contents, and ``A_DOUT``
+holds the last word read, through a whole load and unload. In capture a macro
+can be accessed only through its functional port, from the enables, address
+and data that the chains loaded, and a capture pulse with ``A_MEN`` high reads
+or writes it. The SRAM contents are therefore undefined after a scan test that
+captured with a memory enable high, and the memory BIST is run only in the
+``bist`` mode.
+
+``A_BIST_EN`` is constant for the whole scan test, so it never changes under a
+memory enable in shift or capture. ``test_mode`` changes only while ``rst_n``
+is low (section Mode entry), and ``rst_n`` low clears ``bist_en`` and every
+register that drives a memory enable, so ``A_BIST_EN`` also switches with the
+enables low at entry to the scan test and at exit from it. In the ``func`` and
+``bist`` modes both test pins are 0 and the macros work as in release 1.0.
+
+With the macros idle in shift, scan shift draws no SRAM current. A capture
+pulse reads or writes at most one word of each macro, as a functional cycle
+can. No IR run has been made in shift or capture.
 
 ``A_DOUT`` is the macro's output register. By the kit's model it changes only
 at a clock edge with ``A_MEN`` and ``A_REN`` high, and otherwise keeps the
-last word read, so its value is unknown to ATPG at every capture. ATPG
-treats each macro as a black box with unknown ``A_DOUT[63:0]``.
+last word read. ATPG treats each macro as a black box with unknown
+``A_DOUT[63:0]``, so the word is unknown at every capture. The wrapper's
+``read_q`` is still loaded from the ungated request (``bist_men`` and
+``bist_ren`` while ``bist_en`` is 1, otherwise ``read_en``). In capture it can
+therefore open the read data clock gate in a cycle in which the macro was not
+read, and ``dout_q`` then takes the held ``A_DOUT``, which is just as unknown.
 
 .. list-table::
    :header-rows: 1
@@ -340,10 +381,21 @@ treats each macro as a black box with unknown ``A_DOUT[63:0]``.
        ``dout_q`` to the drain and the BIST compare
 
 ``read_q`` and ``valid_q`` are themselves in the chains, so ATPG knows when the
-unknown is taken. Faults on the logic that feeds only a macro's functional
-inputs (each wrapper's address multiplexer, the write data and the write
-enable) are observed neither by scan nor by the BIST, which uses the BIST
-ports.
+unknown is taken.
+
+Faults on the logic that feeds only a macro's functional inputs (each
+wrapper's address multiplexer, the write data and the write enable) are
+observed neither by scan nor by the BIST, because ATPG cannot see through a
+macro and the BIST uses the BIST ports. The same holds for faults on the
+``scan_en`` input of the ``A_MEN`` and ``A_BIST_MEN`` gates and on the
+``test_mode`` input of the ``A_BIST_EN`` gate, since these paths end on macro
+pins that no chain observes. A fault that leaves such a gate open in test mode
+brings back part of the release 1.0 behaviour on its macro and is not detected
+by the scan test.
+
+Release 1.0 has no such gating and its macros are read and written at random
+on every shift cycle, so a test program for release 1.0 parts must not rely on
+the SRAM contents or on the SRAM power in scan.
 
 Chain list
 ----------
