@@ -118,3 +118,40 @@ scheme = "other"
 modes = ["capture"]
 from = ["rst_n"]
 reason = "test mode bypasses every reset synchronizer so that rst_n resets all flops directly, and the tester holds rst_n inactive through capture"
+
+# the eco starts from release 1.0's final database, which make builds from
+# the same checkout with release 1.0's rtl and flow
+[frozen]
+start = "build/flow/results/ihp-sg13g2/dsa_chip/base/6_final.odb"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
+except = ["FILLER_*"]
+reason = "fill cells are taken out so that the new gates and buffers can be placed, and filled in again after routing"
+
+# the eco's own targets, from the patched synthesis: 30 macro pins gain a
+# test pin (scripts/eco_changes.py), each through one new gate. Up to one
+# buffer a macro on the test pin nets and one antenna diode a macro come on
+# top; no start cell moves; a resize is allowed on a test pin net's driver;
+# the routes are the 30 new nets, the 30 nets cut at the macro pins, at
+# most 20 test pin nets and buffer nets and 20 trunk nets beside new pins
+# (derivation in the run record)
+[[goal]]
+figure = "cells_added"
+max = 50
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 10
+
+[[goal]]
+figure = "nets_rerouted"
+max = 100
+
+# the bench's checks at the macro pins must fail on release 1.0's rtl
+[[fault]]
+name = "release_rtl_in_test_mode"
+build = "make eco1-src && patch -s -R -d build/eco1/src -p1 < eco/rtl.patch"
+fails = "bench"
