@@ -32,6 +32,6 @@ signoff: gds
 	exit $$status
 
 -include flow/flow.mk
--include flow/handoff.mk
 -include flow/eco1.mk
+-include flow/handoff.mk
 -include model/model.mk

@@ -1,7 +1,22 @@
 # hand-off views of the final database, with sign-off's parasitics and its IR
-# and current results for that same database
-HANDOFF := build/handoff
+# and current results for that same database. The views are release 1.1's,
+# the eco's database; HANDOFF_RELEASE=1.0 gives release 1.0's instead
+HANDOFF_RELEASE ?= 1.1
+ifeq ($(HANDOFF_RELEASE),1.0)
+HANDOFF := build/handoff_1.0
 HANDOFF_SIGNOFF := build/signoff/dsa_chip
+HANDOFF_FINAL := $(FLOW_FINAL)
+HANDOFF_RESULTS := $(FLOW_RESULTS)
+HANDOFF_GDS := $(FLOW_GDS)
+HANDOFF_DONE := $(FLOW_STAMPS)/gds.done
+else
+HANDOFF := build/handoff
+HANDOFF_SIGNOFF := build/signoff/dsa_chip_eco1
+HANDOFF_FINAL := $(ECO1_FINAL)
+HANDOFF_RESULTS := $(ECO1_RESULTS)
+HANDOFF_GDS := $(ECO1_GDS)
+HANDOFF_DONE := $(ECO1)/gds.done
+endif
 HANDOFF_CORNERS := slow typ fast
 HANDOFF_MODES := func bist shift capture
 HANDOFF_VIEWS := dsa_chip.gds dsa_chip.lef dsa_chip.v dsa_chip.sdc $(addsuffix .sdc,$(HANDOFF_MODES)) \
@@ -18,18 +33,18 @@ define handoff_check
 	exit $$status
 endef
 
-handoff: $(FLOW_STAMPS)/gds.done
+handoff: $(HANDOFF_DONE)
 	mkdir -p $(HANDOFF)
 	rm -f $(addprefix $(HANDOFF)/,$(HANDOFF_VIEWS))
 
 # reports from sign-off's results, which must be of this database
-	$(PYTHON) scripts/handoff_ir.py $(HANDOFF_SIGNOFF) $(FLOW_FINAL) $(FLOW_GDS) \
+	$(PYTHON) scripts/handoff_ir.py $(HANDOFF_SIGNOFF) $(HANDOFF_FINAL) $(HANDOFF_GDS) \
 	  signoff/dsa_chip.limits.toml $(HANDOFF)
-	$(PYTHON) scripts/check_em.py --report $(HANDOFF)/em_report.txt $(HANDOFF_SIGNOFF) $(FLOW_FINAL)
+	$(PYTHON) scripts/check_em.py --report $(HANDOFF)/em_report.txt $(HANDOFF_SIGNOFF) $(HANDOFF_FINAL)
 
 # layout, netlist and parasitics at maximum, nominal and minimum RC
-	cp $(FLOW_GDS) $(HANDOFF)/dsa_chip.gds
-	cp $(FLOW_RESULTS)/6_final.v $(HANDOFF)/dsa_chip.v
+	cp $(HANDOFF_GDS) $(HANDOFF)/dsa_chip.gds
+	cp $(HANDOFF_RESULTS)/6_final.v $(HANDOFF)/dsa_chip.v
 	cp $(HANDOFF_SIGNOFF)/parasitics/slow_1p08V_125C.spef $(HANDOFF)/dsa_chip_slow.spef
 	cp $(HANDOFF_SIGNOFF)/parasitics/typ_1p20V_25C.spef $(HANDOFF)/dsa_chip_typ.spef
 	cp $(HANDOFF_SIGNOFF)/parasitics/fast_1p32V_m40C.spef $(HANDOFF)/dsa_chip_fast.spef
@@ -44,7 +59,7 @@ handoff: $(FLOW_STAMPS)/gds.done
 
 # liberty of the func mode, one corner a session; typ also writes the lef
 	for corner in $(HANDOFF_CORNERS); do \
-	  HANDOFF_CORNER=$$corner HANDOFF_ODB=$(FLOW_FINAL) HANDOFF_LIBS=$(FLOW_WORK)/lib HANDOFF_DIR=$(HANDOFF) \
+	  HANDOFF_CORNER=$$corner HANDOFF_ODB=$(HANDOFF_FINAL) HANDOFF_LIBS=$(FLOW_WORK)/lib HANDOFF_DIR=$(HANDOFF) \
 	    openroad -no_splash -threads 4 -exit flow/scripts/handoff.tcl > $(HANDOFF)/$$corner.log 2>&1 \
 	    || { tail -5 $(HANDOFF)/$$corner.log; exit 1; }; \
 	done
