@@ -633,8 +633,9 @@ The macros are outside the chains. Since release 1.1, an ECO on the layout of
 release 1.0, the memory wrappers gate the macro enables with ``scan_en`` and
 ``A_BIST_EN`` with ``test_mode``. No macro is then accessed in shift,
 ``A_BIST_EN`` stays at 0 through the scan test so that the datasheet rule on
-its changes (below) holds in every mode, and a capture pulse reaches a macro
-only through its functional port. The registers beside each macro capture
+its changes (below) holds in every mode, save a reset that falls during a BIST
+access, and a capture pulse reaches a macro only through its functional
+port. The registers beside each macro capture
 unknown data in capture, so the test program masks them.
 
 Memory BIST runs March C- through the BIST ports of one macro at a time,

@@ -352,10 +352,18 @@ is low (section Mode entry), and ``rst_n`` low clears ``bist_en`` and every
 register that drives a memory enable, so ``A_BIST_EN`` also switches with the
 enables low at entry to the scan test and at exit from it. In the ``func`` and
 ``bist`` modes both test pins are 0 and the macros work as in release 1.0.
+The one case in which ``A_BIST_EN`` falls with an enable high is ``rst_n``
+falling while BIST accesses a macro, in any mode and as in release 1.0: the
+reset clears ``bist_en`` and the BIST memory enable together. That macro's
+contents are then lost, and a later BIST run writes every row before it reads
+it.
 
-With the macros idle in shift, scan shift draws no SRAM current. A capture
-pulse reads or writes at most one word of each macro, as a functional cycle
-can. No IR run has been made in shift or capture.
+In shift the macros are idle. Their write and read enables still toggle with
+the chains, which the kit's timing views charge at up to 1.94 pJ a clock
+edge, about 3% of an access, so shift draws little more than the macros'
+clock and leakage current. A capture pulse reads or writes at most one word
+of each macro, as a functional cycle can. No IR run has been made in shift or
+capture.
 
 ``A_DOUT`` is the macro's output register. By the kit's model it changes only
 at a clock edge with ``A_MEN`` and ``A_REN`` high, and otherwise keeps the

@@ -98,15 +98,6 @@
      .wr_valid        (wr_valid),
      .wr_slot         (wr_slot),
      .wr_pair         (wr_pair),
-@@ -268,7 +269,7 @@
-     .spi_mosi          (spi_mosi),
-     .spi_miso          (spi_miso),
-     .rst_n             (rst_n),
--    .test_mode         (test_mode),
-+    .test_mode       (test_mode),
-     .clk               (clk),
-     .reg_rst_n         (reg_rst_n),
-     .reg_write         (reg_write),
 --- a/rtl/dsa_sram_bank.sv
 +++ b/rtl/dsa_sram_bank.sv
 @@ -2,6 +2,7 @@
