@@ -160,6 +160,12 @@ if {$step eq "insert"} {
   # the paths that the change does not touch (its worst is 0.298 ns)
   repair_design -slew_margin 20 -cap_margin 20 -verbose
   repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffer_removal -verbose
+
+  # A_BIST_EN has no setup arc in the macros' views, so no mode times it;
+  # its arrival is reported here against the clock period
+  foreach pin [get_pins *.u_macro/A_BIST_EN] {
+    report_checks -to $pin -unconstrained -format end -digits 3
+  }
 }
 
 # only new and resized cells move
