@@ -146,6 +146,19 @@
      .A_BIST_WEN  (bist_wen),
      .A_BIST_REN  (bist_ren),
      .A_BIST_ADDR (bist_addr),
+@@ -81,4 +91,12 @@
+   // the bank queue holds its write while the drain reads
+   assert property (@(posedge clk) disable iff (!rst_n) !(read_en && write_en));
+ 
++  // test mode at the macro pins: no access in shift, the bist port off while
++  // test_mode is 1, and A_BIST_EN moves only with both enables low
++  assert property (@(posedge clk) !(scan_en && (macro_enable || bist_macro_enable)));
++  assert property (@(posedge clk) !(test_mode && bist_port_enable));
++  assert property (@(posedge clk) disable iff (!rst_n)
++    bist_port_enable == $past(bist_port_enable)
++    || !macro_enable && !bist_macro_enable && !$past(macro_enable) && !$past(bist_macro_enable));
++
+ endmodule
 --- a/rtl/dsa_sram_emap.sv
 +++ b/rtl/dsa_sram_emap.sv
 @@ -2,6 +2,7 @@
@@ -194,3 +207,16 @@
      .A_BIST_WEN  (bist_wen),
      .A_BIST_REN  (bist_ren),
      .A_BIST_ADDR (bist_addr),
+@@ -81,4 +91,12 @@
+   // the drain starts only after every bitmap write of its slot
+   assert property (@(posedge clk) disable iff (!rst_n) !(read_en && write_en));
+ 
++  // test mode at the macro pins: no access in shift, the bist port off while
++  // test_mode is 1, and A_BIST_EN moves only with both enables low
++  assert property (@(posedge clk) !(scan_en && (macro_enable || bist_macro_enable)));
++  assert property (@(posedge clk) !(test_mode && bist_port_enable));
++  assert property (@(posedge clk) disable iff (!rst_n)
++    bist_port_enable == $past(bist_port_enable)
++    || !macro_enable && !bist_macro_enable && !$past(macro_enable) && !$past(bist_macro_enable));
++
+ endmodule

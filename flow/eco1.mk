@@ -104,7 +104,7 @@ ECO1_SIGNOFF := build/signoff/dsa_chip_eco1
 
 eco1-checks: $(ECO1)/gds.done
 	status=0; \
-	$(PYTHON) scripts/scan_shift_sim.py $(ECO1_FINAL) $(ECO1)/final_scan_sim || status=1; \
+	$(PYTHON) scripts/scan_shift_sim.py $(ECO1_FINAL) $(ECO1)/final_scan_sim --macro-pins || status=1; \
 	$(PYTHON) scripts/xprop_sim.py $(ECO1_FINAL) $(ECO1)/final_xprop_sim || status=1; \
 	$(PYTHON) scripts/check_clock.py $(ECO1_FINAL) $(ECO1_SIGNOFF)/parasitics/slow_1p08V_125C.spef \
 	  || status=1; \

@@ -2,9 +2,11 @@
 """Flush a pattern through every scan chain of a netlist in Icarus, in the
 order of a chain list.
 
-Usage: scripts/scan_shift_sim.py DATABASE.odb [WORK_FOLDER] [--chains LIST]
+Usage: scripts/scan_shift_sim.py DATABASE.odb [WORK_FOLDER] [--chains LIST] [--macro-pins]
 
-LIST defaults to doc/scan_chains.txt.
+LIST defaults to doc/scan_chains.txt. With --macro-pins every macro's A_MEN,
+A_BIST_MEN and A_BIST_EN must also be 0 at each shift edge, as release 1.1
+requires.
 """
 
 import argparse
@@ -85,7 +87,20 @@ def port_bit(port, bus):
     return int(match[1])
 
 
-def bench(folder, chains):
+def macro_monitor(macros):
+    """Checks of the enables at every macro's pins at each rising edge after reset."""
+    lines = ["  integer pin_errors = 0;"]
+    for macro in macros:
+        pins = [f"dut.\\{macro} .{pin}" for pin in ("A_MEN", "A_BIST_MEN", "A_BIST_EN")]
+        lines.append(f"  always @(posedge clk) if (rst_n && ({pins[0]} !== 1'b0 || {pins[1]} !== 1'b0 || {pins[2]} !== 1'b0)) begin")
+        lines.append("    pin_errors = pin_errors + 1;")
+        lines.append(f"    if (pin_errors <= 20) $display(\"MACRO {macro}: A_MEN %b A_BIST_MEN %b A_BIST_EN %b at %0t\", "
+                     f"{pins[0]}, {pins[1]}, {pins[2]}, $time);")
+        lines.append("  end")
+    return "\n".join(lines)
+
+
+def bench(folder, chains, macros=()):
     lengths = [chain["length"] for chain in chains]
     longest = max(lengths)
     cycles = 2 * longest + 64
@@ -102,6 +117,12 @@ def bench(folder, chains):
     order = "\n".join(
         f"      if (dut.\\{flop} .Q !== sent[{index}][cycle - {position + 1}]) misplaced({index}, {position}, cycle);"
         for index, chain in enumerate(chains) for position, flop in enumerate(chain["flops"]))
+    monitor = macro_monitor(macros) if macros else ""
+    if macros:
+        verdict = (f'    if (pin_errors == 0) $display("MACRO PINS PASS: {len(macros)} macros with every enable at 0 in shift");\n'
+                   f'    else $display("MACRO PINS FAIL: %0d edges with an enable high at a macro", pin_errors);')
+    else:
+        verdict = ""
     path = folder / "scan_tb.v"
     path.write_text(f"""`timescale 1ns/1ps
 module scan_tb;
@@ -124,6 +145,8 @@ module scan_tb;
     .spi_mosi(1'b0), .spi_miso(), .irq(), .test_mode(1'b1), .scan_en(1'b1));
 
   always #{SHIFT_PERIOD_NS / 2} clk = ~clk;
+
+{monitor}
 
   task misplaced(input integer index, input integer position, input integer at);
     begin
@@ -157,6 +180,7 @@ module scan_tb;
       $display("SCAN PASS: {CHAINS} chains of {', '.join(map(str, lengths))} flops, every flop in list order in {ORDER_CHECKS} snapshots");
     if (errors != 0) $display("SCAN FAIL: %0d shifted bits differ", errors);
     if (order_errors != 0) $display("SCAN FAIL: %0d flop values out of list order", order_errors);
+{verdict}
     $finish;
   end
 endmodule
@@ -169,6 +193,7 @@ def main():
     parser.add_argument("database")
     parser.add_argument("folder", nargs="?", default="build/scan_sim")
     parser.add_argument("--chains", default=str(DEFAULT_LIST))
+    parser.add_argument("--macro-pins", action="store_true")
     options = parser.parse_args()
     database = Path(options.database).resolve()
     folder = Path(options.folder).resolve()
@@ -199,8 +224,13 @@ def main():
         sys.exit("SCAN FAIL: the chain list differs from the netlist in its chains, pads or lengths, "
                  "so no flush was run")
 
+    macros = []
+    if options.macro_pins:
+        macros = re.findall(r"^\s*RM_IHPSG13_\w+\s+\\(\S+)\s*\(", netlist.read_text(), flags=re.M)
+        if not macros:
+            sys.exit("SCAN FAIL: --macro-pins, but the netlist has no macro")
     try:
-        bench_path = bench(folder, listed)
+        bench_path = bench(folder, listed, macros)
     except ValueError as error:
         sys.exit(f"SCAN FAIL: {error}")
     program, built = compile_bench(folder, "scan_tb", bench_path, netlist)
@@ -219,6 +249,8 @@ def main():
         reasons.append("the chain list differs from the netlist in its order")
     if ran.returncode or "SCAN PASS" not in ran.stdout:
         reasons.append("the flush does not follow the list")
+    if macros and "MACRO PINS PASS" not in ran.stdout:
+        reasons.append("a macro is enabled in shift")
     if reasons:
         sys.exit("SCAN FAIL: " + ", and ".join(reasons))
 

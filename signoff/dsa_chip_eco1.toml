@@ -150,8 +150,8 @@ max = 10
 figure = "nets_rerouted"
 max = 100
 
-# the bench's checks at the macro pins must fail on release 1.0's rtl
+# the macro-pin assertions must fail with release 1.0's logic at the pins
 [[fault]]
-name = "release_rtl_in_test_mode"
-build = "make eco1-src && patch -s -R -d build/eco1/src -p1 < eco/rtl.patch"
+name = "release_logic_at_macro_pins"
+build = "rm -f build/eco1/src.sha && make eco1-src && patch -s -d build/eco1/src -p1 < tests/cases/eco1_release_macro_pins.patch"
 fails = "bench"
