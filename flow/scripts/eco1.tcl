@@ -83,6 +83,42 @@ proc pin_tree {pad} {
   return $tree
 }
 
+# repair limited to the nets that the eco made or changed: every other net
+# is dont_touch for the resizer. On release 1.0's database a free
+# repair_design at the flow's margins reworked 43 unrelated nets whose slew
+# lies within 20% of its limit after the antenna stage's reroutes (a first
+# eco attempt), so the release's nets are left as they are
+proc repair_nets {names margin} {
+  set nets [get_nets $names]
+  set_dont_touch [get_nets *]
+  unset_dont_touch $nets
+  puts "nets open to repair: [llength $nets]"
+  repair_design -slew_margin $margin -cap_margin $margin -verbose
+  unset_dont_touch [get_nets *]
+}
+
+# only new and resized cells move
+proc place_new_cells {block cells} {
+  if {[info exists ::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)]} {
+    set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+      -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+  }
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells $name]
+        && [lindex [dict get $cells $name] 0] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+}
+
 if {$step eq "insert"} {
   # the macro pins that the patch changed, each with the test pin that now
   # holds it low (scripts/eco_changes.py, from the two syntheses). Each gets
@@ -96,6 +132,8 @@ if {$step eq "insert"} {
   set changes [split [string trim [read $file]] "\n"]
   close $file
   set added 0
+  set test_nets {}
+  set new_nets {}
   foreach change $changes {
     lassign $change inst_name pin_name test_pin
     set macro [$block findInst $inst_name]
@@ -137,6 +175,8 @@ if {$step eq "insert"} {
     [$gate findITerm Y] connect $new_net
     [$gate findITerm B_N] connect $old_net
     [$gate findITerm A] connect $test_net
+    lappend test_nets [$test_net getName]
+    lappend new_nets [$new_net getName]
     # start on the pin's side of the macro, 5 um out; the detailed placer
     # takes it to the nearest free sites
     set box [$macro getBBox]
@@ -153,13 +193,28 @@ if {$step eq "insert"} {
   }
   puts "gates added: $added"
   global_connect
+  place_new_cells $block $cells
+
+  # the test pin nets now reach gates up to 3 mm from their drivers; they
+  # are buffered on placement parasitics before routing, since a first eco
+  # attempt routed them unbuffered and its antenna round put 16 diodes on
+  # two of them and left one over the ratio
+  estimate_parasitics -placement
+  set open_nets [lsort -unique [concat $test_nets $new_nets]]
+  repair_nets $open_nets 20
 } else {
   # on the extraction of the routed gates: slew and load of the new nets
   # and of the test pin nets that got a far load, and setup where the gates
   # took the margin. A margin under release 1.0's 0.3 ns keeps repair off
   # the paths that the change does not touch (its worst is 0.298 ns)
-  repair_design -slew_margin 20 -cap_margin 20 -verbose
+  set file [open $::env(ECO_IN).nets]
+  set open_nets [string trim [read $file]]
+  close $file
+  repair_nets $open_nets 20
+  set_dont_touch [get_nets *]
+  unset_dont_touch [get_nets $open_nets]
   repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffer_removal -verbose
+  unset_dont_touch [get_nets *]
 
   # A_BIST_EN has no setup arc in the macros' views, so no mode times it;
   # its arrival is reported here against the clock period
@@ -168,25 +223,7 @@ if {$step eq "insert"} {
   }
 }
 
-# only new and resized cells move
-if {[info exists ::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)]} {
-  set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
-    -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
-}
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells $name]
-      && [lindex [dict get $cells $name] 0] eq [[$inst getMaster] getName]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
+place_new_cells $block $cells
 
 # nets whose pins changed or moved lose their old wires and are routed anew
 proc changed_nets {block cells pins} {
@@ -333,3 +370,15 @@ global_route -end_incremental -allow_congestion
 
 source $::env(DSA_ROOT)/flow/scripts/eco_route.tcl
 write_db $output
+
+# the nets that this session made or changed, but for the clock nets,
+# which the next session leaves to the tree
+set open_nets {}
+foreach name [lsort [dict keys $touched]] {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [$net getSigType] eq "CLOCK" || [string match clknet* $name]} continue
+  lappend open_nets $name
+}
+set file [open $output.nets w]
+puts $file [join $open_nets]
+close $file
