@@ -124,8 +124,7 @@ reason = "test mode bypasses every reset synchronizer so that rst_n resets all f
 [frozen]
 start = "build/flow/results/ihp-sg13g2/dsa_chip/base/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = ["FILLER_*"]
-reason = "fill cells are taken out so that the new gates and buffers can be placed, and filled in again after routing"
+reason = "the eco adds gates, buffers and diodes beside release 1.0's cells and moves none of them; fill cells are taken out while it places and come back where they were, but for the sites that the new cells took"
 
 # the eco's own targets, from the patched synthesis: 30 macro pins gain a
 # test pin (scripts/eco_changes.py), each through one new gate. Up to one

@@ -13,8 +13,10 @@ eight chains on the data pads.
 
 ![Routed chip, run 020](runs/020-routed.png)
 
-The design is **not signed off**: its sign-off run ends SIGNOFF OPEN, with
-one tool row open. Run 020, the release run, went in one `make signoff` from
+The current release is 1.1: release 1.0's layout with ECO 1, which holds the
+ten SRAMs idle in scan shift and their BIST ports off in test mode (section
+Release 1.1). The design is **not signed off**: the sign-off runs of both
+releases end SIGNOFF OPEN, with one tool row open. Run 020, the release run, went in one `make signoff` from
 a fresh clone with an empty build folder through synthesis, the clock tree,
 routing, the timing eco and the antenna stage on the routed database, and
 the GDS with seal ring and fill, and ran the whole `signoff run` in all four
@@ -98,13 +100,26 @@ runs/010). Further changes go through the ECO process. Measured in run 010:
   It is met by 0.298 ns because the eco's last slow session repairs to a
   margin of 0.3 ns, ahead of the antenna stage, which times nothing and
   cost the path 94 ps in run 018.
-- In scan shift and capture the SRAMs are clocked by `clk`, and their enables
+- Release 1.0 lets the SRAMs run in scan shift and capture: their enables
   and `A_BIST_EN` come from chain contents, so `A_BIST_EN` can change while a
   memory enable is high, which the datasheet rule that the design review's
-  R8 made a requirement forbids; ATPG must treat the macros as unknown. The
-  host clock divider flop must be loaded with 0 in every pattern (Production
-  test, section Capture). The logic that feeds only the macros'
-  functional inputs is tested neither by scan nor by BIST.
+  R8 made a requirement forbids. Release 1.1 holds the enables low in shift
+  and `A_BIST_EN` low in test mode. In both, ATPG must treat the macros as
+  unknown, the host clock divider flop must be loaded with 0 in every
+  pattern (Production test, section Capture), and the logic that feeds only
+  the macros' functional inputs, with the test pin inputs of release 1.1's
+  gates, is tested neither by scan nor by BIST.
+- The `ID` register reads the same on release 1.0 and 1.1 parts, so a test
+  program cannot tell them apart over SPI.
+- The bench's checks at the macro pins are assertions in the patched
+  wrappers: sign-off's design check refuses a bench that binds a checker
+  into the macros (`bench/inside`), so gate-level runs carry no such check.
+  On netlists the scan flush with `--macro-pins` checks the three pins of
+  every macro at each shift edge. The RTL bench cannot set `bist_en` or the
+  BIST memory enable in test mode (only a chain load can), so a change that
+  dropped the `test_mode` gate on `A_BIST_EN` or the `scan_en` gate on
+  `A_BIST_MEN` would pass the RTL bench; none of sign-off's 30 mutants fell
+  on the three gates.
 - The Liberty views of the hand-off have no arcs for the host bus, whose
   timing refers to the forwarded `hst_clk`; the integration notes give its
   budgets instead.
@@ -145,7 +160,8 @@ off.
 | `model/` | Python reference model and the Murphi protocol models |
 | `tests/` | model tests, reference cases in `tests/cases/` with their generator |
 | `flow/` | ORFS configuration by stage, Tcl hooks, constraints by mode in `flow/sdc/` |
-| `signoff/` | sign-off configuration, locked limits, open items in `signoff/pending` |
+| `signoff/` | sign-off configurations (release 1.0, and ECO 1 for release 1.1), locked limits, open items in `signoff/pending` |
+| `eco/` | ECO 1's patches to the RTL and bench, applied to a copy in `build/eco1/src` |
 | `scripts/` | the project's own checks and analysis scripts |
 | `doc/` | plan, interface, protocol models, design review, integration notes |
 | `runs/` | run records, table of runs and layout pictures |
@@ -157,7 +173,9 @@ The test command, which CI runs through `.ci/run`, is
     make ci
 
 It runs the model tests (pytest), `signoff run --only lock,design,bench,coverage,mutants`,
-the flow through placement (`make place`, which fails on an unconstrained
+the same check's `lock,design,bench` on release 1.1's patched RTL and bench
+(`make eco1-bench`, configuration `signoff/dsa_chip_eco1.toml`), the flow
+through placement (`make place`, which fails on an unconstrained
 endpoint, a constraint that matches nothing, an illegal macro, a cell in the
 notch or an unconnected supply), `signoff run --early` on the placed database
 (`make early`), the floorplan and scan check (`make check-floorplan`), a flush
@@ -199,12 +217,26 @@ end of the sign-off run: detailed routing done after 1 hour 31 minutes,
 the eco after 2 hours 2 minutes, the GDS after 2 hours 43 minutes. Run
 021, the same make on the machine that replaced it, took 1 hour 42
 minutes.
+After release 1.0's checks, `make signoff` builds ECO 1 on release 1.0's
+final database (`make eco1-gds`): the patched copy of the RTL and bench in
+`build/eco1/src` (`eco/rtl.patch`, `eco/bench.patch`), its synthesis, the
+list of macro pins that the patch changed (`scripts/eco_changes.py`), a
+session that puts a gate in front of each such pin with every start cell
+locked, buffers the test pin nets and routes the changed nets, a session
+that repairs slew, load and setup on those nets alone, then the final
+database and the GDS with seal ring and fill. It then runs the ECO
+configuration's `signoff run` and the project's own checks on the ECO's
+database (`make eco1-checks`, with the scan flush also checking every
+macro's enables in shift). In run 022 the ECO stage took 34 minutes and its
+sign-off run @@ECO_SIGNOFF_MIN@@ minutes.
 `make scan-chains` writes the
 test program's chain list `doc/scan_chains.txt` from the final database.
-`make handoff` writes the views for integration (GDS, LEF, Liberty at three
-corners, netlist, SPEF, SDC) and the IR and electromigration reports to
-`build/handoff/`, and fails when a view is missing; it needs the sign-off
-run of the same database.
+`make handoff` writes the views of release 1.1, the ECO's database, for
+integration (GDS, LEF, Liberty at three corners, netlist, SPEF, SDC) and the
+IR and electromigration reports to `build/handoff/`, and fails when a view
+is missing; it needs the ECO configuration's sign-off run.
+`make handoff HANDOFF_RELEASE=1.0` writes release 1.0's to
+`build/handoff_1.0/` from its own sign-off run.
 `make model` runs the Murphi models (outside CI, about six minutes).
 
 Each flow stage is redone when the content of its inputs changes; results go
