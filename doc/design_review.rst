@@ -4,7 +4,9 @@ Design review
 The plan was reviewed against the requirements before design work, and each
 fault below was shown with a case that fails. Rows R1 to R10 come from that
 review, and rows S1 to S4 from a second review of the window, directory and
-BIST after the plan had changed. The plan and the interface hold each fix.
+BIST after the plan had changed. Rows E1 to E5 come from a review of ECO 1
+(release 1.1, the SRAMs in test mode) against the requirements and the plan.
+The plan and the interface hold each fix.
 
 The last column names the bench runs (``+test=NAME``), models and flow runs
 (``runs/NNN``) that cover each case. Every bench run named here passes on the
@@ -166,3 +168,42 @@ plan but has no result yet, because it needs the routed chip.
      - BIST tests one macro at a time, in 46,080 cycles of March C-.
      - ``+test=spi_bist`` (BUSY for about 46,400 cycles, which only a serial
        test gives); a static IR run in the ``bist`` mode is not run
+   * - E1
+     - Sign-off's equivalence holds ``scan_en`` and ``test_mode`` at 0, where
+       each new gate passes its old signal, so an ECO that missed a macro pin
+       or gated ``A_BIST_EN`` with the wrong test pin would pass it.
+     - serious
+     - Assertions at the macro pins in the patched wrappers, a scan test with
+       the macros busy in the ``spi_bist`` run, and a check of every macro's
+       three pins at each edge of the scan flush of the final netlist.
+     - ``+test=spi_bist`` (fails with release 1.0's logic at the pins, a
+       fault of the ECO configuration); ``scripts/scan_shift_sim.py
+       --macro-pins`` (passes on run 022's ECO database, fails on release
+       1.0's with 15,152 edges)
+   * - E2
+     - ``rst_n`` falling during a BIST access clears ``bist_en`` and the BIST
+       memory enable together, so ``A_BIST_EN`` falls with an enable high, in
+       any mode, as in release 1.0.
+     - minor
+     - None: the macro under test loses its contents, which BIST writes again
+       before it reads them. The Production test manual states the case.
+     - Not tested; the wrapper assertion is off while the reset is low
+   * - E3
+     - No sign-off mode times the path to ``A_BIST_EN``, which has no setup
+       arc in the macros' views.
+     - minor
+     - The ECO's repair session reports its arrival at every macro.
+     - ``runs/022`` (3.52 to 5.83 ns from the ``clk`` pad at the slow corner)
+   * - E4
+     - The ``scan_en`` gate on ``A_BIST_MEN`` has no effect on the macro, which
+       ignores that pin while ``A_BIST_EN`` is 0.
+     - minor
+     - Kept, because the release's requirement names both enables, and it
+       keeps the BIST port's enable quiet in shift.
+     - ``scripts/scan_shift_sim.py --macro-pins``
+   * - E5
+     - "No SRAM current in shift" overstated it: the write and read enables
+       still toggle with the chains, at up to 1.94 pJ a clock edge.
+     - minor
+     - The Production test manual gives the figure.
+     - None

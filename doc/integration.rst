@@ -4,10 +4,11 @@ Integration notes
 krems-DSA is a complete chip with its own pad ring. It sits between the read
 channel, which drives the link, and the host controller, which takes the
 assembled sub data sets and runs the chip over SPI. The ports and registers
-are specified in the Interface. Measured figures below come from run 020, the
-latest routed database, unless another run is named. Figures that rest on the
-SRAMs' abstract views or on their typical-only power data are marked as
-estimates.
+are specified in the Interface. Measured figures below come from run 020,
+release 1.0's routed database, unless another run is named. Release 1.1 is
+that database with ECO 1 (run 022), and section Release 1.1 gives the figures
+that it changes. Figures that rest on the SRAMs' abstract views or on their
+typical-only power data are marked as estimates.
 
 Die and pad ring
 ----------------
@@ -235,6 +236,11 @@ pins keep their pads but have no test function. Mode entry, the pattern
 timing and the pins that the tester holds or leaves unstrobed are described
 in Production test (sections Mode entry and Held pins and masks). The timing exceptions that concern the test program are
 listed below.
+
+In release 1.1 no SRAM is enabled while ``scan_en`` is 1, and every macro's
+BIST port is off while ``test_mode`` is 1, so a capture pulse reaches a macro
+only through its functional port (Production test, section SRAMs in scan).
+Release 1.0 parts read and write their SRAMs at random in shift.
 
 Timing exceptions
 -----------------
