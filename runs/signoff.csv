@@ -15,3 +15,19 @@ dsa_chip,setup_slack_ns,0.297638
 dsa_chip,synth_cells,32515
 dsa_chip,timed_endpoints,100556
 dsa_chip,wire_length_um,3.86691e+06
+dsa_chip_eco1,bench_drain_cycles_per_word,4.001
+dsa_chip_eco1,bench_link_rate_pct,100
+dsa_chip_eco1,bench_pairs_lost,0
+dsa_chip_eco1,cell_area_um2,944036
+dsa_chip_eco1,core_area_um2,5.41778e+06
+dsa_chip_eco1,die_area_um2,9.55071e+06
+dsa_chip_eco1,excepted_endpoints,32574
+dsa_chip_eco1,exceptions,21
+dsa_chip_eco1,hold_slack_ns,0.04237
+dsa_chip_eco1,max_delays_ns,43
+dsa_chip_eco1,period_ns,8.503
+dsa_chip_eco1,power_mw,60.7439
+dsa_chip_eco1,setup_slack_ns,0.30568
+dsa_chip_eco1,synth_cells,32648
+dsa_chip_eco1,timed_endpoints,99040
+dsa_chip_eco1,wire_length_um,3.87552e+06

@@ -60,9 +60,12 @@ def read_json(path):
 def signed_input(report, path, suffix):
     # sign-off records each input by the path it was given, which may be
     # another flow folder holding the same file
-    entries = [digest for name, digest in report.get("inputs", {}).items() if name.endswith(suffix)]
+    # an eco's report also names its start database, so the path given is
+    # taken first
+    named = {name: digest for name, digest in report.get("inputs", {}).items() if name.endswith(suffix)}
+    entries = [named[path]] if path in named else list(named.values())
     if len(entries) != 1:
-        fail(f"sign-off's report names {len(entries)} inputs ending in {suffix}, not 1")
+        fail(f"sign-off's report names {len(entries)} inputs ending in {suffix}, none of them {path}")
     if not os.path.isfile(path):
         fail(f"no {path}")
     if sha256(path) != entries[0]:
