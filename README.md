@@ -11,60 +11,62 @@ cells of logic, eight 512x64 set-buffer SRAMs and two 256x64 erasure bitmaps.
 Control, counters and memory BIST are reached over SPI, and full scan uses
 eight chains on the data pads.
 
-![Routed chip, run 020](runs/020-routed.png)
+![Routed chip, release 1.1, run 022](runs/022-routed.png)
 
 The current release is 1.1: release 1.0's layout with ECO 1, which holds the
 ten SRAMs idle in scan shift and their BIST ports off in test mode (section
-Release 1.1). The design is **not signed off**: the sign-off runs of both
-releases end SIGNOFF OPEN, with one tool row open. Run 020, the release run, went in one `make signoff` from
-a fresh clone with an empty build folder through synthesis, the clock tree,
-routing, the timing eco and the antenna stage on the routed database, and
-the GDS with seal ring and fill, and ran the whole `signoff run` in all four
-modes at the three corners. Setup, hold, slew, load and clock-pin slew are
-met everywhere, antennas, DRC and LVS are clean, and the function, logic,
-power, IR and electromigration checks pass, as do the project's own scan,
-four-state, clock and floorplan checks. The one item open is the top routing
-layer, a tool row: the sign-off command counts the bond pads of the signal
-pads as signal nets on TopMetal2.
+Release 1.1). The design is **not signed off**. Release 1.0's sign-off run
+ends SIGNOFF OPEN with one tool row open: the sign-off command counts the
+bond pads of the signal pads as signal nets on TopMetal2. Run 020, its
+release run, went in one `make signoff` from a fresh clone with an empty
+build folder through synthesis, the clock tree, routing, the timing eco and
+the antenna stage on the routed database, and the GDS with seal ring and
+fill, and ran the whole `signoff run` in all four modes at the three
+corners; setup, hold, slew, load and clock-pin slew are met everywhere,
+antennas, DRC and LVS are clean, and the function, logic, power, IR and
+electromigration checks pass, as do the project's own checks. The ECO's
+sign-off run (run 022) passed the same checks and the ECO's fault, and
+failed its frozen table's unused exception (since taken out) and its goal
+for rerouted nets (123 against 100), which stands open with the tool row.
 
 ## Targets and results
 
-Figures are from run 020 (`signoff run` on the final database at commit
-5446c63, and the project's own scripts) unless another run is named. Its
-databases are byte for byte those of run 019 (the GDS but for its date
-records), and every figure is the same but the bench's time. Run 021
-rebuilt the chip by one `make signoff` on a replaced machine, from a fresh
-clone of commit 9a11957 with the same flow inputs, and gave the same
-figures, the same routed picture and IR map byte for byte, and the same
-chain list (runs/021).
+Release 1.0's figures are from run 020 (`signoff run` on the final database
+at commit 5446c63, and the project's own scripts) unless another run is
+named, and release 1.1's from run 022 (`signoff run` of
+`signoff/dsa_chip_eco1.toml` on the ECO's final database, and the project's
+own scripts). Run 020's databases are byte for byte those of run 019 (the
+GDS but for its date records). Runs 021 and 022 rebuilt release 1.0 by one
+`make signoff` from an empty build folder on a replaced machine, and gave
+the same figures, databases and chain list (runs/021, runs/022).
 
-| Target | Specification | Measured | From |
-|---|---|---|---|
-| Core clock setup, slow corner 1.08 V 125 C, 5% OCV | 8.503 ns, slack >= 0 | +0.298 ns in func, bist and capture (BIST compare, `u_bank5.valid_q` to `u_bist.all_ones_q`), +2.551 ns in shift | signoff slack |
-| Hold, every corner | slack >= 0 | +0.066 ns worst (func, bist and capture, typical corner); func +0.069 ns fast, +0.070 ns slow; shift +0.085 ns fast; host outputs included | signoff slack |
-| Clock insertion from the `clk` pad | <= 3.5 ns | 2.569 ns, rising edge, slow corner, sign-off's maximum-RC parasitics | `scripts/check_clock.py` |
-| Clock trunk rule | double width, double spacing | 299 trunk nets under the rule and routed at its width | `scripts/check_clock.py` |
-| Clock-pin slew, typical corner | <= 150 ps | 91.1 ps worst | signoff clocks |
-| Slew and load | Liberty's limits | within every limit | signoff electrical |
-| Link rate sustained | >= 99% | 100% | bench `+test=workload` |
-| Pairs lost at the peak workload | 0 | 0 | bench `+test=workload` |
-| Drain, clk cycles per word | <= 4.04 | 4.001 | bench `+test=workload` |
-| Standard cells | about 31,000 | 29,680 logic cells after synthesis, 32,515 with buffers and ties (signoff size) | signoff size |
-| Pads | 89 (71 signal, 18 supply) | 89 | `rtl/dsa_chip.sv` |
-| Die | 9.38e6 to 9.79e6 um2 (outline at RTL freeze) | 9.551e6 um2, 3214.56 x 2971.08 um | signoff placement |
-| Utilization over the L-shaped core | 53%, 52% to 54% | 53.3% routed, cells and macros without fill | `scripts/check_floorplan.py` |
-| Southeast notch kept clear | no cell, wire or strap | clear | `scripts/check_floorplan.py` |
-| Signal routing layers | Metal1 to Metal5 | no routed signal wire above Metal5; the sign-off count of nets above Metal5 (71, the bond pads) stands open as a tool row | `scripts/check_floorplan.py` |
-| Scan | eight balanced chains | 7 chains of 968 flops and one of 967, flushed in simulation of the routed netlist in the order of `doc/scan_chains.txt` | `scripts/scan_shift_sim.py` |
-| No unknown control output after reset | none | none in 300 cycles (four-state, routed netlist) | `scripts/xprop_sim.py` |
-| BIST on the final netlist | all ten macros pass | passes, with every other bench run, from random and all-ones starts | signoff gatesim |
-| Power at the workload | | 60.7 mW (pads 28.2 mW, clock 16.6 mW, macros 0.6 mW, estimate for the macros) | signoff power |
-| Static IR drop | 2% at 1.25 times the workload power | 0.57% (6.8 mV) at the workload on the worse rail, so 0.71% at 1.25 times | signoff ir |
-| Electromigration | under 70% of half the LEF DC limit | every supply wire and via under; worst on VDD at 94.8% of that budget (a cell's Metal1 connection) | `scripts/check_em.py` |
-| DRC and LVS | clean, no waiver | clean, no marker from DRC or the router | signoff drc, lvs, routing |
-| Antennas | none | none | signoff antenna |
-| Line and branch coverage | 90% | 98.6% and 97.4% | signoff coverage |
-| Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | signoff mutants |
+| Target | Specification | Release 1.0 (run 020) | Release 1.1, ECO 1 (run 022) | From |
+|---|---|---|---|---|
+| Core clock setup, slow corner 1.08 V 125 C, 5% OCV | 8.503 ns, slack >= 0 | +0.298 ns in func, bist and capture (BIST compare, `u_bank5.valid_q` to `u_bist.all_ones_q`), +2.551 ns in shift | +0.306 ns in func, bist and capture (same path), +2.536 ns in shift | signoff slack |
+| Hold, every corner | slack >= 0 | +0.066 ns worst (func, bist and capture, typical corner); func +0.069 ns fast, +0.070 ns slow; shift +0.085 ns fast; host outputs included | +0.042 ns worst (func, bist and capture, slow corner; +0.050 typical, +0.060 fast); shift +0.087 ns fast | signoff slack |
+| Clock insertion from the `clk` pad | <= 3.5 ns | 2.569 ns, rising edge, slow corner, sign-off's maximum-RC parasitics | 2.569 ns | `scripts/check_clock.py` |
+| Clock trunk rule | double width, double spacing | 299 trunk nets under the rule and routed at its width | 299 trunk nets, as release 1.0 | `scripts/check_clock.py` |
+| Clock-pin slew, typical corner | <= 150 ps | 91.1 ps worst | 91.6 ps worst | signoff clocks |
+| Slew and load | Liberty's limits | within every limit | within every limit | signoff electrical |
+| Link rate sustained | >= 99% | 100% | 100% | bench `+test=workload` |
+| Pairs lost at the peak workload | 0 | 0 | 0 | bench `+test=workload` |
+| Drain, clk cycles per word | <= 4.04 | 4.001 | 4.001 | bench `+test=workload` |
+| Standard cells | about 31,000 | 29,680 logic cells after synthesis, 32,515 with buffers and ties (signoff size) | 32,648 with buffers and ties after the patched synthesis; 34 cells added by the ECO and 6 antenna diodes | signoff size |
+| Pads | 89 (71 signal, 18 supply) | 89 | 89 | `rtl/dsa_chip.sv` |
+| Die | 9.38e6 to 9.79e6 um2 (outline at RTL freeze) | 9.551e6 um2, 3214.56 x 2971.08 um | the same | signoff placement |
+| Utilization over the L-shaped core | 53%, 52% to 54% | 53.3% routed, cells and macros without fill | 53.3% | `scripts/check_floorplan.py` |
+| Southeast notch kept clear | no cell, wire or strap | clear | clear | `scripts/check_floorplan.py` |
+| Signal routing layers | Metal1 to Metal5 | no routed signal wire above Metal5; the sign-off count of nets above Metal5 (71, the bond pads) stands open as a tool row | as release 1.0 (tool row) | `scripts/check_floorplan.py` |
+| Scan | eight balanced chains | 7 chains of 968 flops and one of 967, flushed in simulation of the routed netlist in the order of `doc/scan_chains.txt` | the same chains, flushed; every macro's enables 0 at each shift edge | `scripts/scan_shift_sim.py` |
+| No unknown control output after reset | none | none in 300 cycles (four-state, routed netlist) | none | `scripts/xprop_sim.py` |
+| BIST on the final netlist | all ten macros pass | passes, with every other bench run, from random and all-ones starts | passes, with every other bench run | signoff gatesim |
+| Power at the workload | | 60.7 mW (pads 28.2 mW, clock 16.6 mW, macros 0.6 mW, estimate for the macros) | signoff power | | 60.7 mW
+| Static IR drop | 2% at 1.25 times the workload power | 0.57% (6.8 mV) at the workload on the worse rail, so 0.71% at 1.25 times | 0.57%, 0.71% at 1.25 times | signoff ir |
+| Electromigration | under 70% of half the LEF DC limit | every supply wire and via under; worst on VDD at 94.8% of that budget (a cell's Metal1 connection) | 94.8% of the budget worst | `scripts/check_em.py` |
+| DRC and LVS | clean, no waiver | clean, no marker from DRC or the router | clean | signoff drc, lvs, routing |
+| Antennas | none | none | none | signoff antenna |
+| Line and branch coverage | 90% | 98.6% and 97.4% | 98.8% and 97.7% | signoff coverage |
+| Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | 28 of 30, 18 of 20 | signoff mutants |
 
 ## RTL freeze
 
@@ -151,6 +153,38 @@ project's own checks passed, and `make handoff` built every view. Run
 with the same verdicts and figures (runs/021). The design is not signed
 off.
 
+## Release 1.1
+
+Release 1.1 is release 1.0's layout with ECO 1, built by the flow of commit 1d18b5e on
+2026-12-23 as run 022 (runs/022). In every one of the ten SRAMs'
+wrappers it holds `A_MEN` and `A_BIST_MEN` low while `scan_en` is 1 and
+`A_BIST_EN` low while `test_mode` is 1, so that no macro is accessed in
+shift, the BIST ports are off through the scan test, and `A_BIST_EN` never
+changes under an enable in test mode (Production test, section SRAMs in
+scan). Functional and BIST behaviour are those of release 1.0. The RTL and
+bench changes are patches in `eco/` on a copy of release 1.0's, whose `rtl/`
+stays locked, and the ECO is a scripted stage on release 1.0's final
+database with its own sign-off configuration, `signoff/dsa_chip_eco1.toml`.
+It added 34 cells (30 gates and 4 buffers) and 6 antenna diodes, resized
+one, moved none and routed 123 nets again.
+
+The ECO configuration's sign-off run gave SIGNOFF FAIL on two items besides
+the top-layer tool row: the frozen table's exception for fill cells matched
+nothing (taken out; the frozen check then passed on the same database), and
+123 nets were routed again against the goal of 100, which stands in
+`signoff/pending`. Bench, gate-level runs with BIST, equivalence with the
+patched synthesis, timing in all four modes at three corners, DRC, LVS,
+antennas, IR and the fault with release 1.0's logic at the macro pins
+passed, as did the project's own checks, and `make handoff` built release
+1.1's views. Hold at the host register is 28 ps lower than in release 1.0
+(+0.042 ns at the slow corner), from a later host clock (runs/022).
+
+Open: run 022 was not one `make signoff` from an empty build folder. Its
+release 1.0 part was (at commit 23aa2ea, whose release inputs are the
+current ones), and the ECO stage, its sign-off run and its own checks ran
+after it in the same clone at later commits. The top-layer tool row stands
+for the ECO's database as for release 1.0's. The design is not signed off.
+
 ## Layout of the repository
 
 | Folder | Contents |
@@ -181,8 +215,9 @@ notch or an unconnected supply), `signoff run --early` on the placed database
 (`make early`), the floorplan and scan check (`make check-floorplan`), a flush
 of every scan chain in Icarus (`make scan-sim`) and a four-state run of the
 placed netlist (`make xprop-sim`). A run in a fresh clone with an empty
-home folder took 9 minutes on 15 cores at commit 9a11957, with run 021's
-flow beside it (14 minutes at 943b2cd on the earlier machine).
+home folder took 26 minutes at commit 1d18b5e, at low priority beside run
+022's sign-off run on 13 cores, and 9 minutes at commit 9a11957 beside run
+021's flow.
 
 `make signoff` rebuilds the chip from a clean checkout: synthesis, floorplan,
 placement, clock tree with its repairs, global routing and three repair
@@ -227,8 +262,8 @@ that repairs slew, load and setup on those nets alone, then the final
 database and the GDS with seal ring and fill. It then runs the ECO
 configuration's `signoff run` and the project's own checks on the ECO's
 database (`make eco1-checks`, with the scan flush also checking every
-macro's enables in shift). In run 022 the ECO stage took 34 minutes and its
-sign-off run @@ECO_SIGNOFF_MIN@@ minutes.
+macro's enables in shift). In run 022 the ECO stage took 54 minutes, beside release 1.0's sign-off run, and its
+sign-off run 40 minutes.
 `make scan-chains` writes the
 test program's chain list `doc/scan_chains.txt` from the final database.
 `make handoff` writes the views of release 1.1, the ECO's database, for
