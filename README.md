@@ -111,6 +111,14 @@ runs/010). Further changes go through the ECO process. Measured in run 010:
   pattern (Production test, section Capture), and the logic that feeds only
   the macros' functional inputs, with the test pin inputs of release 1.1's
   gates, is tested neither by scan nor by BIST.
+- ECO 1's sign-off (run 022) routed 123 nets again against its goal of 100;
+  the row stands in `signoff/pending`. Run 022's ECO part ran after a
+  `make signoff` of release 1.0 in the same clone, not within one `make
+  signoff` from an empty build folder, and `signoff run --release` was not
+  run on the ECO's database.
+- Release 1.1's host clock arrives 26 ps later than release 1.0's at the
+  slow corner, and hold at the host register is +0.042 ns (release 1.0:
+  +0.070 ns); which rerouted net loads it was not traced.
 - The `ID` register reads the same on release 1.0 and 1.1 parts, so a test
   program cannot tell them apart over SPI.
 - The bench's checks at the macro pins are assertions in the patched
