@@ -223,9 +223,9 @@ notch or an unconnected supply), `signoff run --early` on the placed database
 (`make early`), the floorplan and scan check (`make check-floorplan`), a flush
 of every scan chain in Icarus (`make scan-sim`) and a four-state run of the
 placed netlist (`make xprop-sim`). A run in a fresh clone with an empty
-home folder took 26 minutes at commit 1d18b5e, at low priority beside run
-022's sign-off run on 13 cores, and 9 minutes at commit 9a11957 beside run
-021's flow.
+home folder took 19 minutes at commit ca858c2 on an idle machine, 26
+minutes at commit 1d18b5e at low priority beside run 022's sign-off run,
+and 9 minutes at commit 9a11957 beside run 021's flow.
 
 `make signoff` rebuilds the chip from a clean checkout: synthesis, floorplan,
 placement, clock tree with its repairs, global routing and three repair
