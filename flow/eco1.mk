@@ -50,7 +50,14 @@ $(ECO1)/changes.txt: $(ECO1)/synth.done $(FLOW_STAMPS)/synth.done scripts/eco_ch
 # two sessions on release 1.0's final database, each on the sign-off
 # extraction of its input: the gates and their routes, then repair of slew,
 # load and setup on the routed gates. Routing runs at release 1.0's thread
-# count, and the router's antenna round is on, with one round
+# count, and the router's antenna round is on, with one round.
+#
+# Every routed net that a session does not touch is held while it routes
+# (flow/scripts/eco1_route.tcl). A session whose route leaves markers writes
+# the held nets in them and no database, and runs again with those nets
+# released, at most ECO1_ROUNDS times. The first round stops after
+# ECO1_FIRST_PASSES router passes, since it mostly finds the nets to
+# release; later ones take the routing step's 12 (flow/config_drt.mk)
 ECO1_FLOW := $(ECO1)/flow
 ECO1_RESULTS := $(ECO1_FLOW)/results/ihp-sg13g2/dsa_chip/base
 ECO1_FINAL := $(ECO1_RESULTS)/6_final.odb
@@ -58,6 +65,27 @@ ECO1_GDS := $(ECO1_RESULTS)/dsa_chip.gds
 ECO1_CALL := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_CONFIG) \
   WORK_HOME=$(CURDIR)/$(ECO1_FLOW)
 ECO1_SESSION := $(ECO1_CALL) NUM_CORES=10 run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco1.tcl ECO_ANTENNA_ROUNDS=1
+ECO1_FIRST_PASSES := 5
+ECO1_PASSES := 12
+ECO1_ROUNDS := 4
+
+# $(1): output stem, $(2): step, $(3): input database, $(4): more settings
+define eco1_session
+	: > $(ECO1)/$(1).released; \
+	passes=$(ECO1_FIRST_PASSES); \
+	for round in $$(seq $(ECO1_ROUNDS)); do \
+	  rm -f $(ECO1_RESULTS)/$(1).odb $(ECO1_RESULTS)/$(1).odb.release; \
+	  $(ECO1_SESSION) RUN_LOG_NAME_STEM=$(1)_r$$round ECO1_STEP=$(2) ECO_IN=$(3) ECO_OUT=$(1).odb \
+	    ECO1_PASSES=$$passes ECO1_RELEASED=$(CURDIR)/$(ECO1)/$(1).released $(4) || exit 1; \
+	  if [ -f $(ECO1_RESULTS)/$(1).odb ]; then break; fi; \
+	  if [ ! -f $(ECO1_RESULTS)/$(1).odb.release ]; then echo "$(1): no database and no release list"; exit 1; fi; \
+	  if [ ! -s $(ECO1_RESULTS)/$(1).odb.release ] && [ $$passes = $(ECO1_PASSES) ]; then \
+	    echo "$(1): markers that name no held net after $$passes passes"; exit 1; fi; \
+	  cat $(ECO1_RESULTS)/$(1).odb.release >> $(ECO1)/$(1).released; \
+	  passes=$(ECO1_PASSES); \
+	done; \
+	if [ ! -f $(ECO1_RESULTS)/$(1).odb ]; then echo "$(1): markers left after $(ECO1_ROUNDS) rounds"; exit 1; fi
+endef
 
 define eco1_parasitics
 	mkdir -p $(1)/results/ihp-sg13g2/dsa_chip/base
@@ -67,20 +95,18 @@ endef
 
 $(ECO1)/route.sha: $(FLOW_STAMPS)/final.done $(ECO1)/changes.txt FORCE
 	$(call stamp,$(FLOW_FINAL) $(ECO1)/changes.txt flow/eco1.mk flow/scripts/eco1.tcl \
-	  flow/scripts/eco_route.tcl flow/scripts/corner_libs.tcl flow/config.mk flow/config_route.mk \
+	  flow/scripts/eco1_route.tcl flow/scripts/corner_libs.tcl flow/config.mk flow/config_route.mk \
 	  flow/config_detail.mk flow/config_drt.mk)
 
 $(ECO1)/route.done: $(ECO1)/route.sha
 	rm -rf $(ECO1_FLOW)
 	mkdir -p $(ECO1_RESULTS)
 	$(call eco1_parasitics,$(ECO1)/start,$(FLOW_FINAL))
-	$(ECO1_SESSION) RUN_LOG_NAME_STEM=5_1_eco1_insert ECO1_STEP=insert \
-	  ECO_IN=$(CURDIR)/$(FLOW_FINAL) ECO_OUT=5_1_eco1_insert.odb ECO1_CHANGES=$(CURDIR)/$(ECO1)/changes.txt \
-	  ECO_PARASITICS=$(CURDIR)/$(ECO1)/start/signoff/parasitics
+	$(call eco1_session,5_1_eco1_insert,insert,$(CURDIR)/$(FLOW_FINAL),\
+	  ECO1_CHANGES=$(CURDIR)/$(ECO1)/changes.txt ECO_PARASITICS=$(CURDIR)/$(ECO1)/start/signoff/parasitics)
 	$(call eco1_parasitics,$(ECO1)/insert,$(ECO1_RESULTS)/5_1_eco1_insert.odb)
-	$(ECO1_SESSION) RUN_LOG_NAME_STEM=5_2_eco1_repair ECO1_STEP=repair \
-	  ECO_IN=$(CURDIR)/$(ECO1_RESULTS)/5_1_eco1_insert.odb ECO_OUT=5_2_eco1_repair.odb \
-	  ECO_PARASITICS=$(CURDIR)/$(ECO1)/insert/signoff/parasitics
+	$(call eco1_session,5_2_eco1_repair,repair,$(CURDIR)/$(ECO1_RESULTS)/5_1_eco1_insert.odb,\
+	  ECO_PARASITICS=$(CURDIR)/$(ECO1)/insert/signoff/parasitics)
 	cp $(ECO1_RESULTS)/5_2_eco1_repair.odb $(ECO1_RESULTS)/5_route.odb
 	cp $(FLOW_RESULTS)/5_route.sdc $(ECO1_RESULTS)/5_route.sdc
 	touch $@

@@ -253,8 +253,7 @@ proc changed_nets {block cells pins} {
 }
 lassign [changed_nets $block $cells $pins] touched pin_boxes
 
-# shapes of a routed wire: segments, via layers and patches (as in eco.tcl,
-# whose routing step eco_route.tcl this session runs too)
+# shapes of a routed wire: segments, via layers and patches (as in eco.tcl)
 proc wire_rects {wire} {
   set rects {}
   set paths [odb::dbWirePathItr]
@@ -353,8 +352,18 @@ foreach net [$block getNets] {
 }
 puts "trunk nets beside pins of new cells, routed anew: [join $trunk_near_pins]"
 
-# release 1.0 routed with no marker, so no net is kept for one
+# every other routed net is held as drawn: eco1_route.tcl gives it to the
+# router as obstructions and puts it back unchanged after the last detailed
+# route, so the router can move only the nets above. In run 022 the router
+# was free to move the release's other nets while it cleared markers, and
+# 44 nets that neither session touched came out with new wires (123 nets
+# rerouted against the goal of 100)
 set kept [dict create]
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] eq "NULL" || [dict exists $touched [$net getName]]} continue
+  dict set kept [$net getName] $net
+}
+puts "nets held as drawn: [dict size $kept]"
 set destroyed 0
 dict for {name net} $touched {
   set wire [$net getWire]
@@ -368,7 +377,7 @@ puts "touched: [join [lsort [dict keys $touched]]]"
 
 global_route -end_incremental -allow_congestion
 
-source $::env(DSA_ROOT)/flow/scripts/eco_route.tcl
+source $::env(DSA_ROOT)/flow/scripts/eco1_route.tcl
 write_db $output
 
 # the nets that this session made or changed, but for the clock nets,

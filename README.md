@@ -60,7 +60,7 @@ the same figures, databases and chain list (runs/021, runs/022).
 | Scan | eight balanced chains | 7 chains of 968 flops and one of 967, flushed in simulation of the routed netlist in the order of `doc/scan_chains.txt` | the same chains, flushed; every macro's enables 0 at each shift edge | `scripts/scan_shift_sim.py` |
 | No unknown control output after reset | none | none in 300 cycles (four-state, routed netlist) | none | `scripts/xprop_sim.py` |
 | BIST on the final netlist | all ten macros pass | passes, with every other bench run, from random and all-ones starts | passes, with every other bench run | signoff gatesim |
-| Power at the workload | | 60.7 mW (pads 28.2 mW, clock 16.6 mW, macros 0.6 mW, estimate for the macros) | signoff power | | 60.7 mW
+| Power at the workload | none stated; the IR and EM targets are set at it | 60.7 mW (pads 28.2 mW, clock 16.6 mW, macros 0.6 mW, estimate for the macros) | 60.7 mW | signoff power |
 | Static IR drop | 2% at 1.25 times the workload power | 0.57% (6.8 mV) at the workload on the worse rail, so 0.71% at 1.25 times | 0.57%, 0.71% at 1.25 times | signoff ir |
 | Electromigration | under 70% of half the LEF DC limit | every supply wire and via under; worst on VDD at 94.8% of that budget (a cell's Metal1 connection) | 94.8% of the budget worst | `scripts/check_em.py` |
 | DRC and LVS | clean, no waiver | clean, no marker from DRC or the router | clean | signoff drc, lvs, routing |
