@@ -267,7 +267,11 @@ list of macro pins that the patch changed (`scripts/eco_changes.py`), a
 session that puts a gate in front of each such pin with every start cell
 locked, buffers the test pin nets and routes the changed nets, a session
 that repairs slew, load and setup on those nets alone, then the final
-database and the GDS with seal ring and fill. It then runs the ECO
+database and the GDS with seal ring and fill. While a session routes, every
+routed net that it did not touch is held as obstructions
+(`flow/scripts/eco1_route.tcl`); a session whose route leaves markers
+writes the held nets in them and no database, and make runs it again with
+those nets released with their wires, at most four times. It then runs the ECO
 configuration's `signoff run` and the project's own checks on the ECO's
 database (`make eco1-checks`, with the scan flush also checking every
 macro's enables in shift). In run 022 the ECO stage took 54 minutes, beside release 1.0's sign-off run, and its
