@@ -6,7 +6,7 @@ channel, which drives the link, and the host controller, which takes the
 assembled sub data sets and runs the chip over SPI. The ports and registers
 are specified in the Interface. Measured figures below come from run 020,
 release 1.0's routed database, unless another run is named. Release 1.1 is
-that database with ECO 1 (run 022), and section Release 1.1 gives the figures
+that database with ECO 1 (run 023), and section Release 1.1 gives the figures
 that it changes. Figures that rest on the SRAMs' abstract views or on their
 typical-only power data are marked as estimates.
 
@@ -499,3 +499,44 @@ which are timed against the forwarded ``hst_clk``, a clock generated inside
 the chip, and the model writer gives them none. Its arcs on ``hst_clk`` name
 ``hst_clk`` itself as the related pin and cannot be used either. The host port
 is specified by the budgets above and by the SDC.
+
+Release 1.1
+-----------
+
+Release 1.1 is release 1.0's routed database with ECO 1 (run 023): one
+``sg13g2_nor2b_1`` in front of ``A_MEN``, ``A_BIST_MEN`` and ``A_BIST_EN`` of
+each of the ten macros, four buffers on the test pin nets and six antenna
+diodes. Pads, pins, outline, clock tree and every placed cell of release 1.0
+are unchanged. ``make handoff`` builds release 1.1's views from the ECO's
+database, and ``make handoff HANDOFF_RELEASE=1.0`` release 1.0's. The figures
+that the ECO changes, from run 023's sign-off run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0 (run 020)
+     - Release 1.1 (run 023)
+   * - Setup slack, slow corner, func
+     - +0.298 ns
+     - +0.305 ns
+   * - Hold slack, worst (slow corner, host register)
+     - +0.066 ns (typical corner; +0.070 ns slow)
+     - +0.042 ns
+   * - Host clock arrival at its flip-flops, slow corner
+     - 3.974 ns
+     - 4.000 ns
+   * - Clock insertion from the ``clk`` pad, slow corner
+     - 2.569 ns
+     - 2.570 ns
+   * - Power at the workload
+     - 60.7 mW
+     - 60.7 mW
+   * - Static IR drop, worse rail, at 1.25 times the workload power
+     - 0.71%
+     - 0.71%
+
+The host bus budgets of section Host port hold in release 1.1 with the
+later host clock, since the host outputs' own slack changes by under 1 ps
+(run 023). ``A_BIST_EN`` has no timing arc in the macros' views, so no mode
+times the new gates on that pin.

@@ -11,7 +11,7 @@ cells of logic, eight 512x64 set-buffer SRAMs and two 256x64 erasure bitmaps.
 Control, counters and memory BIST are reached over SPI, and full scan uses
 eight chains on the data pads.
 
-![Routed chip, release 1.1, run 022](runs/022-routed.png)
+![Routed chip, release 1.1, run 023](runs/023-routed.png)
 
 The current release is 1.1: release 1.0's layout with ECO 1, which holds the
 ten SRAMs idle in scan shift and their BIST ports off in test mode (section
@@ -25,33 +25,35 @@ fill, and ran the whole `signoff run` in all four modes at the three
 corners; setup, hold, slew, load and clock-pin slew are met everywhere,
 antennas, DRC and LVS are clean, and the function, logic, power, IR and
 electromigration checks pass, as do the project's own checks. The ECO's
-sign-off run (run 022) passed the same checks and the ECO's fault, and
-failed its frozen table's unused exception (since taken out) and its goal
-for rerouted nets (123 against 100), which stands open with the tool row.
+sign-off run (run 023) ends SIGNOFF OPEN with the same tool row and no
+other item open: the checks above, the ECO's frozen table, its fault and its
+goals pass, with 98 nets routed again against the goal of 100. ECO 1's
+current flow has not yet run within one `make signoff` from a fresh clone
+(Open items).
 
 ## Targets and results
 
 Release 1.0's figures are from run 020 (`signoff run` on the final database
 at commit 5446c63, and the project's own scripts) unless another run is
-named, and release 1.1's from run 022 (`signoff run` of
+named, and release 1.1's from run 023 (`signoff run` of
 `signoff/dsa_chip_eco1.toml` on the ECO's final database, and the project's
 own scripts). Run 020's databases are byte for byte those of run 019 (the
 GDS but for its date records). Runs 021 and 022 rebuilt release 1.0 by one
 `make signoff` from an empty build folder on a replaced machine, and gave
 the same figures, databases and chain list (runs/021, runs/022).
 
-| Target | Specification | Release 1.0 (run 020) | Release 1.1, ECO 1 (run 022) | From |
+| Target | Specification | Release 1.0 (run 020) | Release 1.1, ECO 1 (run 023) | From |
 |---|---|---|---|---|
-| Core clock setup, slow corner 1.08 V 125 C, 5% OCV | 8.503 ns, slack >= 0 | +0.298 ns in func, bist and capture (BIST compare, `u_bank5.valid_q` to `u_bist.all_ones_q`), +2.551 ns in shift | +0.306 ns in func, bist and capture (same path), +2.536 ns in shift | signoff slack |
-| Hold, every corner | slack >= 0 | +0.066 ns worst (func, bist and capture, typical corner); func +0.069 ns fast, +0.070 ns slow; shift +0.085 ns fast; host outputs included | +0.042 ns worst (func, bist and capture, slow corner; +0.050 typical, +0.060 fast); shift +0.087 ns fast | signoff slack |
-| Clock insertion from the `clk` pad | <= 3.5 ns | 2.569 ns, rising edge, slow corner, sign-off's maximum-RC parasitics | 2.569 ns | `scripts/check_clock.py` |
+| Core clock setup, slow corner 1.08 V 125 C, 5% OCV | 8.503 ns, slack >= 0 | +0.298 ns in func, bist and capture (BIST compare, `u_bank5.valid_q` to `u_bist.all_ones_q`), +2.551 ns in shift | +0.305 ns in func, bist and capture (same path), +2.532 ns in shift | signoff slack |
+| Hold, every corner | slack >= 0 | +0.066 ns worst (func, bist and capture, typical corner); func +0.069 ns fast, +0.070 ns slow; shift +0.085 ns fast; host outputs included | +0.042 ns worst (func, bist and capture, slow corner; +0.050 typical, +0.060 fast); shift +0.086 ns fast | signoff slack |
+| Clock insertion from the `clk` pad | <= 3.5 ns | 2.569 ns, rising edge, slow corner, sign-off's maximum-RC parasitics | 2.570 ns | `scripts/check_clock.py` |
 | Clock trunk rule | double width, double spacing | 299 trunk nets under the rule and routed at its width | 299 trunk nets, as release 1.0 | `scripts/check_clock.py` |
 | Clock-pin slew, typical corner | <= 150 ps | 91.1 ps worst | 91.6 ps worst | signoff clocks |
 | Slew and load | Liberty's limits | within every limit | within every limit | signoff electrical |
 | Link rate sustained | >= 99% | 100% | 100% | bench `+test=workload` |
 | Pairs lost at the peak workload | 0 | 0 | 0 | bench `+test=workload` |
 | Drain, clk cycles per word | <= 4.04 | 4.001 | 4.001 | bench `+test=workload` |
-| Standard cells | about 31,000 | 29,680 logic cells after synthesis, 32,515 with buffers and ties (signoff size) | 32,648 with buffers and ties after the patched synthesis; 34 cells added by the ECO and 6 antenna diodes | signoff size |
+| Standard cells | about 31,000 | 29,680 logic cells after synthesis, 32,515 with buffers and ties (signoff size) | 32,648 with buffers and ties after the patched synthesis; 34 cells added by the ECO and 6 antenna diodes, 98 nets routed again | signoff size |
 | Pads | 89 (71 signal, 18 supply) | 89 | 89 | `rtl/dsa_chip.sv` |
 | Die | 9.38e6 to 9.79e6 um2 (outline at RTL freeze) | 9.551e6 um2, 3214.56 x 2971.08 um | the same | signoff placement |
 | Utilization over the L-shaped core | 53%, 52% to 54% | 53.3% routed, cells and macros without fill | 53.3% | `scripts/check_floorplan.py` |
@@ -111,14 +113,18 @@ runs/010). Further changes go through the ECO process. Measured in run 010:
   pattern (Production test, section Capture), and the logic that feeds only
   the macros' functional inputs, with the test pin inputs of release 1.1's
   gates, is tested neither by scan nor by BIST.
-- ECO 1's sign-off (run 022) routed 123 nets again against its goal of 100;
-  the row stands in `signoff/pending`. Run 022's ECO part ran after a
-  `make signoff` of release 1.0 in the same clone, not within one `make
-  signoff` from an empty build folder, and `signoff run --release` was not
-  run on the ECO's database.
+- No `make signoff` has run from an empty build folder at the current
+  flow of ECO 1. Run 023 built the ECO with the committed make targets in
+  the clone of run 022, whose release 1.0 part was one such `make signoff`
+  at commit 23aa2ea; a fresh clone of the current flow was started and
+  stopped in release 1.0's timing eco, since it could not finish within the
+  session (about three hours). `signoff run --release` was not run on the
+  ECO's database.
 - Release 1.1's host clock arrives 26 ps later than release 1.0's at the
-  slow corner, and hold at the host register is +0.042 ns (release 1.0:
-  +0.070 ns); which rerouted net loads it was not traced.
+  slow corner, in runs 022 and 023 alike, and hold at the host register is
+  +0.042 ns (release 1.0: +0.070 ns). The divided host clock's net at the
+  clock multiplexer gained 4 fF of wire capacitance in the ECO; how the
+  rest of the delay arises was not traced.
 - The `ID` register reads the same on release 1.0 and 1.1 parts, so a test
   program cannot tell them apart over SPI.
 - The bench's checks at the macro pins are assertions in the patched
@@ -163,35 +169,40 @@ off.
 
 ## Release 1.1
 
-Release 1.1 is release 1.0's layout with ECO 1, built by the flow of commit 1d18b5e on
-2026-12-23 as run 022 (runs/022). In every one of the ten SRAMs'
-wrappers it holds `A_MEN` and `A_BIST_MEN` low while `scan_en` is 1 and
-`A_BIST_EN` low while `test_mode` is 1, so that no macro is accessed in
-shift, the BIST ports are off through the scan test, and `A_BIST_EN` never
-changes under an enable in test mode (Production test, section SRAMs in
-scan). Functional and BIST behaviour are those of release 1.0. The RTL and
-bench changes are patches in `eco/` on a copy of release 1.0's, whose `rtl/`
-stays locked, and the ECO is a scripted stage on release 1.0's final
-database with its own sign-off configuration, `signoff/dsa_chip_eco1.toml`.
-It added 34 cells (30 gates and 4 buffers) and 6 antenna diodes, resized
-one, moved none and routed 123 nets again.
+Release 1.1 is release 1.0's layout with ECO 1, built by the flow of commit
+b0a1989 on 2026-12-23 as run 023 (runs/023; its first build, run 022, routed
+too many nets again). In every one of the ten SRAMs' wrappers it holds
+`A_MEN` and `A_BIST_MEN` low while `scan_en` is 1 and `A_BIST_EN` low while
+`test_mode` is 1, so that no macro is accessed in shift, the BIST ports are
+off through the scan test, and `A_BIST_EN` never changes under an enable in
+test mode (Production test, section SRAMs in scan). Functional and BIST
+behaviour are those of release 1.0. The RTL and bench changes are patches
+in `eco/` on a copy of release 1.0's, whose `rtl/` stays locked, and the ECO
+is a scripted stage on release 1.0's final database with its own sign-off
+configuration, `signoff/dsa_chip_eco1.toml`. It added 34 cells (30 gates
+and 4 buffers) and 6 antenna diodes, resized one, moved none and routed 98
+nets again, against goals of 50, 10, 0 and 100 that were set before its
+first run. While it routes, every other net of the release is held; 20 nets
+beside the new pins were released to the router and 18 of them moved.
 
-The ECO configuration's sign-off run gave SIGNOFF FAIL on two items besides
-the top-layer tool row: the frozen table's exception for fill cells matched
-nothing (taken out; the frozen check then passed on the same database), and
-123 nets were routed again against the goal of 100, which stands in
-`signoff/pending`. Bench, gate-level runs with BIST, equivalence with the
-patched synthesis, timing in all four modes at three corners, DRC, LVS,
-antennas, IR and the fault with release 1.0's logic at the macro pins
-passed, as did the project's own checks, and `make handoff` built release
-1.1's views. Hold at the host register is 28 ps lower than in release 1.0
-(+0.042 ns at the slow corner), from a later host clock (runs/022).
+The ECO configuration's sign-off run (run 023) gave SIGNOFF OPEN with only
+the top-layer tool row open: bench, gate-level runs with BIST, equivalence
+with the patched synthesis, timing in all four modes at three corners, the
+frozen table (ports, pins, pin order, outline, clock tree and placement),
+the goals, DRC, LVS, antennas, IR, power, coverage, mutants, the record and
+the fault with release 1.0's logic at the macro pins passed, as did the
+project's own checks (scan flush with every macro's enables checked in
+shift, four-state run, clock, floorplan, electromigration), and `make
+handoff` built release 1.1's views. Hold at the host register is 28 ps
+lower than in release 1.0 (+0.042 ns at the slow corner), from a later host
+clock (runs/022, runs/023).
 
-Open: run 022 was not one `make signoff` from an empty build folder. Its
-release 1.0 part was (at commit 23aa2ea, whose release inputs are the
-current ones), and the ECO stage, its sign-off run and its own checks ran
-after it in the same clone at later commits. The top-layer tool row stands
-for the ECO's database as for release 1.0's. The design is not signed off.
+Open: run 023 was not one `make signoff` from an empty build folder. Its
+release 1.0 database is run 022's, which was (at commit 23aa2ea, whose
+release inputs are the current ones), and the ECO stage, its sign-off run,
+its own checks and `make handoff` ran after it in the same clone. The
+top-layer tool row stands for the ECO's database as for release 1.0's. The
+design is not signed off.
 
 ## Layout of the repository
 
@@ -223,8 +234,10 @@ notch or an unconnected supply), `signoff run --early` on the placed database
 (`make early`), the floorplan and scan check (`make check-floorplan`), a flush
 of every scan chain in Icarus (`make scan-sim`) and a four-state run of the
 placed netlist (`make xprop-sim`). A run in a fresh clone with an empty
-home folder took 19 minutes at commit ca858c2 on an idle machine, 26
-minutes at commit 1d18b5e at low priority beside run 022's sign-off run,
+home folder took 19 minutes at commit ca858c2 on an idle machine, 27
+minutes at commit b0a1989 at low priority with five sign-off jobs beside
+run 023's ECO stage, 26 minutes at commit 1d18b5e at low priority beside
+run 022's sign-off run,
 and 9 minutes at commit 9a11957 beside run 021's flow.
 
 `make signoff` rebuilds the chip from a clean checkout: synthesis, floorplan,
@@ -274,8 +287,9 @@ writes the held nets in them and no database, and make runs it again with
 those nets released with their wires, at most four times. It then runs the ECO
 configuration's `signoff run` and the project's own checks on the ECO's
 database (`make eco1-checks`, with the scan flush also checking every
-macro's enables in shift). In run 022 the ECO stage took 54 minutes, beside release 1.0's sign-off run, and its
-sign-off run 40 minutes.
+macro's enables in shift). In run 023 the ECO stage took 51 minutes
+and its sign-off run 47 minutes (14 jobs), with CI's run beside the
+ECO stage at low priority.
 `make scan-chains` writes the
 test program's chain list `doc/scan_chains.txt` from the final database.
 `make handoff` writes the views of release 1.1, the ECO's database, for
