@@ -31,7 +31,7 @@ The ECO stage).
 It is not one ``make signoff`` from an empty build folder. A fresh clone of
 commit 527b57e (the same flow inputs as b0a1989) started ``make signoff`` at
 04:09 and was stopped at 05:22 in release 1.0's timing eco, since at that
-pace it could not reach the ECO's sign-off before this session's end; see
+pace it could not reach the ECO's sign-off in the time left for the work; see
 Not run.
 
 The cause in run 022

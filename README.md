@@ -117,8 +117,8 @@ runs/010). Further changes go through the ECO process. Measured in run 010:
   flow of ECO 1. Run 023 built the ECO with the committed make targets in
   the clone of run 022, whose release 1.0 part was one such `make signoff`
   at commit 23aa2ea; a fresh clone of the current flow was started and
-  stopped in release 1.0's timing eco, since it could not finish within the
-  session (about three hours). `signoff run --release` was not run on the
+  stopped in release 1.0's timing eco, since it could not finish in the
+  time left for the work (it takes about three hours). `signoff run --release` was not run on the
   ECO's database.
 - Release 1.1's host clock arrives 26 ps later than release 1.0's at the
   slow corner, in runs 022 and 023 alike, and hold at the host register is
