@@ -275,8 +275,11 @@ Not run, and open
 - One ``make signoff`` in a fresh clone with an empty build folder,
   through both releases, has not run to its end at this commit (see Where
   it ran). It takes about three hours on this machine.
-- ``signoff run --release`` was not run on the ECO's database; with the
-  top-layer tool row open it cannot pass.
+- ``signoff run signoff/dsa_chip_eco1.toml --release -j 14 --out
+  build/signoff/eco1_release`` on the same database (07:13 to 07:58) gave
+  ``SIGNOFF FAIL dsa_chip_eco1 (not signed off): 30 passed; failed:
+  routing; not applicable: lock, rebuilt, levels``: the release bars let no
+  item stay open, and only the top-layer tool row failed.
 - The RTL bench cannot set ``bist_en`` or the BIST memory enable in test
   mode, so a change that dropped the ``test_mode`` gate on ``A_BIST_EN`` or
   the ``scan_en`` gate on ``A_BIST_MEN`` passes the RTL bench. The scan

@@ -118,8 +118,9 @@ runs/010). Further changes go through the ECO process. Measured in run 010:
   the clone of run 022, whose release 1.0 part was one such `make signoff`
   at commit 23aa2ea; a fresh clone of the current flow was started and
   stopped in release 1.0's timing eco, since it could not finish in the
-  time left for the work (it takes about three hours). `signoff run --release` was not run on the
-  ECO's database.
+  time left for the work (it takes about three hours). `signoff run
+  --release` on the ECO's database gave SIGNOFF FAIL with only the
+  top-layer tool row failed (runs/023).
 - Release 1.1's host clock arrives 26 ps later than release 1.0's at the
   slow corner, in runs 022 and 023 alike, and hold at the host register is
   +0.042 ns (release 1.0: +0.070 ns). The divided host clock's net at the
