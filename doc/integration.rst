@@ -509,7 +509,8 @@ each of the ten macros, four buffers on the test pin nets and six antenna
 diodes. Pads, pins, outline, clock tree and every placed cell of release 1.0
 are unchanged. ``make handoff`` builds release 1.1's views from the ECO's
 database, and ``make handoff HANDOFF_RELEASE=1.0`` release 1.0's. The figures
-that the ECO changes, from run 023's sign-off run:
+that the ECO changes, from run 023's sign-off run (run 024 rebuilt the
+same database and gave the same figures):
 
 .. list-table::
    :header-rows: 1

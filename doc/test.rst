@@ -309,7 +309,7 @@ shift and capture at every corner. The closest setup path of capture is the
 BIST compare from ``u_core.u_back.u_bank5.valid_q`` to
 ``u_core.u_bist.all_ones_q``, met by 0.298 ns at the slow corner at
 117.6 MHz, and the worst hold path is met by 0.066 ns. In run 023's sign-off
-of release 1.1 the same setup path is met by 0.305 ns, and the worst hold
+of release 1.1, and in run 024's, which rebuilt it, the same setup path is met by 0.305 ns, and the worst hold
 path, at the host register, by 0.042 ns (slow corner). No pin or flip-flop needs a mask for timing.
 
 SRAMs in scan
@@ -415,7 +415,7 @@ generated from a routed database by ``scripts/scan_chains.py``, and its first
 line names the database. The committed list matches the final database of
 run 020, on which the scan flush below passes with it, and release 1.1's
 ECO adds no flip-flop: the flush passes with it on the ECO databases of
-runs 022 and 023 too. Any later database
+runs 022, 023 and 024 too. Any later database
 needs the list to be generated again or checked with the scan flush.
 
 .. list-table::
@@ -464,7 +464,7 @@ bit that the list order gives it, in 32 successive cycles once the chains
 are full. On the final database of run 020 it passes with the committed list.
 With ``--macro-pins`` it also requires ``A_MEN``, ``A_BIST_MEN`` and
 ``A_BIST_EN`` of every macro to be 0 at each shift edge, as release 1.1
-does: on the ECO databases of runs 022 and 023 it passes, and on release
+does: on the ECO databases of runs 022, 023 and 024 it passes, and on release
 1.0's it fails
 with 15,152 edges at which an enable is high.
 On run 014 it failed with a copy of the list in which two flip-flops of

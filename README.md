@@ -27,9 +27,10 @@ antennas, DRC and LVS are clean, and the function, logic, power, IR and
 electromigration checks pass, as do the project's own checks. The ECO's
 sign-off run (run 023) ends SIGNOFF OPEN with the same tool row and no
 other item open: the checks above, the ECO's frozen table, its fault and its
-goals pass, with 98 nets routed again against the goal of 100. ECO 1's
-current flow has not yet run within one `make signoff` from a fresh clone
-(Open items).
+goals pass, with 98 nets routed again against the goal of 100. Run 024
+built both releases and ran both sign-off runs and the project's own checks
+in one `make signoff` from a fresh clone with an empty build folder, with
+the same verdicts, figures and databases (runs/024).
 
 ## Targets and results
 
@@ -40,7 +41,9 @@ named, and release 1.1's from run 023 (`signoff run` of
 own scripts). Run 020's databases are byte for byte those of run 019 (the
 GDS but for its date records). Runs 021 and 022 rebuilt release 1.0 by one
 `make signoff` from an empty build folder on a replaced machine, and gave
-the same figures, databases and chain list (runs/021, runs/022).
+the same figures, databases and chain list (runs/021, runs/022). Run 024
+rebuilt both releases by one `make signoff` from an empty build folder, with
+the databases and figures of runs 021 and 023 (runs/024).
 
 | Target | Specification | Release 1.0 (run 020) | Release 1.1, ECO 1 (run 023) | From |
 |---|---|---|---|---|
@@ -113,14 +116,9 @@ runs/010). Further changes go through the ECO process. Measured in run 010:
   pattern (Production test, section Capture), and the logic that feeds only
   the macros' functional inputs, with the test pin inputs of release 1.1's
   gates, is tested neither by scan nor by BIST.
-- No `make signoff` has run from an empty build folder at the current
-  flow of ECO 1. Run 023 built the ECO with the committed make targets in
-  the clone of run 022, whose release 1.0 part was one such `make signoff`
-  at commit 23aa2ea; a fresh clone of the current flow was started and
-  stopped in release 1.0's timing eco, since it could not finish in the
-  time left for the work (it takes about three hours). `signoff run
-  --release` on the ECO's database gave SIGNOFF FAIL with only the
-  top-layer tool row failed (runs/023).
+- `signoff run --release` on the ECO's database gave SIGNOFF FAIL with
+  only the top-layer tool row failed (runs/023); run 024 did not run it
+  again on its databases, which equal run 023's.
 - Release 1.1's host clock arrives 26 ps later than release 1.0's at the
   slow corner, in runs 022 and 023 alike, and hold at the host register is
   +0.042 ns (release 1.0: +0.070 ns). The divided host clock's net at the
@@ -198,12 +196,16 @@ handoff` built release 1.1's views. Hold at the host register is 28 ps
 lower than in release 1.0 (+0.042 ns at the slow corner), from a later host
 clock (runs/022, runs/023).
 
-Open: run 023 was not one `make signoff` from an empty build folder. Its
-release 1.0 database is run 022's, which was (at commit 23aa2ea, whose
-release inputs are the current ones), and the ECO stage, its sign-off run,
-its own checks and `make handoff` ran after it in the same clone. The
-top-layer tool row stands for the ECO's database as for release 1.0's. The
-design is not signed off.
+Run 024 (runs/024) built release 1.0 and ECO 1 in one `make signoff` in a
+fresh clone of commit 56222c3 with an empty build folder, whose flow inputs
+are run 023's. Release 1.0's databases came out with run 021's SHA-1 and
+ECO 1's with run 023's, both sign-off runs gave SIGNOFF OPEN with only the
+top-layer tool row open and the figures of runs 021 and 023, the project's
+own checks passed on both databases, and `make handoff` built release
+1.1's views.
+
+Open: the top-layer tool row stands for the ECO's database as for release
+1.0's. The design is not signed off.
 
 ## Layout of the repository
 
@@ -290,7 +292,10 @@ configuration's `signoff run` and the project's own checks on the ECO's
 database (`make eco1-checks`, with the scan flush also checking every
 macro's enables in shift). In run 023 the ECO stage took 51 minutes
 and its sign-off run 47 minutes (14 jobs), with CI's run beside the
-ECO stage at low priority.
+ECO stage at low priority. Run 024, the whole `make signoff` through both
+releases on an idle machine, took 4 hours 46 minutes: 2 hours 45 minutes
+to release 1.0's GDS, 35 minutes for its sign-off run and own checks, 45
+for the ECO stage and 40 for the ECO's sign-off run and own checks.
 `make scan-chains` writes the
 test program's chain list `doc/scan_chains.txt` from the final database.
 `make handoff` writes the views of release 1.1, the ECO's database, for
