@@ -207,9 +207,12 @@ Not run, and open
   on run 022's release 1.0 database earlier the same day, count the 71
   signal pads' bond pads as signal nets on TopMetal2, as in runs 017 to
   023. The design is not signed off.
-- ``signoff run --release`` was not run on this run's databases; on the
-  same databases in runs 021 and 023 it gave SIGNOFF FAIL with only the
-  tool row failed.
+- ``signoff run signoff/dsa_chip_eco1.toml --release -j 8`` on this run's
+  ECO database, 13:14 to 14:24, gave ``SIGNOFF FAIL dsa_chip_eco1 (not
+  signed off): 31 passed; failed: routing; not applicable: rebuilt,
+  levels``: release bars let no item stay open, and only the tool row
+  failed. It was not run on release 1.0's database (run 021: the same
+  result).
 - The weaknesses listed in run 023 stand: the RTL bench cannot set
   ``bist_en`` or the BIST memory enable in test mode, no IR or power run
   covers shift or capture, the ``ID`` register reads the same on both

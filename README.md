@@ -117,8 +117,8 @@ runs/010). Further changes go through the ECO process. Measured in run 010:
   the macros' functional inputs, with the test pin inputs of release 1.1's
   gates, is tested neither by scan nor by BIST.
 - `signoff run --release` on the ECO's database gave SIGNOFF FAIL with
-  only the top-layer tool row failed (runs/023); run 024 did not run it
-  again on its databases, which equal run 023's.
+  only the top-layer tool row failed (runs/023, and runs/024 on its
+  rebuilt database).
 - Release 1.1's host clock arrives 26 ps later than release 1.0's at the
   slow corner, in runs 022 and 023 alike, and hold at the host register is
   +0.042 ns (release 1.0: +0.070 ns). The divided host clock's net at the
