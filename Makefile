@@ -33,5 +33,6 @@ signoff: gds
 
 -include flow/flow.mk
 -include flow/eco1.mk
+-include flow/eco2.mk
 -include flow/handoff.mk
 -include model/model.mk

@@ -318,20 +318,31 @@ in this order:
 
 1. A slot is open with number N: the header goes to the pair directory of
    that slot.
-2. No number has been opened since reset or restart: N opens a free slot.
+2. No number has been opened since reset or restart. A header found by a
+   hunting context is handled by rule 4 unless a header of another track has
+   named N since, and any other header opens a free slot with N.
 3. N is not newer than ``LAST_OPENED``: the copy is late and is dropped
    (``CNT_LATE``). A sub data set that has closed never opens again.
-4. The header was found by a hunting context, N is two or more ahead of
-   ``LAST_OPENED``, and no header of another track has named N since: N is
-   remembered with the track, and the copy is dropped (``CNT_UNCONFIRMED``).
-   A header of a second track with the same N confirms it, and that header is
-   handled by the next rule. Only the last such N is remembered.
+4. The header was found by a hunting context, no header of another track has
+   named N since, and either no number has been opened since reset or restart
+   or N is two or more ahead of ``LAST_OPENED``: N is remembered with the
+   track, and the copy is dropped (``CNT_UNCONFIRMED``). A header of a second
+   track with the same N confirms it, and that header is handled by rule 2 or
+   rule 5. Only the last such N is remembered, and opening a slot or
+   ``CTRL.RESTART`` forgets it.
 5. N is two or more ahead of ``LAST_OPENED``: every open slot closes. If N
    then finds a free slot, it opens there, the skipped numbers
    (N - ``LAST_OPENED`` - 1) are added to ``CNT_SKIPPED`` and
    ``IRQ_STATUS.SKIP`` is set. Otherwise the copy is dropped as an overrun and
    no skip is counted, so a gap is counted once.
 6. N is ``LAST_OPENED`` + 1: N opens a free slot.
+
+After a reset every context hunts, so the first number opened is one that two
+tracks have named or that a context has found in frame, at its second header.
+This costs one or two pairs after each reset. It keeps a header that a hunting
+context finds by chance in payload data from opening a wrong number, after
+which every genuine header would be late until software restarts the window.
+Releases 1.0 and 1.1 open the first number from any header, hunted or not.
 
 Opening sets ``LAST_OPENED`` to N and marks all 32 pairs of the slot missing.
 If rule 2, 5 or 6 finds no free slot, the copy is dropped as an overrun
@@ -370,12 +381,21 @@ slot that is no longer open, is discarded.
 
 A kept copy that is cancelled before its status word, because the link side
 is reset or the slot closes, returns the entry to the last complete copy that
-the entry held, with that copy's quality and erasure flags, even where a
-second rewrite replaced the first while it was still being received. A cancel
-acts only on an entry that the cancelled copy still owns. Where no
-complete copy was replaced, the entry becomes missing. A rewrite that stops
-part way therefore never erases a pair that was received intact, because its
-payload words are the same data at a better quality.
+the entry held, with that copy's quality and erasure flags, but only while no
+copy since that complete one has written a payload word to the set buffer.
+This holds even where a second rewrite replaced the first while it was still
+being received, as long as neither wrote. A copy writes its first 64-bit word
+at the fourth payload link word (word 7 of the pair). From then on the entry
+keeps no saved copy, and a cancel leaves it missing, so that the close gives
+the pair all-ones flags. Where no complete copy was replaced, a cancel also
+leaves the entry missing. A cancel acts only on an entry that the cancelled
+copy still owns.
+
+A copy that lost link words shows it only at its status word, so a copy cut
+short before that word may have written misaligned words over the saved copy.
+No flag that marks a symbol good therefore ever covers a word that a cut copy
+wrote. Releases 1.0 and 1.1 restore the saved copy after any cancel by a close
+or a link reset, and its flags then cover whatever the cut copy wrote.
 
 A copy whose status word is not consistent with its prefix quality is
 cancelled too, but leaves the entry missing even where it replaced a complete
@@ -477,8 +497,8 @@ Registers
    * - 0x00
      - ``ID``
      - RO
-     - ``0x4B445301``
-     - Identifier
+     - see below
+     - Identifier of the release
    * - 0x01
      - ``CTRL``
      - RW
@@ -554,6 +574,20 @@ Registers
      - 0
      - [0] ``BUSY``, [1] ``DONE``, [2] ``REJECTED``, [17:8] pass flag of
        ``u_bank0`` to ``u_bank7``, ``u_emap0``, ``u_emap1``
+
+``ID`` tells the releases apart. Releases 1.0 and 1.1 read the same value.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - ``ID``
+   * - 1.0
+     - ``0x4B445301``
+   * - 1.1
+     - ``0x4B445301``
+   * - 1.2
+     - ``0x4B445312``
 
 Counters:
 

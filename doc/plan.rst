@@ -103,6 +103,25 @@ write, at least four words after the header, so the accept decision is
 already held in the context and needs no bypass. No other bypass exists, and
 no stage is skipped.
 
+A payload write that passes its ownership check also marks its directory
+entry as written, in the same P1 cycle. An entry that holds a saved complete
+copy then drops it, so that a later cancel by a close or a link reset leaves
+the pair missing. Two rules meet the requirement that no good flag covers a
+word that a cut-short copy wrote: leaving the pair missing, or restoring the
+saved copy and marking as erasures only the bitmap bytes of the words that
+the cut copy wrote. The second keeps up to 59 of the saved copy's 60 words,
+but it needs a count of written words in every entry (64 x 6 flip-flops) and
+byte-masked bitmap writes at close, against the close rows' one constant
+pattern. The first was chosen. It costs the C2 decoder nothing in the C2
+codewords that the cut copy's written words reach, where both rules give the
+pair's symbol as an erasure, and one erasure in each of the others, where a
+pair's symbol was good. A cut-short rewrite needs a close by the timer, a
+flush, window rule 5 or a link reset inside the 237 link words between its
+first write (word 7 of the pair) and its status word, which the track rule never
+gives, since a track's next header follows its own status word. A copy
+cancelled before its first write still restores the saved copy, because
+nothing of the saved copy has been overwritten.
+
 The drain of a slot starts only when no write for that slot remains anywhere
 after P1: the payload write and status event registers, the mapper register
 and skid stage, the bank queues, the event queue, the erasure rows in progress

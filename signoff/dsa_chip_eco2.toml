@@ -1,0 +1,128 @@
+include = "signoff/dsa_chip.limits.toml"
+# eco 2: release 1.1's final database with a cut-short copy left missing, the
+# first number after reset confirmed and release 1.2's ID; the rtl and bench
+# are the copy with eco 1's and eco 2's patches
+design = "build/eco2/src/design.json"
+# a 3 mm die with 46,000 cells: the decks and the timing runs need longer
+patience = 4
+
+[vars]
+flow = "build/eco2/flow"
+
+[files]
+synth = "build/eco2/synth/results/ihp-sg13g2/dsa_chip/base/1_2_yosys.v"
+odb = "$flow/results/ihp-sg13g2/dsa_chip/base/6_final.odb"
+gds = "$flow/results/ihp-sg13g2/dsa_chip/base/dsa_chip.gds"
+
+[[mode]]
+name = "func"
+sdc = ["flow/sdc/func.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["flow/sdc/bist.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/sdc/shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["flow/sdc/capture.sdc"]
+
+[[timing.macro_pin]]
+name = ["u_core.u_back.u_bank*.u_macro/A_DOUT*", "u_core.u_back.u_emap*.u_macro/A_DOUT*"]
+reason = "the macros' views give A_DOUT a max_capacitance of 6.4e-14 pF, a unit slip for the 64 fF that their delay tables reach; the read registers sit beside the macro"
+
+[[timing.macro_pin]]
+name = ["u_pad_hst_clk/pad", "u_pad_hst_valid/pad", "u_pad_hst_last/pad", "u_pad_hst_data_*/pad", "u_pad_hst_erase_*/pad", "u_pad_spi_miso/pad", "u_pad_irq/pad"]
+reason = "the output pads drive the 10 pF board load, above their Liberty max_capacitance (0.5 pF at 4 mA, 2.2 pF at 16 mA) but within their delay tables"
+
+[power]
+mode = "func"
+
+[decks]
+# as at a release of over 10,000 cells; the main rules and density run
+extra_rules = false
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+stage = "layout"
+reason = "scan flops are swapped in at the floorplan and stitched into eight chains after global placement; the chains end on the hst_data[7:0] pads through the scan output muxes, and functional use holds both test pins at 0"
+
+[[corner]]
+name = "slow_1p08V_125C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"]
+
+[[corner]]
+name = "typ_1p20V_25C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib"]
+
+[[corner]]
+name = "fast_1p32V_m40C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_link_fifo.overflow_toggle_q", "u_core.u_link_fifo.read_gray_q", "u_core.u_link_fifo.read_pointer_q[4]", "u_core.u_link_fifo.write_gray_q", "u_core.u_link_fifo.write_pointer_q[4]", "u_core.u_spi.answer_toggle_q", "u_core.u_spi.answer_valid_q", "u_core.u_spi.read_toggle_q", "u_core.u_spi.write_toggle_q"]
+reason = "the link fifo's Gray pointers (their top bits equal the binary pointers' top bits, which synthesis shares), its overflow toggle, and the spi request and answer toggles each pass a dsa_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core.u_spi.u_chip_reset_sync.stage1"]
+reason = "the spi side samples rst_n through its own synchronizer to drop a transfer that meets a chip reset"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "u_core.u_clock_reset.link_hold", "u_core.u_link_fifo.link_active_q"]
+reason = "rst_n and the register-driven link and datapath resets are released through dsa_reset_sync in each clock domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_spi.command_q"]
+to = ["u_core.u_spi.snapshot_q"]
+reason = "the read address is held from the command byte until the core has taken the snapshot, which the synchronized read toggle enables"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_spi.snapshot_q"]
+to = ["u_core.u_spi.shift_q"]
+reason = "the snapshot is held until the next read, and the spi side loads it only when the synchronized answer toggle matches its request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_link_fifo.storage_q"]
+to = ["u_core.u_link_fifo.out_word"]
+reason = "a fifo word is read two core cycles after the synchronized write pointer shows it, and it stays unchanged until the read pointer passes it"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_spi.reg_write_address", "u_core.u_spi.reg_write_data"]
+reason = "address and data of a register write are held from the last spi edge until the next transfer, and the core applies them on the synchronized write toggle"
+
+[[crossing]]
+scheme = "other"
+modes = ["capture"]
+from = ["spi_mosi"]
+to = ["u_core.u_spi.command_q", "u_core.u_spi.reg_write_data", "u_core.u_spi.shift_q"]
+reason = "in capture the spi flops run on clk, and the tester holds spi_mosi still; its paths are bounded by set_max_delay"
+
+[[crossing]]
+scheme = "other"
+modes = ["capture"]
+from = ["rst_n"]
+reason = "test mode bypasses every reset synchronizer so that rst_n resets all flops directly, and the tester holds rst_n inactive through capture"
+
+# the eco starts from release 1.1's final database, which make builds from
+# the same checkout with release 1.0's rtl and flow and eco 1's patches
+[frozen]
+start = "build/eco1/flow/results/ihp-sg13g2/dsa_chip/base/6_final.odb"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
+reason = "the eco adds gates, buffers and diodes beside release 1.1's cells and moves none of them; fill cells are taken out while it places and come back where they were, but for the sites that the new cells took"
