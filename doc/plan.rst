@@ -104,9 +104,15 @@ already held in the context and needs no bypass. No other bypass exists, and
 no stage is skipped.
 
 A payload write that passes its ownership check also marks its directory
-entry as written, in the same P1 cycle. An entry that holds a saved complete
-copy then drops it, so that a later cancel by a close or a link reset leaves
-the pair missing. Two rules meet the requirement that no good flag covers a
+entry as written. The mark is registered beside the payload write and reaches
+the entry in the next cycle, from registers, because the ownership result
+comes late in P1 and a decode of it into the 64 entries' clock gate enables
+would lie on the directory's longest path. An entry that holds a saved
+complete copy drops it at the mark, so that a later cancel by a close or a
+link reset leaves the pair missing. A header that replaces the copy, or a
+cancel, in the cycle of the mark sees the copy as written. A close or a link
+reset can cancel the copy no earlier than that cycle, since the slot is open
+and the link side is up at the write. Two rules meet the requirement that no good flag covers a
 word that a cut-short copy wrote: leaving the pair missing, or restoring the
 saved copy and marking as erasures only the bitmap bytes of the words that
 the cut copy wrote. The second keeps up to 59 of the saved copy's 60 words,

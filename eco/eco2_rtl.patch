@@ -1,37 +1,30 @@
 --- a/rtl/dsa_front.sv
 +++ b/rtl/dsa_front.sv
-@@ -167,6 +167,7 @@ module dsa_front (
-   logic hunt_start;
-   logic status_write;
-   logic status_event;
-+  logic payload_write;
+@@ -282,6 +282,17 @@ module dsa_front (
+     end
+   end
  
-   assign is_status  = !hunting && (position == 8'd244);
-   assign group_end  = !hunting && (position[1:0] == 2'b11) && (position != 8'd3);
-@@ -193,6 +194,7 @@ module dsa_front (
-   assign hunt_start   = framing_fail || crc_fail || (is_status && !consistent);
-   assign status_write = work && is_status && owned;
-   assign status_event = status_write && consistent;
-+  assign payload_write = work && group_end && owned;
- 
-   // next context, shared by all sixteen
-   logic        next_hunting;
-@@ -275,7 +277,7 @@ module dsa_front (
++  // the directory marks the entry a cycle after the write, off the late ownership result
++  logic write_mark;
++
++  always_ff @(posedge clk or negedge dp_rst_n) begin
++    if (!dp_rst_n) begin
++      write_mark <= 1'b0;
++    end else begin
++      write_mark <= work && group_end && owned;
++    end
++  end
++
+   // loaded at every group end, owned or not, to keep the late ownership result off the enable
    always_ff @(posedge clk or negedge dp_rst_n) begin
      if (!dp_rst_n) begin
-       wr_valid <= 1'b0;
--    end else if (work && group_end && owned) begin
-+    end else if (payload_write) begin
-       wr_valid <= 1'b1;
-     end else if (wr_ready) begin
-       wr_valid <= 1'b0;
-@@ -403,6 +405,9 @@ module dsa_front (
+@@ -403,6 +414,9 @@ module dsa_front (
      .status_slot       (slot),
      .status_pair       (pair),
      .status_consistent (consistent),
-+    .write_valid       (payload_write),
-+    .write_slot        (slot),
-+    .write_pair        (pair),
++    .write_valid       (write_mark),
++    .write_slot        (wr_slot),
++    .write_pair        (wr_pair),
      .cancel_all        (link_down_late),
      .slot_open         (slot_open),
      .slot_full         (slot_full),
@@ -57,21 +50,19 @@
      logic       bad_status;
      logic       cancel;
      logic       complete;
-@@ -103,6 +109,13 @@ module dsa_pair_dir (
-     assign open_hit   = open_slot[SLOT];
+@@ -104,19 +110,26 @@ module dsa_pair_dir (
      assign status_hit = status_valid && (status_slot == SLOT) && (status_pair == PAIR)
                          && !head_hit;
-+    assign write_hit  = write_valid && (write_slot == SLOT) && (write_pair == PAIR)
-+                        && !head_hit;
-+
-+    // the first payload write of a rewrite overwrites the saved copy's words, and a
-+    // copy that lost link words shows it only at its status word, so from then on a
-+    // cancel must not restore the saved copy's flags
-+    assign overwrite  = write_hit && (entry_state == RECEIVING_SAVED);
  
++    // a payload write of a rewrite has overwritten the saved copy's words, and a
++    // copy that lost link words shows it only at its status word, so the saved
++    // copy is dropped. The write is seen a cycle late, from registers
++    assign write_hit  = write_valid && (write_slot == SLOT) && (write_pair == PAIR);
++    assign overwrite  = write_hit && (entry_state == RECEIVING_SAVED);
++
      // a copy is cancelled by a link reset, by its slot leaving the open state
      // or by a bad status word
-@@ -110,10 +123,11 @@ module dsa_pair_dir (
+     assign bad_status = status_hit && !status_consistent;
      assign cancel     = (entry_state[0] && (cancel_all || !slot_open[SLOT])) || bad_status;
      assign complete   = status_hit && status_consistent;
      assign save       = head_hit && (entry_state == COMPLETE) && !open_hit;
@@ -79,13 +70,16 @@
 +    assign update     = head_hit || open_hit || cancel || complete || overwrite;
  
      // a bad status word may follow misaligned payload, so it never restores
--    // the saved copy; a second rewrite keeps the copy saved by the first
-+    // the saved copy; a second rewrite keeps the copy saved by the first while
-+    // neither has written
+     // the saved copy; a second rewrite keeps the copy saved by the first
++    // while neither has written
      always_comb begin
        if (head_hit) begin
-         if (save || ((entry_state == RECEIVING_SAVED) && !open_hit)) begin
-@@ -124,7 +138,7 @@ module dsa_pair_dir (
+-        if (save || ((entry_state == RECEIVING_SAVED) && !open_hit)) begin
++        if (save || ((entry_state == RECEIVING_SAVED) && !open_hit && !overwrite)) begin
+           next_state = RECEIVING_SAVED;
+         end else begin
+           next_state = RECEIVING;
+@@ -124,7 +137,7 @@ module dsa_pair_dir (
          next_quality = head_quality;
          next_owner   = head_track;
          next_pass    = head_pass;
@@ -94,11 +88,11 @@
          next_state   = COMPLETE;
          next_quality = saved_quality;
          next_owner   = saved_owner;
-@@ -134,6 +148,11 @@ module dsa_pair_dir (
+@@ -134,6 +147,11 @@ module dsa_pair_dir (
          next_quality = entry_quality;
          next_owner   = entry_owner;
          next_pass    = entry_pass;
-+      end else if (overwrite && !cancel) begin
++      end else if (overwrite && !cancel && !open_hit) begin
 +        next_state   = RECEIVING;
 +        next_quality = entry_quality;
 +        next_owner   = entry_owner;
