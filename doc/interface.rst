@@ -319,17 +319,18 @@ in this order:
 1. A slot is open with number N: the header goes to the pair directory of
    that slot.
 2. No number has been opened since reset or restart. A header found by a
-   hunting context is handled by rule 4 unless a header of another track has
-   named N since, and any other header opens a free slot with N.
+   hunting context is handled by rule 4, unless N equals the remembered
+   number and that number was remembered from another track. Any other
+   header opens a free slot with N.
 3. N is not newer than ``LAST_OPENED``: the copy is late and is dropped
    (``CNT_LATE``). A sub data set that has closed never opens again.
-4. The header was found by a hunting context, no header of another track has
-   named N since, and either no number has been opened since reset or restart
-   or N is two or more ahead of ``LAST_OPENED``: N is remembered with the
-   track, and the copy is dropped (``CNT_UNCONFIRMED``). A header of a second
-   track with the same N confirms it, and that header is handled by rule 2 or
-   rule 5. Only the last such N is remembered, and opening a slot or
-   ``CTRL.RESTART`` forgets it.
+4. The header was found by a hunting context, either no number has been
+   opened since reset or restart or N is two or more ahead of
+   ``LAST_OPENED``, and N is not a remembered number of another track: N is
+   remembered with the track, and the copy is dropped (``CNT_UNCONFIRMED``).
+   A header of another track with the remembered N confirms it, and that
+   header is handled by rule 2 or rule 5. Only the last such N is
+   remembered, and opening a slot or ``CTRL.RESTART`` forgets it.
 5. N is two or more ahead of ``LAST_OPENED``: every open slot closes. If N
    then finds a free slot, it opens there, the skipped numbers
    (N - ``LAST_OPENED`` - 1) are added to ``CNT_SKIPPED`` and
@@ -343,6 +344,13 @@ This costs one or two pairs after each reset. It keeps a header that a hunting
 context finds by chance in payload data from opening a wrong number, after
 which every genuine header would be late until software restarts the window.
 Releases 1.0 and 1.1 open the first number from any header, hunted or not.
+
+``CTRL.RESTART`` forgets ``LAST_OPENED`` and the remembered number, so that
+the next header is handled by rule 2, but it leaves open slots open.
+``STATUS`` then reads 0 in bit 4 and keeps the number last opened in bits 31
+to 16. To restart after a wrong number or a long stall, software writes
+``FLUSH`` and ``RESTART`` in one write to ``CTRL``. The open slots then close
+in the same cycle, and the next header opens by rule 2 once a slot is free.
 
 Opening sets ``LAST_OPENED`` to N and marks all 32 pairs of the slot missing.
 If rule 2, 5 or 6 finds no free slot, the copy is dropped as an overrun
@@ -661,6 +669,13 @@ Where requests meet
    * - A header that closes a slot and needs a new one in the same cycle
      - The close happens first; the header takes a slot only if one was
        already free
+   * - A header in the cycle in which ``CTRL.RESTART`` takes effect
+     - The header is judged by the window as it was before the restart. A
+       slot that it opens, or a number that it leaves remembered, stands
+       after the restart
+   * - A payload write and a cancel of its copy by a close or a link reset
+     - The cancel sees the copy as written and leaves the pair missing. The
+       write of a slot that closes in the same cycle lands before the drain
    * - A BIST start during traffic
      - Refused unless ``CORE_RESET`` and ``LINK_RESET`` are both 1;
        ``REJECTED`` is set and nothing else changes

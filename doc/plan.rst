@@ -111,9 +111,14 @@ would lie on the directory's longest path. An entry that holds a saved
 complete copy drops it at the mark, so that a later cancel by a close or a
 link reset leaves the pair missing. A header that replaces the copy, or a
 cancel, in the cycle of the mark sees the copy as written. A close or a link
-reset can cancel the copy no earlier than that cycle, since the slot is open
-and the link side is up at the write. Two rules meet the requirement that no good flag covers a
-word that a cut-short copy wrote: leaving the pair missing, or restoring the
+reset can cancel the copy no earlier than that cycle. The slot is open at
+the write, and a slot that closes in that cycle cancels its copies a cycle
+later. P1 takes no word while ``link_down`` is high, and the link reset's
+cancel (``link_down_late``) comes a cycle after ``link_down`` rises, so a
+write in the last cycle before a link reset is marked before the cancel.
+
+Two rules meet the requirement that no good flag covers a word that a
+cut-short copy wrote: leaving the pair missing, or restoring the
 saved copy and marking as erasures only the bitmap bytes of the words that
 the cut copy wrote. The second keeps up to 59 of the saved copy's 60 words,
 but it needs a count of written words in every entry (64 x 6 flip-flops) and
@@ -123,8 +128,9 @@ codewords that the cut copy's written words reach, where both rules give the
 pair's symbol as an erasure, and one erasure in each of the others, where a
 pair's symbol was good. A cut-short rewrite needs a close by the timer, a
 flush, window rule 5 or a link reset inside the 237 link words between its
-first write (word 7 of the pair) and its status word, which the track rule never
-gives, since a track's next header follows its own status word. A copy
+first write (word 7 of the pair) and its status word. The track rule never
+gives one on a track in ``TRACK_MASK``, since a track's next header follows
+its own status word, but it cuts a copy of a track outside the mask. A copy
 cancelled before its first write still restores the saved copy, because
 nothing of the saved copy has been overwritten.
 

@@ -5,7 +5,7 @@ ECO2 := build/eco2
 ECO2_SRC := $(ECO2)/src
 ECO2_PATCHES := $(ECO1_PATCHES) eco/eco2_rtl.patch $(wildcard eco/eco2_bench.patch)
 
-.PHONY: eco2-src eco2-synth eco2-bench
+.PHONY: eco2-src eco2-synth eco2-bench eco2-patch eco2-gds
 
 # patched copy of the rtl and bench, with its design file
 $(ECO2)/src.sha: FORCE
@@ -43,3 +43,83 @@ ECO2_CONFIG := signoff/dsa_chip_eco2.toml
 # the patched bench on the patched rtl, on every landing
 eco2-bench: eco2-src
 	signoff run $(ECO2_CONFIG) --only lock,design,bench -j $(SIGNOFF_CORES) --out build/signoff/eco2_bench
+
+# the functional patch, from the connectivity of release 1.1's final database
+# and of the patched synthesis
+ECO2_WORK := $(ECO2)/work
+ECO2_LIBERTY := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+
+$(ECO2_WORK)/database.dump: $(ECO1)/gds.done flow/scripts/eco_dump.tcl
+	mkdir -p $(ECO2_WORK)
+	ECO_DUMP_DB=$(ECO1_FINAL) ECO_DUMP_OUT=$@ openroad -exit -no_splash flow/scripts/eco_dump.tcl
+
+$(ECO2_WORK)/synthesis.dump: $(ECO2)/synth.done flow/scripts/eco_dump.tcl
+	mkdir -p $(ECO2_WORK)
+	ECO_DUMP_DB=$(ECO2_SYNTH)/results/ihp-sg13g2/dsa_chip/base/1_synth.odb ECO_DUMP_OUT=$@ \
+	  openroad -exit -no_splash flow/scripts/eco_dump.tcl
+
+$(ECO2)/patch.tcl: $(ECO2_WORK)/database.dump $(ECO2_WORK)/synthesis.dump scripts/eco_patch.py
+	$(PYTHON) scripts/eco_patch.py $(ECO2_WORK)/database.dump $(ECO2_WORK)/synthesis.dump $(ECO2_LIBERTY) \
+	  $@ $(ECO2)/patch.txt
+
+eco2-patch: $(ECO2)/patch.tcl
+
+# two sessions on release 1.1's final database, each on the sign-off
+# extraction of its input, routed as eco 1's sessions are (flow/eco1.mk):
+# every net that a session does not touch is held, and a route that leaves
+# markers names the held nets to release for the next round
+ECO2_FLOW := $(ECO2)/flow
+ECO2_RESULTS := $(ECO2_FLOW)/results/ihp-sg13g2/dsa_chip/base
+ECO2_FINAL := $(ECO2_RESULTS)/6_final.odb
+ECO2_GDS := $(ECO2_RESULTS)/dsa_chip.gds
+ECO2_CALL := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_CONFIG) \
+  WORK_HOME=$(CURDIR)/$(ECO2_FLOW)
+ECO2_SESSION := $(ECO2_CALL) NUM_CORES=10 run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco2.tcl ECO_ANTENNA_ROUNDS=1
+ECO2_FIRST_PASSES := 5
+ECO2_PASSES := 12
+ECO2_ROUNDS := 4
+
+# $(1): output stem, $(2): step, $(3): input database, $(4): more settings
+define eco2_session
+	: > $(ECO2)/$(1).released; \
+	passes=$(ECO2_FIRST_PASSES); \
+	for round in $$(seq $(ECO2_ROUNDS)); do \
+	  rm -f $(ECO2_RESULTS)/$(1).odb $(ECO2_RESULTS)/$(1).odb.release; \
+	  $(ECO2_SESSION) RUN_LOG_NAME_STEM=$(1)_r$$round ECO2_STEP=$(2) ECO_IN=$(3) ECO_OUT=$(1).odb \
+	    ECO1_PASSES=$$passes ECO1_RELEASED=$(CURDIR)/$(ECO2)/$(1).released $(4) || exit 1; \
+	  if [ -f $(ECO2_RESULTS)/$(1).odb ]; then break; fi; \
+	  if [ ! -f $(ECO2_RESULTS)/$(1).odb.release ]; then echo "$(1): no database and no release list"; exit 1; fi; \
+	  if [ ! -s $(ECO2_RESULTS)/$(1).odb.release ] && [ $$passes = $(ECO2_PASSES) ]; then \
+	    echo "$(1): markers that name no held net after $$passes passes"; exit 1; fi; \
+	  cat $(ECO2_RESULTS)/$(1).odb.release >> $(ECO2)/$(1).released; \
+	  passes=$(ECO2_PASSES); \
+	done; \
+	if [ ! -f $(ECO2_RESULTS)/$(1).odb ]; then echo "$(1): markers left after $(ECO2_ROUNDS) rounds"; exit 1; fi
+endef
+
+$(ECO2)/route.sha: $(ECO1)/gds.done $(ECO2)/patch.tcl FORCE
+	$(call stamp,$(ECO1_FINAL) $(ECO2)/patch.tcl flow/eco2.mk flow/scripts/eco2.tcl \
+	  flow/scripts/eco1_route.tcl flow/scripts/corner_libs.tcl flow/config.mk flow/config_route.mk \
+	  flow/config_detail.mk flow/config_drt.mk)
+
+$(ECO2)/route.done: $(ECO2)/route.sha
+	rm -rf $(ECO2_FLOW)
+	mkdir -p $(ECO2_RESULTS)
+	$(call eco1_parasitics,$(ECO2)/start,$(ECO1_FINAL))
+	$(call eco2_session,5_1_eco2_insert,insert,$(CURDIR)/$(ECO1_FINAL),\
+	  ECO2_PATCH=$(CURDIR)/$(ECO2)/patch.tcl ECO_PARASITICS=$(CURDIR)/$(ECO2)/start/signoff/parasitics)
+	$(call eco1_parasitics,$(ECO2)/insert,$(ECO2_RESULTS)/5_1_eco2_insert.odb)
+	$(call eco2_session,5_2_eco2_repair,repair,$(CURDIR)/$(ECO2_RESULTS)/5_1_eco2_insert.odb,\
+	  ECO_PARASITICS=$(CURDIR)/$(ECO2)/insert/signoff/parasitics)
+	cp $(ECO2_RESULTS)/5_2_eco2_repair.odb $(ECO2_RESULTS)/5_route.odb
+	cp $(FLOW_RESULTS)/5_route.sdc $(ECO2_RESULTS)/5_route.sdc
+	touch $@
+
+# final database, netlist and streamed layout, then seal ring and fill
+$(ECO2)/gds.done: $(ECO2)/route.done flow/scripts/finish_gds.py
+	$(ECO2_CALL) NUM_CORES=6 do-finish do-gds
+	PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout klayout -n sg13g2 -zz \
+	  -rd input=$(ECO2_RESULTS)/6_final.gds -rd output=$(ECO2_GDS) -r flow/scripts/finish_gds.py
+	touch $@
+
+eco2-gds: $(ECO2)/gds.done
