@@ -2,12 +2,14 @@
 SHELL := /bin/bash
 CONFIG := signoff/dsa_chip.toml
 SIGNOFF_CORES ?= 14
+# a sign-off run beside an eco's layout stage, which takes ten cores
+SIGNOFF_SIDE_CORES ?= 4
 PYTHON ?= python3
 
 .PHONY: ci test-model bench function signoff
 
 # the checks that run on every landing
-ci: test-model function eco1-bench place early check-floorplan scan-sim xprop-sim
+ci: test-model function eco1-bench eco2-bench place early check-floorplan scan-sim xprop-sim
 
 test-model:
 	$(PYTHON) -m pytest -q tests/test_model.py
@@ -18,17 +20,23 @@ bench:
 function:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff/function
 
-# the chip from a clean checkout to the whole sign-off run, release 1.0 and
-# then eco 1 on its final database; the project's own checks and the
-# sign-off runs all run, and any failure fails the target
+# the chip from a clean checkout to the whole sign-off run: release 1.0,
+# eco 1 on its final database, then eco 2 on eco 1's. Each release's
+# sign-off run and own checks run beside the next eco's layout stage; any
+# failure fails the target
 signoff: gds
 	status=0; \
-	signoff run $(CONFIG) -j $(SIGNOFF_CORES) || status=1; \
-	$(MAKE) final-checks || status=1; \
-	$(MAKE) em-check || status=1; \
+	( signoff run $(CONFIG) -j $(SIGNOFF_SIDE_CORES) && $(MAKE) final-checks && $(MAKE) em-check ) \
+	  > build/signoff_1.0.log 2>&1 & release=$$!; \
 	$(MAKE) eco1-gds || exit 1; \
-	signoff run $(ECO1_CONFIG) -j $(SIGNOFF_CORES) || status=1; \
-	$(MAKE) eco1-checks || status=1; \
+	wait $$release || status=1; \
+	( signoff run $(ECO1_CONFIG) -j $(SIGNOFF_SIDE_CORES) && $(MAKE) eco1-checks ) \
+	  > build/signoff_1.1.log 2>&1 & eco1=$$!; \
+	$(MAKE) eco2-gds || exit 1; \
+	wait $$eco1 || status=1; \
+	signoff run $(ECO2_CONFIG) -j $(SIGNOFF_CORES) || status=1; \
+	$(MAKE) eco2-checks || status=1; \
+	cat build/signoff_1.0.log build/signoff_1.1.log; \
 	exit $$status
 
 -include flow/flow.mk

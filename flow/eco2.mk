@@ -123,3 +123,24 @@ $(ECO2)/gds.done: $(ECO2)/route.done flow/scripts/finish_gds.py
 	touch $@
 
 eco2-gds: $(ECO2)/gds.done
+
+# the project's own checks of eco 2's final database, after its sign-off
+# run. The chain list is release 1.2's, written from this database
+ECO2_SIGNOFF := build/signoff/dsa_chip_eco2
+ECO2_CHAINS := doc/scan_chains_1.2.txt
+
+.PHONY: eco2-checks eco2-chains
+
+eco2-chains: $(ECO2)/gds.done
+	$(PYTHON) scripts/scan_chains.py $(ECO2_FINAL) $(ECO2_CHAINS)
+
+eco2-checks: $(ECO2)/gds.done
+	status=0; \
+	$(PYTHON) scripts/scan_shift_sim.py $(ECO2_FINAL) $(ECO2)/final_scan_sim --chains $(ECO2_CHAINS) \
+	  --macro-pins || status=1; \
+	$(PYTHON) scripts/xprop_sim.py $(ECO2_FINAL) $(ECO2)/final_xprop_sim || status=1; \
+	$(PYTHON) scripts/check_clock.py $(ECO2_FINAL) $(ECO2_SIGNOFF)/parasitics/slow_1p08V_125C.spef \
+	  || status=1; \
+	$(PYTHON) scripts/check_floorplan.py $(ECO2_FINAL) || status=1; \
+	$(PYTHON) scripts/check_em.py $(ECO2_SIGNOFF) $(ECO2_FINAL) || status=1; \
+	exit $$status

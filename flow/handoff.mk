@@ -1,7 +1,7 @@
 # hand-off views of the final database, with sign-off's parasitics and its IR
-# and current results for that same database. The views are release 1.1's,
-# the eco's database; HANDOFF_RELEASE=1.0 gives release 1.0's instead
-HANDOFF_RELEASE ?= 1.1
+# and current results for that same database. The views are release 1.2's,
+# eco 2's database; HANDOFF_RELEASE=1.1 or 1.0 gives an earlier release's
+HANDOFF_RELEASE ?= 1.2
 ifeq ($(HANDOFF_RELEASE),1.0)
 HANDOFF := build/handoff_1.0
 HANDOFF_SIGNOFF := build/signoff/dsa_chip
@@ -9,13 +9,22 @@ HANDOFF_FINAL := $(FLOW_FINAL)
 HANDOFF_RESULTS := $(FLOW_RESULTS)
 HANDOFF_GDS := $(FLOW_GDS)
 HANDOFF_DONE := $(FLOW_STAMPS)/gds.done
-else
-HANDOFF := build/handoff
+else ifeq ($(HANDOFF_RELEASE),1.1)
+HANDOFF := build/handoff_1.1
 HANDOFF_SIGNOFF := build/signoff/dsa_chip_eco1
 HANDOFF_FINAL := $(ECO1_FINAL)
 HANDOFF_RESULTS := $(ECO1_RESULTS)
 HANDOFF_GDS := $(ECO1_GDS)
 HANDOFF_DONE := $(ECO1)/gds.done
+else ifeq ($(HANDOFF_RELEASE),1.2)
+HANDOFF := build/handoff
+HANDOFF_SIGNOFF := build/signoff/dsa_chip_eco2
+HANDOFF_FINAL := $(ECO2_FINAL)
+HANDOFF_RESULTS := $(ECO2_RESULTS)
+HANDOFF_GDS := $(ECO2_GDS)
+HANDOFF_DONE := $(ECO2)/gds.done
+else
+$(error HANDOFF_RELEASE is 1.0, 1.1 or 1.2)
 endif
 HANDOFF_CORNERS := slow typ fast
 HANDOFF_MODES := func bist shift capture

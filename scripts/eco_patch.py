@@ -25,6 +25,12 @@ import numpy as np
 
 WORDS = 1024
 RARE = 64
+CLOCK_PINS = {"CLK", "A_CLK", "A_BIST_CLK"}
+# the scan output muxes are kit cells of the rtl, whose scan input the flow
+# stitches to a chain's last register: they are leaves here, and that input
+# is no endpoint
+SCAN_MUX = re.compile(r"u_scan_mux_\d+\.u_cell$")
+SCAN_MUX_MASTER = "scan_output_mux"
 SCAN_TWIN = {"sg13g2_dfrbpq_1": "sg13g2_sdfrbpq_1", "sg13g2_dfrbpq_2": "sg13g2_sdfrbpq_2"}
 ANONYMOUS = re.compile(r"^_\d+_$")
 PREFIX = "eco2"
@@ -91,7 +97,7 @@ class Netlist:
             parts = line.split()
             if parts[0] == "I":
                 inst = parts[1]
-                self.master[inst] = parts[2]
+                self.master[inst] = SCAN_MUX_MASTER if SCAN_MUX.search(inst) else parts[2]
                 self.place[inst] = (int(parts[3]), int(parts[4]), parts[5])
             elif parts[0] == "P":
                 pin, io, net = parts[1], parts[2], parts[3]
@@ -185,7 +191,7 @@ def aliases(netlist, cells, inst):
     a register's cell unnamed, but the Q net keeps its name.
     """
     names = []
-    base = inst.split("$")[0]
+    base = re.sub(r"_clone\d+$", "", inst.split("$")[0])
     if not ANONYMOUS.match(base):
         names.append(base)
     for pin, io, net in netlist.pins[inst]:
@@ -216,13 +222,15 @@ def leaf_names(synthesis, database, cells):
 
 
 def endpoints(netlist, cells):
-    """Inputs of every cell that is not combinational, by cell and pin."""
+    """Inputs of every cell that is not combinational, by cell and pin; a pad's
+    own terminal on a port is not one."""
+    port_nets = {net for io, net in netlist.ports.values()}
     found = {}
     for inst, master in netlist.master.items():
         if master in cells:
             continue
         for pin, io, net in netlist.pins[inst]:
-            if io != "OUTPUT":
+            if io != "OUTPUT" and net not in port_nets and not (master == SCAN_MUX_MASTER and pin == "A1"):
                 found[(inst, pin)] = net
     return found
 
@@ -329,9 +337,11 @@ def main():
         return values.tobytes()
 
     index = defaultdict(list)
+    inverse = defaultdict(list)
     for net, values in database_values.items():
         if active(values):
             index[fingerprint(values)].append(net)
+            inverse[fingerprint(~values)].append(net)
     changed = []
     for (inst, pin), net in sorted(endpoints(synthesis, cells).items()):
         name = synthesis_keys.leaf_name[inst]
@@ -342,6 +352,8 @@ def main():
                     continue
                 raise SystemExit(f"eco_patch: {target}/{pin} is not connected in the database")
             if not np.array_equal(database_values[old], synthesis_values[net]):
+                if pin in CLOCK_PINS:
+                    raise SystemExit(f"eco_patch: the clock of {target}/{pin} changed, which this patch cannot do")
                 changed.append((target, pin, net, old))
 
     # the new cones, down to nets that the database has
@@ -368,6 +380,15 @@ def main():
             found = database_net(net)
             if found is not None:
                 made[net] = found
+                stack.pop()
+                continue
+            values = synthesis_values[net]
+            if active(values) and fingerprint(values) in inverse:
+                source = min(inverse[fingerprint(values)], key=lambda name: (len(database.loads[name]) > 6, name))
+                counter[0] += 1
+                name = f"{PREFIX}_{counter[0]}"
+                new_cells.append((name, "sg13g2_inv_1", [("A", source)], "Y", f"{name}_Y"))
+                made[net] = f"{name}_Y"
                 stack.pop()
                 continue
             inst, pin = synthesis.driver[net]
