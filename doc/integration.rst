@@ -149,7 +149,8 @@ significant bit first.
      - Set ``CTRL.CORE_RESET`` and ``CTRL.LINK_RESET``
    * - 2
      - ``00 00`` then 32 clocks
-     - Read ``ID``, expect ``0x4B445301``
+     - Read ``ID``, expect ``0x4B445312`` (release 1.2; ``0x4B445301`` on
+       releases 1.0 and 1.1)
    * - 3
      - 
      - Run the memory BIST if wanted (below)
@@ -541,3 +542,51 @@ The host bus budgets of section Host port hold in release 1.1 with the
 later host clock, since the host outputs' own slack changes by under 1 ps
 (run 023). ``A_BIST_EN`` has no timing arc in the macros' views, so no mode
 times the new gates on that pin.
+
+Release 1.2
+-----------
+
+Release 1.2 is release 1.1's routed database with ECO 2. Three things change
+at the ports, as the Interface describes. A rewrite that has written a
+payload word and is then cut short by a close or a link reset leaves its pair
+missing with all-ones flags, where releases 1.0 and 1.1 restored the copy
+that it replaced. After a reset or ``CTRL.RESTART``, the first number opened
+is one that two tracks have named or that a context found in frame, so the
+first pair or two after a reset are dropped and counted in
+``CNT_UNCONFIRMED``. ``ID`` reads ``0x4B445312``. Software that recovers the
+window writes ``FLUSH`` and ``RESTART`` together, since ``RESTART`` alone
+leaves open slots open.
+
+The bring-up sequence above is unchanged but for the ``ID`` value. A test
+program tells the releases apart by ``ID``, except releases 1.0 and 1.1,
+which read the same value. ``make handoff`` builds release 1.2's views,
+``make handoff HANDOFF_RELEASE=1.1`` release 1.1's and
+``HANDOFF_RELEASE=1.0`` release 1.0's.
+
+Spare cells
+~~~~~~~~~~~
+
+Release 1.2 carries 59 groups of spare cells on a 200 um grid (the Plan,
+section Spare cells), 590 cells in all, for metal-only fixes. A group is
+found by its name, ``spare_cCC_rRR_*``, and every spare by ``spare_*``. A
+metal-only ECO takes a spare as follows:
+
+1. Pick the nearest group to the logic to be changed, and in it the cells of
+   the kinds needed.
+2. Disconnect each input to be used from the group's tie net
+   (``spare_cCC_rRR_low``), and connect the signals. Inputs left unused stay
+   tied.
+3. Connect the output to its new loads. A spare flip-flop's ``CLK`` goes to
+   the nearest leaf net of its clock tree with fewer than eight sinks, and
+   its ``RESET_B``, ``SCE`` and ``SCD`` as the fix needs. It stays outside
+   the scan chains unless the fix puts it into one, and the chain list of
+   the Production test manual then changes.
+4. Clear ``dont_touch`` on the spares used, route only the changed nets with
+   every other net held (as ``flow/scripts/eco2.tcl`` does), and leave the
+   base layers (active, poly, contacts) and every cell's place unchanged.
+5. Run the sign-off with ``[frozen]`` keeping ``base_layers`` and
+   ``placement``, so that a change below the metal fails.
+
+The spares have no load and no clock, so they add leakage only (about
+97 nW from the typical Liberty's leakage, an estimate) and no switching power.
+

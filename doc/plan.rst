@@ -732,6 +732,35 @@ stack N for the wires from the north arm to the corner. The added height
 goes to stack N, whose two pin channels grow from 122 to 141 um, and to the
 north arm above the corridor.
 
+Spare cells
+~~~~~~~~~~~
+
+Release 1.2 adds spare cells for metal-only fixes of later releases. A group
+of ten cells stands on each point of a 200 um grid over the core, where the
+point lies at least 40 um from a macro and from the notch: two
+``sg13g2_inv_1``, two ``sg13g2_nand2_1``, two ``sg13g2_nor2_1``, one
+``sg13g2_mux2_1``, one ``sg13g2_a21o_1``, one ``sg13g2_sdfrbpq_1`` and the
+``sg13g2_tielo`` that holds their inputs. The flip-flop's clock, reset, scan
+input and scan enable are tied low as well, so it carries no clock net and is
+in no scan chain. Every spare is ``dont_touch``, has no load, and is named
+``spare_cCC_rRR_KIND_N`` after its grid column and row, so that
+``get_cells spare_*`` finds them all and ``get_cells spare_c03_r07_*`` one
+group.
+
+The grid follows from the two ECOs so far. ECO 1 put one gate beside each of
+30 macro pins, three pins on each macro. Done as a metal-only fix, it would
+have needed a NOR2 and an inverter for each pin, taken from the groups along
+each 784 um macro, about four groups at 200 um, so two NOR2 and two inverters
+a group are enough for it. ECO 2 replaces the next-state logic of the 64
+directory entries (about 3,900 gates), which no spare set covers, but a fix of
+one entry or of the window needs a few gates and one register where the logic
+sits. At a 200 um pitch no standard cell lies more than 141 um from a group's
+point, so a spare input adds at most about 280 um of wire (about 56 fF and
+0.15 ns at the slow corner from a spare NAND2), which paths with 0.3 ns of
+slack take. The grid gives 59 groups and 590 cells, 8,350 um² or 0.9% of the
+standard-cell area of run 014. The groups are placed into free sites with
+every cell of the release locked, after the ECO's own cells.
+
 Macros
 ~~~~~~
 
