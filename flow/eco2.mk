@@ -129,7 +129,7 @@ eco2-gds: $(ECO2)/gds.done
 ECO2_SIGNOFF := build/signoff/dsa_chip_eco2
 ECO2_CHAINS := doc/scan_chains_1.2.txt
 
-.PHONY: eco2-checks eco2-chains
+.PHONY: eco2-checks eco2-chains eco2-swept
 
 eco2-chains: $(ECO2)/gds.done
 	$(PYTHON) scripts/scan_chains.py $(ECO2_FINAL) $(ECO2_CHAINS)
@@ -144,3 +144,9 @@ eco2-checks: $(ECO2)/gds.done
 	$(PYTHON) scripts/check_floorplan.py $(ECO2_FINAL) || status=1; \
 	$(PYTHON) scripts/check_em.py $(ECO2_SIGNOFF) $(ECO2_FINAL) || status=1; \
 	exit $$status
+
+# the [frozen] exceptions that the sweep gives (committed; a sweep that
+# differs from the committed list fails the frozen check)
+eco2-swept: $(ECO2)/route.done
+	$(PYTHON) scripts/eco_swept.py $(ECO2)/patch.txt $(ECO2_RESULTS)/5_1_eco2_insert.odb.swept \
+	  signoff/dsa_chip_eco2_swept.toml

@@ -123,6 +123,11 @@ class Netlist:
         return None
 
 
+class Candidates(tuple):
+    """Nets of the database that all carry a wanted value, such as a net and
+    the nets of its buffer tree; one is chosen once the user's place is known."""
+
+
 class Names:
     def __init__(self, leaf_name):
         self.leaf_name = leaf_name
@@ -367,7 +372,7 @@ def main():
             return None
         found = index.get(fingerprint(values))
         if found:
-            return min(found, key=lambda name: (len(database.loads[name]) > 6, name))
+            return Candidates(sorted(found))
         return None
 
     def build(root):
@@ -384,7 +389,7 @@ def main():
                 continue
             values = synthesis_values[net]
             if active(values) and fingerprint(values) in inverse:
-                source = min(inverse[fingerprint(values)], key=lambda name: (len(database.loads[name]) > 6, name))
+                source = Candidates(sorted(inverse[fingerprint(values)]))
                 counter[0] += 1
                 name = f"{PREFIX}_{counter[0]}"
                 new_cells.append((name, "sg13g2_inv_1", [("A", source)], "Y", f"{name}_Y"))
@@ -469,8 +474,10 @@ def main():
             if found:
                 points.append(found)
         if not points:
-            points = [database.place[database.driver[n][0]][:2] for n in inputs_of[name]
-                      if n in database.driver and database.driver[n][0] != "<port>"]
+            for n in inputs_of[name]:
+                n = n[0] if isinstance(n, Candidates) else n
+                if n in database.driver and database.driver[n][0] != "<port>":
+                    points.append(database.place[database.driver[n][0]][:2])
         place[name] = (sum(x for x, y in points) // len(points), sum(y for x, y in points) // len(points)) \
             if points else None
         return place[name]
@@ -481,6 +488,33 @@ def main():
     unplaced = [name for name in outputs if place[name] is None]
     if unplaced:
         raise SystemExit(f"eco_patch: no first place for {len(unplaced)} new cells, as {unplaced[:3]}")
+
+    # each use of a database net takes the nearest net of its buffer tree
+    # that has room under the fanout limit of 8, counting the loads that the
+    # patch adds
+    added_loads = defaultdict(int)
+
+    def resolve(reference, point):
+        if not isinstance(reference, Candidates):
+            return reference
+        def cost(name):
+            driver = database.driver.get(name)
+            if driver is None or driver[0] == "<port>":
+                distance = 10 ** 12
+            else:
+                x, y = database.place[driver[0]][:2]
+                distance = abs(x - point[0]) + abs(y - point[1])
+            full = len(database.loads[name]) + added_loads[name] >= 8
+            return (full, distance, name)
+        chosen = min(reference, key=cost)
+        added_loads[chosen] += 1
+        return chosen
+
+    new_cells = [(name, master, [(p, resolve(n, place[name])) for p, n in inputs], pin, output)
+                 for name, master, inputs, pin, output in new_cells]
+    new_flops = [(inst, master, {p: resolve(n, place[inst]) for p, n in inputs.items()}, output, leaves)
+                 for inst, master, inputs, output, leaves in new_flops]
+    rewires = [(target, pin, resolve(net, database.place[target][:2]), old) for target, pin, net, old in rewires]
 
     # check: the database with the patch against the synthesis, at every endpoint
     patched = Netlist.__new__(Netlist)

@@ -122,6 +122,7 @@ if {$step eq "insert"} {
     foreach connection $inputs {
       lassign $connection pin net_name
       [$inst findITerm $pin] connect [net_for $block $net_name]
+      lappend new_nets $net_name
     }
     [$inst findITerm $output_pin] connect [net_for $block $output_net]
     lappend new_nets $output_net
@@ -130,7 +131,8 @@ if {$step eq "insert"} {
   }
   puts "gates added: [llength $eco_cells]"
 
-  # endpoints move to the new cones
+  # endpoints move to the new cones; the nets that they leave and the nets
+  # that the new cells load are open to repair too
   set endpoint_nets {}
   foreach entry $eco_rewires {
     lassign $entry inst_name pin net_name
@@ -214,6 +216,7 @@ if {$step eq "insert"} {
   # sweep: gates whose outputs drive nothing, until none is left. Spares,
   # tie cells of the release, clock cells and physical cells stay
   set removed 0
+  set swept {}
   set changed 1
   while {$changed} {
     set changed 0
@@ -240,12 +243,16 @@ if {$step eq "insert"} {
           odb::dbNet_destroy $net
         }
       }
+      lappend swept [$inst getName]
       odb::dbInst_destroy $inst
       incr removed
       set changed 1
     }
   }
   puts "gates swept: $removed"
+  set file [open $output.swept w]
+  puts $file [join [lsort $swept] "\n"]
+  close $file
 
   # spare cells (the plan's Spare cells): a group on each point of a 200 um
   # grid over the standard-cell rows, away from the macros and the notch.
@@ -324,18 +331,26 @@ if {$step eq "insert"} {
     }
   }
   repair_nets $open_nets 20
+
+  # the copied logic comes from synthesis, unsized and placed at the middle
+  # of its endpoints; on the scratch database of release 1.0's tree it
+  # missed setup by 4.3 ns on placement parasitics. Setup repair is free to
+  # work on any cell, since with a margin under release 1.1's worst slack
+  # (+0.305 ns) only paths through the patch violate
+  repair_timing -setup -setup_margin 0.1 -repair_tns 100 -skip_buffer_removal -verbose
+  report_worst_slack -max -digits 3
 } else {
   # on the extraction of the routed patch: slew and load of the changed
   # nets, and setup where the patch took the margin. A margin under release
-  # 1.1's worst slack keeps repair off the paths that the change does not touch
+  # 1.1's worst slack keeps repair off the paths that the change does not
+  # touch. A repair held to the changed nets by dont_touch stopped with
+  # ODB-0372 on the scratch database, where it moved a load of a held net
   set file [open $::env(ECO_IN).nets]
   set open_nets [string trim [read $file]]
   close $file
   repair_nets $open_nets 20
-  set_dont_touch [get_nets *]
-  unset_dont_touch [get_nets $open_nets]
   repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffer_removal -verbose
-  unset_dont_touch [get_nets *]
+  report_worst_slack -max -digits 3
 }
 
 place_new_cells $block $cells
