@@ -556,8 +556,43 @@ def main():
                 continue
             if not np.array_equal(patched_values[old], synthesis_values[net]):
                 mismatches.append(f"{target}/{pin}")
+    # the gates that the sweep will remove, and the nets whose pins change,
+    # for the goals of the ECO's sign-off configuration
+    live_loads = {net: list(loads) for net, loads in patched.loads.items()}
+    swept = set()
+    queue = list(patched.master)
+    while queue:
+        inst = queue.pop()
+        master = patched.master[inst]
+        if inst in swept or master not in cells or re.match(r"^sg13g2_(tie|antenna|fill|decap)", master):
+            continue
+        outputs = [n for p, io, n in patched.pins[inst] if io == "OUTPUT"]
+        if not outputs or any(live_loads.get(n) for n in outputs):
+            continue
+        swept.add(inst)
+        for p, io, n in patched.pins[inst]:
+            if io != "OUTPUT":
+                live_loads[n] = [load for load in live_loads.get(n, []) if load[0] != inst]
+                driver = patched.driver.get(n)
+                if driver and driver[0] != "<port>":
+                    queue.append(driver[0])
+    touched = set()
+    for name, master, inputs, pin, output in new_cells:
+        touched.add(output)
+        touched.update(n for p, n in inputs)
+    for inst, master, inputs, output, leaves in new_flops:
+        touched.add(output)
+        touched.update(inputs.values())
+    for target, pin, net, old in rewires:
+        touched.update((net, old))
+    for inst in swept:
+        touched.update(n for p, io, n in database.pins[inst])
+    touched = {n for n in touched if n in database.driver or n in database.loads or n in patched.driver}
+
     with open(summary_path, "w") as summary:
         summary.write(f"changed endpoints {len(changed)}\n")
+        summary.write(f"gates that drive nothing after the patch {len(swept)}\n")
+        summary.write(f"nets whose pins change {len(touched)}\n")
         summary.write(f"new cells {len(new_cells)}, new registers {len(new_flops)}\n")
         for inst, master, inputs, output, leaves in new_flops:
             summary.write(f"  register {inst}: {master}, {len(leaves)} clock leaf nets\n")
@@ -571,6 +606,8 @@ def main():
             summary.write(f"endpoint {target}/{pin}: {old} -> {net}\n")
         for name in mismatches:
             summary.write(f"differs {name}\n")
+        for name in sorted(swept):
+            summary.write(f"swept {name}\n")
     if mismatches:
         raise SystemExit(f"eco_patch: {len(mismatches)} endpoints differ after the patch, as {mismatches[:5]}")
 

@@ -227,11 +227,12 @@ if {$step eq "insert"} {
           || [regexp {^sg13g2_(sdf|df|dl|slgcp|lgcp|tie|antenna|fill|decap)} $master_name]} continue
       set outputs [lmap iterm [$inst getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}]
       if {[llength $outputs] == 0} continue
+      # a cell with an open output, such as the clock tree's dummy loads
+      # (clkload*), was built so and stays
       set used 0
       foreach iterm $outputs {
         set net [$iterm getNet]
-        if {$net eq "NULL"} continue
-        if {[llength [$net getBTerms]] > 0 || [llength [$net getITerms]] > 1} {
+        if {$net eq "NULL" || [llength [$net getBTerms]] > 0 || [llength [$net getITerms]] > 1} {
           set used 1
         }
       }
