@@ -126,3 +126,34 @@ reason = "test mode bypasses every reset synchronizer so that rst_n resets all f
 start = "build/eco1/flow/results/ihp-sg13g2/dsa_chip/base/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 reason = "the eco adds gates, buffers and diodes beside release 1.1's cells and moves none of them; fill cells are taken out while it places and come back where they were, but for the sites that the new cells took"
+
+# release 1.1's logic for each change of eco 2, and eco 1's gates one at a time
+[[fault]]
+name = "release_cut_short"
+build = "rm -f build/eco2/src.sha && make eco2-src && patch -s -d build/eco2/src -p1 < tests/cases/eco2_release_cut_short.patch"
+fails = "bench"
+
+[[fault]]
+name = "release_first_number"
+build = "rm -f build/eco2/src.sha && make eco2-src && patch -s -d build/eco2/src -p1 < tests/cases/eco2_release_first_number.patch"
+fails = "bench"
+
+[[fault]]
+name = "release_id"
+build = "rm -f build/eco2/src.sha && make eco2-src && patch -s -d build/eco2/src -p1 < tests/cases/eco2_release_id.patch"
+fails = "bench"
+
+[[fault]]
+name = "eco1_gate_a_men"
+build = "rm -f build/eco2/src.sha && make eco2-src && patch -s -d build/eco2/src -p1 < tests/cases/eco2_eco1_gate_a_men.patch"
+fails = "bench"
+
+[[fault]]
+name = "eco1_gate_a_bist_men"
+build = "rm -f build/eco2/src.sha && make eco2-src && patch -s -d build/eco2/src -p1 < tests/cases/eco2_eco1_gate_a_bist_men.patch"
+fails = "bench"
+
+[[fault]]
+name = "eco1_gate_a_bist_en"
+build = "rm -f build/eco2/src.sha && make eco2-src && patch -s -d build/eco2/src -p1 < tests/cases/eco2_eco1_gate_a_bist_en.patch"
+fails = "bench"
