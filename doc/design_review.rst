@@ -5,7 +5,10 @@ The plan was reviewed against the requirements before design work, and each
 fault below was shown with a case that fails. Rows R1 to R10 come from that
 review, and rows S1 to S4 from a second review of the window, directory and
 BIST after the plan had changed. Rows E1 to E5 come from a review of ECO 1
-(release 1.1, the SRAMs in test mode) against the requirements and the plan.
+(release 1.1, the SRAMs in test mode) against the requirements and the plan,
+and rows F1 to F6 from a review of ECO 2 (release 1.2: cut-short copies, the
+first number after a reset and the release ID) against the requirements and
+the changed plan.
 The plan and the interface hold each fix.
 
 The last column names the bench runs (``+test=NAME``), models and flow runs
@@ -207,3 +210,56 @@ plan but has no result yet, because it needs the routed chip.
      - minor
      - The Production test manual gives the figure.
      - None
+   * - F1
+     - A rewrite that lost words makes its first write in the cycle in which
+       ``CTRL.LINK_RESET`` takes effect, and nothing said whether the link
+       reset's cancel sees the write's mark. Restoring the saved copy there
+       would put good flags over the misaligned word.
+     - moderate
+     - The plan states that P1 takes no word while ``link_down`` is high and
+       that the cancel comes a cycle after ``link_down`` rises, so a write
+       made before the link reset is marked before its cancel. The interface
+       gives the outcome of a write meeting a cancel.
+     - ``+test=dupes`` (a cut-short copy by a link reset after lost words);
+       the exact cycle of a write against the cancel is not tested
+   * - F2
+     - The models' record and counterexample 1 still described release 1.1:
+       two chained rewrites that have both written would restore the first
+       complete copy, and the message model excluded a lost-word copy cut
+       short by a close or a link reset.
+     - moderate
+     - The models gain the cut-short rule under its own setting, and the
+       record splits case 1 into rewrites cut before and after their first
+       write.
+     - ``make model`` (Protocol models); ``+test=revert`` (chained rewrites
+       with and without a first write, cut points at 0, 3, 4 and 100
+       payload words)
+   * - F3
+     - ``CTRL.RESTART`` leaves open slots open, so after a wrong number a
+       restart alone leaves the wrong slot open and the next sub data sets
+       find no free slot.
+     - moderate
+     - No logic change. The interface states that ``RESTART`` keeps open
+       slots open and that software writes ``FLUSH`` and ``RESTART`` in one
+       write to recover the window.
+     - ``+test=window`` restarts and opens across the wrap; the slot left
+       open by a restart alone is not tested
+   * - F4
+     - The plan said the track rule never cuts a copy short, which is false
+       for a track outside ``TRACK_MASK``.
+     - minor
+     - The plan's sentence is corrected.
+     - None
+   * - F5
+     - "Named N since" in window rules 2 and 4 had no reference point, and
+       two readings differ in ``CNT_UNCONFIRMED`` and in the pairs kept.
+     - minor
+     - Rules 2 and 4 name the remembered number and its track.
+     - ``+test=window`` (model case 5, a header in frame), ``+test=resets``
+       (the first number after each reset)
+   * - F6
+     - A header in the cycle in which ``CTRL.RESTART`` takes effect had no
+       stated outcome, nor did ``STATUS`` after a restart.
+     - minor
+     - The interface gives both.
+     - Not tested
