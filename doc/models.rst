@@ -11,12 +11,14 @@ bank queues, the erasure mapper and the drain. ``make model`` builds both with
 rumur and ``cc -O2 -mcx16``, runs each on two threads, and fails on an error
 or on a run longer than five minutes.
 
-Both models are written with the decisions listed below. Each
-decision that a counterexample forced has a constant in its model, and
-setting the constant back gives the rule as it was first written. ``make
-model`` also runs each of those settings and fails unless the counterexample
-appears again, so the checks that they reach are seen to fail on a bad
-input. The results list the checks that were made to fail by hand.
+Both models are written with the decisions listed below, which are those of
+release 1.2. Each decision that a counterexample forced has a constant in its
+model, and setting the constant back gives the rule as it was first written,
+or as releases 1.0 and 1.1 have it. ``make model`` also runs each of those
+settings and fails unless the counterexample appears again, so the checks
+that they reach are seen to fail on a bad input. A setting may change more
+than one constant, so that its run can fail only through one path. The
+results list the checks that were made to fail by hand.
 
 Sizes
 -----
@@ -88,7 +90,8 @@ later words are misaligned and its status word is inconsistent), false
 headers found by a hunting context on payload data (a number two or three
 ahead, quality 3), link resets, tape steps of one or two sub data sets, close
 timer expiry, flushes, drain starts and last beats. Every close rule is
-present, with ``TRACK_MASK`` set to every track.
+present, with ``TRACK_MASK`` set to every track. A copy that has lost words
+can be cut short by a close or a link reset before its status word.
 
 .. list-table::
    :header-rows: 1
@@ -99,12 +102,15 @@ present, with ``TRACK_MASK`` set to every track.
      - Invariants ``an owned entry is receiving for its live copy`` and ``a
        receiving entry has a live owner``
    * - A complete entry holds the best completed copy, and a cancelled
-       rewrite restores the replaced complete copy
+       rewrite restores the replaced complete copy while no copy since has
+       written
      - Invariant ``the kept copy is the best completed copy``: a missing
        entry had no completed copy, a complete one has the quality of the
-       best, a receiving one is better than the best
+       best, a receiving one is better than the best. A payload write over a
+       saved copy ends that copy, so the invariant forgets it
    * - Restored flags never cover misaligned words
-     - Assertion ``restored flags cover misaligned words``
+     - Assertion ``restored flags cover misaligned words``, after a status
+       word, a close and a link reset
    * - No closed sub data set opens again
      - Assertion ``a closed sub data set opens again``
    * - A false header never moves the window
@@ -131,7 +137,9 @@ bank for each pair) and the bank. The status event goes from its P1 register
 into the erasure mapper, which takes two cycles for an event and then writes
 the all-ones rows of a close one pair a cycle. The pipeline stalls as a whole
 when the mapper register or the erasure mapper cannot take the next write,
-and both conditions come from registers. The drain takes the oldest closed
+and both conditions come from registers. A payload write that passes its
+ownership check in P1 marks its entry as written in the same cycle, which
+drops a saved complete copy. The drain takes the oldest closed
 slot once nothing is pending for it, reads every pair in the next cycle ahead
 of the queue writes, and frees the slot in the cycle after. A flush reaches
 the front through a register.
@@ -154,17 +162,28 @@ following.
    * - The pipeline always empties
      - Rule ``idle cycles empty the pipeline``: from every state after the
        last pair, 24 idle cycles drain every write and every closed slot
+   * - No restored copy covers words that a cut copy wrote
+     - Assertion ``restored flags cover words of a cut copy``, on an entry
+       bit that a write sets when it passes its ownership check over a saved
+       copy
+
+The pipeline model has no misaligned data. Its check of the cut copy is the
+requirement itself: no flag that marks a symbol good covers a word that a
+copy cut short has written, whether or not that copy lost words.
 
 The cases named in the plan are all reached: a status word of an old owner in
 P1 while the replacing header is in P2, two headers for one pair in
 consecutive cycles, a close while a pair's payload write and status event
-are between P1 and the memories, and a drain start with writes in flight.
+are between P1 and the memories, a close in the P1 cycle of a rewrite's
+first write, and a drain start with writes in flight.
 
 Results
 -------
 
-Three runs of ``make model`` gave the following, with two threads for each
-model. The state counts were the same in every run.
+The main runs of both models were made four times, with two threads for
+each model, and three of the four were part of complete runs of ``make
+model``, which took 5 min 12 s to 6 min 57 s. The state counts were the same
+in every run.
 
 .. list-table::
    :header-rows: 1
@@ -175,22 +194,25 @@ model. The state counts were the same in every run.
      - Time
      - Result
    * - Message model
-     - 3,389,924
-     - 34,138,747
-     - 169 to 187 s
+     - 614,116
+     - 6,097,797
+     - 23 to 26 s
      - No error found
    * - Pipeline model
-     - 2,854,414
-     - 18,523,964
-     - 149 to 162 s
+     - 2,841,786
+     - 18,467,475
+     - 105 to 115 s
      - No error found
 
-The message model uses about two thirds of the five-minute limit, so a
-slower or busier machine can reach it. The limit then fails the target, and
-the model must be cut down again rather than the limit raised.
+Release 1.1's models had 3,389,924 and 2,854,414 states. The message model
+is smaller because a write now ends the saved copy, so a rewrite no longer
+carries the saved copy's quality while it receives. The pipeline model uses
+about two fifths of the five-minute limit. A run that reaches the limit fails
+the target, and the model must then be cut down rather than the limit
+raised.
 
 The settings that give back the first rules end as follows. Each run stops
-at its first error within a few seconds, after at most about 140,000 states.
+at its first error within 15 s, after at most about 700,000 states.
 The counts and the length of the trace change from run to run, because the
 two threads share the search.
 
@@ -203,12 +225,19 @@ two threads share the search.
      - ``the kept copy is the best completed copy``
    * - Message, ``cancel_owner_only`` false
      - ``an owned entry is receiving for its live copy``
-   * - Message, ``status_cancel_missing`` false
-     - ``restored flags cover misaligned words``
+   * - Message, ``status_cancel_missing``, ``written_drops_saved``,
+       ``check_close_restore`` and ``check_reset_restore`` false
+     - ``restored flags cover misaligned words``, at a status word
    * - Message, ``count_skip_on_open`` false
      - ``skipped numbers counted twice``
    * - Message, ``confirm_first_number`` false
      - ``the window never runs ahead of the tape``
+   * - Message, ``written_drops_saved`` false
+     - ``restored flags cover misaligned words``
+   * - Message, ``written_drops_saved`` and ``check_reset_restore`` false
+     - ``restored flags cover misaligned words``, at a close
+   * - Message, ``written_drops_saved`` and ``check_close_restore`` false
+     - ``restored flags cover misaligned words``, at a link reset
    * - Message, ``check_best_delivered`` true
      - ``a better delivered copy was not kept``
    * - Pipeline, ``p2_bypass_full`` false
@@ -217,6 +246,21 @@ two threads share the search.
      - ``a receiving entry has a live owner``
    * - Pipeline, ``drain_waits_for_pipeline`` false
      - ``drain starts with a write for its slot in flight``
+   * - Pipeline, ``written_drops_saved`` false
+     - ``restored flags cover words of a cut copy``
+   * - Pipeline, ``mark_in_p1`` false
+     - ``restored flags cover words of a cut copy``
+
+The constants ``check_close_restore`` and ``check_reset_restore`` turn off the
+check of a restore after a close or after a link reset. With the other
+check on, a run of ``written_drops_saved`` false can only end at that other
+cause, so the two runs show that each cause fails on its own. The plain run
+of ``written_drops_saved`` false ends at either. Under decision 12 a copy that
+reaches its status word has always written, so decision 3 can only be made to
+fail with decision 12 set back and the other two causes unchecked. In the
+run of ``mark_in_p1`` false, the close falls in the P1 cycle of the payload
+write. The same failure was also seen outside ``make model`` with payload
+words kept away from their own header's P1 and P2 cycles, as in the chip.
 
 The two progress checks were each seen to fail once on a copy broken by hand,
 outside ``make model``: a window that treats N = ``LAST_OPENED`` + 1 as late
@@ -227,6 +271,11 @@ write lands in a slot that is draining or free``, and with that assertion
 removed as well, with ``drain reads stale flags``. The assertion ``a closed
 sub data set opens again`` failed in an early version of the message model,
 whose tape could run more than half the number space ahead of an open slot.
+An early version of the pipeline model with misaligned data in place of the
+entry bit ended with ``drain reads errors that its flags miss`` for a payload
+write that followed its own header at once, because P2's write of the entry
+hid the write's mark. The model now puts the mark onto the entry that P2
+writes (see Left out).
 The invariant ``a receiving entry has a live owner`` of the message model and
 the assertion ``a closed slot never comes free`` have not been seen to fail.
 
@@ -239,9 +288,10 @@ stated. H(q) is words 0 to 3 of a copy with prefix quality q, P its payload
 words, S a status word consistent with q and X one that is not. A quality 1
 copy has codeword 0 uncorrectable. The words are listed in link order, and
 words of other tracks may lie between them unless the case says otherwise.
-Cases 7 to 9 depend on two words reaching P1 in consecutive core cycles,
-which follows from consecutive link words in most but not all clock phases,
-so the testbench repeats them over a few phases of ``lnk_clk``.
+Cases 7 to 9 and 11 depend on two words reaching P1 in consecutive core
+cycles or on a close falling in one core cycle, which follows from the link
+words in most but not all clock phases, so the testbench repeats them over a
+few phases of ``lnk_clk``.
 
 1. Chained rewrites (``keep_saved_copy``). T0 H(1) P S, then T1 H(2) and half
    of P, then T0 H(3) and half of P, then ``CTRL.FLUSH``. The entry must end
@@ -257,7 +307,8 @@ so the testbench repeats them over a few phases of ``lnk_clk``.
    H(2) with eight payload words left out, so that a later word arrives in
    the status position and is inconsistent. The pair must end missing with
    all-ones flags. As first written, the cancel restored the quality 1 copy
-   and its flags over misaligned words. Decision 3.
+   and its flags over misaligned words. Decision 3, which in release 1.2
+   gives the same outcome as decision 12.
 4. Skipped numbers (``count_skip_on_open``). Slot 0 holds N and slot 1 the
    previous set, draining with ``hst_ready`` low. T0 and T1 each send a header
    of N + 2, both dropped as overruns (N closes at the first), then
@@ -268,8 +319,9 @@ so the testbench repeats them over a few phases of ``lnk_clk``.
    context hunts. T3 sends payload data that passes the marker, track and CRC
    check as a header of 0x4000, then T0, T1 and T2 send pairs of 0x0100. The
    window must open 0x0100 at T1's header and never 0x4000, with
-   ``CNT_UNCONFIRMED`` at 2. As first written, window rule 2 opened 0x4000,
-   and every genuine header was late until the tape reached it. Decision 5.
+   ``CNT_UNCONFIRMED`` at 2, and T0's pair stays missing. As first written,
+   and in releases 1.0 and 1.1, window rule 2 opens 0x4000, and every genuine
+   header is late until the tape reaches it. Decision 5.
 6. Duplicate of a copy that is later cancelled (``check_best_delivered``). T0
    H(1) and half of P, T1 H(1) P S, then ``CTRL.FLUSH`` before T0's status. The
    pair ends missing with all-ones flags, although T1 delivered a complete
@@ -301,13 +353,28 @@ so the testbench repeats them over a few phases of ``lnk_clk``.
    and reads the all-ones row of the previous set. A payload write in the
    mapper register lands the same way in a slot that is already draining.
    Decision 8.
+10. Cut-short rewrite after lost words (``written_drops_saved``). T0 H(1) P S,
+    then T1 H(2) with eight payload words left out, cut short after word 7 of
+    the pair (its first 64-bit write) and before its status word. Then ``CTRL.FLUSH`` is written (10a), or
+    ``CTRL.LINK_RESET`` is set and cleared and ``CTRL.FLUSH`` written after
+    it (10b). The pair must end missing with all-ones flags. Releases 1.0 and
+    1.1 restore the quality 1 copy, whose codeword 0 flags then cover T1's
+    misaligned words. The same copy cut off after seven link words, before
+    its first write, must restore the quality 1 copy. Decision 12.
+11. Close in the cycle of the first write (``mark_in_p1``). T0 H(1) P S, then
+    T1 H(3) and its payload, with ``CTRL.FLUSH`` timed so that the close falls
+    in the cycle in which T1's first payload write leaves P1. The pair must
+    end missing with all-ones flags. When the entry is marked a cycle later,
+    the close restores the quality 1 copy, and T1's write still reaches the
+    bank under the quality 1 copy's flags. Decision 13.
 
 Decisions
 ---------
 
-Decisions 1 to 8 were forced by the counterexamples above. Decisions 1, 3
-and 4 are in the interface (Pair directory, Sub data set window) and
-decisions 6 to 8 in the core pipeline of the plan. Decision 5 is open.
+Decisions 1 to 8, 12 and 13 were forced by the counterexamples above.
+Decisions 1, 3, 4, 5 and 12 are in the interface (Pair directory, Sub data
+set window), and decisions 6 to 8 and 13 in the core pipeline of the plan.
+Decisions 5 and 12 are new in release 1.2.
 
 1. Every entry keeps the last complete copy (quality, owner and write pass)
    beside the kept copy. Replacing a complete copy saves it, replacing a
@@ -321,7 +388,8 @@ decisions 6 to 8 in the core pipeline of the plan. Decision 5 is open.
    quality leaves the entry missing, even where it replaced a complete copy.
    An inconsistent status word is how a context learns that it lost words,
    so the copy's payload may be misaligned and must not carry another copy's
-   flags. Cancels by a close or a link reset still restore the saved copy.
+   flags. Cancels by a close or a link reset restore the saved copy as far
+   as decision 12 allows.
 4. Window rule 5 adds the skipped numbers to ``CNT_SKIPPED`` and sets
    ``IRQ_STATUS.SKIP`` only when N opens. A rule 5 header that finds no free
    slot closes the open slots and is dropped as an overrun without counting.
@@ -329,11 +397,11 @@ decisions 6 to 8 in the core pipeline of the plan. Decision 5 is open.
    restart. A hunted header is then remembered and dropped unless the
    remembered number is its own and came from another track, so the first
    number opened after a reset has been named by two tracks or found in
-   frame. This costs a pair or two after each reset. This decision is not in
-   the interface or the RTL yet and stays an open item: until the first
-   genuine header opens a slot, about 4,000 hunted words pass, so a false
-   header opens a wrong number in about one reset in a million, and software
-   then recovers with ``CTRL.RESTART``.
+   frame. This costs a pair or two after each reset. Releases 1.0 and 1.1
+   open the first number from any header. Until the first genuine header
+   opens a slot, about 4,000 hunted words pass, so there a false header
+   opens a wrong number in about one reset in a million, and software then
+   recovers with ``CTRL.RESTART``.
 6. P2 writes an entry only for a kept header. A header dropped as a duplicate
    writes nothing, so an owner's status word in P1 in the same cycle still
    completes or cancels the entry.
@@ -365,6 +433,22 @@ them, and the RTL may choose otherwise only with a matching change here.
     completes its pair in the closing cycle therefore keeps the pair
     complete, and its event is written before the drain starts.
 
+Release 1.2 adds two decisions, both forced by counterexamples.
+
+12. From the first payload write of a kept copy, the entry keeps no saved
+    copy. A cancel by a close or a link reset then leaves the entry missing,
+    and the close gives the pair all-ones flags. A copy cancelled before its
+    first write still restores the saved copy, as does a chain of rewrites of
+    which none has written. A copy learns that it lost words only at its
+    status word, so a copy cut short before that word may have written
+    misaligned words. Releases 1.0 and 1.1 restore the saved copy after any
+    cancel by a close or a link reset.
+13. A payload write that passes its ownership check marks its entry in the
+    same P1 cycle, and a close or a link reset in that cycle takes the entry
+    as marked (decision 11). In the chip a header's P2 write never meets the
+    first write of its own copy, because that write is the fourth payload
+    link word.
+
 Left out
 --------
 
@@ -388,6 +472,12 @@ are not modelled. The close timer can expire at any time while it runs.
 
 The pipeline model leaves out close rules 2 and 3, window rule 4, hunting,
 link resets, lost words and false headers, which the message model covers.
+In the chip a link reset cancels a copy through the same directory update as
+a close, so the flush also stands for a link reset in the cycle of a first
+write. A pair's one payload word can follow its own header at once, which
+the chip's first write never does. A write in P1 then meets its own header's
+entry write in P2, and the model puts the write's mark onto the entry that P2
+writes.
 The close timer reaches the front through a register as a flush does, so a
 flush stands for both. The event queue has no entries (the bypass is always
 taken and the erasure mapper stalls the pipeline instead), the bank queues
@@ -397,11 +487,7 @@ which is the earliest read and so the worst case for a late write. A run
 delivers three headers, which covers every case above but not a third copy
 of a pair. Host back-pressure is in the message model only.
 
-A copy that loses words and is then cut short by a close or a link reset
-before its status word can leave misaligned words under a restored copy's
-flags, and nothing in the link format shows it. The message model excludes
-this case by an assumption, and it stays a weakness of the specification.
-Words lost to a full link FIFO are one source that the chip could mark, since
-the link side knows the track of a word that it drops. A copy whose lost
-words leave a word that happens to pass as a consistent status is not caught
-either, because the link format has no check over the payload.
+A copy whose lost words leave a word that happens to pass as a consistent
+status is not caught, because the link format has no check over the payload.
+Its misaligned words then stand as a complete copy with that status word's
+flags.

@@ -16,7 +16,14 @@ const
   status_cancel_missing: true;
   count_skip_on_open: true;
   confirm_first_number: true;
+  written_drops_saved: true;
   check_best_delivered: false;
+
+  -- restores over misaligned words are checked after every cancel, and each
+  -- of these turns off the check after one cause, so that a run of
+  -- written_drops_saved false must fail through the other
+  check_close_restore: true;
+  check_reset_restore: true;
 
 type
   track_t: scalarset(track_count);
@@ -72,7 +79,6 @@ var
   remembered_number: number_t;
   remembered_track: track_t;
   skip_counted: boolean;
-  hidden_slip: boolean;
   tape_closed: boolean;
   contexts: array [track_t] of context_t;
   slots: array [slot_t] of slot_record_t;
@@ -118,13 +124,10 @@ begin
 end;
 
 -- a cancelled copy gives the entry back to the last complete copy, if any
-procedure cancel_entry(var e: entry_t; allow_restore: boolean; at_status: boolean);
+procedure cancel_entry(var e: entry_t; allow_restore: boolean; checked: boolean);
 begin
   if e.saved & allow_restore then
-    if e.garbage then
-      assert !at_status "restored flags cover misaligned words";
-      hidden_slip := true;
-    end;
+    assert !(checked & e.garbage) "restored flags cover misaligned words";
     e.state := complete;
     e.quality := e.saved_quality;
   else
@@ -141,13 +144,13 @@ begin
   undefine e.saved_quality;
 end;
 
-procedure cancel_copy(t: track_t; allow_restore: boolean; at_status: boolean);
+procedure cancel_copy(t: track_t; allow_restore: boolean; checked: boolean);
 begin
   alias c: contexts[t] do
     if c.kept then
       if slots[c.slot].state = open & slots[c.slot].entry[c.pair].state = receiving then
         if slots[c.slot].entry[c.pair].owner = t | !cancel_owner_only then
-          cancel_entry(slots[c.slot].entry[c.pair], allow_restore, at_status);
+          cancel_entry(slots[c.slot].entry[c.pair], allow_restore, checked);
         end;
       end;
     end;
@@ -164,7 +167,7 @@ begin
     alias e: slots[s].entry[p] do
       if e.state = receiving then
         contexts[e.owner].owns := false;
-        cancel_entry(e, true, false);
+        cancel_entry(e, true, check_close_restore);
       end;
       if check_best_delivered & e.delivered then
         assert e.state = complete & e.quality >= e.delivered_quality "a better delivered copy was not kept";
@@ -432,8 +435,19 @@ begin
   alias c: contexts[t] do
     if c.kept then
       if is_owner(c.slot, c.pair, t) then
-        if c.slipped then
-          slots[c.slot].entry[c.pair].garbage := true;
+        alias e: slots[c.slot].entry[c.pair] do
+          if c.slipped then
+            e.garbage := true;
+          end;
+
+          -- the write overwrites the saved copy's words, so there is no
+          -- complete copy left to return to
+          if written_drops_saved then
+            e.saved := false;
+            undefine e.saved_quality;
+            e.completed := false;
+            undefine e.completed_quality;
+          end;
         end;
       end;
     end;
@@ -521,7 +535,6 @@ begin
   undefine remembered_number;
   undefine remembered_track;
   skip_counted := false;
-  hidden_slip := false;
   tape_closed := false;
   for t: track_t do
     end_copy(t, true);
@@ -622,7 +635,7 @@ rule "link reset"
 ==>
 begin
   for t: track_t do
-    cancel_copy(t, true, false);
+    cancel_copy(t, true, check_reset_restore);
     end_copy(t, true);
   end;
 end;
@@ -673,7 +686,6 @@ var
   saved_number: number_t;
   saved_track: track_t;
   saved_skip: boolean;
-  saved_hidden: boolean;
   saved_closed: boolean;
   saved_contexts: array [track_t] of context_t;
   saved_slots: array [slot_t] of slot_record_t;
@@ -690,7 +702,6 @@ begin
     saved_track := remembered_track;
   end;
   saved_skip := skip_counted;
-  saved_hidden := hidden_slip;
   saved_closed := tape_closed;
   saved_contexts := contexts;
   saved_slots := slots;
@@ -736,17 +747,10 @@ begin
     remembered_track := saved_track;
   end;
   skip_counted := saved_skip;
-  hidden_slip := saved_hidden;
   tape_closed := saved_closed;
   contexts := saved_contexts;
   slots := saved_slots;
 end;
-
--- a copy that lost words and is cut short before its status word puts
--- misaligned words under the restored copy's flags, and nothing in the link
--- format shows it
-assume "lost words show at the status word"
-  !hidden_slip;
 
 -- ownership
 

@@ -18,6 +18,11 @@ const
   p2_bypass_full: true;
   p2_writes_kept_only: true;
   drain_waits_for_pipeline: true;
+  written_drops_saved: true;
+
+  -- a false value marks the entry from the payload write register, a cycle
+  -- after the ownership check
+  mark_in_p1: true;
 
 type
   track_t: scalarset(track_count);
@@ -38,6 +43,7 @@ type
     owner: track_t;
     saved: boolean;
     saved_quality: quality_t;
+    overwritten: boolean;
     completed: boolean;
     completed_quality: quality_t;
   end;
@@ -186,13 +192,35 @@ begin
   undefine e;
   e.state := missing;
   e.saved := false;
+  e.overwritten := false;
   e.completed := false;
+end;
+
+-- a write of a later copy lands on the saved copy's words, which leaves no
+-- complete copy to return to
+procedure drop_saved(var e: entry_t);
+begin
+  e.saved := false;
+  undefine e.saved_quality;
+  e.overwritten := false;
+  e.completed := false;
+  undefine e.completed_quality;
+end;
+
+procedure overwrite(var e: entry_t);
+begin
+  if written_drops_saved & mark_in_p1 then
+    drop_saved(e);
+  else
+    e.overwritten := true;
+  end;
 end;
 
 -- a cancelled copy gives the entry back to the last complete copy, if any
 procedure cancel_entry(var e: entry_t; allow_restore: boolean);
 begin
   if e.saved & allow_restore then
+    assert !e.overwritten "restored flags cover words of a cut copy";
     e.state := complete;
     e.quality := e.saved_quality;
   else
@@ -206,6 +234,7 @@ begin
   undefine e.owner;
   e.saved := false;
   undefine e.saved_quality;
+  e.overwritten := false;
 end;
 
 -- pending work of one slot after P1
@@ -252,6 +281,7 @@ var
   p2_opens: boolean;
   slot_open: boolean;
   p1_write: boolean;
+  p1_mark: boolean;
   p1_slot: slot_t;
   p1_pair: pair_t;
   p1_entry: entry_t;
@@ -276,6 +306,7 @@ begin
   p2_write := false;
   p2_opens := false;
   p1_write := false;
+  p1_mark := false;
   for s: slot_t do
     closing[s] := false;
   end;
@@ -413,6 +444,7 @@ begin
             if p2_keep then
               p2_entry.saved := true;
               p2_entry.saved_quality := p2_entry.quality;
+              p2_entry.overwritten := false;
             end;
         end;
         if p2_keep then
@@ -487,6 +519,14 @@ begin
             nxt.write.slot := accept_slot;
             nxt.write.pair := accept_pair;
             nxt.write.data := now.contexts[wt].errors;
+            if seen.saved then
+              p1_write := true;
+              p1_mark := true;
+              p1_slot := accept_slot;
+              p1_pair := accept_pair;
+              p1_entry := seen;
+              overwrite(p1_entry);
+            end;
           end;
         else
           if owner_ok then
@@ -501,6 +541,7 @@ begin
               p1_entry.completed_quality := p1_entry.quality;
               p1_entry.saved := false;
               undefine p1_entry.saved_quality;
+              p1_entry.overwritten := false;
               nxt.event.valid := true;
               nxt.event.slot := accept_slot;
               nxt.event.pair := accept_pair;
@@ -527,7 +568,21 @@ begin
     end;
   end;
   if p2_write then
+    -- the model's one payload word can follow its own header at once, which
+    -- the chip's first write never does, so the write still counts
+    if p1_mark & p2_slot = p1_slot & now.candidate.pair = p1_pair & p2_entry.saved then
+      overwrite(p2_entry);
+    end;
     nxt.slots[p2_slot].entry[now.candidate.pair] := p2_entry;
+  end;
+  if written_drops_saved & !mark_in_p1 & now.write.valid then
+    if nxt.slots[now.write.slot].state = open then
+      alias e: nxt.slots[now.write.slot].entry[now.write.pair] do
+        if e.state = receiving & e.saved then
+          drop_saved(e);
+        end;
+      end;
+    end;
   end;
 
   -- closes: rule 1 on the registered entries, a flush

@@ -15,7 +15,8 @@ SLOT_ROWS = 240
 BANKS = 8
 BANK_ROWS = 512
 MARKER = 0xA
-ID_VALUE = 0x4B445301
+RELEASES = ("1.0", "1.1", "1.2")
+RELEASE_ID = {"1.0": 0x4B445301, "1.1": 0x4B445301, "1.2": 0x4B445312}
 
 MISSING, RECEIVING, COMPLETE = 0, 1, 2
 FREE, OPEN, CLOSED, DRAINING = 0, 1, 2, 3
@@ -217,9 +218,21 @@ class DsaModel:
     - Timer expiries and drain ends that fall at or before the time of a
       link word are applied before that word. Outcomes that depend on the
       exact cycle are not modelled.
+
+    The release argument selects the rules of one release, 1.1 by default.
+    Releases 1.0 and 1.1 behave alike. Release 1.2 drops the restore point of
+    an entry at the first payload write of a kept copy, so a copy cut short by
+    a close or a link reset after that write leaves the pair missing. It also
+    handles a hunted header by window rule 4 while no number has been opened,
+    and its ID register reads 0x4B445312.
     """
 
-    def __init__(self, track_mask=0xFFFF, format_id=0, close_timer=1100):
+    def __init__(self, track_mask=0xFFFF, format_id=0, close_timer=1100, release="1.1"):
+        if release not in RELEASES:
+            raise ValueError(f"release must be one of {', '.join(RELEASES)}")
+        self.release = release
+        self.written_drops_restore = release == "1.2"
+        self.confirm_first_number = release == "1.2"
         self.track_mask = track_mask
         self.format_id = format_id
         self.close_timer = close_timer
@@ -288,7 +301,7 @@ class DsaModel:
                 state = DRAINING
             status |= state << (2 * slot.index)
         registers = {
-            0x00: ID_VALUE,
+            0x00: RELEASE_ID[self.release],
             0x01: 0,
             0x02: self.track_mask,
             0x03: self.format_id,
@@ -427,6 +440,8 @@ class DsaModel:
                 return slot
 
         if not self.opened:
+            if hunted and self.confirm_first_number and not self._confirm(number, track):
+                return None
             return self._open(number)
 
         if not is_newer(number, self.last_opened):
@@ -435,12 +450,8 @@ class DsaModel:
 
         ahead = (number - self.last_opened) % 65536
         if ahead >= 2:
-            if hunted:
-                remembered = self.unconfirmed
-                if remembered is None or remembered[0] != number or remembered[1] == track:
-                    self.unconfirmed = (number, track)
-                    self._count("unconfirmed")
-                    return None
+            if hunted and not self._confirm(number, track):
+                return None
             for slot in self.slots:
                 if slot.state == OPEN:
                     self._close(slot, 4, self.now)
@@ -451,6 +462,15 @@ class DsaModel:
             return opened
 
         return self._open(number)
+
+    # window rule 4: a hunted number is remembered until another track names it
+    def _confirm(self, number, track):
+        remembered = self.unconfirmed
+        if remembered is None or remembered[0] != number or remembered[1] == track:
+            self.unconfirmed = (number, track)
+            self._count("unconfirmed")
+            return False
+        return True
 
     def _open(self, number):
         for slot in self.slots:
@@ -470,8 +490,11 @@ class DsaModel:
         return None
 
     def _write(self, context, word):
-        if self._owned(context) is None:
+        entry = self._owned(context)
+        if entry is None:
             return
+        if self.written_drops_restore:
+            entry.restore = None
         c = c2_word(context.pair, word)
         bank, row = location(context.slot.index, c)
         lanes = self.buffer[bank * BANK_ROWS + row]

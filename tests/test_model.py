@@ -504,13 +504,153 @@ def test_close_timer_runs_from_the_first_kept_newer_header():
     assert link.model.closes[0][2] == pytest.approx(start + 1100)
 
 
+# release 1.2
+
+
+def test_id_of_each_release():
+    assert dsa.DsaModel().registers()[0x00] == 0x4B445301
+    assert dsa.DsaModel(release="1.0").registers()[0x00] == 0x4B445301
+    assert dsa.DsaModel(release="1.2").registers()[0x00] == 0x4B445312
+    with pytest.raises(ValueError):
+        dsa.DsaModel(release="1.3")
+
+
+# release 1.2 drops T0's first header, which is hunted, and opens the number
+# at the next one
+def open_in_frame(link, number):
+    link.send([(0, dsa.pair_words(0, number, 0, payload(0)))])
+
+
+# pair 2 complete at quality 1 from T0, then T1's rewrite at quality 2, of
+# which the first words_sent link words arrive after lost words are taken out
+def cut_short_rewrite(release, cancel, words_sent, lost=0):
+    link = Link(dsa.DsaModel(release=release))
+    number = 0x0740
+    open_in_frame(link, number)
+    link.send([(0, dsa.pair_words(0, number, 2, payload(7), quality=1, status=0x8000))])
+    rewrite = dsa.pair_words(1, number, 2, payload(7), quality=2, status=0x0004, write_pass=1)
+    del rewrite[20:20 + lost]
+    link.send([(1, rewrite[:words_sent])])
+    if cancel == "link reset":
+        link.model.link_reset(link.cycle)
+    link.model.flush(link.cycle)
+    link.model.finish()
+    return link
+
+
+def check_pair_missing(link, pair):
+    assert entry_state(link.model, 0, pair) == dsa.MISSING
+    beats = link.model.host_beats()
+    for word in range(60):
+        assert beat_erase(beats, dsa.c2_word(pair, word)) == 0xFF
+
+
+def check_quality1_copy_restored(link, pair):
+    assert link.model.directory(0, pair) == dsa.COMPLETE | (1 << 2) | (0 << 4)
+    beats = link.model.host_beats()
+    for word in range(60):
+        assert beat_erase(beats, dsa.c2_word(pair, word)) == (0x55 if word % 2 == 0 else 0xAA)
+
+
+@pytest.mark.parametrize("cancel", ["close", "link reset"])
+def test_cut_short_copy_after_lost_words_leaves_the_pair_missing(cancel):
+    link = cut_short_rewrite("1.2", cancel, 100, lost=8)
+    assert link.counters() == {"unconfirmed": 1, "replaced": 1, "cancelled": 1, "sds": 1}
+    check_pair_missing(link, 2)
+
+    # release 1.1 puts the quality 1 flags over the misaligned words
+    old = cut_short_rewrite("1.1", cancel, 100, lost=8)
+    check_quality1_copy_restored(old, 2)
+    with pytest.raises(AssertionError):
+        check_pair_missing(old, 2)
+
+
+# the first 64-bit write is at link word 7 of the pair
+@pytest.mark.parametrize("cancel", ["close", "link reset"])
+def test_cut_short_copy_restores_only_before_its_first_write(cancel):
+    check_quality1_copy_restored(cut_short_rewrite("1.2", cancel, 7), 2)
+    check_pair_missing(cut_short_rewrite("1.2", cancel, 8), 2)
+
+
+def test_second_rewrite_keeps_the_saved_copy_only_while_neither_wrote():
+    def rewrites(first_words):
+        link = Link(dsa.DsaModel(release="1.2"))
+        number = 0x0750
+        open_in_frame(link, number)
+        link.send([(0, dsa.pair_words(0, number, 2, payload(1), quality=1, status=0x8000))])
+        first = dsa.pair_words(1, number, 2, payload(1), quality=2, status=0x0004)
+        second = dsa.pair_words(2, number, 2, payload(1), quality=3)
+        link.send([(1, first[:first_words])])
+        link.send([(2, second[:6])])
+        link.model.flush(link.cycle)
+        link.model.finish()
+        assert link.counters() == {"unconfirmed": 1, "replaced": 2, "cancelled": 1, "sds": 1}
+        return link
+
+    check_quality1_copy_restored(rewrites(6), 2)
+    check_pair_missing(rewrites(10), 2)
+
+
+def test_inconsistent_status_leaves_the_pair_missing_in_release_1_2():
+    link = Link(dsa.DsaModel(release="1.2"))
+    number = 0x0760
+    open_in_frame(link, number)
+    link.send([(0, dsa.pair_words(0, number, 2, payload(7), quality=1, status=0x8000))])
+    link.send([(1, dsa.pair_words(1, number, 2, payload(7), quality=2, status=0x0000))])
+    link.model.flush(link.cycle)
+    link.model.finish()
+    check_pair_missing(link, 2)
+
+
+# a false header of 0x4000 from T3 after rst_n, then pairs of 0x0100 from
+# T0, T1 and T2
+def false_header_after_reset(release):
+    link = Link(dsa.DsaModel(release=release))
+    false_header = dsa.pair_words(3, 0x4000, 9, payload(3))[:4]
+    link.send([(3, [0x1357, 0x2468] + false_header)])
+    link.send([(track, dsa.pair_words(track, 0x0100, track, payload(track))) for track in range(3)])
+    return link
+
+
+def check_first_number_confirmed(link):
+    model = link.model
+    assert link.counters() == {"unconfirmed": 2}
+    assert model.registers()[0x05] >> 16 == 0x0100
+    assert [slot.number for slot in model.slots if slot.state == dsa.OPEN] == [0x0100]
+    assert model.closes == []
+    assert [entry_state(model, 0, pair) for pair in range(3)] == [dsa.MISSING, dsa.COMPLETE, dsa.COMPLETE]
+
+
+def test_false_header_after_reset_never_opens():
+    check_first_number_confirmed(false_header_after_reset("1.2"))
+
+    # release 1.1 opens 0x4000, and every genuine header is late
+    old = false_header_after_reset("1.1")
+    assert old.model.registers()[0x05] >> 16 == 0x4000
+    assert old.counters() == {"late": 3}
+    with pytest.raises(AssertionError):
+        check_first_number_confirmed(old)
+
+
+def test_first_number_opens_at_a_header_in_frame():
+    link = Link(dsa.DsaModel(release="1.2"))
+    link.send([(5, dsa.pair_words(5, 0x0200, 0, payload(1)))])
+    assert link.counters() == {"unconfirmed": 1}
+    assert not link.model.opened
+    link.send([(5, dsa.pair_words(5, 0x0200, 1, payload(2)))])
+    assert link.counters() == {"unconfirmed": 1}
+    assert link.model.registers()[0x05] >> 16 == 0x0200
+    assert [entry_state(link.model, 0, pair) for pair in range(2)] == [dsa.MISSING, dsa.COMPLETE]
+
+
 # case files
 
 
 def test_case_files_match_the_generator(tmp_path):
     cases = REPO / "tests" / "cases"
     subprocess.run([sys.executable, str(cases / "gen_cases.py"), str(tmp_path)], check=True)
-    names = sorted(path.name for path in tmp_path.iterdir())
-    assert len(names) == 9
-    match, mismatch, errors = filecmp.cmpfiles(cases, tmp_path, names, shallow=False)
-    assert mismatch == [] and errors == []
+    for folder in (".", "release12"):
+        names = sorted(path.name for path in (tmp_path / folder).iterdir() if path.is_file())
+        assert len(names) == 9
+        match, mismatch, errors = filecmp.cmpfiles(cases / folder, tmp_path / folder, names, shallow=False)
+        assert mismatch == [] and errors == []
