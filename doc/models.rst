@@ -364,9 +364,10 @@ few phases of ``lnk_clk``.
 11. Close in the cycle of the first write (``mark_in_p1``). T0 H(1) P S, then
     T1 H(3) and its payload, with ``CTRL.FLUSH`` timed so that the close falls
     in the cycle in which T1's first payload write leaves P1. The pair must
-    end missing with all-ones flags. When the entry is marked a cycle later,
-    the close restores the quality 1 copy, and T1's write still reaches the
-    bank under the quality 1 copy's flags. Decision 13.
+    end missing with all-ones flags. When the entry is marked a cycle later
+    but the close cancels in its own cycle, the close restores the quality 1
+    copy, and T1's write still reaches the bank under the quality 1 copy's
+    flags. Decision 13.
 
 Decisions
 ---------
@@ -443,11 +444,19 @@ Release 1.2 adds two decisions, both forced by counterexamples.
     status word, so a copy cut short before that word may have written
     misaligned words. Releases 1.0 and 1.1 restore the saved copy after any
     cancel by a close or a link reset.
-13. A payload write that passes its ownership check marks its entry in the
-    same P1 cycle, and a close or a link reset in that cycle takes the entry
-    as marked (decision 11). In the chip a header's P2 write never meets the
-    first write of its own copy, because that write is the fourth payload
-    link word.
+13. A close or a link reset must see the mark of a payload write that
+    passed P1 in the same cycle (decision 11). The model marks the entry in
+    that P1 cycle and cancels in the close's cycle. The chip registers the
+    mark beside the payload write and applies it in the next cycle, and its
+    cancel also comes a cycle after the close (the slot's state) or after
+    ``link_down`` rises, so the mark and the cancel of a close in the
+    write's cycle meet in one cycle, where the entry counts as written. The
+    outcome is the model's. With the mark late but the cancel in the close's
+    cycle (``mark_in_p1`` false) the close restores the saved copy, which is
+    the failure that the chip's late cancel avoids. In the chip a header's
+    P2 write never meets the first write of its own copy, because that write
+    is the fourth payload link word, and a header in the cycle of the late
+    mark drops the saved copy as the mark does.
 
 Left out
 --------
