@@ -67,9 +67,11 @@ proc output_port {net} {
   error "scan output mux at net [$net getName] reaches no output pad"
 }
 
+# spare flops (release 1.2) are scan cells with every input tied low and
+# belong to no chain
 set total 0
 foreach inst [$block getInsts] {
-  if {[string match "sg13g2_sdf*" [[$inst getMaster] getName]]} {
+  if {[string match "sg13g2_sdf*" [[$inst getMaster] getName]] && ![string match "spare_*" [$inst getName]]} {
     incr total
   }
 }
