@@ -415,8 +415,18 @@ generated from a routed database by ``scripts/scan_chains.py``, and its first
 line names the database. The committed list matches the final database of
 run 020, on which the scan flush below passes with it, and release 1.1's
 ECO adds no flip-flop: the flush passes with it on the ECO databases of
-runs 022, 023 and 024 too. Any later database
-needs the list to be generated again or checked with the scan flush.
+runs 022, 023 and 024 too. Release 1.2's ECO adds one flip-flop
+(``u_core.u_front.write_mark``), stitched into the chain of the register
+that it is placed ahead of, so release 1.2 has a list of its own,
+``doc/scan_chains_1.2.txt``, generated from the ECO's final database by
+``make eco2-chains``. Any later database needs the list to be generated
+again or checked with the scan flush.
+
+Release 1.2 also carries 59 spare flip-flops (``spare_*_sdfrbpq_8``, the
+Plan's Spare cells). They are scan cells, but their clock, reset, scan
+input and scan enable are tied low, they are in no chain, and neither list
+names them. The test program ignores them: they have no observable output
+and hold 0 in every mode.
 
 .. list-table::
    :header-rows: 1
