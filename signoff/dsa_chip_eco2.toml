@@ -1,4 +1,4 @@
-include = "signoff/dsa_chip.limits.toml"
+include = ["signoff/dsa_chip.limits.toml", "signoff/dsa_chip_eco2_swept.toml"]
 # eco 2: release 1.1's final database with a cut-short copy left missing, the
 # first number after reset confirmed and release 1.2's ID; the rtl and bench
 # are the copy with eco 1's and eco 2's patches
