@@ -32,6 +32,12 @@ built both releases and ran both sign-off runs and the project's own checks
 in one `make signoff` from a fresh clone with an empty build folder, with
 the same verdicts, figures and databases (runs/024).
 
+Release 1.2 (ECO 2, section Release 1.2) is under way: a cut-short copy no
+longer keeps good flags, the first number after a reset must be confirmed,
+`ID` reads a value of its own, and spare cells are added. Its RTL and bench
+patches, models and patch script are done, and its configuration's
+function checks pass (runs/025); its layout stage has not finished.
+
 ## Targets and results
 
 Release 1.0's figures are from run 020 (`signoff run` on the final database
@@ -45,33 +51,33 @@ the same figures, databases and chain list (runs/021, runs/022). Run 024
 rebuilt both releases by one `make signoff` from an empty build folder, with
 the databases and figures of runs 021 and 023 (runs/024).
 
-| Target | Specification | Release 1.0 (run 020) | Release 1.1, ECO 1 (run 023) | From |
-|---|---|---|---|---|
-| Core clock setup, slow corner 1.08 V 125 C, 5% OCV | 8.503 ns, slack >= 0 | +0.298 ns in func, bist and capture (BIST compare, `u_bank5.valid_q` to `u_bist.all_ones_q`), +2.551 ns in shift | +0.305 ns in func, bist and capture (same path), +2.532 ns in shift | signoff slack |
-| Hold, every corner | slack >= 0 | +0.066 ns worst (func, bist and capture, typical corner); func +0.069 ns fast, +0.070 ns slow; shift +0.085 ns fast; host outputs included | +0.042 ns worst (func, bist and capture, slow corner; +0.050 typical, +0.060 fast); shift +0.086 ns fast | signoff slack |
-| Clock insertion from the `clk` pad | <= 3.5 ns | 2.569 ns, rising edge, slow corner, sign-off's maximum-RC parasitics | 2.570 ns | `scripts/check_clock.py` |
-| Clock trunk rule | double width, double spacing | 299 trunk nets under the rule and routed at its width | 299 trunk nets, as release 1.0 | `scripts/check_clock.py` |
-| Clock-pin slew, typical corner | <= 150 ps | 91.1 ps worst | 91.6 ps worst | signoff clocks |
-| Slew and load | Liberty's limits | within every limit | within every limit | signoff electrical |
-| Link rate sustained | >= 99% | 100% | 100% | bench `+test=workload` |
-| Pairs lost at the peak workload | 0 | 0 | 0 | bench `+test=workload` |
-| Drain, clk cycles per word | <= 4.04 | 4.001 | 4.001 | bench `+test=workload` |
-| Standard cells | about 31,000 | 29,680 logic cells after synthesis, 32,515 with buffers and ties (signoff size) | 32,648 with buffers and ties after the patched synthesis; 34 cells added by the ECO and 6 antenna diodes, 98 nets routed again | signoff size |
-| Pads | 89 (71 signal, 18 supply) | 89 | 89 | `rtl/dsa_chip.sv` |
-| Die | 9.38e6 to 9.79e6 um2 (outline at RTL freeze) | 9.551e6 um2, 3214.56 x 2971.08 um | the same | signoff placement |
-| Utilization over the L-shaped core | 53%, 52% to 54% | 53.3% routed, cells and macros without fill | 53.3% | `scripts/check_floorplan.py` |
-| Southeast notch kept clear | no cell, wire or strap | clear | clear | `scripts/check_floorplan.py` |
-| Signal routing layers | Metal1 to Metal5 | no routed signal wire above Metal5; the sign-off count of nets above Metal5 (71, the bond pads) stands open as a tool row | as release 1.0 (tool row) | `scripts/check_floorplan.py` |
-| Scan | eight balanced chains | 7 chains of 968 flops and one of 967, flushed in simulation of the routed netlist in the order of `doc/scan_chains.txt` | the same chains, flushed; every macro's enables 0 at each shift edge | `scripts/scan_shift_sim.py` |
-| No unknown control output after reset | none | none in 300 cycles (four-state, routed netlist) | none | `scripts/xprop_sim.py` |
-| BIST on the final netlist | all ten macros pass | passes, with every other bench run, from random and all-ones starts | passes, with every other bench run | signoff gatesim |
-| Power at the workload | none stated; the IR and EM targets are set at it | 60.7 mW (pads 28.2 mW, clock 16.6 mW, macros 0.6 mW, estimate for the macros) | 60.7 mW | signoff power |
-| Static IR drop | 2% at 1.25 times the workload power | 0.57% (6.8 mV) at the workload on the worse rail, so 0.71% at 1.25 times | 0.57%, 0.71% at 1.25 times | signoff ir |
-| Electromigration | under 70% of half the LEF DC limit | every supply wire and via under; worst on VDD at 94.8% of that budget (a cell's Metal1 connection) | 94.8% of the budget worst | `scripts/check_em.py` |
-| DRC and LVS | clean, no waiver | clean, no marker from DRC or the router | clean | signoff drc, lvs, routing |
-| Antennas | none | none | none | signoff antenna |
-| Line and branch coverage | 90% | 98.6% and 97.4% | 98.8% and 97.7% | signoff coverage |
-| Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | 28 of 30, 18 of 20 | signoff mutants |
+| Target | Specification | Release 1.0 (run 020) | Release 1.1, ECO 1 (run 023) | Release 1.2, ECO 2 (run 025) | From |
+|---|---|---|---|---|---|
+| Core clock setup, slow corner 1.08 V 125 C, 5% OCV | 8.503 ns, slack >= 0 | +0.298 ns in func, bist and capture (BIST compare, `u_bank5.valid_q` to `u_bist.all_ones_q`), +2.551 ns in shift | +0.305 ns in func, bist and capture (same path), +2.532 ns in shift | not built yet | signoff slack |
+| Hold, every corner | slack >= 0 | +0.066 ns worst (func, bist and capture, typical corner); func +0.069 ns fast, +0.070 ns slow; shift +0.085 ns fast; host outputs included | +0.042 ns worst (func, bist and capture, slow corner; +0.050 typical, +0.060 fast); shift +0.086 ns fast | not built yet | signoff slack |
+| Clock insertion from the `clk` pad | <= 3.5 ns | 2.569 ns, rising edge, slow corner, sign-off's maximum-RC parasitics | 2.570 ns | not built yet | `scripts/check_clock.py` |
+| Clock trunk rule | double width, double spacing | 299 trunk nets under the rule and routed at its width | 299 trunk nets, as release 1.0 | not built yet | `scripts/check_clock.py` |
+| Clock-pin slew, typical corner | <= 150 ps | 91.1 ps worst | 91.6 ps worst | not built yet | signoff clocks |
+| Slew and load | Liberty's limits | within every limit | within every limit | not built yet | signoff electrical |
+| Link rate sustained | >= 99% | 100% | 100% | 100% | bench `+test=workload` |
+| Pairs lost at the peak workload | 0 | 0 | 0 | 1 (missed: the first hunted copy after `rst_n`, see Open items) | bench `+test=workload` |
+| Drain, clk cycles per word | <= 4.04 | 4.001 | 4.001 | 4.001 | bench `+test=workload` |
+| Standard cells | about 31,000 | 29,680 logic cells after synthesis, 32,515 with buffers and ties (signoff size) | 32,648 with buffers and ties after the patched synthesis; 34 cells added by the ECO and 6 antenna diodes, 98 nets routed again | 32,775 with buffers and ties after the patched synthesis; the patch adds 3,905 gates and a register and removes 3,936 gates (run 025) | signoff size |
+| Pads | 89 (71 signal, 18 supply) | 89 | 89 | 89 | `rtl/dsa_chip.sv` |
+| Die | 9.38e6 to 9.79e6 um2 (outline at RTL freeze) | 9.551e6 um2, 3214.56 x 2971.08 um | the same | the same | signoff placement |
+| Utilization over the L-shaped core | 53%, 52% to 54% | 53.3% routed, cells and macros without fill | 53.3% | not built yet | `scripts/check_floorplan.py` |
+| Southeast notch kept clear | no cell, wire or strap | clear | clear | not built yet | `scripts/check_floorplan.py` |
+| Signal routing layers | Metal1 to Metal5 | no routed signal wire above Metal5; the sign-off count of nets above Metal5 (71, the bond pads) stands open as a tool row | as release 1.0 (tool row) | not built yet | `scripts/check_floorplan.py` |
+| Scan | eight balanced chains | 7 chains of 968 flops and one of 967, flushed in simulation of the routed netlist in the order of `doc/scan_chains.txt` | the same chains, flushed; every macro's enables 0 at each shift edge | not built yet (one flip-flop added to a chain) | `scripts/scan_shift_sim.py` |
+| No unknown control output after reset | none | none in 300 cycles (four-state, routed netlist) | none | not built yet | `scripts/xprop_sim.py` |
+| BIST on the final netlist | all ten macros pass | passes, with every other bench run, from random and all-ones starts | passes, with every other bench run | not built yet | signoff gatesim |
+| Power at the workload | none stated; the IR and EM targets are set at it | 60.7 mW (pads 28.2 mW, clock 16.6 mW, macros 0.6 mW, estimate for the macros) | 60.7 mW | not built yet | signoff power |
+| Static IR drop | 2% at 1.25 times the workload power | 0.57% (6.8 mV) at the workload on the worse rail, so 0.71% at 1.25 times | 0.57%, 0.71% at 1.25 times | not built yet | signoff ir |
+| Electromigration | under 70% of half the LEF DC limit | every supply wire and via under; worst on VDD at 94.8% of that budget (a cell's Metal1 connection) | 94.8% of the budget worst | not built yet | `scripts/check_em.py` |
+| DRC and LVS | clean, no waiver | clean, no marker from DRC or the router | clean | not built yet | signoff drc, lvs, routing |
+| Antennas | none | none | none | not built yet | signoff antenna |
+| Line and branch coverage | 90% | 98.6% and 97.4% | 98.8% and 97.7% | 98.9% and 97.7% | signoff coverage |
+| Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | 28 of 30, 18 of 20 | 28 of 30, 18 of 20 | signoff mutants |
 
 ## RTL freeze
 
@@ -100,7 +106,10 @@ runs/010). Further changes go through the ECO process. Measured in run 010:
 - The worst electromigration row (94.8% of the budget) is a Metal1 stub
   into a clock gate whose own power is 2.35 uW; the IR solver sinks
   86.2 uA at the stub's end, so it has attached other cells' current to
-  that node (runs/020). Which cells, and why, was not traced.
+  that node (runs/020). Run 025 read it again on the rebuilt release 1.1:
+  the current comes from the TopMetal1 strap's via stack 0.67 um away and
+  the node passes on 0.016 uA. Which instances the solver attaches there
+  was not traced.
 - The worst setup path, the BIST compare from `u_bank5.valid_q` to
   `u_bist.all_ones_q`, still crosses the bank stack through
   `sg13g2_buf_2` and `sg13g2_buf_4` repeaters on nets of 200 fF and more.
@@ -125,16 +134,26 @@ runs/010). Further changes go through the ECO process. Measured in run 010:
   clock multiplexer gained 4 fF of wire capacitance in the ECO; how the
   rest of the delay arises was not traced.
 - The `ID` register reads the same on release 1.0 and 1.1 parts, so a test
-  program cannot tell them apart over SPI.
+  program cannot tell them apart over SPI. Release 1.2 reads a value of its
+  own.
+- Release 1.2's layout is not finished: the ECO's first routing round left
+  5,594 markers at held nets around the inner corner, and the second round,
+  the repair session, the GDS, its sign-off run, its own checks and its
+  hand-off views have not run (runs/025).
+- At the peak workload release 1.2 loses one pair against the goal of 0:
+  after `rst_n` window rule 2 drops the first hunted header as unconfirmed,
+  and that pair's only other copy is one of the workload's failing-CRC
+  fifth. The row stands in `signoff/pending`; the workload is unchanged.
 - The bench's checks at the macro pins are assertions in the patched
   wrappers: sign-off's design check refuses a bench that binds a checker
   into the macros (`bench/inside`), so gate-level runs carry no such check.
   On netlists the scan flush with `--macro-pins` checks the three pins of
   every macro at each shift edge. The RTL bench cannot set `bist_en` or the
-  BIST memory enable in test mode (only a chain load can), so a change that
-  dropped the `test_mode` gate on `A_BIST_EN` or the `scan_en` gate on
-  `A_BIST_MEN` would pass the RTL bench; none of sign-off's 30 mutants fell
-  on the three gates.
+  BIST memory enable in test mode (only a chain load can), and a force on
+  them is refused by sign-off's design check (`bench/inside`). Release
+  1.2's bench raises `scan_en` and `test_mode` while a started BIST drives
+  a macro instead, and fails with each of ECO 1's three gates removed (three
+  faults of the ECO 2 configuration); release 1.1's bench has no such run.
 - The Liberty views of the hand-off have no arcs for the host bus, whose
   timing refers to the forwarded `hst_clk`; the integration notes give its
   budgets instead.
@@ -143,10 +162,11 @@ runs/010). Further changes go through the ECO process. Measured in run 010:
   sequence found exposes, an output FIFO entry's `hst_last` bit that
   1,920-word sets never reach, and the window term that frees a slot in the
   exact cycle a drain ends, which the interface leaves free.
-- The protocol models' decision 5, to confirm the first hunted number after a
-  reset, is not in the interface or the RTL (doc/models.rst). A copy that
-  loses words and is then cut short by a close or a link reset can leave
-  misaligned words under restored flags, which the link format cannot show.
+- Releases 1.0 and 1.1 open the first hunted number after a reset without
+  confirmation, and a copy that loses words and is then cut short by a
+  close or a link reset can leave misaligned words under restored flags.
+  Release 1.2's RTL and interface close both (doc/models.rst, decisions 5
+  and 12); its layout is not finished.
 - The bench's twelve runs took 35.2 s of simulation in run 020's sign-off
   run (59 s for the whole bench check), under the 40 s aim, and 14.1 s
   (27 s) in run 021's on the machine that replaced it.
@@ -207,6 +227,39 @@ own checks passed on both databases, and `make handoff` built release
 Open: the top-layer tool row stands for the ECO's database as for release
 1.0's. The design is not signed off.
 
+## Release 1.2
+
+Release 1.2 is ECO 2 on release 1.1's final database. A copy that replaced
+a complete copy and has written a payload word leaves its pair missing with
+all-ones flags when a close or a link reset cuts it short (releases 1.0 and
+1.1 restored the replaced copy over words that may be misaligned). While no
+number has been opened since a reset or `CTRL.RESTART`, a header found by a
+hunting context opens its number only when another track names it or a
+header is found in frame. `ID` reads `0x4B445312`. The layout gains 59
+groups of spare cells for metal-only fixes (doc/plan.rst, section Spare
+cells). The interface and the integration notes describe release 1.2.
+
+The RTL and bench changes are `eco/eco2_rtl.patch` and
+`eco/eco2_bench.patch`, applied after ECO 1's to a copy under `build/`.
+`scripts/eco_patch.py` finds the changed registers from the patched
+synthesis and copies their new fan-in into the database, and
+`flow/scripts/eco2.tcl` applies it, sweeps the gates that drive nothing,
+adds the register `write_mark` on a clock leaf and in a scan chain, adds
+the spares, and routes with every untouched net held, as ECO 1 does. The
+configuration is `signoff/dsa_chip_eco2.toml`, with its frozen exceptions
+in `signoff/dsa_chip_eco2_swept.toml` (generated) and goals set from the
+patch before the first run.
+
+Run 025 (runs/025) built the patch (946 changed endpoints, 3,905 gates and
+a register added, 3,936 gates swept), and its function checks passed:
+bench, coverage, mutants and six faults (release 1.1's logic for each
+change, and each of ECO 1's gates removed). The first session placed and
+repaired the patch at +0.084 ns on placement parasitics, and its first
+routing round left 5,594 markers at held nets. Release 1.2 has no final
+database yet; `make signoff` now runs it after release 1.1, and `make
+handoff` builds its views once it exists (`HANDOFF_RELEASE=1.1` and `1.0`
+build the earlier releases').
+
 ## Layout of the repository
 
 | Folder | Contents |
@@ -214,10 +267,10 @@ Open: the top-layer tool row stands for the ECO's database as for release
 | `rtl/` | SystemVerilog, one module a file; top `dsa_chip` |
 | `tb/` | the self-checking chip bench (`dsa_tb`), twelve runs |
 | `model/` | Python reference model and the Murphi protocol models |
-| `tests/` | model tests, reference cases in `tests/cases/` with their generator |
+| `tests/` | model tests, reference cases in `tests/cases/` (release 1.2's in `tests/cases/release12/`) with their generator, and the faults of the ECO configurations |
 | `flow/` | ORFS configuration by stage, Tcl hooks, constraints by mode in `flow/sdc/` |
-| `signoff/` | sign-off configurations (release 1.0, and ECO 1 for release 1.1), locked limits, open items in `signoff/pending` |
-| `eco/` | ECO 1's patches to the RTL and bench, applied to a copy in `build/eco1/src` |
+| `signoff/` | sign-off configurations (release 1.0, ECO 1 for release 1.1, ECO 2 for release 1.2 with its generated frozen exceptions), locked limits, open items in `signoff/pending` |
+| `eco/` | ECO 1's patches to the RTL and bench, applied to a copy in `build/eco1/src`, and ECO 2's (`eco2_*.patch`), applied after them in `build/eco2/src` |
 | `scripts/` | the project's own checks and analysis scripts |
 | `doc/` | plan, interface, protocol models, design review, integration notes |
 | `runs/` | run records, table of runs and layout pictures |
@@ -230,7 +283,8 @@ The test command, which CI runs through `.ci/run`, is
 
 It runs the model tests (pytest), `signoff run --only lock,design,bench,coverage,mutants`,
 the same check's `lock,design,bench` on release 1.1's patched RTL and bench
-(`make eco1-bench`, configuration `signoff/dsa_chip_eco1.toml`), the flow
+(`make eco1-bench`, configuration `signoff/dsa_chip_eco1.toml`) and on
+release 1.2's (`make eco2-bench`, `signoff/dsa_chip_eco2.toml`), the flow
 through placement (`make place`, which fails on an unconstrained
 endpoint, a constraint that matches nothing, an illegal macro, a cell in the
 notch or an unconnected supply), `signoff run --early` on the placed database
@@ -296,12 +350,23 @@ ECO stage at low priority. Run 024, the whole `make signoff` through both
 releases on an idle machine, took 4 hours 46 minutes: 2 hours 45 minutes
 to release 1.0's GDS, 35 minutes for its sign-off run and own checks, 45
 for the ECO stage and 40 for the ECO's sign-off run and own checks.
+Since release 1.2, `make signoff` runs each release's sign-off run and own
+checks (4 jobs) beside the next ECO's layout stage, and then builds ECO 2
+on release 1.1's final database (`make eco2-gds`: the copy with ECO 2's
+patches in `build/eco2/src`, its synthesis, the patch from
+`scripts/eco_patch.py`, a session that applies it, sweeps, adds the spares,
+repairs and routes, a repair session, the final database and the GDS), and
+ends with ECO 2's sign-off run and own checks (`make eco2-checks`, with the
+chain list `doc/scan_chains_1.2.txt` that `make eco2-chains` writes). On
+the replaced machine of run 025, release 1.0 took 1 hour 34 minutes to its
+GDS and ECO 1 15 minutes; ECO 2's stage has not finished a run (runs/025).
 `make scan-chains` writes the
 test program's chain list `doc/scan_chains.txt` from the final database.
-`make handoff` writes the views of release 1.1, the ECO's database, for
+`make handoff` writes the views of release 1.2, ECO 2's database, for
 integration (GDS, LEF, Liberty at three corners, netlist, SPEF, SDC) and the
 IR and electromigration reports to `build/handoff/`, and fails when a view
-is missing; it needs the ECO configuration's sign-off run.
+is missing; it needs that ECO configuration's sign-off run.
+`HANDOFF_RELEASE=1.1` or `1.0` writes an earlier release's views instead.
 `make handoff HANDOFF_RELEASE=1.0` writes release 1.0's to
 `build/handoff_1.0/` from its own sign-off run.
 `make model` runs the Murphi models (outside CI, about six minutes).
