@@ -482,6 +482,25 @@ foreach net [$block getNets] {
 }
 puts "trunk nets beside pins of new cells, routed anew: [join $trunk_near_pins]"
 
+# a clock net that an earlier round released from a marker loses its
+# wires and is routed anew, as a trunk net beside a new pin is. In run 025
+# the router kept 4 of 183 released clock nets partly routed, with no
+# marker, and the extraction found them open
+if {[file exists $::env(ECO1_RELEASED)]} {
+  set file [open $::env(ECO1_RELEASED)]
+  set released_clocks {}
+  foreach name [split [read $file] "\n"] {
+    set net [$block findNet $name]
+    if {$name eq "" || $net eq "NULL" || [dict exists $touched $name]} continue
+    if {[$net getSigType] eq "CLOCK" || [$net getNonDefaultRule] ne "NULL" || [string match clknet* $name]} {
+      dict set touched $name $net
+      lappend released_clocks $name
+    }
+  }
+  close $file
+  puts "released clock nets routed anew: [llength $released_clocks]"
+}
+
 # every other routed net is held as drawn while the changed nets route
 # (eco1_route.tcl, shared with eco 1)
 set kept [dict create]
