@@ -1,16 +1,16 @@
-025 ECO 2, first build: the patch, its function sign-off and a first route that left 5,594 markers
-=================================================================================================
+025 ECO 2, first build: the patch, its function sign-off, and a routed first session with four open clock nets
+==============================================================================================================
 
 Run 025 is the first build of ECO 2 (release 1.2) on release 1.1's final
 database: a cut-short copy that has written leaves its pair missing, the
 first number after a reset needs a second track or a header found in frame,
 ``ID`` reads ``0x4B445312``, and 59 groups of spare cells are added. The
 RTL, bench, models, patch script and ECO stage were written for it. The ECO
-configuration's function checks pass. The ECO stage ran its first session
-through placement, repair and a first routing round, which left 5,594
-markers at the held nets; the second round was still routing when this
-record was written, so the ECO has no final database, sign-off run or own
-checks yet.
+configuration's function checks pass. The ECO stage's first session placed,
+repaired and routed the patch in two rounds with no marker, but the
+sign-off extraction of its output found four clock nets open, which
+stopped the stage before its repair session. The ECO has no final
+database, sign-off run or own checks yet.
 
 Where it ran
 ------------
@@ -191,8 +191,51 @@ Of the 5,594 markers, 4,296 are shorts and 1,290 spacing, 5,368 on Metal2,
 and 4,809 name a held net's obstruction. 3,470 of them lie in the 600 x
 400 um from (1,200, 1,600) to (1,800, 2,000) um, the inner corner where the
 front logic sits and where the new gates went into the free sites between release
-1.1's cells. The round released 1,278 held nets, and the second round (12
-passes) started at 19:02 with them free.
+1.1's cells. The round released 1,278 held nets, 183 of them clock nets,
+and the second round (12 passes, from 19:02) routed with them free:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+   * - Violations
+     - 9,957
+     - 7,183
+     - 7,594
+     - 434
+     - 13
+     - 8
+     - 8
+     - 0
+
+Its antenna round put 25 diodes and routed them in four passes (306, 23, 9,
+0 violations); one antenna violation was left for the repair session. The
+session ended at 19:15 with 37,081 nets held.
+
+The extraction of that output for the repair session (``signoff run
+--only parasitics``) failed::
+
+    fail fast_1p32V_m40C: 4 of 45404 loaded nets have no or partial parasitics
+    (unrouted or open?): clknet_4_9_0_core_clk, clknet_4_13_0_core_clk,
+    clknet_1_0_0_core_clk_regs, clknet_6_14__leaf_core_clk_regs
+
+All four are among the 183 clock nets that the first round released. A
+released net keeps its wires and the router may move them where it clears
+markers; these four came out partly routed without a marker. The trunk nets
+beside new pins, whose wires are destroyed and which are routed anew, came
+out whole. Commit 9357fd2 therefore routes every released clock net anew in
+the same way, and ``make eco2-gds`` started again at 19:31 with that
+change; its first session takes about 1 hour 40 minutes at 10 threads
+(about 12 minutes to placement and repair, 73 minutes for the first round,
+13 for the second and its antenna round).
 
 Function sign-off of the ECO configuration
 ------------------------------------------
@@ -252,10 +295,12 @@ um away. Which instances the solver attaches to that node was not traced.
 Failed or not run
 -----------------
 
-- The ECO stage has not finished: the second routing round, the repair
-  session, the GDS, the ECO's sign-off run, ``make eco2-checks``, the
-  release 1.2 chain list and ``make handoff`` for release 1.2 have not run.
-  No layout picture of release 1.2 exists.
+- The ECO stage has not finished: its first session's output failed the
+  extraction with four open clock nets, and the repair session, the GDS,
+  the ECO's sign-off run, ``make eco2-checks``, the release 1.2 chain list
+  and ``make handoff`` for release 1.2 have not run. The rebuild with the
+  fix above had not reached its first session's end when this record was
+  written. No layout picture of release 1.2 exists.
 - Releases 1.0 and 1.1 were rebuilt but their sign-off runs were not run
   here (only power and IR of release 1.1).
 - The workload's pair lost after reset (above) fails the goal of 0.
