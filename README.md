@@ -136,10 +136,11 @@ runs/010). Further changes go through the ECO process. Measured in run 010:
 - The `ID` register reads the same on release 1.0 and 1.1 parts, so a test
   program cannot tell them apart over SPI. Release 1.2 reads a value of its
   own.
-- Release 1.2's layout is not finished: the ECO's first routing round left
-  5,594 markers at held nets around the inner corner, and the second round,
-  the repair session, the GDS, its sign-off run, its own checks and its
-  hand-off views have not run (runs/025).
+- Release 1.2's layout is not finished: the ECO's first session routed in
+  two rounds with no marker, but four clock nets that its first round had
+  released came out open in the extraction. The stage now routes released
+  clock nets anew; its repair session, the GDS, its sign-off run, its own
+  checks and its hand-off views have not run (runs/025).
 - At the peak workload release 1.2 loses one pair against the goal of 0:
   after `rst_n` window rule 2 drops the first hunted header as unconfirmed,
   and that pair's only other copy is one of the workload's failing-CRC
@@ -254,9 +255,10 @@ Run 025 (runs/025) built the patch (946 changed endpoints, 3,905 gates and
 a register added, 3,936 gates swept), and its function checks passed:
 bench, coverage, mutants and six faults (release 1.1's logic for each
 change, and each of ECO 1's gates removed). The first session placed and
-repaired the patch at +0.084 ns on placement parasitics, and its first
-routing round left 5,594 markers at held nets. Release 1.2 has no final
-database yet; `make signoff` now runs it after release 1.1, and `make
+repaired the patch at +0.084 ns on placement parasitics and routed it in
+two rounds (5,594 markers at held nets after the first, none after the
+second), but four released clock nets came out open in the extraction.
+Release 1.2 has no final database yet; `make signoff` now runs it after release 1.1, and `make
 handoff` builds its views once it exists (`HANDOFF_RELEASE=1.1` and `1.0`
 build the earlier releases').
 
