@@ -352,7 +352,8 @@ to 16. To restart after a wrong number or a long stall, software writes
 ``FLUSH`` and ``RESTART`` in one write to ``CTRL``. The open slots then close
 in the same cycle, and the next header opens by rule 2 once a slot is free.
 
-Opening sets ``LAST_OPENED`` to N and marks all 32 pairs of the slot missing.
+Opening takes slot 0 when it is free and slot 1 otherwise, sets
+``LAST_OPENED`` to N and marks all 32 pairs of the slot missing.
 If rule 2, 5 or 6 finds no free slot, the copy is dropped as an overrun
 (``CNT_OVERRUN``, ``IRQ_STATUS.OVERRUN``). A later header of N opens it when a
 slot has become free.
