@@ -100,8 +100,13 @@ happens, and P2 writes an entry only for a kept header, so a dropped duplicate
 never overwrites a completion made by P1 in the same cycle. Ownership is
 checked when the fourth link word of a payload group completes the 64-bit
 write, at least four words after the header, so the accept decision is
-already held in the context and needs no bypass. No other bypass exists, and
-no stage is skipped.
+already held in the context and needs no bypass. The slot state has a bypass
+of the same kind: a header in P2 that closes a slot (window rule 5 or the
+track rule) also fails the ownership check of the word in P1 in that cycle,
+because the window's slot state changes only at the edge. The refused copy
+keeps its context's kept bit, so it is cancelled and counted at that edge
+with the slot's other copies. The closes of decision 11 (flush, timer and a
+full slot) have no bypass. No other bypass exists, and no stage is skipped.
 
 A payload write that passes its ownership check also marks its directory
 entry as written. The mark is registered beside the payload write and reaches
@@ -110,7 +115,8 @@ comes late in P1 and a decode of it into the 64 entries' clock gate enables
 would lie on the directory's longest path. An entry that holds a saved
 complete copy drops it at the mark, so that a later cancel by a close or a
 link reset leaves the pair missing. A header that replaces the copy, or a
-cancel, in the cycle of the mark sees the copy as written. A close or a link
+cancel, in the cycle of the mark sees the copy as written, and so does the
+close mask that the window takes in that cycle. A close or a link
 reset can cancel the copy no earlier than that cycle. The slot is open at
 the write, and a slot that closes in that cycle cancels its copies a cycle
 later. P1 takes no word while ``link_down`` is high, and the link reset's
@@ -603,7 +609,11 @@ delay instead of cutting it.
 The resets are asserted asynchronously. All but the SPI reset are released
 through a ``dsa_reset_sync`` on the clock of the logic that they reset. In
 test mode the synchronizers pass ``rst_n`` straight through, so the tester
-controls the resets from the pad.
+controls the resets from the pad. The request for ``dp_rst_n`` from
+``CTRL.CORE_RESET`` or a running BIST is registered only at the core edges
+where ``host_clk`` rises, because ``dp_rst_n`` clears the host boundary
+registers at once and the host outputs may change only after a rising
+``hst_clk`` edge.
 
 .. list-table::
    :header-rows: 1

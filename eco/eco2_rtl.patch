@@ -1,6 +1,64 @@
+--- a/rtl/dsa_clock_reset.sv
++++ b/rtl/dsa_clock_reset.sv
+@@ -75,14 +75,22 @@ module dsa_clock_reset (
+   // so a core-side reset always resets both fifo pointers
+   always_ff @(posedge core_clk or negedge reg_rst_n) begin
+     if (!reg_rst_n) begin
+-      datapath_hold_q <= 1'b0;
+       link_hold_q <= 1'b0;
+     end else begin
+-      datapath_hold_q <= core_reset | bist_busy;
+       link_hold_q <= link_reset | core_reset | bist_busy | ~dp_rst_n;
+     end
+   end
+ 
++  // the datapath reset clears the host outputs at once, so it is taken only at
++  // the core edges where host_clk rises
++  always_ff @(posedge core_clk or negedge reg_rst_n) begin
++    if (!reg_rst_n) begin
++      datapath_hold_q <= 1'b0;
++    end else if (!host_divider_q) begin
++      datapath_hold_q <= core_reset | bist_busy;
++    end
++  end
++
+   assign link_hold = link_hold_q;
+ 
+   // datapath reset
 --- a/rtl/dsa_front.sv
 +++ b/rtl/dsa_front.sv
-@@ -282,6 +282,17 @@ module dsa_front (
+@@ -98,6 +98,7 @@ module dsa_front (
+   logic        head_keep;
+   logic [1:0]  open_slot;
+   logic [1:0]  slot_open;
++  logic [1:0]  header_close;
+   logic [1:0]  slot_full;
+   logic [31:0] missing0;
+   logic [31:0] missing1;
+@@ -186,9 +187,11 @@ module dsa_front (
+   assign consistent = status_fits && (in_data[13:8] == 6'd0);
+ 
+   // a header that P2 keeps in this cycle takes the entry from its old owner, whose
+-  // kept bit clears only at the edge, so the entry index is compared here
++  // kept bit clears only at the edge, so the entry index is compared here. A header
++  // that closes the slot in P2 refuses the word too, and the copy is cancelled and
++  // counted at the edge after, as for any close
+   assign bypass_hit = head_keep && (head_slot == slot) && (cand_pair == pair);
+-  assign owned      = kept && slot_open[slot] && !bypass_hit;
++  assign owned      = kept && slot_open[slot] && !header_close[slot] && !bypass_hit;
+ 
+   assign hunt_start   = framing_fail || crc_fail || (is_status && !consistent);
+   assign status_write = work && is_status && owned;
+@@ -244,7 +247,7 @@ module dsa_front (
+     assign replaced = head_keep && (head_slot == ctx_slot[t]) && (cand_pair == ctx_pair[t]);
+ 
+     assign bulk_cancel[t] = ctx_kept[t] && (link_down_late || !slot_open[ctx_slot[t]]);
+-    assign keep_clear     = bulk_cancel[t] || replaced || (selected && is_status);
++    assign keep_clear     = bulk_cancel[t] || replaced || (selected && is_status && !header_close[slot]);
+ 
+     dsa_track_ctx u_ctx (
+       .clk           (clk),
+@@ -282,6 +285,17 @@ module dsa_front (
      end
    end
  
@@ -18,7 +76,7 @@
    // loaded at every group end, owned or not, to keep the late ownership result off the enable
    always_ff @(posedge clk or negedge dp_rst_n) begin
      if (!dp_rst_n) begin
-@@ -403,6 +414,9 @@ module dsa_front (
+@@ -403,6 +417,9 @@ module dsa_front (
      .status_slot       (slot),
      .status_pair       (pair),
      .status_consistent (consistent),
@@ -28,6 +86,14 @@
      .cancel_all        (link_down_late),
      .slot_open         (slot_open),
      .slot_full         (slot_full),
+@@ -434,6 +451,7 @@ module dsa_front (
+     .open_slot       (open_slot),
+     .head_keep       (head_keep),
+     .slot_open       (slot_open),
++    .header_close    (header_close),
+     .slot_full       (slot_full),
+     .missing0        (missing0),
+     .missing1        (missing1),
 --- a/rtl/dsa_pair_dir.sv
 +++ b/rtl/dsa_pair_dir.sv
 @@ -17,6 +17,10 @@ module dsa_pair_dir (
@@ -41,7 +107,15 @@
    input  logic        cancel_all,
    input  logic [1:0]  slot_open,
  
-@@ -88,6 +92,8 @@ module dsa_pair_dir (
+@@ -41,6 +45,7 @@ module dsa_pair_dir (
+   logic [1:0] quality    [64];
+   logic [3:0] owner      [64];
+   logic [2:0] write_pass [64];
++  logic       overwritten [64];
+ 
+   // header decision, with the slot picked last because the window decides it late
+   logic [1:0] old_state   [2];
+@@ -88,6 +93,8 @@ module dsa_pair_dir (
      logic       head_hit;
      logic       open_hit;
      logic       status_hit;
@@ -50,7 +124,7 @@
      logic       bad_status;
      logic       cancel;
      logic       complete;
-@@ -104,19 +110,26 @@ module dsa_pair_dir (
+@@ -104,19 +111,26 @@ module dsa_pair_dir (
      assign status_hit = status_valid && (status_slot == SLOT) && (status_pair == PAIR)
                          && !head_hit;
  
@@ -79,7 +153,7 @@
            next_state = RECEIVING_SAVED;
          end else begin
            next_state = RECEIVING;
-@@ -124,7 +137,7 @@ module dsa_pair_dir (
+@@ -124,7 +138,7 @@ module dsa_pair_dir (
          next_quality = head_quality;
          next_owner   = head_track;
          next_pass    = head_pass;
@@ -88,7 +162,7 @@
          next_state   = COMPLETE;
          next_quality = saved_quality;
          next_owner   = saved_owner;
-@@ -134,6 +147,11 @@ module dsa_pair_dir (
+@@ -134,6 +148,11 @@ module dsa_pair_dir (
          next_quality = entry_quality;
          next_owner   = entry_owner;
          next_pass    = entry_pass;
@@ -100,6 +174,24 @@
        end else begin
          next_state   = MISSING;
          next_quality = '0;
+@@ -175,12 +194,14 @@ module dsa_pair_dir (
+     assign quality[e]    = entry_quality;
+     assign owner[e]      = entry_owner;
+     assign write_pass[e] = entry_pass;
++    assign overwritten[e] = overwrite;
+   end
+ 
+-  // views for the close rules
++  // views for the close rules; a saved copy restores on a cancel unless a write
++  // marks the entry in the same cycle
+   for (genvar p = 0; p < 32; p++) begin : g_missing
+-    assign missing0[p] = !state[p][1];
+-    assign missing1[p] = !state[32 + p][1];
++    assign missing0[p] = !state[p][1] || overwritten[p];
++    assign missing1[p] = !state[32 + p][1] || overwritten[32 + p];
+   end
+ 
+   // all 32 pairs complete at quality 3
 --- a/rtl/dsa_regs.sv
 +++ b/rtl/dsa_regs.sv
 @@ -66,7 +66,7 @@ module dsa_regs (
@@ -113,7 +205,15 @@
  
 --- a/rtl/dsa_window.sv
 +++ b/rtl/dsa_window.sv
-@@ -167,9 +167,9 @@ module dsa_window (
+@@ -20,6 +20,7 @@ module dsa_window (
+   output logic [1:0]  open_slot,
+   input  logic        head_keep,
+   output logic [1:0]  slot_open,
++  output logic [1:0]  header_close,
+ 
+   input  logic [1:0]  slot_full,
+   input  logic [31:0] missing0,
+@@ -167,9 +168,9 @@ module dsa_window (
    assign unmatched    = header && format_ok && (match == 2'b00);
    assign two_ahead    = ahead && !ahead_one;
    assign to_directory = header && format_ok && (match != 2'b00);
@@ -125,3 +225,13 @@
    assign jump         = unmatched && opened_valid && two_ahead && !unconfirmed;
    assign step         = unmatched && opened_valid && ahead_one;
    assign want_open    = first_open || jump || step;
+@@ -255,6 +256,9 @@ module dsa_window (
+     assign close_now[s] = (state[s] == OPEN)
+                           && (slot_full[s] || track_rule || timer_rule || jump || cmd_flush);
+ 
++    // a header in P2 that closes the slot also refuses the word in P1
++    assign header_close[s] = (state[s] == OPEN) && (jump || (newer_header && track_rule));
++
+     assign drain_here   = (drain_head == s);
+     assign busy[s]      = (state[s] == CLOSED) || (state[s] == DRAINING);
+     assign next_busy[s] = close_now[s] || (busy[s] && !(drain_here && drain_done));

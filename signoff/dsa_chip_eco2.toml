@@ -157,7 +157,8 @@ max = 400
 figure = "nets_rerouted"
 max = 12300
 
-# release 1.1's logic for each change of eco 2, and eco 1's gates one at a time
+# release 1.1's logic for each change of eco 2, the logic before each mend of
+# release 1.2, and eco 1's gates one at a time
 [[fault]]
 name = "release_cut_short"
 build = "rm -f build/eco2/src.sha && make eco2-src && patch -s -d build/eco2/src -p1 < tests/cases/eco2_release_cut_short.patch"
@@ -171,6 +172,21 @@ fails = "bench"
 [[fault]]
 name = "release_id"
 build = "rm -f build/eco2/src.sha && make eco2-src && patch -s -d build/eco2/src -p1 < tests/cases/eco2_release_id.patch"
+fails = "bench"
+
+[[fault]]
+name = "release_close_mask"
+build = "rm -f build/eco2/src.sha && make eco2-src && patch -s -d build/eco2/src -p1 < tests/cases/eco2_release_close_mask.patch"
+fails = "bench"
+
+[[fault]]
+name = "release_header_close"
+build = "rm -f build/eco2/src.sha && make eco2-src && patch -s -d build/eco2/src -p1 < tests/cases/eco2_release_header_close.patch"
+fails = "bench"
+
+[[fault]]
+name = "release_host_reset"
+build = "rm -f build/eco2/src.sha && make eco2-src && patch -s -d build/eco2/src -p1 < tests/cases/eco2_release_host_reset.patch"
 fails = "bench"
 
 [[fault]]
