@@ -150,3 +150,10 @@ eco2-checks: $(ECO2)/gds.done
 eco2-swept: $(ECO2)/route.done
 	$(PYTHON) scripts/eco_swept.py $(ECO2)/patch.txt $(ECO2_RESULTS)/5_1_eco2_insert.odb.swept \
 	  signoff/dsa_chip_eco2_swept.toml
+
+# macro access power over the workload's sustained window, for [power]
+# macro_mw in the eco's sign-off configuration
+.PHONY: eco2-macro-power
+
+eco2-macro-power: eco2-src $(SRAM_VIEWS)
+	$(PYTHON) scripts/macro_power.py $(ECO2_SRC) $(FLOW_WORK)/lib $(ECO2)/macro_power
