@@ -168,8 +168,8 @@ Reset behaviour of each domain:
    * - ``CTRL.CORE_RESET`` = 1
      - Core datapath: link FIFO (both sides), track contexts, pair directory,
        window, mapper, bank queues, erasure mapper, drain and host interface
-     - Link words are dropped, ``hst_valid`` is low; the registers and
-       counters keep working
+     - Link words are dropped and ``hst_valid`` is low. ``STATUS`` reads 0 in
+       bit 4 and in bits 31 to 16. The registers and counters keep working
    * - ``CTRL.LINK_RESET`` = 1
      - Link receiver and both FIFO pointers; every track context hunts and
        every pair being received is cancelled
@@ -269,15 +269,19 @@ frame from word t on, at position 3.
 
 A context starts hunting after any reset of either side of the link FIFO,
 after a failed header check in frame, and after a status word that is not
-consistent with its prefix quality. The pair in progress is cancelled. After a
-status word the context expects word 0 of the next pair.
+consistent with its prefix quality. The pair in progress is cancelled. The
+status word of every pair in frame is checked, whether its copy was kept or
+dropped, and counted in ``CNT_STATUS`` when it is not consistent. After a
+status word the context expects word 0 of the next pair. A reset of either
+side of the link FIFO also clears the words that each context holds, so a
+header is found only in words received after the reset.
 
 Header checks
 ~~~~~~~~~~~~~
 
 A header that has passed the marker, track and CRC check is then checked in
-this order. Only failures of headers found in frame are counted, since a
-hunting context tests every word.
+this order. Only marker, track and CRC failures of headers found in frame are
+counted, since a hunting context tests every word.
 
 .. list-table::
    :header-rows: 1
@@ -420,10 +424,22 @@ An open slot closes at the first of these events:
 2. Every track set in ``TRACK_MASK`` has delivered, since the slot opened, a
    header that passed its marker, track and CRC check for a newer sub data
    set, whether or not that copy is kept. An all-zero mask disables this rule.
-3. The close timer expires. It starts at the first header kept for a newer sub
-   data set, and runs for ``CLOSE_TIMER`` core cycles.
+3. The close timer expires. It starts in the core cycle that judges the first
+   header kept for a newer sub data set, and the slot closes in the cycle
+   ``CLOSE_TIMER`` cycles later, or in the next cycle when ``CLOSE_TIMER`` is
+   0.
 4. A header two or more sub data sets ahead (window rule 5).
 5. ``CTRL.FLUSH`` is written with 1: every open slot closes.
+
+The core takes a link word in the cycle that starts at the fourth or fifth
+rising ``clk`` edge after the rising ``lnk_clk`` edge that samples it,
+depending on the phase of the two clocks. A header is judged in the next
+cycle, which starts at the fifth or sixth edge. A stall of the datapath
+delays the words behind it. A payload or status word taken, or a header
+judged, in the cycle in which the close timer or a flush closes the slot
+still finds the slot open. A flush reaches the core within eight ``clk``
+cycles of its write (SPI), and its order against the link words taken in
+that time is not defined.
 
 At close, pairs still being received are cancelled as above, and every pair
 that is then missing gets all-ones erasure flags. A slot drains once every
@@ -490,7 +506,8 @@ within eight ``clk`` cycles. A read samples the register within eight ``clk``
 cycles after bit 8 and returns that value whole. If the core could not answer
 (``rst_n`` low), the read returns ``0xFFFFFFFF``; no register reads as that
 value. A transfer shorter than 48 bits has no effect. Writes to read-only
-registers and to unused addresses are ignored, and unused addresses read 0.
+registers other than the counters and to unused addresses are ignored, and
+unused addresses read 0.
 
 Registers
 ~~~~~~~~~
@@ -528,13 +545,17 @@ Registers
      - ``CLOSE_TIMER``
      - RW
      - 1100
-     - [15:0] close timer in core cycles
+     - [15:0] close timer in core cycles. A running timer keeps the value
+       with which it started.
    * - 0x05
      - ``STATUS``
      - RO
      - 0
      - [1:0] slot 0 state, [3:2] slot 1 state (0 free, 1 open, 2 closed,
-       3 draining), [4] a number has been opened, [31:16] ``LAST_OPENED``
+       3 draining), [4] a number has been opened, [31:16] ``LAST_OPENED``.
+       A closed slot reads 3 from the cycle after its drain starts, which is
+       once no write for the slot is pending and every slot that closed
+       before it is free, and before its first beat is offered.
    * - 0x06
      - ``IRQ_STATUS``
      - RW1C
@@ -550,12 +571,14 @@ Registers
      - ``SLOT0_NUMBER``
      - RO
      - 0
-     - [15:0] sub data set number of slot 0
+     - [15:0] sub data set number of slot 0, kept after the slot drains,
+       until it opens again
    * - 0x09
      - ``SLOT1_NUMBER``
      - RO
      - 0
-     - [15:0] sub data set number of slot 1
+     - [15:0] sub data set number of slot 1, kept after the slot drains,
+       until it opens again
    * - 0x0A
      - ``DIR_INDEX``
      - RW
@@ -566,12 +589,14 @@ Registers
      - RO
      - 0
      - [1:0] state (0 missing, 1 receiving, 2 complete), [3:2] quality,
-       [7:4] owner track, [10:8] write pass
+       [7:4] owner track, [10:8] write pass. An entry keeps its last value
+       until its slot opens again. A missing entry reads 0 in every field.
    * - 0x10 to 0x1D
      - Counters
-     - RC
+     - RO
      - 0
-     - [15:0], saturating at ``0xFFFF``; a write of any value clears
+     - [15:0], saturating at ``0xFFFF``; a write of any value clears; a read
+       does not
    * - 0x20
      - ``BIST_CTRL``
      - RW
@@ -583,6 +608,8 @@ Registers
      - 0
      - [0] ``BUSY``, [1] ``DONE``, [2] ``REJECTED``, [17:8] pass flag of
        ``u_bank0`` to ``u_bank7``, ``u_emap0``, ``u_emap1``
+
+Bits outside the fields read 0, and writes to them are ignored.
 
 ``ID`` tells the releases apart. Releases 1.0 and 1.1 read the same value.
 
@@ -642,7 +669,8 @@ Counters:
      - Link words lost because the link FIFO was full
    * - 0x1B
      - ``CNT_CANCELLED``
-     - Kept copies cancelled before their status word
+     - Kept copies cancelled by a close, a link reset or a status word that
+       is not consistent with the prefix quality
    * - 0x1C
      - ``CNT_SDS``
      - Sub data sets drained
@@ -673,7 +701,8 @@ Where requests meet
    * - A header in the cycle in which ``CTRL.RESTART`` takes effect
      - The header is judged by the window as it was before the restart. A
        slot that it opens, or a number that it leaves remembered, stands
-       after the restart
+       after the restart, and ``STATUS`` shows an opening that the header
+       makes (bit 4 set, ``LAST_OPENED`` its number)
    * - A payload write and a cancel of its copy by a close or a link reset
      - The cancel sees the copy as written and leaves the pair missing. The
        write of a slot that closes in the same cycle lands before the drain
@@ -703,7 +732,8 @@ through the BIST ports of one macro at a time, ``u_bank0`` to ``u_bank7``
 all. ``BUSY`` is set meanwhile, and at the end ``DONE``, the ten pass flags
 and ``IRQ_STATUS.BIST_DONE`` are set. The core datapath stays in reset until
 software clears ``CORE_RESET``, because March C- overwrites every row. A start
-at any other time sets ``REJECTED``.
+while ``BUSY`` is set is ignored and does not set ``REJECTED``. A start at any
+other time sets ``REJECTED``.
 
 Test mode
 ---------

@@ -293,12 +293,15 @@ cycles or on a close falling in one core cycle, which follows from the link
 words in most but not all clock phases, so the testbench repeats them over a
 few phases of ``lnk_clk``.
 
-1. Chained rewrites (``keep_saved_copy``). T0 H(1) P S, then T1 H(2) and half
-   of P, then T0 H(3) and half of P, then ``CTRL.FLUSH``. The entry must end
-   complete at quality 1 with the codeword 0 flags of T0's first copy.
-   As first written, T0's second copy replaced a copy that was only
-   receiving, so its cancel left the pair missing and all-ones, although an
-   intact copy had been received. Decision 1.
+1. Chained rewrites (``keep_saved_copy``). T0 H(1) P S, then T1 H(2) and the
+   first three words of P, then T0 H(3) and the first three words of P, then
+   ``CTRL.FLUSH``, so that neither rewrite reaches its first write (word 7 of
+   the pair). The entry must end complete at quality 1 with the codeword 0
+   flags of T0's first copy. If either rewrite sends its fourth payload word
+   before the flush, the pair must end missing with all-ones flags, by
+   decision 12. As first written, T0's second copy replaced a copy that was
+   only receiving, so its cancel left the pair missing and all-ones, although
+   an intact copy had been received. Decision 1.
 2. Cancel of a replaced copy (``cancel_owner_only``). T0 H(1) and half of P,
    T1 H(2) and half of P, T0 X, then the rest of T1's P and S. The pair must
    end complete at quality 2 from T1, with no flags set. A cancel that acts on
