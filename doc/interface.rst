@@ -182,11 +182,15 @@ Reset behaviour of each domain:
 synchronizer in each clock domain, so each domain leaves reset at its second
 rising clock edge after ``rst_n`` rises. The link capture registers are held in
 reset with the link side, so the first link word taken is the one at the third
-rising ``lnk_clk`` edge after ``rst_n`` rises, and likewise after
-``LINK_RESET`` is cleared (counted from the edge at which the core writes the
-bit). The core side reads the link FIFO as empty until the link side is out of
-reset. After any reset of either side of the FIFO, every track context hunts
-for a header.
+rising ``lnk_clk`` edge after the link side is released. ``rst_n`` releases it
+as it rises. A write that clears ``LINK_RESET`` releases it at the first rising
+``clk`` edge after the edge at which the core writes the bit. ``CORE_RESET``
+also holds the link side until the datapath reset has been released, in the
+phase of ``hst_clk``, so a write that clears ``CORE_RESET`` releases it at the
+fourth or fifth rising ``clk`` edge after the edge at which the core writes the
+bit, whichever ``hst_clk`` falls at. The core side reads the link FIFO as
+empty until the link side is out of reset. After any reset of either side of
+the FIFO, every track context hunts for a header.
 
 Link
 ----
@@ -434,11 +438,12 @@ An open slot closes at the first of these events:
 The core takes a link word in the cycle that starts at the fourth or fifth
 rising ``clk`` edge after the rising ``lnk_clk`` edge that samples it,
 depending on the phase of the two clocks. A header is judged in the next
-cycle, which starts at the fifth or sixth edge. A stall of the datapath
-delays the words behind it. A payload or status word taken, or a header
-judged, in the cycle in which the close timer or a flush closes the slot
-still finds the slot open. A flush reaches the core within eight ``clk``
-cycles of its write (SPI), and its order against the link words taken in
+cycle, which starts at the fifth or sixth edge. A stall of the datapath delays
+the words behind it. A payload or status word taken, or a header judged, in
+the cycle in which the close timer or a flush closes the slot still finds the
+slot open, unless a header judged in that cycle closes the slot as well
+(window rule 5, close rule 2). A flush reaches the core within eight ``clk``
+cycles of its 48th bit (SPI), and its order against the link words taken in
 that time is not defined.
 
 At close, pairs still being received are cancelled as above, and every pair
