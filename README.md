@@ -167,7 +167,14 @@ runs/010). Further changes go through the ECO process. Measured in run 010:
   confirmation, and a copy that loses words and is then cut short by a
   close or a link reset can leave misaligned words under restored flags.
   Release 1.2's RTL and interface close both (doc/models.rst, decisions 5
-  and 12); its layout is not finished.
+  and 12).
+- Releases 1.0 and 1.1, which are frozen, keep two faults that release 1.2
+  mends. A word in the link cycle right after a header that closes its slot
+  (window rule 5 or close rule 2) is taken, so a status word can complete a
+  cut copy, or a rewrite's first write can land under the replaced copy's
+  restored flags. `CTRL.CORE_RESET` and a BIST start can clear the host
+  outputs at a core edge where `hst_clk` falls, half a host period before
+  the next rising `hst_clk` edge.
 - The bench's twelve runs took 35.2 s of simulation in run 020's sign-off
   run (59 s for the whole bench check), under the 40 s aim, and 14.1 s
   (27 s) in run 021's on the machine that replaced it.
