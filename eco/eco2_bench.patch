@@ -1,3 +1,80 @@
+diff -ruN a/tb/dsa_tb_host.svh b/tb/dsa_tb_host.svh
+--- a/tb/dsa_tb_host.svh
++++ b/tb/dsa_tb_host.svh
+@@ -198,7 +198,16 @@
+   logic [7:0] expected_byte;
+   logic [7:0] seen_byte;
+   bit expected_flag;
++  bit seen_flag;
++  int restored_misses [SET_PAIRS];
++  int missing_misses [SET_PAIRS];
++  string restored_first [SET_PAIRS];
++  string missing_first [SET_PAIRS];
+   mismatches = 0;
++  foreach (restored_misses[index]) begin
++    restored_misses[index] = 0;
++    missing_misses[index] = 0;
++  end
+   for (int beat = 0; beat < SET_BEATS; beat++) begin
+     word = beat / 2;
+     pair = c2_pair(word);
+@@ -206,15 +215,35 @@
+     for (int position = 0; position < 4; position++) begin
+       lane = 4 * (beat % 2) + position;
+       link_byte = (lane - payload + 64) % 8;
+-      expected_flag = lane_flag(record_flags[record][pair], lane, payload);
++      seen_flag = observed_erase[set][beat][position];
+       seen_byte = observed_data[set][beat][8 * position +: 8];
++
++      // restored copy with its own words and flags, or a missing pair
++      if (record_either[record][pair]) begin
++        expected_flag = lane_flag(record_either_flags[record][pair], lane, payload);
++        expected_byte = record_either_data[record][pair][payload][63 - 8 * link_byte -: 8];
++        if (seen_flag != expected_flag
++            || (record_either_valid[record][pair][payload][link_byte] && seen_byte != expected_byte)) begin
++          if (restored_misses[pair] == 0) begin
++            restored_first[pair] = $sformatf("word %0d lane %0d erase %0b data %02h, restored erase %0b data %02h",
++                                             word, lane, seen_flag, seen_byte, expected_flag, expected_byte);
++          end
++          restored_misses[pair]++;
++        end
++        if (!seen_flag) begin
++          if (missing_misses[pair] == 0) missing_first[pair] = $sformatf("word %0d lane %0d erase 0", word, lane);
++          missing_misses[pair]++;
++        end
++        continue;
++      end
++
++      expected_flag = lane_flag(record_flags[record][pair], lane, payload);
+       expected_byte = record_data[record][pair][payload][63 - 8 * link_byte -: 8];
+-      if (observed_erase[set][beat][position] != expected_flag) begin
++      if (seen_flag != expected_flag) begin
+         mismatches++;
+         if (report && mismatches <= 8) begin
+           bench_error($sformatf("set %04h word %0d lane %0d (pair %0d payload word %0d): erase %0b, expected %0b",
+-                                record_number[record], word, lane, pair, payload,
+-                                observed_erase[set][beat][position], expected_flag));
++                                record_number[record], word, lane, pair, payload, seen_flag, expected_flag));
+         end
+       end
+       if (record_known[record][pair] && record_valid[record][pair][payload][link_byte]
+@@ -227,6 +256,16 @@
+       end
+     end
+   end
++  for (int index = 0; index < SET_PAIRS; index++) begin
++    if (record_either[record][index] && restored_misses[index] != 0 && missing_misses[index] != 0) begin
++      mismatches++;
++      if (report) begin
++        bench_error($sformatf("set %04h pair %0d drained neither as the restored copy (%0d lanes differ, first %s) nor as a missing pair (%0d lanes unflagged, first %s)",
++                              record_number[record], index, restored_misses[index], restored_first[index],
++                              missing_misses[index], missing_first[index]));
++      end
++    end
++  end
+   return mismatches;
+ endfunction
+ 
 diff -ruN a/tb/dsa_tb_model.svh b/tb/dsa_tb_model.svh
 --- a/tb/dsa_tb_model.svh
 +++ b/tb/dsa_tb_model.svh
@@ -10,15 +87,18 @@ diff -ruN a/tb/dsa_tb_model.svh b/tb/dsa_tb_model.svh
  
  // the model runs this far behind the ports, so that every host event that
  // can bear on a link word is known when the word is judged
-@@ -67,6 +69,7 @@
+@@ -67,6 +69,10 @@
  static real         assert_time = -1.0e30;
  static real         reopen_time = -1.0e30;
  static bit          assert_frame [TRACKS];
 +static bit          assert_saved [TRACKS];
++static bit          assert_link;
++static int          assert_slot [TRACKS];
++static int          assert_pair [TRACKS];
  static int          assert_position [TRACKS];
  static int          assert_words [TRACKS];
  
-@@ -82,6 +85,7 @@
+@@ -82,6 +88,7 @@
  static int          context_instance [TRACKS];
  static int          context_pair [TRACKS];
  static int          context_quality [TRACKS];
@@ -26,7 +106,217 @@ diff -ruN a/tb/dsa_tb_model.svh b/tb/dsa_tb_model.svh
  
  // window and directory
  static int          slot_state [2];
-@@ -283,6 +287,7 @@
+@@ -114,6 +121,27 @@
+ static logic [63:0] shadow_data [2][SET_PAIRS][PAYLOAD_WORDS];
+ static logic [7:0]  shadow_valid [2][SET_PAIRS][PAYLOAD_WORDS];
+ 
++// a close or link reset beside a copy's first write leaves either the saved
++// copy, with its own words and flags, or a missing pair. The saved copy is
++// kept here until DIR_ENTRY or the drain shows which
++static bit          entry_either [2][SET_PAIRS];
++static real         either_deadline [2][SET_PAIRS];
++static int          either_quality [2][SET_PAIRS];
++static int          either_owner [2][SET_PAIRS];
++static int          either_pass [2][SET_PAIRS];
++static logic [1:0]  either_flags [2][SET_PAIRS];
++static logic [63:0] either_data [2][SET_PAIRS][PAYLOAD_WORDS];
++static logic [7:0]  either_valid [2][SET_PAIRS][PAYLOAD_WORDS];
++
++// a copy cut by a flush or the close timer before its first write, whose
++// first write follows closely
++static bit          cut_pending [TRACKS];
++static real         cut_time [TRACKS];
++static real         cut_window [TRACKS];
++static int          cut_slot [TRACKS];
++static int          cut_pair [TRACKS];
++static int          cut_record [TRACKS];
++
+ // closed sets waiting for the host
+ localparam int RECORDS = 8;
+ static bit          record_used [RECORDS];
+@@ -126,6 +154,10 @@
+ static bit          record_known [RECORDS][SET_PAIRS];
+ static logic [63:0] record_data [RECORDS][SET_PAIRS][PAYLOAD_WORDS];
+ static logic [7:0]  record_valid [RECORDS][SET_PAIRS][PAYLOAD_WORDS];
++static bit          record_either [RECORDS][SET_PAIRS];
++static logic [1:0]  record_either_flags [RECORDS][SET_PAIRS];
++static logic [63:0] record_either_data [RECORDS][SET_PAIRS][PAYLOAD_WORDS];
++static logic [7:0]  record_either_valid [RECORDS][SET_PAIRS][PAYLOAD_WORDS];
+ static int          expected_queue [$];
+ 
+ // close log for scenario checks
+@@ -153,6 +185,7 @@
+   context_history[track][0] = 0;
+   context_history[track][1] = 0;
+   context_history[track][2] = 0;
++  cut_pending[track] = 0;
+ endfunction
+ 
+ static function automatic void record_drop_all();
+@@ -192,8 +225,106 @@
+   window_clear();
+ endfunction
+ 
++// the saved copy, as the other outcome of a cancel that may come before the first write
++static function automatic void either_from_saved(int slot, int pair, real deadline);
++  entry_either[slot][pair] = 1;
++  either_deadline[slot][pair] = deadline;
++  either_quality[slot][pair] = saved_quality[slot][pair];
++  either_owner[slot][pair] = saved_owner[slot][pair];
++  either_pass[slot][pair] = saved_pass[slot][pair];
++  either_flags[slot][pair] = saved_flags[slot][pair];
++  for (int word = 0; word < PAYLOAD_WORDS; word++) begin
++    either_data[slot][pair][word] = shadow_data[slot][pair][word];
++    either_valid[slot][pair][word] = shadow_valid[slot][pair][word];
++  end
++endfunction
++
++// the restored entry, after a cancel that the first write may have come before
++static function automatic void either_from_entry(int slot, int pair);
++  entry_either[slot][pair] = 1;
++  either_deadline[slot][pair] = 1.0e30;
++  either_quality[slot][pair] = entry_quality[slot][pair];
++  either_owner[slot][pair] = entry_owner[slot][pair];
++  either_pass[slot][pair] = entry_pass[slot][pair];
++  either_flags[slot][pair] = entry_flags[slot][pair];
++  for (int word = 0; word < PAYLOAD_WORDS; word++) begin
++    either_data[slot][pair][word] = shadow_data[slot][pair][word];
++    either_valid[slot][pair][word] = shadow_valid[slot][pair][word];
++  end
++endfunction
++
++static function automatic void record_either_own(int record, int pair);
++  record_either[record][pair] = 1;
++  record_either_flags[record][pair] = record_flags[record][pair];
++  for (int word = 0; word < PAYLOAD_WORDS; word++) begin
++    record_either_data[record][pair][word] = record_data[record][pair][word];
++    record_either_valid[record][pair][word] = record_valid[record][pair][word];
++  end
++endfunction
++
++// DIR_ENTRY has shown the outcome
++static function automatic void either_settle(int slot, int pair, bit restored);
++  entry_either[slot][pair] = 0;
++  if (restored) begin
++    entry_state[slot][pair] = ENTRY_COMPLETE;
++    entry_quality[slot][pair] = either_quality[slot][pair];
++    entry_owner[slot][pair] = either_owner[slot][pair];
++    entry_pass[slot][pair] = either_pass[slot][pair];
++    entry_flags[slot][pair] = either_flags[slot][pair];
++    entry_reverted[slot][pair] = 1;
++    for (int word = 0; word < PAYLOAD_WORDS; word++) begin
++      shadow_data[slot][pair][word] = either_data[slot][pair][word];
++      shadow_valid[slot][pair][word] = either_valid[slot][pair][word];
++    end
++  end else begin
++    entry_state[slot][pair] = ENTRY_MISSING;
++    entry_reverted[slot][pair] = 0;
++  end
++endfunction
++
++static function automatic void record_settle(int record, int pair, bit restored);
++  record_either[record][pair] = 0;
++  record_known[record][pair] = restored;
++  record_flags[record][pair] = restored ? record_either_flags[record][pair] : 2'b11;
++  for (int word = 0; word < PAYLOAD_WORDS; word++) begin
++    record_data[record][pair][word] = record_either_data[record][pair][word];
++    record_valid[record][pair][word] = record_either_valid[record][pair][word];
++  end
++endfunction
++
++// DIR_ENTRY against the model; an open outcome takes the side that the chip shows
++static function automatic bit entry_matches(int slot, int pair, logic [31:0] entry);
++  if (entry_either[slot][pair] && entry_state[slot][pair] != ENTRY_RECEIVING) begin
++    if (int'(entry[1:0]) == ENTRY_MISSING) begin
++      either_settle(slot, pair, 0);
++      return 1;
++    end
++    if (int'(entry[1:0]) == ENTRY_COMPLETE && int'(entry[3:2]) == either_quality[slot][pair]
++        && int'(entry[7:4]) == either_owner[slot][pair] && int'(entry[10:8]) == either_pass[slot][pair]) begin
++      either_settle(slot, pair, 1);
++      return 1;
++    end
++    return 0;
++  end
++  return int'(entry[1:0]) == entry_state[slot][pair]
++      && (entry_state[slot][pair] == ENTRY_MISSING
++          || (int'(entry[3:2]) == entry_quality[slot][pair] && int'(entry[7:4]) == entry_owner[slot][pair]
++              && int'(entry[10:8]) == entry_pass[slot][pair]));
++endfunction
++
++static function automatic string entry_expected(int slot, int pair);
++  if (entry_either[slot][pair] && entry_state[slot][pair] != ENTRY_RECEIVING) begin
++    return $sformatf("missing, or complete at quality %0d from track %0d pass %0d as restored",
++                     either_quality[slot][pair], either_owner[slot][pair], either_pass[slot][pair]);
++  end
++  if (entry_state[slot][pair] == ENTRY_MISSING) return "missing";
++  return $sformatf("state %0d quality %0d owner %0d pass %0d", entry_state[slot][pair],
++                   entry_quality[slot][pair], entry_owner[slot][pair], entry_pass[slot][pair]);
++endfunction
++
+ // directory entry back to the last complete copy that the cancelled one replaced
+-static function automatic void entry_cancel(int slot, int pair);
++static function automatic void entry_cancel(int slot, int pair, real when);
++  if (entry_either[slot][pair] && when > either_deadline[slot][pair]) entry_either[slot][pair] = 0;
+   if (saved_state[slot][pair] == ENTRY_COMPLETE) begin
+     entry_state[slot][pair] = ENTRY_COMPLETE;
+     entry_quality[slot][pair] = saved_quality[slot][pair];
+@@ -209,11 +340,26 @@
+ 
+ static function automatic void slot_close(int slot, int reason, real when, int group);
+   int record;
++  int owner;
++  bit cut [TRACKS];
+   slot_state[slot] = SLOT_CLOSED;
+   slot_timer_running[slot] = 0;
++  foreach (cut[track]) cut[track] = 0;
+   for (int pair = 0; pair < SET_PAIRS; pair++) begin
+     if (entry_state[slot][pair] == ENTRY_RECEIVING) begin
+-      entry_cancel(slot, pair);
++      // a flush or the timer may reach the chip after the copy's first write
++      owner = entry_owner[slot][pair];
++      if ((reason == CLOSE_FLUSH || reason == CLOSE_TIMER) && saved_state[slot][pair] == ENTRY_COMPLETE
++          && context_frame[owner] && context_kept[owner] && context_slot[owner] == slot
++          && context_instance[owner] == slot_instance[slot] && context_pair[owner] == pair
++          && context_position[owner] <= 7) begin
++        cut[owner] = 1;
++        cut_time[owner] = when;
++        cut_window[owner] = (reason == CLOSE_FLUSH) ? after_window : UNCERTAIN;
++        cut_slot[owner] = slot;
++        cut_pair[owner] = pair;
++      end
++      entry_cancel(slot, pair, when);
+       count_event(CNT_CANCELLED, 1);
+     end
+   end
+@@ -234,7 +380,19 @@
+   record_group[record] = group;
+   record_reason[record] = reason;
+   record_close_time[record] = when;
++  foreach (cut[track]) begin
++    if (cut[track]) begin
++      cut_pending[track] = 1;
++      cut_record[track] = record;
++    end
++  end
+   for (int pair = 0; pair < SET_PAIRS; pair++) begin
++    record_either[record][pair] = entry_either[slot][pair];
++    record_either_flags[record][pair] = either_flags[slot][pair];
++    for (int word = 0; word < PAYLOAD_WORDS; word++) begin
++      record_either_data[record][pair][word] = either_data[slot][pair][word];
++      record_either_valid[record][pair][word] = either_valid[slot][pair][word];
++    end
+     if (entry_state[slot][pair] == ENTRY_COMPLETE) begin
+       record_flags[record][pair] = entry_flags[slot][pair];
+       record_known[record][pair] = 1;
+@@ -277,17 +435,24 @@
+   for (int pair = 0; pair < SET_PAIRS; pair++) begin
+     entry_state[chosen][pair] = ENTRY_MISSING;
+     entry_reverted[chosen][pair] = 0;
++    entry_either[chosen][pair] = 0;
+     for (int word = 0; word < PAYLOAD_WORDS; word++) begin
+       shadow_valid[chosen][pair][word] = 0;
+     end
    end
    last_opened = number;
    opened_valid = 1;
@@ -34,7 +324,17 @@ diff -ruN a/tb/dsa_tb_model.svh b/tb/dsa_tb_model.svh
    return chosen;
  endfunction
  
-@@ -334,21 +339,22 @@
+ static function automatic void directory_check(int slot, int track, int quality, int pair, int write_pass, real when);
+   int state;
++  if (entry_either[slot][pair]) begin
++    model_ambiguity($sformatf("a header of track %0d meets pair %0d before DIR_ENTRY has shown how a cancel beside its first write ended",
++                              track, pair));
++    entry_either[slot][pair] = 0;
++  end
+   state = entry_state[slot][pair];
+   if (state != ENTRY_MISSING) begin
+     if (quality > entry_quality[slot][pair]) begin
+@@ -334,21 +499,22 @@
        return;
      end
    end
@@ -70,7 +370,7 @@ diff -ruN a/tb/dsa_tb_model.svh b/tb/dsa_tb_model.svh
      if (ahead >= 2) begin
        close_all_open(CLOSE_AHEAD, when);
        count_event(CNT_SKIPPED, int'(ahead) - 1);
-@@ -420,22 +426,20 @@
+@@ -420,22 +586,20 @@
    window_check(track, number, hunted, int'(prefix[7:6]), int'(second[15:11]), int'(second[10:8]), when);
  endfunction
  
@@ -101,7 +401,15 @@ diff -ruN a/tb/dsa_tb_model.svh b/tb/dsa_tb_model.svh
  endfunction
  
  static function automatic void status_word(int track, logic [15:0] data, real when);
-@@ -472,6 +476,11 @@
+@@ -446,6 +610,7 @@
+   if (context_owns(track)) begin
+     slot = context_slot[track];
+     pair = context_pair[track];
++    entry_either[slot][pair] = 0;
+     if (consistent) begin
+       entry_state[slot][pair] = ENTRY_COMPLETE;
+       entry_flags[slot][pair] = {data[14], data[15]};
+@@ -472,6 +637,11 @@
        && data == header_crc(context_history[track][1], context_history[track][2]);
  endfunction
  
@@ -113,7 +421,7 @@ diff -ruN a/tb/dsa_tb_model.svh b/tb/dsa_tb_model.svh
  static function automatic int word_class(int track, logic [15:0] data);
    int position;
    int result;
-@@ -480,6 +489,7 @@
+@@ -480,6 +650,7 @@
      position = context_position[track];
      if (position == 3 || position == 244) result |= CLASS_WINDOW;
      if (position < 4 || position > 240) result |= CLASS_RESET;
@@ -121,7 +429,7 @@ diff -ruN a/tb/dsa_tb_model.svh b/tb/dsa_tb_model.svh
    end else begin
      result |= CLASS_RESET;
      if (hunt_match(track, data)) result |= CLASS_WINDOW;
-@@ -489,7 +499,7 @@
+@@ -489,7 +660,7 @@
  
  static function automatic int event_class(int kind);
    case (kind)
@@ -130,17 +438,42 @@ diff -ruN a/tb/dsa_tb_model.svh b/tb/dsa_tb_model.svh
      EVENT_TRACK_MASK, EVENT_FORMAT, EVENT_CLOSE_TIMER, EVENT_IRQ_CLEAR,
      EVENT_COUNT_CLEAR, EVENT_SLOT_FREE: return CLASS_WINDOW;
      default: return 0;
-@@ -503,7 +513,7 @@
+@@ -503,7 +674,10 @@
    if (when - assert_time < after_window) begin
      assert_words[track]++;
      position = assert_position[track] + assert_words[track] - 1;
 -    if (!assert_frame[track] || position < 4 || position > 240) begin
-+    if (!assert_frame[track] || position < 4 || position > 240 || (position == 7 && assert_saved[track])) begin
++    if (position == 7 && assert_saved[track] && assert_link && assert_frame[track]) begin
++      // the link reset may have cancelled the copy after its first write
++      either_from_entry(assert_slot[track], assert_pair[track]);
++    end else if (!assert_frame[track] || position < 4 || position > 240 || (position == 7 && assert_saved[track])) begin
        model_ambiguity($sformatf("track %0d word at %0.1f ns meets a reset that starts at %0.1f ns",
                                  track, when, assert_time));
      end
-@@ -533,7 +543,7 @@
-                                 track, data, when, event_kind[index], event_time[index]));
+@@ -514,6 +688,11 @@
+   end
+ endfunction
+ 
++// a flush or a link reset, without CORE_RESET
++static function automatic bit event_cancels(int kind, int value);
++  return kind == EVENT_CTRL && !value[0] && (value[1] || value[2]);
++endfunction
++
+ static function automatic void check_word_timing(int track, logic [15:0] data, real when);
+   int timing_class;
+   timing_class = word_class(track, data);
+@@ -529,16 +708,24 @@
+   end
+   foreach (event_time[index]) begin
+     if ((event_class(event_kind[index]) & timing_class) != 0 && event_time[index] - when < UNCERTAIN) begin
+-      model_ambiguity($sformatf("track %0d word %04h at %0.1f ns precedes a register or host event (kind %0d) at %0.1f ns",
+-                                track, data, when, event_kind[index], event_time[index]));
++      if (timing_class == CLASS_WRITE && event_cancels(event_kind[index], event_value[index])) begin
++        either_from_saved(context_slot[track], context_pair[track], event_time[index]);
++      end else begin
++        model_ambiguity($sformatf("track %0d word %04h at %0.1f ns precedes a register or host event (kind %0d) at %0.1f ns",
++                                  track, data, when, event_kind[index], event_time[index]));
++      end
      end
    end
 -  if ((timing_class & CLASS_WINDOW) != 0) begin
@@ -148,15 +481,82 @@ diff -ruN a/tb/dsa_tb_model.svh b/tb/dsa_tb_model.svh
      for (int slot = 0; slot < 2; slot++) begin
        if (slot_state[slot] == SLOT_OPEN && slot_timer_running[slot]
            && slot_timer_end[slot] - when < UNCERTAIN && when - slot_timer_end[slot] < UNCERTAIN) begin
-@@ -621,6 +631,7 @@
+-        model_ambiguity($sformatf("track %0d word %04h at %0.1f ns meets the close timer at %0.1f ns",
+-                                  track, data, when, slot_timer_end[slot]));
++        if (timing_class == CLASS_WRITE) begin
++          if (slot == context_slot[track]) either_from_saved(slot, context_pair[track], slot_timer_end[slot]);
++        end else begin
++          model_ambiguity($sformatf("track %0d word %04h at %0.1f ns meets the close timer at %0.1f ns",
++                                    track, data, when, slot_timer_end[slot]));
++        end
+       end
+     end
+   end
+@@ -555,6 +742,13 @@
+     return;
+   end
+   check_word_timing(track, data, when);
++  if (cut_pending[track]) begin
++    if (context_frame[track] && context_position[track] == 7 && when - cut_time[track] < cut_window[track]) begin
++      either_from_entry(cut_slot[track], cut_pair[track]);
++      record_either_own(cut_record[track], cut_pair[track]);
++    end
++    if (!context_frame[track] || context_position[track] >= 7) cut_pending[track] = 0;
++  end
+   header = 0;
+   hunted = 0;
+   if (context_frame[track]) begin
+@@ -603,13 +797,13 @@
+   datapath_held = held;
+ endfunction
+ 
+-static function automatic void link_enter_reset();
++static function automatic void link_enter_reset(real when);
+   for (int track = 0; track < TRACKS; track++) context_clear(track);
+   for (int slot = 0; slot < 2; slot++) begin
+     if (slot_state[slot] == SLOT_OPEN) begin
+       for (int pair = 0; pair < SET_PAIRS; pair++) begin
+         if (entry_state[slot][pair] == ENTRY_RECEIVING) begin
+-          entry_cancel(slot, pair);
++          entry_cancel(slot, pair, when);
+           count_event(CNT_CANCELLED, 1);
+         end
+       end
+@@ -617,10 +811,14 @@
+   end
+ endfunction
+ 
+-static function automatic void reset_starts(real when);
++static function automatic void reset_starts(real when, bit link_only);
    assert_time = when;
++  assert_link = link_only;
    for (int track = 0; track < TRACKS; track++) begin
      assert_frame[track] = context_frame[track];
 +    assert_saved[track] = context_frame[track] && holds_saved(track);
++    assert_slot[track] = context_slot[track];
++    assert_pair[track] = context_pair[track];
      assert_position[track] = context_position[track];
      assert_words[track] = 0;
    end
-@@ -689,9 +700,9 @@
+@@ -632,7 +830,7 @@
+   old_blocked = datapath_held || model_link_reset;
+   if ((kind == EVENT_CTRL && ((value[0] && !model_core_reset) || (value[1] && !model_link_reset)))
+       || (kind == EVENT_BIST && value[0] && !model_bist)) begin
+-    if (!old_blocked) reset_starts(when);
++    if (!old_blocked) reset_starts(when, kind == EVENT_CTRL && !value[0]);
+   end
+   case (kind)
+     EVENT_CTRL: begin
+@@ -640,7 +838,7 @@
+       model_core_reset = value[0];
+       model_link_reset = value[1];
+       update_hold();
+-      if (model_link_reset && !old_link && !datapath_held) link_enter_reset();
++      if (model_link_reset && !old_link && !datapath_held) link_enter_reset(when);
+       if (!model_link_reset && old_link) begin
+         for (int track = 0; track < TRACKS; track++) context_clear(track);
+       end
+@@ -689,9 +887,9 @@
    endcase
    // rst_n clears LINK_RESET, and the link then follows the release of rst_n itself
    if (old_blocked && !(datapath_held || model_link_reset) && kind != EVENT_CHIP_RESET) reopen_time = when;
@@ -168,6 +568,23 @@ diff -ruN a/tb/dsa_tb_model.svh b/tb/dsa_tb_model.svh
    end
  endfunction
  
+diff -ruN a/tb/dsa_tb_spi.svh b/tb/dsa_tb_spi.svh
+--- a/tb/dsa_tb_spi.svh
++++ b/tb/dsa_tb_spi.svh
+@@ -184,7 +184,12 @@
+   end
+   reg_write(REG_DIR_INDEX, {26'b0, 1'(physical), 5'(pair)});
+   reg_read(REG_DIR_ENTRY, entry);
+-  if (int'(entry[1:0]) != entry_state[slot][pair]) begin
++  if (entry_either[slot][pair] && entry_state[slot][pair] != ENTRY_RECEIVING) begin
++    if (!entry_matches(slot, pair, entry)) begin
++      bench_error($sformatf("%s: pair %0d of %04h reads %03h, expected %s", what, pair, number, entry[10:0],
++                            entry_expected(slot, pair)));
++    end
++  end else if (int'(entry[1:0]) != entry_state[slot][pair]) begin
+     bench_error($sformatf("%s: pair %0d of %04h is in state %0d, expected %0d", what, pair, number,
+                           entry[1:0], entry_state[slot][pair]));
+   end else if (entry_state[slot][pair] != ENTRY_MISSING) begin
 diff -ruN a/tb/dsa_tb_tests.svh b/tb/dsa_tb_tests.svh
 --- a/tb/dsa_tb_tests.svh
 +++ b/tb/dsa_tb_tests.svh
@@ -438,15 +855,27 @@ diff -ruN a/tb/dsa_tb_tests.svh b/tb/dsa_tb_tests.svh
    logic [31:0] status;
    logic [31:0] numbers [2];
    logic [31:0] entry;
-@@ -725,6 +853,7 @@
+@@ -725,15 +853,12 @@
      return;
    end
    for (int pair = 0; pair < SET_PAIRS; pair++) begin
 +    if (!pairs[pair]) continue;
      reg_write(REG_DIR_INDEX, {26'b0, 1'(physical), 5'(pair)});
      reg_read(REG_DIR_ENTRY, entry);
-     if (int'(entry[1:0]) != entry_state[slot][pair]
-@@ -744,7 +873,12 @@
+-    if (int'(entry[1:0]) != entry_state[slot][pair]
+-        || (entry_state[slot][pair] != ENTRY_MISSING
+-            && (int'(entry[3:2]) != entry_quality[slot][pair] || int'(entry[7:4]) != entry_owner[slot][pair]
+-                || int'(entry[10:8]) != entry_pass[slot][pair]))) begin
+-      bench_error($sformatf("%s: pair %0d of %04h reads %03h, expected state %0d quality %0d owner %0d pass %0d",
+-                            what, pair, number, entry[10:0], entry_state[slot][pair], entry_quality[slot][pair],
+-                            entry_owner[slot][pair], entry_pass[slot][pair]));
++    if (!entry_matches(slot, pair, entry)) begin
++      bench_error($sformatf("%s: pair %0d of %04h reads %03h, expected %s", what, pair, number, entry[10:0],
++                            entry_expected(slot, pair)));
+     end
+   end
+ endtask
+@@ -744,7 +869,12 @@
    int pair;
    logic [15:0] status;
    logic [15:0] bad_status [4];
@@ -459,7 +888,7 @@ diff -ruN a/tb/dsa_tb_tests.svh b/tb/dsa_tb_tests.svh
    for (int round = 0; round < 2; round++) begin
      for (int track = 0; track < TRACKS; track++) begin
        pair = 16 * round + track;
-@@ -760,22 +894,33 @@
+@@ -760,22 +890,33 @@
    tracks_emit(0);
    wait_link_idle();
  
@@ -507,7 +936,7 @@ diff -ruN a/tb/dsa_tb_tests.svh b/tb/dsa_tb_tests.svh
    for (int round = 0; round < 4; round++) begin
      for (int index = 0; index < 8; index++) begin
        pair = 8 * round + (index + 5 * round) % 8;
-@@ -783,7 +928,7 @@
+@@ -783,7 +924,7 @@
        for (int word = 0; word < 16; word++) track_word(index, pair_buffer[word]);
        build_pair(8 + index, 3, int'(number), pair, 5, 0, 0, 0, -1);
        track_idle(8 + index, 2 + round);
@@ -516,7 +945,7 @@ diff -ruN a/tb/dsa_tb_tests.svh b/tb/dsa_tb_tests.svh
      end
      tracks_emit(0);
      wait_link_idle();
-@@ -830,6 +975,71 @@
+@@ -830,6 +971,71 @@
    wait_link_idle();
  endtask
  
@@ -588,7 +1017,7 @@ diff -ruN a/tb/dsa_tb_tests.svh b/tb/dsa_tb_tests.svh
  static task automatic test_revert();
    random_seed(32'h5EED_0009);
    start_chip();
-@@ -841,6 +1051,15 @@
+@@ -841,6 +1047,15 @@
    revert_set(16'h4A01, 0);
    reg_write(REG_CTRL, CTRL_FLUSH);
    wait_sets(2, 300000.0);
@@ -604,7 +1033,7 @@ diff -ruN a/tb/dsa_tb_tests.svh b/tb/dsa_tb_tests.svh
    check_counters("revert", 0);
  endtask
  
-@@ -985,6 +1204,7 @@
+@@ -985,6 +1200,7 @@
    check_counters("spi_bist", 0);
    check_test_clocks();
    check_scan_srams();
@@ -612,7 +1041,7 @@ diff -ruN a/tb/dsa_tb_tests.svh b/tb/dsa_tb_tests.svh
  endtask
  
  // hst_clk edges over 64 clk cycles in the present mode
-@@ -1054,18 +1274,19 @@
+@@ -1054,18 +1270,19 @@
  endtask
  
  // the rtl has no chains, so shift runs the logic with every clock gate open,
@@ -637,7 +1066,7 @@ diff -ruN a/tb/dsa_tb_tests.svh b/tb/dsa_tb_tests.svh
      build_pair(track, 3, int'(numbers[track]), track, 0, 0, 0, 0, -1);
      for (int index = 0; index < 4; index++) scan_words.push_back({1'b1, 4'(track), pair_buffer[index]});
    end
-@@ -1104,13 +1325,49 @@
+@@ -1104,13 +1321,49 @@
    start_chip();
    expect_host_clock(32, "functional use after the scan test");
    reg_expect(REG_ID, CHIP_ID, 32'hFFFF_FFFF, "ID after the scan test");
@@ -689,7 +1118,7 @@ diff -ruN a/tb/dsa_tb_tests.svh b/tb/dsa_tb_tests.svh
  // replay of a reference-model case
  static logic [23:0] case_link [262144];
  static logic [39:0] case_regs [256];
-@@ -1129,7 +1386,7 @@
+@@ -1129,7 +1382,7 @@
    int registers;
    real timeout;
    logic [31:0] mask;
@@ -698,7 +1127,7 @@ diff -ruN a/tb/dsa_tb_tests.svh b/tb/dsa_tb_tests.svh
    if (!file_readable({prefix, ".link.hex"}) || !file_readable({prefix, ".host.hex"})
        || !file_readable({prefix, ".regs.hex"})) begin
      bench_error({"case files missing: ", prefix, ".link.hex, .host.hex and .regs.hex are needed"});
-@@ -1224,6 +1481,7 @@
+@@ -1224,6 +1477,7 @@
    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
    case (test_name)
      "workload", "host", "spi_bist", "window": watchdog_ns = 3.0e6;
