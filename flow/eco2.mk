@@ -7,10 +7,16 @@ ECO2_PATCHES := $(ECO1_PATCHES) eco/eco2_rtl.patch $(wildcard eco/eco2_bench.pat
 
 .PHONY: eco2-src eco2-synth eco2-bench eco2-patch eco2-gds
 
-# patched copy of the rtl and bench, with its design file
+# patched copy of the rtl and bench, with its design file. Release 1.2's
+# bench replays the three model cases in one run, which leaves room under
+# sign-off's twelve runs for the runs of its own that the shared design
+# file cannot name
+ECO2_RUNS_DROPPED := +test=case_clean +test=case_mixed +test=case_window
+ECO2_RUNS_ADDED := +test=cases +test=first_write
+
 $(ECO2)/src.sha: FORCE
 	@mkdir -p $(ECO2)
-	@new=$@.$$$$; sha256sum design.json $(FLOW_RTL) $(ECO1_BENCH) $(ECO2_PATCHES) scripts/eco_design.py > $$new \
+	@new=$@.$$$$; sha256sum design.json $(FLOW_RTL) $(ECO1_BENCH) $(ECO2_PATCHES) scripts/eco_design.py flow/eco2.mk > $$new \
 	  && if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 
 $(ECO2_SRC)/design.json: $(ECO2)/src.sha
@@ -18,7 +24,7 @@ $(ECO2_SRC)/design.json: $(ECO2)/src.sha
 	mkdir -p $(ECO2_SRC)
 	cp -r rtl tb $(ECO2_SRC)/
 	for patch in $(ECO2_PATCHES); do patch -s -d $(ECO2_SRC) -p1 < $$patch || exit 1; done
-	$(PYTHON) scripts/eco_design.py design.json $(ECO2_SRC)
+	$(PYTHON) scripts/eco_design.py design.json $(ECO2_SRC) --drop $(ECO2_RUNS_DROPPED) --add $(ECO2_RUNS_ADDED)
 
 eco2-src: $(ECO2_SRC)/design.json
 
