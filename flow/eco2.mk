@@ -12,7 +12,7 @@ ECO2_PATCHES := $(ECO1_PATCHES) eco/eco2_rtl.patch $(wildcard eco/eco2_bench.pat
 # sign-off's twelve runs for the runs of its own that the shared design
 # file cannot name
 ECO2_RUNS_DROPPED := +test=case_clean +test=case_mixed +test=case_window
-ECO2_RUNS_ADDED := +test=cases +test=first_write
+ECO2_RUNS_ADDED := +test=cases +test=first_write +test=header_close
 
 $(ECO2)/src.sha: FORCE
 	@mkdir -p $(ECO2)
