@@ -220,8 +220,9 @@ plan but has no result yet, because it needs the routed chip.
        that the cancel comes a cycle after ``link_down`` rises, so a write
        made before the link reset is marked before its cancel. The interface
        gives the outcome of a write meeting a cancel.
-     - ``+test=dupes`` (a cut-short copy by a link reset after lost words);
-       the exact cycle of a write against the cancel is not tested
+     - ``+test=dupes`` (a cut-short copy by a link reset after lost words),
+       ``+test=first_write`` (a link reset, a flush, the close timer and the
+       track rule swept over the core cycles of a rewrite's first write)
    * - F2
      - The models' record and counterexample 1 still described release 1.1:
        two chained rewrites that have both written would restore the first
