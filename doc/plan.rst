@@ -884,5 +884,39 @@ segment's width and each via's cut count in the routed database, so that a
 segment it cannot place fails. In run 010 the worst segment carried 96.1% of
 the budget, on a macro's TopMetal1 supply pin shape.
 
-By the typical Liberty's access energies the SRAMs take about 6 mW in the
-workload (estimate). The rest of the power comes from the power run.
+The power, IR and electromigration runs of release 1.2 average the
+workload's sustained window alone, which the workload run prints: from the
+first beat that leaves the chip (169.8 us) to the last link word (630.1 us).
+In that window the link runs at full rate, every pair is rewritten and the
+drain runs. Start-up, the final flush and drain, and idle time are left out.
+
+The power run does not price the SRAMs' accesses (it gave the ten macros
+0.6 mW in run 020). ``scripts/macro_power.py`` counts each macro's writes and
+reads at its pins in an RTL run of the workload and prices them at the
+typical Liberty's access energies, 80.0 pJ a write and 68.9 pJ a read for
+512x64 and 63.4 pJ and 49.6 pJ for 256x64. In the window (run 026):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macros
+     - Writes, each
+     - Reads, each
+     - Access power, each
+   * - ``u_bank0`` to ``u_bank7``
+     - 827 to 836
+     - 719 to 720
+     - 0.252 to 0.253 mW
+   * - ``u_emap0``
+     - 296
+     - 3,838
+     - 0.455 mW
+   * - ``u_emap1``
+     - 580
+     - 1,920
+     - 0.287 mW
+
+The bitmaps differ because the window holds the drain of three sets, two of
+them from slot 0. The sign-off configuration adds the highest figure of each
+macro kind to every instance of it, 2.93 mW in all against the 2.76 mW
+counted. The rest of the power comes from the power run.

@@ -40,6 +40,16 @@ reason = "the output pads drive the 10 pF board load, above their Liberty max_ca
 
 [power]
 mode = "func"
+# the workload's sustained window, as its run prints it: from the first beat
+# that leaves the chip to the last link word, at the full link rate with every
+# pair rewritten and the drain running
+from_ns = 169780.1
+to_ns = 630128.3
+# access power in that window at the typical Liberty's access energies, the
+# highest instance of each macro (make eco2-macro-power, run 026); the power
+# run adds it to what it finds at the macros' pins
+macro_mw.RM_IHPSG13_1P_512x64_c2_bm_bist = 0.253
+macro_mw.RM_IHPSG13_1P_256x64_c2_bm_bist = 0.455
 
 [decks]
 # as at a release of over 10,000 cells; the main rules and density run
