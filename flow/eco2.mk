@@ -81,7 +81,10 @@ ECO2_GDS := $(ECO2_RESULTS)/dsa_chip.gds
 ECO2_CALL := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_CONFIG) \
   WORK_HOME=$(CURDIR)/$(ECO2_FLOW)
 ECO2_SESSION := $(ECO2_CALL) NUM_CORES=10 run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco2.tcl ECO_ANTENNA_ROUNDS=1
-ECO2_FIRST_PASSES := 5
+# the first round only finds the held nets that block the patch: in run 025
+# its last three passes took the markers only from 6,537 to 5,594, and the
+# second round cleared them once they were released
+ECO2_FIRST_PASSES := 3
 ECO2_PASSES := 12
 ECO2_ROUNDS := 4
 
