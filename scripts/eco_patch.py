@@ -11,14 +11,20 @@ whose keys the database already has, and the endpoint is moved to the copy.
 
 Writes a Tcl patch for flow/scripts/eco2.tcl and a summary. A random
 simulation of both netlists with the patch applied must agree at every
-endpoint, or the script fails; the sign-off equivalence check then proves
-the result.
+endpoint. ABC then proves the patched netlist equal to the synthesis at
+every endpoint. Random values miss a difference that needs a rare case (a
+status word behind a header that closes its slot, say), so a net can be
+matched to an old net that differs from it there; each counterexample of
+the proof, with patterns around it, joins the simulation and the patch is
+made again, until the proof holds.
 
 Usage: eco_patch.py DATABASE_DUMP SYNTHESIS_DUMP LIBERTY PATCH_TCL SUMMARY
 """
 import re
+import subprocess
 import sys
 import zlib
+from pathlib import Path
 from collections import defaultdict
 
 import numpy as np
@@ -34,6 +40,10 @@ SCAN_MUX_MASTER = "scan_output_mux"
 SCAN_TWIN = {"sg13g2_dfrbpq_1": "sg13g2_sdfrbpq_1", "sg13g2_dfrbpq_2": "sg13g2_sdfrbpq_2"}
 ANONYMOUS = re.compile(r"^_\d+_$")
 PREFIX = "eco2"
+# counterexamples of the proof, each a block of patterns in every simulation
+BLOCK_WORDS = 16
+PROOF_ROUNDS = 24
+counterexamples = []
 
 
 def read_liberty(path):
@@ -248,8 +258,18 @@ def simulate(netlist, cells, leaf_name, extra=None):
 
     def leaf(name):
         generator = np.random.default_rng(zlib.crc32(name.encode()))
-        return generator.integers(0, 2**63, WORDS, dtype=np.uint64) ^ (
+        value = generator.integers(0, 2**63, WORDS, dtype=np.uint64) ^ (
             generator.integers(0, 2, WORDS, dtype=np.uint64) << np.uint64(63))
+        # a counterexample's block holds its values with one bit in 32 flipped
+        for number, counterexample in enumerate(counterexamples):
+            if name not in counterexample:
+                continue
+            block = slice(WORDS - (number + 1) * BLOCK_WORDS, WORDS - number * BLOCK_WORDS)
+            flips = ones[block].copy()
+            for _ in range(5):
+                flips &= generator.integers(0, 2**63, BLOCK_WORDS, dtype=np.uint64) << np.uint64(1)
+            value[block] = (ones[block] if counterexample[name] else zeros[block]) ^ flips
+        return value
 
     order = []
     pending = {}
@@ -298,7 +318,131 @@ def simulate(netlist, cells, leaf_name, extra=None):
     return values
 
 
+truth_tables = {}
+
+
+def truth_table(cell, pin):
+    """Rows of a cell output's on-set, over the cell's inputs in order."""
+    key = (tuple(cell["inputs"]), cell["outputs"][pin])
+    if key not in truth_tables:
+        inputs = cell["inputs"]
+        rows = []
+        for row in range(2 ** len(inputs)):
+            scope = {name: (row >> (len(inputs) - 1 - index)) & 1 for index, name in enumerate(inputs)}
+            scope.update(ONES=1, ZEROS=0)
+            if eval(python_function(cell["outputs"][pin]), {}, scope) & 1:
+                rows.append(format(row, f"0{len(inputs)}b") if inputs else "")
+        truth_tables[key] = rows
+    return truth_tables[key]
+
+
+def write_blif(netlist, cells, leaf_name, outputs, names):
+    """The netlist's logic between its leaves, named by their simulation
+    seeds, and the given outputs; names maps both to short BLIF names."""
+    def short(key, prefix):
+        if key not in names:
+            names[key] = f"{prefix}{len(names)}"
+        return names[key]
+
+    net_name = {}
+    lines = []
+    leaves = set()
+    for net, (inst, pin) in netlist.driver.items():
+        if inst == "<port>":
+            seed, invert = "port:" + pin, False
+        elif netlist.master[inst] not in cells:
+            name = leaf_name[inst]
+            if pin.endswith("_N"):
+                seed, invert = name + "/" + pin[:-2], True
+            elif pin == "QN":
+                seed, invert = name + "/Q", True
+            else:
+                seed, invert = name + "/" + pin, False
+        else:
+            continue
+        leaves.add(short(seed, "i"))
+        net_name[net] = f"n{len(net_name)}"
+        lines.append(f".names {short(seed, 'i')} {net_name[net]}\n{'0' if invert else '1'} 1")
+    for net in set(netlist.loads) - set(netlist.driver):
+        seed = "undriven:" + net
+        leaves.add(short(seed, "i"))
+        net_name[net] = f"n{len(net_name)}"
+        lines.append(f".names {short(seed, 'i')} {net_name[net]}\n1 1")
+    for inst, master in netlist.master.items():
+        if master not in cells:
+            continue
+        cell = cells[master]
+        connected = {pin: net for pin, io, net in netlist.pins[inst]}
+        for pin, io, net in netlist.pins[inst]:
+            if io != "OUTPUT":
+                continue
+            for other in cell["inputs"]:
+                if connected.get(other) is not None and connected[other] not in net_name:
+                    net_name[connected[other]] = f"n{len(net_name)}"
+            if net not in net_name:
+                net_name[net] = f"n{len(net_name)}"
+            inputs = " ".join(net_name[connected[other]] for other in cell["inputs"])
+            rows = truth_table(cell, pin)
+            body = "\n".join(f"{row} 1" if row else "1" for row in rows)
+            lines.append(f".names {inputs} {net_name[net]}" + (f"\n{body}" if rows else ""))
+    ports = [(short(key, "o"), net_name[net]) for key, net in outputs]
+    for port, net in ports:
+        lines.append(f".names {net} {port}\n1 1")
+    return leaves, ports, lines
+
+
+def save_blif(path, leaves, ports, lines):
+    with open(path, "w") as blif:
+        blif.write(".model logic\n")
+        blif.write(".inputs " + " ".join(sorted(leaves)) + "\n")
+        blif.write(".outputs " + " ".join(port for port, net in ports) + "\n")
+        blif.write("\n".join(lines) + "\n.end\n")
+
+
+def prove(folder, synthesis, patched, cells, synthesis_names, patched_names, outputs):
+    """ABC's proof that the patched netlist equals the synthesis at every
+    endpoint; returns a counterexample by leaf seed, or None."""
+    folder.mkdir(parents=True, exist_ok=True)
+    names = {}
+    first = write_blif(synthesis, cells, synthesis_names,
+                       [(key, synthesis_net) for key, synthesis_net, patched_net in outputs], names)
+    second = write_blif(patched, cells, patched_names,
+                        [(key, patched_net) for key, synthesis_net, patched_net in outputs], names)
+    leaves = first[0] | second[0]
+    save_blif(folder / "synthesis.blif", leaves, first[1], first[2])
+    save_blif(folder / "patched.blif", leaves, second[1], second[2])
+    counterexample = folder / "counterexample.txt"
+    counterexample.unlink(missing_ok=True)
+    result = subprocess.run(["yosys-abc", "-c", f"miter {folder / 'synthesis.blif'} {folder / 'patched.blif'}; "
+                             f"iprove; write_cex -n {counterexample}"],
+                            capture_output=True, text=True, timeout=3600)
+    (folder / "abc.log").write_text(result.stdout + result.stderr)
+    if re.search(r"^UNSATISFIABLE", result.stdout, re.M):
+        return None
+    if not re.search(r"^SATISFIABLE", result.stdout, re.M) or not counterexample.exists():
+        raise SystemExit(f"eco_patch: the proof neither held nor gave a counterexample, see {folder / 'abc.log'}")
+    by_short = {value: key for key, value in names.items()}
+    found = {}
+    for token in counterexample.read_text().split():
+        match = re.fullmatch(r"(i\d+)@0=([01])", token)
+        if match and match[1] in by_short:
+            found[by_short[match[1]]] = int(match[2])
+    if not found:
+        raise SystemExit(f"eco_patch: counterexample without leaf values, see {counterexample}")
+    return found
+
+
 def main():
+    proof_folder = Path(sys.argv[4]).parent / "proof"
+    for round_number in range(PROOF_ROUNDS):
+        if make_patch(proof_folder / f"round{round_number}"):
+            return
+        print(f"eco_patch: proof round {round_number} found a counterexample; "
+              f"{len(counterexamples)} now in the simulation")
+    raise SystemExit(f"eco_patch: the proof still fails after {PROOF_ROUNDS} rounds")
+
+
+def make_patch(proof_folder):
     database_dump, synthesis_dump, liberty, patch_path, summary_path = sys.argv[1:6]
     cells, sequential = read_liberty(liberty)
     database = Netlist(database_dump)
@@ -611,6 +755,21 @@ def main():
     if mismatches:
         raise SystemExit(f"eco_patch: {len(mismatches)} endpoints differ after the patch, as {mismatches[:5]}")
 
+    outputs = {}
+    for (inst, pin), net in sorted(endpoints(synthesis, cells).items()):
+        for target in database_by_leaf[synthesis_keys.leaf_name[inst]]:
+            old = patched.pin_net(target, pin)
+            if old is not None:
+                outputs.setdefault(f"{target}/{pin}", (f"{target}/{pin}", net, old))
+    outputs = list(outputs.values())
+    counterexample = prove(proof_folder, synthesis, patched, cells, synthesis_names, patched_names, outputs)
+    if counterexample is not None:
+        counterexamples.append(counterexample)
+        return False
+    with open(summary_path, "a") as summary:
+        summary.write(f"proved equal at every endpoint by ABC, with {len(counterexamples)} counterexamples "
+                      f"of earlier rounds in the simulation\n")
+
     with open(patch_path, "w") as patch:
         patch.write("# generated by scripts/eco_patch.py\n")
         patch.write("set eco_cells {\n")
@@ -629,7 +788,9 @@ def main():
             patch.write(f"  {{{{{target}}} {pin} {{{net}}}}}\n")
         patch.write("}\n")
     print(f"eco_patch: {len(changed)} changed endpoints, {len(new_cells)} new cells, "
-          f"{WORDS * 64} patterns agree at every endpoint")
+          f"{WORDS * 64} patterns agree at every endpoint, and ABC proves every endpoint equal "
+          f"({len(counterexamples)} counterexamples in the simulation)")
+    return True
 
 
 if __name__ == "__main__":

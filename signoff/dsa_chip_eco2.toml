@@ -138,22 +138,22 @@ keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 reason = "the eco adds gates, buffers, diodes, one register and the spare cells beside release 1.1's cells and moves none of them; fill cells are taken out while it places and come back where they were, but for the sites that the new cells took. The exceptions (signoff/dsa_chip_eco2_swept.toml) are the spare cells and the new register, which the clock tree gains, and the gates that the patch leaves driving nothing, which the sweep removes"
 
 # the eco's own targets, from the patched synthesis against release 1.1's
-# final database (scripts/eco_patch.py): 946 changed endpoints take 3,905
-# new gates and one new register, and 3,936 gates drive nothing after the
-# patch. Repair may add up to a fifth of the new gates in buffers (a scratch
-# run on release 1.0's database added 513 before routing), the 59 spare
-# groups add 590 cells, and the antenna rounds up to 50 diodes; resizes stay
-# under 400 (170 in the scratch run's first session), no start cell moves,
-# and the routes are the 10,336 nets whose pins the patch changes, the
-# repair buffers' nets, the trunk nets beside new pins and the held nets
-# that markers release, at most a tenth more (derivation in the run record)
+# final database (scripts/eco_patch.py): 982 changed endpoints take 4,507
+# new gates and one new register, and 4,139 gates drive nothing after the
+# patch. Repair may add up to a fifth of the new gates in buffers, the 59
+# spare groups add 590 cells, and the antenna rounds up to 50 diodes;
+# resizes stay under 400 (150 in run 025's first session), no start cell
+# moves, and the routes are the 11,301 nets whose pins the patch changes,
+# the repair buffers' nets, the trunk nets beside new pins and the held nets
+# that markers release, at most 19% more, as in run 025's derivation
+# (derivation in the run record)
 [[goal]]
 figure = "cells_added"
-max = 5330
+max = 6050
 
 [[goal]]
 figure = "cells_removed"
-max = 3975
+max = 4180
 
 [[goal]]
 figure = "cells_moved"
@@ -165,7 +165,7 @@ max = 400
 
 [[goal]]
 figure = "nets_rerouted"
-max = 12300
+max = 13450
 
 # release 1.1's logic for each change of eco 2, the logic before each mend of
 # release 1.2, and eco 1's gates one at a time
