@@ -521,7 +521,20 @@ puts "nets touched [dict size $touched], wires destroyed $destroyed"
 
 global_route -end_incremental -allow_congestion
 
+# a held net leaves its pins while the router runs, which odb refuses on a
+# dont_touch cell, so the spares lose the mark for the route alone. In run
+# 026 the repair session stopped at a spare flop's tie net (ODB-0370)
+set spares {}
+foreach inst [$block getInsts] {
+  if {[$inst isDoNotTouch] && [string match spare_* [$inst getName]]} {
+    $inst setDoNotTouch 0
+    lappend spares $inst
+  }
+}
 source $::env(DSA_ROOT)/flow/scripts/eco1_route.tcl
+foreach inst $spares {
+  $inst setDoNotTouch 1
+}
 write_db $output
 
 # the nets that this session made or changed, but for the clock nets,

@@ -392,7 +392,8 @@ routing rules change.
 The project needs, installed: `signoff` (the project's sign-off command; only
 its SIGNOFF PASS signs the design off), OpenROAD with OpenROAD-flow-scripts in
 `$FLOW_HOME`, Yosys with `read_slang`, Verilator 5, Icarus Verilog, KLayout,
-Magic and Netgen (used by `signoff`), the IHP SG13G2 kit in `$PDK_ROOT`,
+Magic and Netgen (used by `signoff`), ABC as `yosys-abc` (the ECO patch's
+proof), the IHP SG13G2 kit in `$PDK_ROOT`,
 Python 3 with pytest, and rumur for the Murphi models. `.ci/run` installs
 pytest.
 
