@@ -67,17 +67,43 @@ proc repair_nets {names margin} {
   unset_dont_touch [get_nets *]
 }
 
-# only new and resized cells move
+# only new cells move. A start cell keeps its place when it is resized, and
+# a resize that no longer fits beside the other start cells of its row there
+# is taken back; in run 026 the legalizer moved 59 resized start cells
 proc place_new_cells {block cells} {
   if {[info exists ::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)]} {
     set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
       -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
   }
-  set locked {}
+  set rows [dict create]
+  set resized {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells $name]
-        && [lindex [dict get $cells $name] 0] eq [[$inst getMaster] getName]} {
+    if {[$inst getPlacementStatus] ni {PLACED LOCKED} || ![dict exists $cells $name]} continue
+    set box [$inst getBBox]
+    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $name]
+    if {[lindex [dict get $cells $name] 0] ne [[$inst getMaster] getName]} {
+      lappend resized $inst
+    }
+  }
+  set db [ord::get_db]
+  set taken_back 0
+  foreach inst $resized {
+    set box [$inst getBBox]
+    set name [$inst getName]
+    foreach other [dict get $rows [$box yMin]] {
+      lassign $other x1 x2 other_name
+      if {$other_name ne $name && $x1 < [$box xMax] && $x2 > [$box xMin]} {
+        $inst swapMaster [$db findMaster [lindex [dict get $cells $name] 0]]
+        incr taken_back
+        break
+      }
+    }
+  }
+  puts "start cells resized: [llength $resized], resizes taken back for want of room: $taken_back"
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells [$inst getName]]} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     }
