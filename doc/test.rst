@@ -419,8 +419,10 @@ runs 022, 023 and 024 too. Release 1.2's ECO adds one flip-flop
 (``u_core.u_front.write_mark``), stitched into the chain of the register
 that it is placed ahead of, so release 1.2 has a list of its own,
 ``doc/scan_chains_1.2.txt``, generated from the ECO's final database by
-``make eco2-chains``. Any later database needs the list to be generated
-again or checked with the scan flush.
+``make eco2-chains``. The committed list is that of run 026's database
+(eight chains of 967 to 969 flops, ``write_mark`` in chain 4), on which no
+scan flush ran. Any later database needs the list to be generated again
+and checked with the scan flush.
 
 Release 1.2 also carries 59 spare flip-flops (``spare_*_sdfrbpq_8``, the
 Plan's Spare cells). They are scan cells, but their clock, reset, scan

@@ -42,40 +42,42 @@ function checks pass (runs/025); its layout stage has not finished.
 
 Release 1.0's figures are from run 020 (`signoff run` on the final database
 at commit 5446c63, and the project's own scripts) unless another run is
-named, and release 1.1's from run 023 (`signoff run` of
+named, release 1.1's from run 023 (`signoff run` of
 `signoff/dsa_chip_eco1.toml` on the ECO's final database, and the project's
-own scripts). Run 020's databases are byte for byte those of run 019 (the
+own scripts), and release 1.2's from run 026 (`signoff run` of
+`signoff/dsa_chip_eco2.toml`, which failed; the database was lost before the
+project's own scripts ran on it). Run 020's databases are byte for byte those of run 019 (the
 GDS but for its date records). Runs 021 and 022 rebuilt release 1.0 by one
 `make signoff` from an empty build folder on a replaced machine, and gave
 the same figures, databases and chain list (runs/021, runs/022). Run 024
 rebuilt both releases by one `make signoff` from an empty build folder, with
 the databases and figures of runs 021 and 023 (runs/024).
 
-| Target | Specification | Release 1.0 (run 020) | Release 1.1, ECO 1 (run 023) | Release 1.2, ECO 2 (run 025) | From |
+| Target | Specification | Release 1.0 (run 020) | Release 1.1, ECO 1 (run 023) | Release 1.2, ECO 2 (run 026) | From |
 |---|---|---|---|---|---|
-| Core clock setup, slow corner 1.08 V 125 C, 5% OCV | 8.503 ns, slack >= 0 | +0.298 ns in func, bist and capture (BIST compare, `u_bank5.valid_q` to `u_bist.all_ones_q`), +2.551 ns in shift | +0.305 ns in func, bist and capture (same path), +2.532 ns in shift | not built yet | signoff slack |
-| Hold, every corner | slack >= 0 | +0.066 ns worst (func, bist and capture, typical corner); func +0.069 ns fast, +0.070 ns slow; shift +0.085 ns fast; host outputs included | +0.042 ns worst (func, bist and capture, slow corner; +0.050 typical, +0.060 fast); shift +0.086 ns fast | not built yet | signoff slack |
-| Clock insertion from the `clk` pad | <= 3.5 ns | 2.569 ns, rising edge, slow corner, sign-off's maximum-RC parasitics | 2.570 ns | not built yet | `scripts/check_clock.py` |
-| Clock trunk rule | double width, double spacing | 299 trunk nets under the rule and routed at its width | 299 trunk nets, as release 1.0 | not built yet | `scripts/check_clock.py` |
-| Clock-pin slew, typical corner | <= 150 ps | 91.1 ps worst | 91.6 ps worst | not built yet | signoff clocks |
-| Slew and load | Liberty's limits | within every limit | within every limit | not built yet | signoff electrical |
+| Core clock setup, slow corner 1.08 V 125 C, 5% OCV | 8.503 ns, slack >= 0 | +0.298 ns in func, bist and capture (BIST compare, `u_bank5.valid_q` to `u_bist.all_ones_q`), +2.551 ns in shift | +0.305 ns in func, bist and capture (same path), +2.532 ns in shift | -0.131 ns in func, bist and capture (missed: 167 endpoints, window to directory entry; run 026) | signoff slack |
+| Hold, every corner | slack >= 0 | +0.066 ns worst (func, bist and capture, typical corner); func +0.069 ns fast, +0.070 ns slow; shift +0.085 ns fast; host outputs included | +0.042 ns worst (func, bist and capture, slow corner; +0.050 typical, +0.060 fast); shift +0.086 ns fast | +0.001 ns worst (slow corner; +0.015 typical, +0.026 fast; run 026) | signoff slack |
+| Clock insertion from the `clk` pad | <= 3.5 ns | 2.569 ns, rising edge, slow corner, sign-off's maximum-RC parasitics | 2.570 ns | not measured (the own checks did not run) | `scripts/check_clock.py` |
+| Clock trunk rule | double width, double spacing | 299 trunk nets under the rule and routed at its width | 299 trunk nets, as release 1.0 | not measured | `scripts/check_clock.py` |
+| Clock-pin slew, typical corner | <= 150 ps | 91.1 ps worst | 91.6 ps worst | 91.6 ps worst (run 026) | signoff clocks |
+| Slew and load | Liberty's limits | within every limit | within every limit | 9 pins over their slew limit and 2 over their load limit (missed; run 026) | signoff electrical |
 | Link rate sustained | >= 99% | 100% | 100% | 100% | bench `+test=workload` |
 | Pairs lost at the peak workload | 0 | 0 | 0 | 1 (missed: the first hunted copy after `rst_n`, see Open items) | bench `+test=workload` |
 | Drain, clk cycles per word | <= 4.04 | 4.001 | 4.001 | 4.001 | bench `+test=workload` |
-| Standard cells | about 31,000 | 29,680 logic cells after synthesis, 32,515 with buffers and ties (signoff size) | 32,648 with buffers and ties after the patched synthesis; 34 cells added by the ECO and 6 antenna diodes, 98 nets routed again | 32,775 with buffers and ties after the patched synthesis; the patch adds 3,905 gates and a register and removes 3,936 gates (run 025) | signoff size |
+| Standard cells | about 31,000 | 29,680 logic cells after synthesis, 32,515 with buffers and ties (signoff size) | 32,648 with buffers and ties after the patched synthesis; 34 cells added by the ECO and 6 antenna diodes, 98 nets routed again | 37,729 with buffers and ties after the patched synthesis; the proved patch adds 4,507 gates and a register and removes 4,139 gates (run 026) | signoff size |
 | Pads | 89 (71 signal, 18 supply) | 89 | 89 | 89 | `rtl/dsa_chip.sv` |
 | Die | 9.38e6 to 9.79e6 um2 (outline at RTL freeze) | 9.551e6 um2, 3214.56 x 2971.08 um | the same | the same | signoff placement |
-| Utilization over the L-shaped core | 53%, 52% to 54% | 53.3% routed, cells and macros without fill | 53.3% | not built yet | `scripts/check_floorplan.py` |
-| Southeast notch kept clear | no cell, wire or strap | clear | clear | not built yet | `scripts/check_floorplan.py` |
-| Signal routing layers | Metal1 to Metal5 | no routed signal wire above Metal5; the sign-off count of nets above Metal5 (71, the bond pads) stands open as a tool row | as release 1.0 (tool row) | not built yet | `scripts/check_floorplan.py` |
-| Scan | eight balanced chains | 7 chains of 968 flops and one of 967, flushed in simulation of the routed netlist in the order of `doc/scan_chains.txt` | the same chains, flushed; every macro's enables 0 at each shift edge | not built yet (one flip-flop added to a chain) | `scripts/scan_shift_sim.py` |
-| No unknown control output after reset | none | none in 300 cycles (four-state, routed netlist) | none | not built yet | `scripts/xprop_sim.py` |
-| BIST on the final netlist | all ten macros pass | passes, with every other bench run, from random and all-ones starts | passes, with every other bench run | not built yet | signoff gatesim |
-| Power at the workload | none stated; the IR and EM targets are set at it | 60.7 mW (pads 28.2 mW, clock 16.6 mW, macros 0.6 mW, estimate for the macros) | 60.7 mW | not built yet | signoff power |
-| Static IR drop | 2% at 1.25 times the workload power | 0.57% (6.8 mV) at the workload on the worse rail, so 0.71% at 1.25 times | 0.57%, 0.71% at 1.25 times | not built yet | signoff ir |
-| Electromigration | under 70% of half the LEF DC limit | every supply wire and via under; worst on VDD at 94.8% of that budget (a cell's Metal1 connection) | 94.8% of the budget worst | not built yet | `scripts/check_em.py` |
-| DRC and LVS | clean, no waiver | clean, no marker from DRC or the router | clean | not built yet | signoff drc, lvs, routing |
-| Antennas | none | none | none | not built yet | signoff antenna |
+| Utilization over the L-shaped core | 53%, 52% to 54% | 53.3% routed, cells and macros without fill | 53.3% | not measured | `scripts/check_floorplan.py` |
+| Southeast notch kept clear | no cell, wire or strap | clear | clear | not measured | `scripts/check_floorplan.py` |
+| Signal routing layers | Metal1 to Metal5 | no routed signal wire above Metal5; the sign-off count of nets above Metal5 (71, the bond pads) stands open as a tool row | as release 1.0 (tool row) | as release 1.0 (tool row); the own check did not run | `scripts/check_floorplan.py` |
+| Scan | eight balanced chains | 7 chains of 968 flops and one of 967, flushed in simulation of the routed netlist in the order of `doc/scan_chains.txt` | the same chains, flushed; every macro's enables 0 at each shift edge | 8 chains of 967 to 969 flops (doc/scan_chains_1.2.txt, run 026); not flushed | `scripts/scan_shift_sim.py` |
+| No unknown control output after reset | none | none in 300 cycles (four-state, routed netlist) | none | not run | `scripts/xprop_sim.py` |
+| BIST on the final netlist | all ten macros pass | passes, with every other bench run, from random and all-ones starts | passes, with every other bench run | passes, with every other bench run (run 026) | signoff gatesim |
+| Power at the workload | none stated; the IR and EM targets are set at it | 60.7 mW (pads 28.2 mW, clock 16.6 mW, macros 0.6 mW, estimate for the macros) | 60.7 mW | 70.4 mW over the sustained window (pads 32.5 mW, clock 16.8 mW, macros 3.7 mW with the access power added; run 026) | signoff power |
+| Static IR drop | 2% at 1.25 times the workload power | 0.57% (6.8 mV) at the workload on the worse rail, so 0.71% at 1.25 times | 0.57%, 0.71% at 1.25 times | 0.63% (7.6 mV) at the workload on VDD, so 0.79% at 1.25 times (run 026) | signoff ir |
+| Electromigration | under 70% of half the LEF DC limit | every supply wire and via under; worst on VDD at 94.8% of that budget (a cell's Metal1 connection) | 94.8% of the budget worst | not measured (the own check did not run) | `scripts/check_em.py` |
+| DRC and LVS | clean, no waiver | clean, no marker from DRC or the router | clean | LVS clean; DRC misses Metal5 coverage (M5Fil.h) in two windows (run 026) | signoff drc, lvs, routing |
+| Antennas | none | none | none | none (run 026) | signoff antenna |
 | Line and branch coverage | 90% | 98.6% and 97.4% | 98.8% and 97.7% | 98.9% and 97.7% | signoff coverage |
 | Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | 28 of 30, 18 of 20 | 28 of 30, 18 of 20 | signoff mutants |
 
@@ -136,11 +138,11 @@ runs/010). Further changes go through the ECO process. Measured in run 010:
 - The `ID` register reads the same on release 1.0 and 1.1 parts, so a test
   program cannot tell them apart over SPI. Release 1.2 reads a value of its
   own.
-- Release 1.2's layout is not finished: the ECO's first session routed in
-  two rounds with no marker, but four clock nets that its first round had
-  released came out open in the extraction. The stage now routes released
-  clock nets anew; its repair session, the GDS, its sign-off run, its own
-  checks and its hand-off views have not run (runs/025).
+- Release 1.2's sign-off fails (runs/026): setup -0.131 ns, 11 pins over
+  their slew or load limit, 80 start cells moved, Metal5 coverage in two
+  windows. Its electromigration figure at the peak-workload power, its own
+  checks and its hand-off views do not exist, because the database was lost
+  before they ran.
 - At the peak workload release 1.2 loses one pair against the goal of 0:
   after `rst_n` window rule 2 drops the first hunted header as unconfirmed,
   and that pair's only other copy is one of the workload's failing-CRC
@@ -258,16 +260,33 @@ configuration is `signoff/dsa_chip_eco2.toml`, with its frozen exceptions
 in `signoff/dsa_chip_eco2_swept.toml` (generated) and goals set from the
 patch before the first run.
 
-Run 025 (runs/025) built the patch (946 changed endpoints, 3,905 gates and
-a register added, 3,936 gates swept), and its function checks passed:
-bench, coverage, mutants and six faults (release 1.1's logic for each
-change, and each of ECO 1's gates removed). The first session placed and
-repaired the patch at +0.084 ns on placement parasitics and routed it in
-two rounds (5,594 markers at held nets after the first, none after the
-second), but four released clock nets came out open in the extraction.
-Release 1.2 has no final database yet; `make signoff` now runs it after release 1.1, and `make
-handoff` builds its views once it exists (`HANDOFF_RELEASE=1.1` and `1.0`
-build the earlier releases').
+Release 1.2 also mends three faults of the first release 1.2 RTL, the
+second and third also in releases 1.0 and 1.1. The close mask counts a
+rewrite whose first write meets the close as missing, so its pair gets
+all-ones flags. A word in the link cycle right after a header that closes
+its slot (window rule 5, close rule 2) is refused, and its copy is
+cancelled and counted once. `CTRL.CORE_RESET` and a BIST start reach the
+host outputs only at core edges where `hst_clk` rises. Each has a bench run
+that failed before the mend (`first_write`, `header_close`, and the host
+check with `host`) and a fault of the ECO configuration with the logic
+before it. The power, IR and electromigration runs take the workload's
+sustained window, with the SRAMs' access power from `make
+eco2-macro-power` (doc/plan.rst, section Power).
+
+Run 026 (runs/026) built the patch, proved by ABC at every endpoint (982
+changed endpoints, 4,507 gates and a register added, 4,139 gates swept),
+laid it out and ran the ECO configuration's sign-off. It gave SIGNOFF
+FAIL: setup misses by 0.131 ns at the slow corner on 167 endpoints, 11 pins
+exceed their slew or load limit, 80 resized start cells were moved against
+the frozen placement and the goal of none, Metal5 coverage is short in two
+windows at the inner corner, and no record row exists. Equivalence, RTL,
+gate-level runs with BIST, bench, coverage, mutants, the nine faults, LVS,
+antennas, IR and power passed. The final database was lost before `make
+eco2-checks` and `make handoff` ran, so release 1.2 has no
+electromigration figure and no hand-off views. Release 1.2 is not signed
+off, and its layout stage is being redone with resized start cells kept in
+place (commit 0084d0b); the setup, slew, load and fill misses have no fix
+yet.
 
 ## Layout of the repository
 
@@ -366,9 +385,14 @@ patches in `build/eco2/src`, its synthesis, the patch from
 `scripts/eco_patch.py`, a session that applies it, sweeps, adds the spares,
 repairs and routes, a repair session, the final database and the GDS), and
 ends with ECO 2's sign-off run and own checks (`make eco2-checks`, with the
-chain list `doc/scan_chains_1.2.txt` that `make eco2-chains` writes). On
-the replaced machine of run 025, release 1.0 took 1 hour 34 minutes to its
-GDS and ECO 1 15 minutes; ECO 2's stage has not finished a run (runs/025).
+chain list `doc/scan_chains_1.2.txt` that `make eco2-chains` writes). The
+patch script proves its patch with ABC and feeds each counterexample back
+into its simulation. `make eco2-macro-power` prints the SRAMs' access power
+in the workload's sustained window, which `signoff/dsa_chip_eco2.toml` sets
+as `macro_mw`. In run 026, release 1.0 took 1 hour 28 minutes to its GDS
+and ECO 1 20 minutes; ECO 2's patch took 5 minutes, its first session about
+an hour, its repair session 24 minutes, its GDS 10 minutes and its
+sign-off run 31 minutes (13 jobs).
 `make scan-chains` writes the
 test program's chain list `doc/scan_chains.txt` from the final database.
 `make handoff` writes the views of release 1.2, ECO 2's database, for
