@@ -1,5 +1,5 @@
 026 ECO 2, second build: three RTL mends, the patch proved by ABC, and the layout of release 1.2
-===============================================================================================
+================================================================================================
 
 Run 026 builds ECO 2 (release 1.2) again on release 1.1's final database,
 with three mends of the release 1.2 RTL, bench runs that fail before each
