@@ -67,6 +67,11 @@ proc repair_nets {names margin} {
   unset_dont_touch [get_nets *]
 }
 
+# a cell whose resize is taken back has had its master swapped twice, and
+# with its nets held the route then crashed in odb's wire reader (run 026),
+# so the nets of such a cell are routed anew
+set ::taken_back [dict create]
+
 # only new cells move. A start cell keeps its place when it is resized, and
 # a resize that no longer fits beside the other start cells of its row there
 # is taken back; in run 026 the legalizer moved 59 resized start cells
@@ -87,7 +92,6 @@ proc place_new_cells {block cells} {
     }
   }
   set db [ord::get_db]
-  set taken_back 0
   foreach inst $resized {
     set box [$inst getBBox]
     set name [$inst getName]
@@ -95,12 +99,12 @@ proc place_new_cells {block cells} {
       lassign $other x1 x2 other_name
       if {$other_name ne $name && $x1 < [$box xMax] && $x2 > [$box xMin]} {
         $inst swapMaster [$db findMaster [lindex [dict get $cells $name] 0]]
-        incr taken_back
+        dict set ::taken_back $name 1
         break
       }
     }
   }
-  puts "start cells resized: [llength $resized], resizes taken back for want of room: $taken_back"
+  puts "start cells resized: [llength $resized], resizes taken back for want of room: [dict size $::taken_back]"
   set locked {}
   foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells [$inst getName]]} {
@@ -389,7 +393,8 @@ proc changed_nets {block cells pins} {
   foreach inst [$block getInsts] {
     set name [$inst getName]
     set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-    if {[dict exists $cells $name] && [dict get $cells $name] eq $now} continue
+    if {[dict exists $cells $name] && [dict get $cells $name] eq $now
+        && ![dict exists $::taken_back $name]} continue
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net ne "NULL" && ![$net isSpecial]} {
