@@ -315,8 +315,13 @@ eco2-checks`` was started after commit 0084d0b had changed
 ``flow/scripts/eco2.tcl``, so make found the stage's stamp out of date and
 began the stage again, whose first step empties ``build/eco2/flow``. It was
 stopped at once, but the database was gone. ``make eco2-gds`` was then
-started again on the committed flow at 06:30 and had not finished when this
-record was written.
+started again on the committed flow at 06:30. Its first session resized 80
+start cells, took 41 of the resizes back for want of room and moved no
+start cell, but its route stopped in odb's wire reader
+(``dbWirePathItr::begin``, signal 11) with the taken-back cells' nets held.
+Commit 11de3f8 routes those nets anew, and the stage, started again at
+06:37, routed past that point (7,879 nets touched); it had not finished
+when this record was written.
 
 Failed or not run
 -----------------
@@ -326,8 +331,8 @@ Failed or not run
   (80 start cells), Metal5 coverage (rule M5Fil.h, two windows), and the
   record check, which needs a row in ``runs/signoff.csv`` from a run with
   ``--record``; no such row was written for a failing database.
-- The placement fix (commit 0084d0b) was checked only on a scratch copy of
-  the first session's output. The setup, electrical and fill causes above
+- The placement fix (commits 0084d0b and 11de3f8) has run only as far as
+  the first session's route. The setup, electrical and fill causes above
   have no fix yet.
 - ``make eco2-checks`` (scan flush with the macro pins, four-state run,
   clock insertion and trunk rule, floorplan, electromigration) did not run
