@@ -70,23 +70,44 @@ $(ECO2)/patch.tcl: $(ECO2_WORK)/database.dump $(ECO2_WORK)/synthesis.dump script
 
 eco2-patch: $(ECO2)/patch.tcl
 
-# two sessions on release 1.1's final database, each on the sign-off
+# three sessions on release 1.1's final database, each on the sign-off
 # extraction of its input, routed as eco 1's sessions are (flow/eco1.mk):
 # every net that a session does not touch is held, and a route that leaves
-# markers names the held nets to release for the next round
+# markers names the held nets to release for the next round. The first
+# inserts the patch (eco2_insert.tcl); the second and the third repair on
+# the extraction of the one before (eco2_repair.tcl), the third with the
+# smaller setup margin. Each session has a stamp of its own inputs' content,
+# so a change to the repair step starts from the first session's database
 ECO2_FLOW := $(ECO2)/flow
 ECO2_RESULTS := $(ECO2_FLOW)/results/ihp-sg13g2/dsa_chip/base
 ECO2_FINAL := $(ECO2_RESULTS)/6_final.odb
 ECO2_GDS := $(ECO2_RESULTS)/dsa_chip.gds
 ECO2_CALL := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_CONFIG) \
   WORK_HOME=$(CURDIR)/$(ECO2_FLOW)
-ECO2_SESSION := $(ECO2_CALL) NUM_CORES=10 run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco2.tcl ECO_ANTENNA_ROUNDS=1
+ECO2_CORES := 10
+ECO2_SESSION := $(ECO2_CALL) NUM_CORES=$(ECO2_CORES) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco2.tcl ECO_ANTENNA_ROUNDS=1
 # the first round only finds the held nets that block the patch: in run 025
 # its last three passes took the markers only from 6,537 to 5,594, and the
 # second round cleared them once they were released
 ECO2_FIRST_PASSES := 3
 ECO2_PASSES := 12
 ECO2_ROUNDS := 4
+# setup margins of the two repair sessions and their hold margin, at the
+# slow corner. Run 026's single repair session read +0.050 ns against a
+# margin of 0.05 ns before its route, and -0.131 ns on the extraction
+ECO2_REPAIR_MARGIN := 0.1
+ECO2_CLOSE_MARGIN := 0.03
+ECO2_HOLD_MARGIN := 0.02
+ECO2_COMMON := flow/scripts/eco2.tcl flow/scripts/eco1_route.tcl flow/scripts/corner_libs.tcl \
+  flow/scripts/fastroute.tcl flow/scripts/route_layers.tcl flow/config.mk flow/config_route.mk \
+  flow/config_detail.mk flow/config_drt.mk flow/sdc/flow.sdc
+ECO2_SETTINGS := cores $(ECO2_CORES) passes $(ECO2_FIRST_PASSES) $(ECO2_PASSES) rounds $(ECO2_ROUNDS) antenna 1
+
+# $(1): files, $(2): settings
+define eco2_stamp
+	@mkdir -p $(dir $@)
+	@new=$@.$$$$; { sha256sum $(1) && echo "$(2)"; } > $$new && if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
+endef
 
 # $(1): output stem, $(2): step, $(3): input database, $(4): more settings
 define eco2_session
@@ -106,21 +127,44 @@ define eco2_session
 	if [ ! -f $(ECO2_RESULTS)/$(1).odb ]; then echo "$(1): markers left after $(ECO2_ROUNDS) rounds"; exit 1; fi
 endef
 
-$(ECO2)/route.sha: $(ECO1)/gds.done $(ECO2)/patch.tcl FORCE
-	$(call stamp,$(ECO1_FINAL) $(ECO2)/patch.tcl flow/eco2.mk flow/scripts/eco2.tcl \
-	  flow/scripts/eco1_route.tcl flow/scripts/corner_libs.tcl flow/config.mk flow/config_route.mk \
-	  flow/config_detail.mk flow/config_drt.mk)
+ECO2_INSERT := $(ECO2_RESULTS)/5_1_eco2_insert.odb
+ECO2_REPAIR := $(ECO2_RESULTS)/5_2_eco2_repair.odb
+ECO2_CLOSE := $(ECO2_RESULTS)/5_3_eco2_close.odb
 
-$(ECO2)/route.done: $(ECO2)/route.sha
-	rm -rf $(ECO2_FLOW)
+$(ECO2)/insert.sha: $(ECO1)/gds.done $(ECO2)/patch.tcl FORCE
+	$(call eco2_stamp,$(ECO1_FINAL) $(ECO2)/patch.tcl $(ECO2_COMMON) flow/scripts/eco2_insert.tcl,$(ECO2_SETTINGS))
+
+$(ECO2)/insert.done: $(ECO2)/insert.sha
+	rm -rf $(ECO2_FLOW) $(ECO2)/start $(ECO2)/insert $(ECO2)/repair
 	mkdir -p $(ECO2_RESULTS)
 	$(call eco1_parasitics,$(ECO2)/start,$(ECO1_FINAL))
 	$(call eco2_session,5_1_eco2_insert,insert,$(CURDIR)/$(ECO1_FINAL),\
 	  ECO2_PATCH=$(CURDIR)/$(ECO2)/patch.tcl ECO_PARASITICS=$(CURDIR)/$(ECO2)/start/signoff/parasitics)
-	$(call eco1_parasitics,$(ECO2)/insert,$(ECO2_RESULTS)/5_1_eco2_insert.odb)
-	$(call eco2_session,5_2_eco2_repair,repair,$(CURDIR)/$(ECO2_RESULTS)/5_1_eco2_insert.odb,\
-	  ECO_PARASITICS=$(CURDIR)/$(ECO2)/insert/signoff/parasitics)
-	cp $(ECO2_RESULTS)/5_2_eco2_repair.odb $(ECO2_RESULTS)/5_route.odb
+	$(call eco1_parasitics,$(ECO2)/insert,$(ECO2_INSERT))
+	touch $@
+
+$(ECO2)/repair.sha: $(ECO2)/insert.done FORCE
+	$(call eco2_stamp,$(ECO2_INSERT) $(ECO2_INSERT).nets $(ECO2_COMMON) flow/scripts/eco2_repair.tcl,\
+	  $(ECO2_SETTINGS) setup $(ECO2_REPAIR_MARGIN) hold $(ECO2_HOLD_MARGIN))
+
+$(ECO2)/repair.done: $(ECO2)/repair.sha
+	rm -rf $(ECO2)/repair $(ECO2_REPAIR)*
+	$(call eco2_session,5_2_eco2_repair,repair,$(CURDIR)/$(ECO2_INSERT),\
+	  ECO_PARASITICS=$(CURDIR)/$(ECO2)/insert/signoff/parasitics \
+	  ECO2_SETUP_MARGIN=$(ECO2_REPAIR_MARGIN) ECO2_HOLD_MARGIN=$(ECO2_HOLD_MARGIN))
+	$(call eco1_parasitics,$(ECO2)/repair,$(ECO2_REPAIR))
+	touch $@
+
+$(ECO2)/route.sha: $(ECO2)/repair.done FORCE
+	$(call eco2_stamp,$(ECO2_REPAIR) $(ECO2_REPAIR).nets $(ECO2_COMMON) flow/scripts/eco2_repair.tcl,\
+	  $(ECO2_SETTINGS) setup $(ECO2_CLOSE_MARGIN) hold $(ECO2_HOLD_MARGIN))
+
+$(ECO2)/route.done: $(ECO2)/route.sha
+	rm -f $(ECO2_CLOSE)* $(ECO2_RESULTS)/5_route.*
+	$(call eco2_session,5_3_eco2_close,repair,$(CURDIR)/$(ECO2_REPAIR),\
+	  ECO_PARASITICS=$(CURDIR)/$(ECO2)/repair/signoff/parasitics \
+	  ECO2_SETUP_MARGIN=$(ECO2_CLOSE_MARGIN) ECO2_HOLD_MARGIN=$(ECO2_HOLD_MARGIN))
+	cp $(ECO2_CLOSE) $(ECO2_RESULTS)/5_route.odb
 	cp $(FLOW_RESULTS)/5_route.sdc $(ECO2_RESULTS)/5_route.sdc
 	touch $@
 
@@ -156,7 +200,7 @@ eco2-checks: $(ECO2)/gds.done
 
 # the [frozen] exceptions that the sweep gives (committed; a sweep that
 # differs from the committed list fails the frozen check)
-eco2-swept: $(ECO2)/route.done
+eco2-swept: $(ECO2)/insert.done
 	$(PYTHON) scripts/eco_swept.py $(ECO2)/patch.txt $(ECO2_RESULTS)/5_1_eco2_insert.odb.swept \
 	  signoff/dsa_chip_eco2_swept.toml
 

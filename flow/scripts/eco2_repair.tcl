@@ -1,0 +1,60 @@
+# eco 2's second and third sessions (sourced by eco2.tcl with
+# ECO2_STEP=repair), each on the sign-off extraction of the session before:
+# slew and load of the nets that the session before changed, and of every
+# net with a slew or load violation on the extraction; then setup and hold
+# at the slow corner where the patch took the margin.
+#
+# Release 1.0's repair buffers that drive nets to which the patch added
+# loads are outside the changed nets: in run 026 nine slew and two load
+# violations stood on such nets at sign-off (_26686_/A1 at 2.843 ns,
+# fanout26778/X at 446.6 fF). The pads' own pins are left out, as in the
+# sign-off configuration's [[timing.macro_pin]] entries, since their Liberty
+# limits lie below the board load that the SDC sets.
+#
+# A margin under release 1.1's worst slack (+0.305 ns) keeps setup repair
+# off the paths that the change does not touch. A repair held to the changed
+# nets by dont_touch stopped with ODB-0372 on a scratch database, where it
+# moved a load of a held net
+set file [open $::env(ECO_IN).nets]
+set open_nets [string trim [read $file]]
+close $file
+
+# nets of the pins that break the slew or load limit, from the violator
+# tables of report_check_types. A line that is not read fails
+proc violating_nets {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -violators -max_count 100000
+  set text [sta::redirect_string_end]
+  set nets {}
+  set pins 0
+  foreach line [split $text "\n"] {
+    set line [string trim $line]
+    if {$line eq "" || $line in {"max slew" "max capacitance"} || [regexp {^-+$} $line]
+        || [regexp {^Pin\s+Limit\s+(Slew|Cap)\s+Slack$} $line]} continue
+    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)$} $line - name]} {
+      error "violator table: line not read: $line"
+    }
+    if {[string match u_pad_*/pad $name]} continue
+    incr pins
+    set pin [get_pins $name]
+    set net [get_nets -of_objects $pin]
+    if {$net eq ""} {
+      error "violating pin $name has no net"
+    }
+    lappend nets [get_full_name $net]
+  }
+  puts "slew and load violations on the extraction: $pins pins on [llength [lsort -unique $nets]] nets"
+  return [lsort -unique $nets]
+}
+set open_nets [lsort -unique [concat $open_nets [violating_nets]]]
+repair_nets $open_nets 20
+
+repair_timing -setup -setup_margin $::env(ECO2_SETUP_MARGIN) -repair_tns 100 -skip_buffer_removal -verbose
+report_worst_slack -max -digits 3
+
+# hold at the slow corner, which this session loads: run 026 signed off at
+# +0.001 ns there, against +0.042 ns for release 1.1
+repair_timing -hold -hold_margin $::env(ECO2_HOLD_MARGIN) -verbose
+report_worst_slack -min -digits 3
+report_worst_slack -max -digits 3
+violating_nets
