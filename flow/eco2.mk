@@ -168,11 +168,13 @@ $(ECO2)/route.done: $(ECO2)/route.sha
 	cp $(FLOW_RESULTS)/5_route.sdc $(ECO2_RESULTS)/5_route.sdc
 	touch $@
 
-# final database, netlist and streamed layout, then seal ring and fill
-$(ECO2)/gds.done: $(ECO2)/route.done flow/scripts/finish_gds.py
+# final database, netlist and streamed layout, then seal ring and fill, and
+# Metal5 squares in the gaps between the patch's Metal5 wires
+$(ECO2)/gds.done: $(ECO2)/route.done flow/scripts/finish_gds.py flow/scripts/fill_metal5_gaps.py
 	$(ECO2_CALL) NUM_CORES=6 do-finish do-gds
 	PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout klayout -n sg13g2 -zz \
-	  -rd input=$(ECO2_RESULTS)/6_final.gds -rd output=$(ECO2_GDS) -r flow/scripts/finish_gds.py
+	  -rd input=$(ECO2_RESULTS)/6_final.gds -rd output=$(ECO2_RESULTS)/6_filled.gds -r flow/scripts/finish_gds.py
+	klayout -zz -rd input=$(ECO2_RESULTS)/6_filled.gds -rd output=$(ECO2_GDS) -r flow/scripts/fill_metal5_gaps.py
 	touch $@
 
 eco2-gds: $(ECO2)/gds.done
