@@ -65,8 +65,18 @@ source $::env(DSA_ROOT)/flow/scripts/route_layers.tcl
 global_route -start_incremental
 
 # repair limited to the nets that the eco made or changed, as in eco 1
+# nets by their database names, one at a time: get_nets given a list of
+# names with escaped brackets found none of them (1,001 nets of the
+# directory entries in this session's first start)
 proc repair_nets {names margin} {
-  set nets [get_nets $names]
+  set nets {}
+  foreach name $names {
+    set net [sta::find_net $name]
+    if {$net eq "NULL" || $net eq ""} {
+      error "net $name is not in the timing graph"
+    }
+    lappend nets $net
+  }
   set_dont_touch [get_nets *]
   unset_dont_touch $nets
   puts "nets open to repair: [llength $nets]"
@@ -329,7 +339,8 @@ foreach inst $spares {
 write_db $output
 
 # the nets that this session made or changed, but for the clock nets,
-# which the next session leaves to the tree
+# which the next session leaves to the tree; a name a line, as written,
+# since names hold backslashes
 set open_nets {}
 foreach name [lsort [dict keys $touched]] {
   set net [$block findNet $name]
@@ -338,5 +349,5 @@ foreach name [lsort [dict keys $touched]] {
   lappend open_nets $name
 }
 set file [open $output.nets w]
-puts $file [join $open_nets]
+puts $file [join $open_nets "\n"]
 close $file

@@ -16,7 +16,7 @@
 # nets by dont_touch stopped with ODB-0372 on a scratch database, where it
 # moved a load of a held net
 set file [open $::env(ECO_IN).nets]
-set open_nets [string trim [read $file]]
+set open_nets [lsearch -all -inline -not -exact [split [read $file] "\n"] ""]
 close $file
 
 # nets of the pins that break the slew or load limit, from the violator
@@ -36,12 +36,22 @@ proc violating_nets {} {
     }
     if {[string match u_pad_*/pad $name]} continue
     incr pins
-    set pin [get_pins $name]
-    set net [get_nets -of_objects $pin]
-    if {$net eq ""} {
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL" || $pin eq ""} {
+      error "violating pin $name is not in the timing graph"
+    }
+    set term [sta::sta_to_db_pin $pin]
+    if {$term eq "NULL"} {
+      set term [[ord::get_db_block] findBTerm $name]
+    }
+    if {$term eq "NULL"} {
+      error "violating pin $name is not in the database"
+    }
+    set net [$term getNet]
+    if {$net eq "NULL"} {
       error "violating pin $name has no net"
     }
-    lappend nets [get_full_name $net]
+    lappend nets [$net getName]
   }
   puts "slew and load violations on the extraction: $pins pins on [llength [lsort -unique $nets]] nets"
   return [lsort -unique $nets]
