@@ -27,6 +27,58 @@
 # repair_design then stopped with EST-0104 (inconsistent parasitics state)
 est::set_parasitics_src placement
 
+# a start cell keeps its place when it is resized, and place_new_cells
+# takes back a resize that overlaps the next start cell of its row (in this
+# run's first session 41 of 80, with the setup that they had bought). A
+# start cell whose next larger size does not fit in the gap to the next
+# start cell on its right is therefore not resized: it is dont_touch while
+# slew, load, setup and hold are repaired, so that repair buffers or sizes new cells
+# instead. The mark comes off before the route, where a held net leaves its
+# pins (ODB-0370 on a dont_touch cell)
+proc fixed_start_cells {block cells} {
+  set rows [dict create]
+  foreach inst [$block getInsts] {
+    if {![dict exists $cells [$inst getName]] || [$inst getPlacementStatus] ni {PLACED LOCKED FIRM}} continue
+    set box [$inst getBBox]
+    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
+  }
+  set widths [dict create]
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      if {[regexp {^(sg13g2_[a-z0-9]+)_[0-9]+$} [$master getName] - family]} {
+        dict lappend widths $family [$master getWidth]
+      }
+    }
+  }
+  set fixed {}
+  dict for {y row} $rows {
+    set row [lsort -integer -index 0 $row]
+    for {set index 0} {$index < [llength $row]} {incr index} {
+      lassign [lindex $row $index] x1 x2 inst
+      if {$inst eq "" || [$inst isDoNotTouch]} continue
+      if {![regexp {^(sg13g2_[a-z0-9]+)_[0-9]+$} [[$inst getMaster] getName] - family]} continue
+      set width [expr {$x2 - $x1}]
+      set next ""
+      foreach other [dict get $widths $family] {
+        if {$other > $width && ($next eq "" || $other < $next)} {
+          set next $other
+        }
+      }
+      if {$next eq ""} continue
+      set gap 0
+      if {$index + 1 < [llength $row]} {
+        set gap [expr {[lindex $row [expr {$index + 1}] 0] - $x2}]
+      }
+      if {$gap < $next - $width} {
+        $inst setDoNotTouch 1
+        lappend fixed $inst
+      }
+    }
+  }
+  puts "start cells without room for their next size, not resized: [llength $fixed]"
+  return $fixed
+}
+
 set file [open $::env(ECO_IN).nets]
 set open_nets [lsearch -all -inline -not -exact [split [read $file] "\n"] ""]
 close $file
@@ -73,57 +125,6 @@ set fixed [fixed_start_cells $block $cells]
 set open_nets [lsort -unique [concat $open_nets [violating_nets]]]
 repair_nets $open_nets 20
 
-# a start cell keeps its place when it is resized, and place_new_cells
-# takes back a resize that overlaps the next start cell of its row (in this
-# run's first session 41 of 80, with the setup that they had bought). A
-# start cell whose next larger size does not fit in the gap to the next
-# start cell on its right is therefore not resized: it is dont_touch while
-# setup and hold are repaired, so that repair buffers or sizes new cells
-# instead. The mark comes off before the route, where a held net leaves its
-# pins (ODB-0370 on a dont_touch cell)
-proc fixed_start_cells {block cells} {
-  set rows [dict create]
-  foreach inst [$block getInsts] {
-    if {![dict exists $cells [$inst getName]] || [$inst getPlacementStatus] ni {PLACED LOCKED FIRM}} continue
-    set box [$inst getBBox]
-    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
-  }
-  set widths [dict create]
-  foreach lib [[ord::get_db] getLibs] {
-    foreach master [$lib getMasters] {
-      if {[regexp {^(sg13g2_[a-z0-9]+)_[0-9]+$} [$master getName] - family]} {
-        dict lappend widths $family [$master getWidth]
-      }
-    }
-  }
-  set fixed {}
-  dict for {y row} $rows {
-    set row [lsort -integer -index 0 $row]
-    for {set index 0} {$index < [llength $row]} {incr index} {
-      lassign [lindex $row $index] x1 x2 inst
-      if {$inst eq "" || [$inst isDoNotTouch]} continue
-      if {![regexp {^(sg13g2_[a-z0-9]+)_[0-9]+$} [[$inst getMaster] getName] - family]} continue
-      set width [expr {$x2 - $x1}]
-      set next ""
-      foreach other [dict get $widths $family] {
-        if {$other > $width && ($next eq "" || $other < $next)} {
-          set next $other
-        }
-      }
-      if {$next eq ""} continue
-      set gap 0
-      if {$index + 1 < [llength $row]} {
-        set gap [expr {[lindex $row [expr {$index + 1}] 0] - $x2}]
-      }
-      if {$gap < $next - $width} {
-        $inst setDoNotTouch 1
-        lappend fixed $inst
-      }
-    }
-  }
-  puts "start cells without room for their next size, not resized: [llength $fixed]"
-  return $fixed
-}
 repair_timing -setup -setup_margin $::env(ECO2_SETUP_MARGIN) -repair_tns 100 -skip_buffer_removal -verbose
 report_worst_slack -max -digits 3
 
