@@ -15,17 +15,23 @@
 # off the paths that the change does not touch. A repair held to the changed
 # nets by dont_touch stopped with ODB-0372 on a scratch database, where it
 # moved a load of a held net
-# read_spef (eco2.tcl) leaves the resizer without a parasitics source, so
-# it timed the nets that it changed on the wire load model (EST-0027 in run
-# 023's repair session, which reads its parasitics the same way), and run
-# 026's repair session read +0.050 ns before its route against -0.131 ns on
-# the extraction of the result. With the source set to placement, a net that
-# the repair changes is estimated from placement and every other net keeps
-# its extracted parasitics (a scratch session on release 1.1's database read
-# the same +0.302 ns before repair with and without it, and no EST-0027).
-# The estimate that eco2.tcl makes before read_spef does not do this alone:
-# repair_design then stopped with EST-0104 (inconsistent parasitics state)
+# with the extraction alone (read_spef in eco2.tcl), the resizer timed the
+# nets that it changed on the wire load model (EST-0027 in run 023's repair
+# session, which reads its parasitics the same way), and run 026's repair
+# session read +0.050 ns before its route against -0.131 ns on the
+# extraction of the result. Here the nets get placement estimates, the
+# extraction is read over them, and the resizer's parasitics source is set
+# to placement, so that a net that the repair changes is estimated from
+# placement and every other net keeps its extracted parasitics. Scratch
+# sessions on release 1.1's database read +0.302 ns before and after this,
+# with no EST-0027 in repair_design; set after eco2.tcl's own estimate and
+# extraction alone, and after remove_fillers and the incremental global
+# route, the source made repair_design stop with EST-0104 (inconsistent
+# parasitics state)
+estimate_parasitics -placement
+read_spef $spef
 est::set_parasitics_src placement
+report_worst_slack -max -digits 3
 
 # a start cell keeps its place when it is resized, and place_new_cells
 # takes back a resize that overlaps the next start cell of its row (in this
