@@ -33,57 +33,6 @@ read_spef $spef
 est::set_parasitics_src placement
 report_worst_slack -max -digits 3
 
-# a start cell keeps its place when it is resized, and place_new_cells
-# takes back a resize that overlaps the next start cell of its row (in this
-# run's first session 41 of 80, with the setup that they had bought). A
-# start cell whose next larger size does not fit in the gap to the next
-# start cell on its right is therefore not resized: it is dont_touch while
-# slew, load, setup and hold are repaired, so that repair buffers or sizes new cells
-# instead. The mark comes off before the route, where a held net leaves its
-# pins (ODB-0370 on a dont_touch cell)
-proc fixed_start_cells {block cells} {
-  set rows [dict create]
-  foreach inst [$block getInsts] {
-    if {![dict exists $cells [$inst getName]] || [$inst getPlacementStatus] ni {PLACED LOCKED FIRM}} continue
-    set box [$inst getBBox]
-    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
-  }
-  set widths [dict create]
-  foreach lib [[ord::get_db] getLibs] {
-    foreach master [$lib getMasters] {
-      if {[regexp {^(sg13g2_[a-z0-9]+)_[0-9]+$} [$master getName] - family]} {
-        dict lappend widths $family [$master getWidth]
-      }
-    }
-  }
-  set fixed {}
-  dict for {y row} $rows {
-    set row [lsort -integer -index 0 $row]
-    for {set index 0} {$index < [llength $row]} {incr index} {
-      lassign [lindex $row $index] x1 x2 inst
-      if {$inst eq "" || [$inst isDoNotTouch]} continue
-      if {![regexp {^(sg13g2_[a-z0-9]+)_[0-9]+$} [[$inst getMaster] getName] - family]} continue
-      set width [expr {$x2 - $x1}]
-      set next ""
-      foreach other [dict get $widths $family] {
-        if {$other > $width && ($next eq "" || $other < $next)} {
-          set next $other
-        }
-      }
-      if {$next eq ""} continue
-      set gap 0
-      if {$index + 1 < [llength $row]} {
-        set gap [expr {[lindex $row [expr {$index + 1}] 0] - $x2}]
-      }
-      if {$gap < $next - $width} {
-        $inst setDoNotTouch 1
-        lappend fixed $inst
-      }
-    }
-  }
-  puts "start cells without room for their next size, not resized: [llength $fixed]"
-  return $fixed
-}
 
 set file [open $::env(ECO_IN).nets]
 set open_nets [lsearch -all -inline -not -exact [split [read $file] "\n"] ""]
@@ -126,7 +75,6 @@ proc violating_nets {} {
   puts "slew and load violations on the extraction: $pins pins on [llength [lsort -unique $nets]] nets"
   return [lsort -unique $nets]
 }
-set fixed [fixed_start_cells $block $cells]
 
 set open_nets [lsort -unique [concat $open_nets [violating_nets]]]
 repair_nets $open_nets 20
@@ -140,6 +88,67 @@ repair_timing -hold -hold_margin $::env(ECO2_HOLD_MARGIN) -verbose
 report_worst_slack -min -digits 3
 report_worst_slack -max -digits 3
 violating_nets
-foreach inst $fixed {
-  $inst setDoNotTouch 0
+
+# a start cell keeps its place when it is resized, and place_new_cells
+# (eco2.tcl) takes back a resize that overlaps the next start cell of its
+# row: in this run's first session 41 of 80, with the setup that they had
+# bought. Here such a cell gets instead the largest size of its family that
+# fits in the gap to the next start cell, if that is larger than its start
+# size. Holding the cells without room as dont_touch through repair failed:
+# repair_design stopped with RSZ-3006, as it may not put a buffer before a
+# dont_touch cell's input
+proc fit_resizes {block cells} {
+  set rows [dict create]
+  foreach inst [$block getInsts] {
+    if {![dict exists $cells [$inst getName]] || [$inst getPlacementStatus] ni {PLACED LOCKED FIRM}} continue
+    set box [$inst getBBox]
+    dict lappend rows [$box yMin] [list [$box xMin] $inst]
+  }
+  set db [ord::get_db]
+  set family_masters [dict create]
+  foreach lib [$db getLibs] {
+    foreach master [$lib getMasters] {
+      set name [$master getName]
+      if {![regexp {^(sg13g2_[a-z0-9]+)_[0-9]+$} $name - family]} continue
+      set usable 1
+      foreach pattern $::env(DONT_USE_CELLS) {
+        if {[string match $pattern $name]} {
+          set usable 0
+        }
+      }
+      if {$usable && [sta::find_liberty_cell $name] ne "NULL"} {
+        dict lappend family_masters $family $master
+      }
+    }
+  }
+  set fitted 0
+  set overlapping 0
+  dict for {y row} $rows {
+    set row [lsort -integer -index 0 $row]
+    for {set index 0} {$index + 1 < [llength $row]} {incr index} {
+      set inst [lindex $row $index 1]
+      set start [$db findMaster [lindex [dict get $cells [$inst getName]] 0]]
+      set master [$inst getMaster]
+      if {$master eq $start} continue
+      set room [expr {[lindex $row [expr {$index + 1}] 0] - [lindex $row $index 0]}]
+      if {[$master getWidth] <= $room} continue
+      incr overlapping
+      if {![regexp {^(sg13g2_[a-z0-9]+)_[0-9]+$} [$master getName] - family]
+          || ![dict exists $family_masters $family]} continue
+      set best ""
+      foreach other [dict get $family_masters $family] {
+        set width [$other getWidth]
+        if {$width <= $room && $width > [$start getWidth] && $other ne $master
+            && ($best eq "" || $width > [$best getWidth])} {
+          set best $other
+        }
+      }
+      if {$best ne ""} {
+        $inst swapMaster $best
+        incr fitted
+      }
+    }
+  }
+  puts "resized start cells without room for their size: $overlapping, given a size that fits: $fitted"
 }
+fit_resizes $block $cells
