@@ -22,12 +22,11 @@ set spef $::env(ECO_PARASITICS)/slow_1p08V_125C.spef
 if {[file mtime $spef] < [file mtime $::env(ECO_IN)]} {
   error "$spef is older than $::env(ECO_IN)"
 }
-# the nets that a session changes get placement estimates; read_spef then
-# gives every other net its extracted parasitics. With the extraction alone,
-# the resizer timed the nets that it changed on the wire load model
-# (EST-0027 in run 023's repair session, which reads its parasitics the same
-# way), and run 026's repair session read +0.050 ns before its route
-# against -0.131 ns on the extraction of the result
+# every net gets placement estimates and then its extracted parasitics. The
+# insert re-estimates from placement before it repairs; the repair step
+# reads both again and sets the resizer's parasitics source
+# (eco2_repair.tcl), so that the nets that it changes are not timed on the
+# wire load model
 estimate_parasitics -placement
 read_spef $spef
 puts "before $step"

@@ -36,7 +36,8 @@ Release 1.2 (ECO 2, section Release 1.2) is under way: a cut-short copy no
 longer keeps good flags, the first number after a reset must be confirmed,
 `ID` reads a value of its own, and spare cells are added. Its RTL and bench
 patches, models and patch script are done, and its configuration's
-function checks pass (runs/025); its layout stage has not finished.
+function checks pass (runs/025, runs/026). Its layout (runs/027) fails
+sign-off on setup and on slew and load; see Release 1.2.
 
 ## Targets and results
 
@@ -44,40 +45,39 @@ Release 1.0's figures are from run 020 (`signoff run` on the final database
 at commit 5446c63, and the project's own scripts) unless another run is
 named, release 1.1's from run 023 (`signoff run` of
 `signoff/dsa_chip_eco1.toml` on the ECO's final database, and the project's
-own scripts), and release 1.2's from run 026 (`signoff run` of
-`signoff/dsa_chip_eco2.toml`, which failed; the database was lost before the
-project's own scripts ran on it). Run 020's databases are byte for byte those of run 019 (the
+own scripts), and release 1.2's from run 027 (`signoff run` of
+`signoff/dsa_chip_eco2.toml`, which failed, and `make eco2-checks`). Run 020's databases are byte for byte those of run 019 (the
 GDS but for its date records). Runs 021 and 022 rebuilt release 1.0 by one
 `make signoff` from an empty build folder on a replaced machine, and gave
 the same figures, databases and chain list (runs/021, runs/022). Run 024
 rebuilt both releases by one `make signoff` from an empty build folder, with
 the databases and figures of runs 021 and 023 (runs/024).
 
-| Target | Specification | Release 1.0 (run 020) | Release 1.1, ECO 1 (run 023) | Release 1.2, ECO 2 (run 026) | From |
+| Target | Specification | Release 1.0 (run 020) | Release 1.1, ECO 1 (run 023) | Release 1.2, ECO 2 (run 027) | From |
 |---|---|---|---|---|---|
-| Core clock setup, slow corner 1.08 V 125 C, 5% OCV | 8.503 ns, slack >= 0 | +0.298 ns in func, bist and capture (BIST compare, `u_bank5.valid_q` to `u_bist.all_ones_q`), +2.551 ns in shift | +0.305 ns in func, bist and capture (same path), +2.532 ns in shift | -0.131 ns in func, bist and capture (missed: 167 endpoints, window to directory entry; run 026) | signoff slack |
-| Hold, every corner | slack >= 0 | +0.066 ns worst (func, bist and capture, typical corner); func +0.069 ns fast, +0.070 ns slow; shift +0.085 ns fast; host outputs included | +0.042 ns worst (func, bist and capture, slow corner; +0.050 typical, +0.060 fast); shift +0.086 ns fast | +0.001 ns worst (slow corner; +0.015 typical, +0.026 fast; run 026) | signoff slack |
-| Clock insertion from the `clk` pad | <= 3.5 ns | 2.569 ns, rising edge, slow corner, sign-off's maximum-RC parasitics | 2.570 ns | not measured (the own checks did not run) | `scripts/check_clock.py` |
-| Clock trunk rule | double width, double spacing | 299 trunk nets under the rule and routed at its width | 299 trunk nets, as release 1.0 | not measured | `scripts/check_clock.py` |
-| Clock-pin slew, typical corner | <= 150 ps | 91.1 ps worst | 91.6 ps worst | 91.6 ps worst (run 026) | signoff clocks |
-| Slew and load | Liberty's limits | within every limit | within every limit | 9 pins over their slew limit and 2 over their load limit (missed; run 026) | signoff electrical |
+| Core clock setup, slow corner 1.08 V 125 C, 5% OCV | 8.503 ns, slack >= 0 | +0.298 ns in func, bist and capture (BIST compare, `u_bank5.valid_q` to `u_bist.all_ones_q`), +2.551 ns in shift | +0.305 ns in func, bist and capture (same path), +2.532 ns in shift | -2.500 ns in func, bist and capture (missed: 824 endpoints, into the directory entries; run 027) | signoff slack |
+| Hold, every corner | slack >= 0 | +0.066 ns worst (func, bist and capture, typical corner); func +0.069 ns fast, +0.070 ns slow; shift +0.085 ns fast; host outputs included | +0.042 ns worst (func, bist and capture, slow corner; +0.050 typical, +0.060 fast); shift +0.086 ns fast | +0.061 ns worst (func, slow corner; +0.074 typical, +0.077 fast; run 027) | signoff slack |
+| Clock insertion from the `clk` pad | <= 3.5 ns | 2.569 ns, rising edge, slow corner, sign-off's maximum-RC parasitics | 2.570 ns | 2.572 ns (run 027) | `scripts/check_clock.py` |
+| Clock trunk rule | double width, double spacing | 299 trunk nets under the rule and routed at its width | 299 trunk nets, as release 1.0 | 299 trunk nets (run 027) | `scripts/check_clock.py` |
+| Clock-pin slew, typical corner | <= 150 ps | 91.1 ps worst | 91.6 ps worst | 95.8 ps worst (run 027) | signoff clocks |
+| Slew and load | Liberty's limits | within every limit | within every limit | 13 pins over their slew limit and 1 over its load limit (missed; run 027) | signoff electrical |
 | Link rate sustained | >= 99% | 100% | 100% | 100% | bench `+test=workload` |
 | Pairs lost at the peak workload | 0 | 0 | 0 | 1 (missed: the first hunted copy after `rst_n`, see Open items) | bench `+test=workload` |
 | Drain, clk cycles per word | <= 4.04 | 4.001 | 4.001 | 4.001 | bench `+test=workload` |
-| Standard cells | about 31,000 | 29,680 logic cells after synthesis, 32,515 with buffers and ties (signoff size) | 32,648 with buffers and ties after the patched synthesis; 34 cells added by the ECO and 6 antenna diodes, 98 nets routed again | 37,729 with buffers and ties after the patched synthesis; the proved patch adds 4,507 gates and a register and removes 4,139 gates (run 026) | signoff size |
+| Standard cells | about 31,000 | 29,680 logic cells after synthesis, 32,515 with buffers and ties (signoff size) | 32,648 with buffers and ties after the patched synthesis; 34 cells added by the ECO and 6 antenna diodes, 98 nets routed again | 37,729 with buffers and ties after the patched synthesis; the proved patch adds 4,507 gates and a register and removes 4,139 gates; the ECO added 5,689 cells, removed 4,139 and resized 69, 13,414 nets routed again (run 027) | signoff size |
 | Pads | 89 (71 signal, 18 supply) | 89 | 89 | 89 | `rtl/dsa_chip.sv` |
 | Die | 9.38e6 to 9.79e6 um2 (outline at RTL freeze) | 9.551e6 um2, 3214.56 x 2971.08 um | the same | the same | signoff placement |
-| Utilization over the L-shaped core | 53%, 52% to 54% | 53.3% routed, cells and macros without fill | 53.3% | not measured | `scripts/check_floorplan.py` |
-| Southeast notch kept clear | no cell, wire or strap | clear | clear | not measured | `scripts/check_floorplan.py` |
-| Signal routing layers | Metal1 to Metal5 | no routed signal wire above Metal5; the sign-off count of nets above Metal5 (71, the bond pads) stands open as a tool row | as release 1.0 (tool row) | as release 1.0 (tool row); the own check did not run | `scripts/check_floorplan.py` |
-| Scan | eight balanced chains | 7 chains of 968 flops and one of 967, flushed in simulation of the routed netlist in the order of `doc/scan_chains.txt` | the same chains, flushed; every macro's enables 0 at each shift edge | 8 chains of 967 to 969 flops (doc/scan_chains_1.2.txt, run 026); not flushed | `scripts/scan_shift_sim.py` |
-| No unknown control output after reset | none | none in 300 cycles (four-state, routed netlist) | none | not run | `scripts/xprop_sim.py` |
-| BIST on the final netlist | all ten macros pass | passes, with every other bench run, from random and all-ones starts | passes, with every other bench run | passes, with every other bench run (run 026) | signoff gatesim |
-| Power at the workload | none stated; the IR and EM targets are set at it | 60.7 mW (pads 28.2 mW, clock 16.6 mW, macros 0.6 mW, estimate for the macros) | 60.7 mW | 70.4 mW over the sustained window (pads 32.5 mW, clock 16.8 mW, macros 3.7 mW with the access power added; run 026) | signoff power |
-| Static IR drop | 2% at 1.25 times the workload power | 0.57% (6.8 mV) at the workload on the worse rail, so 0.71% at 1.25 times | 0.57%, 0.71% at 1.25 times | 0.63% (7.6 mV) at the workload on VDD, so 0.79% at 1.25 times (run 026) | signoff ir |
-| Electromigration | under 70% of half the LEF DC limit | every supply wire and via under; worst on VDD at 94.8% of that budget (a cell's Metal1 connection) | 94.8% of the budget worst | not measured (the own check did not run) | `scripts/check_em.py` |
-| DRC and LVS | clean, no waiver | clean, no marker from DRC or the router | clean | LVS clean; DRC misses Metal5 coverage (M5Fil.h) in two windows (run 026) | signoff drc, lvs, routing |
-| Antennas | none | none | none | none (run 026) | signoff antenna |
+| Utilization over the L-shaped core | 53%, 52% to 54% | 53.3% routed, cells and macros without fill | 53.3% | 53.7% (run 027) | `scripts/check_floorplan.py` |
+| Southeast notch kept clear | no cell, wire or strap | clear | clear | clear (run 027) | `scripts/check_floorplan.py` |
+| Signal routing layers | Metal1 to Metal5 | no routed signal wire above Metal5; the sign-off count of nets above Metal5 (71, the bond pads) stands open as a tool row | as release 1.0 (tool row) | as release 1.0 (tool row; run 027) | `scripts/check_floorplan.py` |
+| Scan | eight balanced chains | 7 chains of 968 flops and one of 967, flushed in simulation of the routed netlist in the order of `doc/scan_chains.txt` | the same chains, flushed; every macro's enables 0 at each shift edge | 8 chains of 967 to 969 flops (doc/scan_chains_1.2.txt, run 027): missed, the lengths differ by 2, so the scan check stops before the flush | `scripts/scan_shift_sim.py` |
+| No unknown control output after reset | none | none in 300 cycles (four-state, routed netlist) | none | none (run 027) | `scripts/xprop_sim.py` |
+| BIST on the final netlist | all ten macros pass | passes, with every other bench run, from random and all-ones starts | passes, with every other bench run | passes, with every other bench run (run 027) | signoff gatesim |
+| Power at the workload | none stated; the IR and EM targets are set at it | 60.7 mW (pads 28.2 mW, clock 16.6 mW, macros 0.6 mW, estimate for the macros) | 60.7 mW | 70.5 mW over the sustained window (pads 32.5 mW, clock 16.7 mW, macros 3.7 mW with the access power added; run 027) | signoff power |
+| Static IR drop | 2% at 1.25 times the workload power | 0.57% (6.8 mV) at the workload on the worse rail, so 0.71% at 1.25 times | 0.57%, 0.71% at 1.25 times | 0.63% (7.6 mV) at the workload on VDD, so 0.79% at 1.25 times (run 027) | signoff ir |
+| Electromigration | under 70% of half the LEF DC limit | every supply wire and via under; worst on VDD at 94.8% of that budget (a cell's Metal1 connection) | 94.8% of the budget worst | missed: 100.1% of the budget on one VDD Metal1 segment at (734.6, 1685.9) um at the sustained-window power; VSS 81.0% (run 027) | `scripts/check_em.py` |
+| DRC and LVS | clean, no waiver | clean, no marker from DRC or the router | clean | clean (run 027) | signoff drc, lvs, routing |
+| Antennas | none | none | none | none (run 027) | signoff antenna |
 | Line and branch coverage | 90% | 98.6% and 97.4% | 98.8% and 97.7% | 98.9% and 97.7% | signoff coverage |
 | Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | 28 of 30, 18 of 20 | 28 of 30, 18 of 20 | signoff mutants |
 
@@ -138,11 +138,22 @@ runs/010). Further changes go through the ECO process. Measured in run 010:
 - The `ID` register reads the same on release 1.0 and 1.1 parts, so a test
   program cannot tell them apart over SPI. Release 1.2 reads a value of its
   own.
-- Release 1.2's sign-off fails (runs/026): setup -0.131 ns, 11 pins over
-  their slew or load limit, 80 start cells moved, Metal5 coverage in two
-  windows. Its electromigration figure at the peak-workload power, its own
-  checks and its hand-off views do not exist, because the database was lost
-  before they ran.
+- Release 1.2's sign-off fails (runs/027): setup -2.500 ns on 824
+  endpoints, and 14 pins over their slew or load limit. The repair sessions
+  buy their slack by upsizing start cells, and most of those resizes do not
+  fit beside the next start cell of the row, so they are taken back to keep
+  the placement frozen (143 of 201 and 134 of 136). A repair that gets its
+  slack from new cells is still to be written. The record row needs a
+  passing run with `--record`.
+- Release 1.2's own scan check fails: the new register `write_mark` joins
+  chain 4 (969 flops) while chain 7 has 967, against eight balanced chains,
+  so the flush with the macro pins did not run (runs/027).
+- Release 1.2's electromigration at the peak-workload power misses: one VDD
+  Metal1 segment at (734.6, 1685.9) um reads 100.1% of the budget of 70% of
+  half the LEF limit; the next is 81.0% on VSS (runs/027, `make
+  eco2-checks`). Sign-off has no electromigration item, so `signoff/pending`
+  has no row for it. Release 1.2 has no hand-off views, since its database
+  fails sign-off.
 - At the peak workload release 1.2 loses one pair against the goal of 0:
   after `rst_n` window rule 2 drops the first hunted header as unconfirmed,
   and that pair's only other copy is one of the workload's failing-CRC
@@ -253,9 +264,16 @@ The RTL and bench changes are `eco/eco2_rtl.patch` and
 `eco/eco2_bench.patch`, applied after ECO 1's to a copy under `build/`.
 `scripts/eco_patch.py` finds the changed registers from the patched
 synthesis and copies their new fan-in into the database, and
-`flow/scripts/eco2.tcl` applies it, sweeps the gates that drive nothing,
-adds the register `write_mark` on a clock leaf and in a scan chain, adds
-the spares, and routes with every untouched net held, as ECO 1 does. The
+`flow/scripts/eco2.tcl` applies it in three sessions, each on the sign-off
+extraction of its input and each with a stamp of its own inputs. The
+first (`flow/scripts/eco2_insert.tcl`) sweeps the gates that drive
+nothing, adds the register `write_mark` on a clock leaf and in a scan
+chain, adds the spares and repairs on placement parasitics; the second and
+third (`flow/scripts/eco2_repair.tcl`) repair slew, load, setup and hold.
+Every session routes with every untouched net held, as ECO 1 does, and
+keeps every start cell in place. After the fill,
+`flow/scripts/fill_metal5_gaps.py` adds Metal5 squares in the gaps between
+routed Metal5 wires. The
 configuration is `signoff/dsa_chip_eco2.toml`, with its frozen exceptions
 in `signoff/dsa_chip_eco2_swept.toml` (generated) and goals set from the
 patch before the first run.
@@ -275,18 +293,25 @@ eco2-macro-power` (doc/plan.rst, section Power).
 
 Run 026 (runs/026) built the patch, proved by ABC at every endpoint (982
 changed endpoints, 4,507 gates and a register added, 4,139 gates swept),
-laid it out and ran the ECO configuration's sign-off. It gave SIGNOFF
-FAIL: setup misses by 0.131 ns at the slow corner on 167 endpoints, 11 pins
-exceed their slew or load limit, 80 resized start cells were moved against
-the frozen placement and the goal of none, Metal5 coverage is short in two
-windows at the inner corner, and no record row exists. Equivalence, RTL,
-gate-level runs with BIST, bench, coverage, mutants, the nine faults, LVS,
-antennas, IR and power passed. The final database was lost before `make
-eco2-checks` and `make handoff` ran, so release 1.2 has no
-electromigration figure and no hand-off views. Release 1.2 is not signed
-off, and its layout stage is being redone with resized start cells kept in
-place (commit 0084d0b); the setup, slew, load and fill misses have no fix
-yet.
+laid it out and ran the ECO configuration's sign-off, which failed on
+setup (-0.131 ns), slew and load, 80 moved start cells and Metal5
+coverage; that database was lost before the project's own checks.
+
+Run 027 (runs/027) laid the same patch out again in the three sessions
+above. Its sign-off gave SIGNOFF FAIL: setup misses by 2.500 ns at the slow
+corner on 824 endpoints, 14 pins exceed their slew or load limit, and no
+record row exists; the top-layer tool row and the pair lost at the
+workload stay open as listed. The frozen placement, every ECO goal (5,689
+cells added, 4,139 removed, 69 resized, none moved, 13,414 nets routed
+again), DRC with Metal5 coverage, LVS, antennas, hold (+0.061 ns),
+equivalence, RTL, gate-level runs with BIST, bench, coverage, mutants, the
+nine faults, clocks, IR (0.63%, so 0.79% at 1.25 times) and power (70.5 mW)
+passed. `make eco2-checks` passed the four-state run and the clock and
+floorplan checks, and failed the scan chain balance (969 against 967
+flops) and electromigration (100.1% of the budget on one VDD Metal1
+segment). The setup misses come from start-cell resizes that are taken
+back for want of room (Open items). Release 1.2 is not signed off, and
+`make handoff` was not run for it.
 
 ## Layout of the repository
 
@@ -384,7 +409,7 @@ checks (4 jobs) beside the next ECO's layout stage, and then builds ECO 2
 on release 1.1's final database (`make eco2-gds`: the copy with ECO 2's
 patches in `build/eco2/src`, its synthesis, the patch from
 `scripts/eco_patch.py`, a session that applies it, sweeps, adds the spares,
-repairs and routes, a repair session, the final database and the GDS), and
+repairs and routes, two repair sessions, the final database and the GDS), and
 ends with ECO 2's sign-off run and own checks (`make eco2-checks`, with the
 chain list `doc/scan_chains_1.2.txt` that `make eco2-chains` writes). The
 patch script proves its patch with ABC and feeds each counterexample back
@@ -393,7 +418,9 @@ in the workload's sustained window, which `signoff/dsa_chip_eco2.toml` sets
 as `macro_mw`. In run 026, release 1.0 took 1 hour 28 minutes to its GDS
 and ECO 1 20 minutes; ECO 2's patch took 5 minutes, its first session about
 an hour, its repair session 24 minutes, its GDS 10 minutes and its
-sign-off run 31 minutes (13 jobs).
+sign-off run 31 minutes (13 jobs). In run 027 ECO 2's first session took
+56 minutes, the two repair sessions 18 and 9, the GDS 9 and the sign-off
+run 30 minutes (13 jobs).
 `make scan-chains` writes the
 test program's chain list `doc/scan_chains.txt` from the final database.
 `make handoff` writes the views of release 1.2, ECO 2's database, for
