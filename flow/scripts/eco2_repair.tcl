@@ -79,25 +79,20 @@ proc violating_nets {} {
 set open_nets [lsort -unique [concat $open_nets [violating_nets]]]
 repair_nets $open_nets 20
 
-repair_timing -setup -setup_margin $::env(ECO2_SETUP_MARGIN) -repair_tns 100 -skip_buffer_removal -verbose
-report_worst_slack -max -digits 3
-
-# hold at the slow corner, which this session loads: run 026 signed off at
-# +0.001 ns there, against +0.042 ns for release 1.1
-repair_timing -hold -hold_margin $::env(ECO2_HOLD_MARGIN) -verbose
-report_worst_slack -min -digits 3
-report_worst_slack -max -digits 3
-violating_nets
-
 # a start cell keeps its place when it is resized, and place_new_cells
 # (eco2.tcl) takes back a resize that overlaps the next start cell of its
-# row: in this run's first session 41 of 80, with the setup that they had
-# bought. Here such a cell gets instead the largest size of its family that
-# fits in the gap to the next start cell, if that is larger than its start
-# size. Holding the cells without room as dont_touch through repair failed:
-# repair_design stopped with RSZ-3006, as it may not put a buffer before a
-# dont_touch cell's input
-proc fit_resizes {block cells} {
+# row, with the setup that it had bought: in run 027, 143 of 201 and 134 of
+# 136 in the two repair sessions, where no smaller size of the same family
+# fitted either. So setup is repaired in passes: after each, every resize of
+# a start cell without room is taken back here, and those cells are held
+# dont_touch for the next pass, so that it gets the slack from new cells
+# and from the start cells that have room. Holding all 17,751 start cells
+# that had no room for their next size stopped repair_design with RSZ-3006,
+# since a buffer may not be put before a dont_touch cell's input; on run
+# 027's first-session database a scratch session of this loop read +0.103
+# ns after the first pass, -0.661 ns after 139 resizes were taken back, and
+# +0.128 ns after the second pass, which took none back
+proc take_back_without_room {block cells} {
   set rows [dict create]
   foreach inst [$block getInsts] {
     if {![dict exists $cells [$inst getName]] || [$inst getPlacementStatus] ni {PLACED LOCKED FIRM}} continue
@@ -105,50 +100,51 @@ proc fit_resizes {block cells} {
     dict lappend rows [$box yMin] [list [$box xMin] $inst]
   }
   set db [ord::get_db]
-  set family_masters [dict create]
-  foreach lib [$db getLibs] {
-    foreach master [$lib getMasters] {
-      set name [$master getName]
-      if {![regexp {^(sg13g2_[a-z0-9]+)_[0-9]+$} $name - family]} continue
-      set usable 1
-      foreach pattern $::env(DONT_USE_CELLS) {
-        if {[string match $pattern $name]} {
-          set usable 0
-        }
-      }
-      if {$usable && [sta::find_liberty_cell $name] ne "NULL"} {
-        dict lappend family_masters $family $master
-      }
-    }
-  }
-  set fitted 0
-  set overlapping 0
+  set back {}
   dict for {y row} $rows {
     set row [lsort -integer -index 0 $row]
     for {set index 0} {$index + 1 < [llength $row]} {incr index} {
       set inst [lindex $row $index 1]
       set start [$db findMaster [lindex [dict get $cells [$inst getName]] 0]]
-      set master [$inst getMaster]
-      if {$master eq $start} continue
+      if {[$inst getMaster] eq $start} continue
       set room [expr {[lindex $row [expr {$index + 1}] 0] - [lindex $row $index 0]}]
-      if {[$master getWidth] <= $room} continue
-      incr overlapping
-      if {![regexp {^(sg13g2_[a-z0-9]+)_[0-9]+$} [$master getName] - family]
-          || ![dict exists $family_masters $family]} continue
-      set best ""
-      foreach other [dict get $family_masters $family] {
-        set width [$other getWidth]
-        if {$width <= $room && $width > [$start getWidth] && $other ne $master
-            && ($best eq "" || $width > [$best getWidth])} {
-          set best $other
-        }
-      }
-      if {$best ne ""} {
-        $inst swapMaster $best
-        incr fitted
+      if {[[$inst getMaster] getWidth] > $room} {
+        $inst swapMaster $start
+        lappend back $inst
       }
     }
   }
-  puts "resized start cells without room for their size: $overlapping, given a size that fits: $fitted"
+  return $back
 }
-fit_resizes $block $cells
+set held {}
+for {set pass 0} {$pass < 4} {incr pass} {
+  repair_timing -setup -setup_margin $::env(ECO2_SETUP_MARGIN) -repair_tns 100 -skip_buffer_removal -verbose
+  report_worst_slack -max -digits 3
+  set back [take_back_without_room $block $cells]
+  puts "setup pass $pass: resizes of start cells without room taken back and held: [llength $back]"
+  report_worst_slack -max -digits 3
+  if {[llength $back] == 0} break
+  foreach inst $back {
+    $inst setDoNotTouch 1
+    lappend held $inst
+  }
+}
+foreach inst $held {
+  $inst setDoNotTouch 0
+}
+
+# slew and load once more, on the nets that setup repair and the take-backs
+# left over a limit
+set open_nets [violating_nets]
+if {[llength $open_nets] > 0} {
+  repair_nets $open_nets 20
+  puts "after the last slew and load repair, resizes taken back: [llength [take_back_without_room $block $cells]]"
+  violating_nets
+}
+
+# hold at the slow corner, which this session loads: run 026 signed off at
+# +0.001 ns there, against +0.042 ns for release 1.1
+repair_timing -hold -hold_margin $::env(ECO2_HOLD_MARGIN) -verbose
+report_worst_slack -min -digits 3
+report_worst_slack -max -digits 3
+violating_nets
