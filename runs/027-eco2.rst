@@ -191,6 +191,34 @@ release 1.0's and release 1.1's databases (scratch output folders) and ran
 in this run's full sign-off: all three still count the 71 signal pads'
 bond pads as signal nets on TopMetal2.
 
+After the run
+-------------
+
+A scratch session (the ECO session's own make call, with the repair step
+replaced by a loop and stopped before the route) on this run's
+first-session database and its extraction repaired setup in passes, taking
+back the resizes of start cells without room after each pass and holding
+those cells dont_touch for the next::
+
+    pass 0 after repair: worst slack max 0.103
+    pass 0 taken back: 139
+    pass 0 after take-back: worst slack max -0.661
+    pass 1 (435 endpoints): worst slack max 0.128, taken back: 0
+
+Commit 233506a makes that loop the repair step, with a last slew and load
+repair after it. It has not run in a layout. The scratch's first pass
+matches this run's repair session (+0.103 ns, 139 start cells without
+room), so that session's result read about -0.66 ns on the estimates after
+its take-backs, while the close session read -2.464 ns on its extraction:
+a gap of about 1.8 ns between the placement estimates of the changed nets
+and the extraction of their routes is not explained.
+
+This run's databases are gone: a comment changed in
+``flow/scripts/eco2.tcl`` (commit 2e0849a) changed the first session's
+stamp, and the next ``make eco2-gds`` began that stage again, whose first
+step empties ``build/eco2/flow``. The sign-off report and the own checks'
+output above had been read before.
+
 Failed or not run
 -----------------
 

@@ -142,9 +142,12 @@ runs/010). Further changes go through the ECO process. Measured in run 010:
   endpoints, and 14 pins over their slew or load limit. The repair sessions
   buy their slack by upsizing start cells, and most of those resizes do not
   fit beside the next start cell of the row, so they are taken back to keep
-  the placement frozen (143 of 201 and 134 of 136). A repair that gets its
-  slack from new cells is still to be written. The record row needs a
-  passing run with `--record`.
+  the placement frozen (143 of 201 and 134 of 136). The repair step now
+  repairs in passes and holds the start cells without room after each
+  (commit 233506a; +0.128 ns on the estimates in a scratch session), but
+  has not run in a layout, and the repair session's estimates and the
+  extraction of its route differed by about 1.8 ns in run 027, which is
+  not explained. The record row needs a passing run with `--record`.
 - Release 1.2's own scan check fails: the new register `write_mark` joins
   chain 4 (969 flops) while chain 7 has 967, against eight balanced chains,
   so the flush with the macro pins did not run (runs/027).
