@@ -76,7 +76,114 @@ proc violating_nets {} {
   return [lsort -unique $nets]
 }
 
-set open_nets [lsort -unique [concat $open_nets [violating_nets]]]
+# scan balance: the insert puts each new register into the chain of a
+# register on its clock leaf, which made chain 4 969 flops long in run 027,
+# against 967 in chain 7. Where the chains differ by more than one flop, a
+# flop of the longest chain moves into the shortest, ahead of one of its
+# flops: the move that adds the least wire between the flops that it joins.
+# The three scan input pins swap their nets in a ring, so three nets change.
+# The chains are traced as scripts/scan_chains.py traces them, from each
+# lnk_data pad through SCD pins, buffers and hold delay cells
+proc scan_chains {block} {
+  set chains {}
+  for {set chain 0} {$chain < 8} {incr chain} {
+    set pad ""
+    foreach inst [$block getInsts] {
+      if {![string match "*IOPad*" [[$inst getMaster] getName]]} continue
+      set iterm [$inst findITerm pad]
+      if {$iterm ne "NULL" && [$iterm getNet] ne "NULL" && [[$iterm getNet] getName] eq "lnk_data\[$chain\]"} {
+        set pad $inst
+      }
+    }
+    if {$pad eq ""} {
+      error "no pad on lnk_data\[$chain\]"
+    }
+    set net [[$pad findITerm p2c] getNet]
+    set flops {}
+    while {1} {
+      set loads {}
+      set nets [list $net]
+      while {[llength $nets] > 0} {
+        set nets [lassign $nets current]
+        foreach iterm [$current getITerms] {
+          set inst [$iterm getInst]
+          set pin [[$iterm getMTerm] getName]
+          set master [[$inst getMaster] getName]
+          if {$pin eq "SCD" && [string match "sg13g2_sdf*" $master]} {
+            lappend loads [list flop $inst]
+          } elseif {$pin eq "A1" && [string match "u_scan_mux_*" [$inst getName]]} {
+            lappend loads [list mux $inst]
+          } elseif {$pin eq "A" && [regexp {^sg13g2_(buf|dlygate)} $master]} {
+            lappend nets [[$inst findITerm X] getNet]
+          }
+        }
+      }
+      if {[llength $loads] != 1} {
+        error "chain $chain: net [$net getName] after [llength $flops] flops has [llength $loads] scan loads"
+      }
+      lassign [lindex $loads 0] kind inst
+      if {$kind eq "mux"} break
+      if {[llength $flops] > 20000} {
+        error "chain $chain does not end"
+      }
+      lappend flops $inst
+      set net [[$inst findITerm Q] getNet]
+    }
+    lappend chains $flops
+  }
+  return $chains
+}
+proc flop_distance {a b} {
+  lassign [$a getLocation] ax ay
+  lassign [$b getLocation] bx by
+  return [expr {abs($ax - $bx) + abs($ay - $by)}]
+}
+proc balance_chains {block} {
+  set chains [scan_chains $block]
+  set lengths [lmap flops $chains {llength $flops}]
+  puts "scan chain lengths: [join $lengths ,]"
+  set long [lindex [lsort -integer -decreasing -indices $lengths] 0]
+  set short [lindex [lsort -integer -increasing -indices $lengths] 0]
+  if {[lindex $lengths $long] - [lindex $lengths $short] <= 1} {
+    return {}
+  }
+  set from [lindex $chains $long]
+  set to [lindex $chains $short]
+  set best ""
+  for {set i 1} {$i + 1 < [llength $from]} {incr i} {
+    set prev [lindex $from [expr {$i - 1}]]
+    set flop [lindex $from $i]
+    set next [lindex $from [expr {$i + 1}]]
+    set out [expr {[flop_distance $prev $next] - [flop_distance $prev $flop] - [flop_distance $flop $next]}]
+    for {set j 1} {$j < [llength $to]} {incr j} {
+      set before [lindex $to [expr {$j - 1}]]
+      set after [lindex $to $j]
+      set cost [expr {$out + [flop_distance $before $flop] + [flop_distance $flop $after] \
+        - [flop_distance $before $after]}]
+      if {$best eq "" || $cost < [lindex $best 0]} {
+        set best [list $cost $flop $next $after]
+      }
+    }
+  }
+  lassign $best cost flop next after
+  set flop_in [[$flop findITerm SCD] getNet]
+  set next_in [[$next findITerm SCD] getNet]
+  set after_in [[$after findITerm SCD] getNet]
+  foreach {inst net} [list $next $flop_in $flop $after_in $after $next_in] {
+    [$inst findITerm SCD] disconnect
+    [$inst findITerm SCD] connect $net
+  }
+  puts "scan: [$flop getName] moved from chain $long to chain $short, ahead of [$after getName],\
+    [format %.1f [expr {$cost / double([$block getDbUnitsPerMicron])}]] um of wire added"
+  set lengths [lmap flops [scan_chains $block] {llength $flops}]
+  puts "scan chain lengths: [join $lengths ,]"
+  if {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] > 1} {
+    error "scan chains still differ by more than one flop"
+  }
+  return [list [$flop_in getName] [$after_in getName] [$next_in getName]]
+}
+
+set open_nets [lsort -unique [concat $open_nets [balance_chains $block] [violating_nets]]]
 repair_nets $open_nets 20
 
 # a start cell keeps its place when it is resized, and place_new_cells
@@ -91,7 +198,10 @@ repair_nets $open_nets 20
 # since a buffer may not be put before a dont_touch cell's input; on run
 # 027's first-session database a scratch session of this loop read +0.103
 # ns after the first pass, -0.661 ns after 139 resizes were taken back, and
-# +0.128 ns after the second pass, which took none back
+# +0.128 ns after the second pass, which took none back. A cell taken back
+# here has had its master swapped twice, so its nets are routed anew
+# (::taken_back in eco2.tcl): held, they stopped the first layout of this
+# loop with a crash in odb's wire reader, as in run 026
 proc take_back_without_room {block cells} {
   set rows [dict create]
   foreach inst [$block getInsts] {
@@ -110,6 +220,7 @@ proc take_back_without_room {block cells} {
       set room [expr {[lindex $row [expr {$index + 1}] 0] - [lindex $row $index 0]}]
       if {[[$inst getMaster] getWidth] > $room} {
         $inst swapMaster $start
+        dict set ::taken_back [$inst getName] 1
         lappend back $inst
       }
     }
