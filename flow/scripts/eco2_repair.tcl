@@ -28,6 +28,16 @@
 # extraction alone, and after remove_fillers and the incremental global
 # route, the source made repair_design stop with EST-0104 (inconsistent
 # parasitics state)
+#
+# The placement estimate is scaled to the extraction. On run 028's insert
+# database, the 7,278 nets that the insert changed read 108.4 pF and 1,349
+# kohm of wire on the platform's wire values and 135.0 pF and 1,739 kohm on
+# the sign-off extraction at the slow corner (1.245 and 1.29 times; the
+# extraction's own corner scale of 1.12 is in that), and the worst path read
+# -1.279 ns estimated against -2.935 ns extracted. Unscaled, every net that
+# the resizer touches loses a fifth of its load when it is estimated again,
+# and the repair counts that as slack
+set_wire_rc -signal -resistance [expr {2.07259e-03 * 1.29}] -capacitance [expr {1.73072e-04 * 1.245}]
 estimate_parasitics -placement
 read_spef $spef
 est::set_parasitics_src placement
