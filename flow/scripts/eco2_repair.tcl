@@ -36,10 +36,13 @@
 # extraction's own corner scale of 1.12 is in that), and the worst path read
 # -1.279 ns estimated against -2.935 ns extracted. Unscaled, every net that
 # the resizer touches loses a fifth of its load when it is estimated again,
-# and the repair counts that as slack
-set_wire_rc -signal -resistance [expr {2.07259e-03 * 1.29}] -capacitance [expr {1.73072e-04 * 1.245}]
+# and the repair counts that as slack. Set before the estimate, the wire
+# values made repair_design stop with EST-0104 in run 029's first start;
+# set between the extraction and the source, they did not in scratch
+# sessions on the same database
 estimate_parasitics -placement
 read_spef $spef
+set_wire_rc -signal -resistance [expr {2.07259e-03 * 1.29}] -capacitance [expr {1.73072e-04 * 1.245}]
 est::set_parasitics_src placement
 report_worst_slack -max -digits 3
 
