@@ -15,79 +15,6 @@
 # off the paths that the change does not touch. A repair held to the changed
 # nets by dont_touch stopped with ODB-0372 on a scratch database, where it
 # moved a load of a held net
-# with the extraction alone (read_spef in eco2.tcl), the resizer timed the
-# nets that it changed on the wire load model (EST-0027 in run 023's repair
-# session, which reads its parasitics the same way), and run 026's repair
-# session read +0.050 ns before its route against -0.131 ns on the
-# extraction of the result. Here the nets get placement estimates, the
-# extraction is read over them, and the resizer's parasitics source is set
-# to placement, so that a net that the repair changes is estimated from
-# placement and every other net keeps its extracted parasitics. Scratch
-# sessions on release 1.1's database read +0.302 ns before and after this,
-# with no EST-0027 in repair_design; set after eco2.tcl's own estimate and
-# extraction alone, and after remove_fillers and the incremental global
-# route, the source made repair_design stop with EST-0104 (inconsistent
-# parasitics state)
-#
-# The placement estimate is scaled to the extraction. On run 028's insert
-# database, the 7,278 nets that the insert changed read 108.4 pF and 1,349
-# kohm of wire on the platform's wire values and 135.0 pF and 1,739 kohm on
-# the sign-off extraction at the slow corner (1.245 and 1.29 times; the
-# extraction's own corner scale of 1.12 is in that), and the worst path read
-# -1.279 ns estimated against -2.935 ns extracted. Unscaled, every net that
-# the resizer touches loses a fifth of its load when it is estimated again,
-# and the repair counts that as slack. Set before the estimate, the wire
-# values made repair_design stop with EST-0104 in run 029's first start;
-# set between the extraction and the source, they did not in scratch
-# sessions on the same database
-estimate_parasitics -placement
-read_spef $spef
-set_wire_rc -signal -resistance [expr {2.07259e-03 * 1.29}] -capacitance [expr {1.73072e-04 * 1.245}]
-est::set_parasitics_src placement
-report_worst_slack -max -digits 3
-
-
-set file [open $::env(ECO_IN).nets]
-set open_nets [lsearch -all -inline -not -exact [split [read $file] "\n"] ""]
-close $file
-
-# nets of the pins that break the slew or load limit, from the violator
-# tables of report_check_types. A line that is not read fails
-proc violating_nets {} {
-  sta::redirect_string_begin
-  report_check_types -max_slew -max_capacitance -violators -max_count 100000
-  set text [sta::redirect_string_end]
-  set nets {}
-  set pins 0
-  foreach line [split $text "\n"] {
-    set line [string trim $line]
-    if {$line eq "" || $line in {"max slew" "max capacitance"} || [regexp {^-+$} $line]
-        || [regexp {^Pin\s+Limit\s+(Slew|Cap)\s+Slack$} $line]} continue
-    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)$} $line - name]} {
-      error "violator table: line not read: $line"
-    }
-    if {[string match u_pad_*/pad $name]} continue
-    incr pins
-    set pin [sta::find_pin $name]
-    if {$pin eq "NULL" || $pin eq ""} {
-      error "violating pin $name is not in the timing graph"
-    }
-    set term [sta::sta_to_db_pin $pin]
-    if {$term eq "NULL"} {
-      set term [[ord::get_db_block] findBTerm $name]
-    }
-    if {$term eq "NULL"} {
-      error "violating pin $name is not in the database"
-    }
-    set net [$term getNet]
-    if {$net eq "NULL"} {
-      error "violating pin $name has no net"
-    }
-    lappend nets [$net getName]
-  }
-  puts "slew and load violations on the extraction: $pins pins on [llength [lsort -unique $nets]] nets"
-  return [lsort -unique $nets]
-}
 
 # scan balance: the insert puts each new register into the chain of a
 # register on its clock leaf, which made chain 4 969 flops long in run 027,
@@ -96,7 +23,13 @@ proc violating_nets {} {
 # flops: the move that adds the least wire between the flops that it joins.
 # The three scan input pins swap their nets in a ring, so three nets change.
 # The chains are traced as scripts/scan_chains.py traces them, from each
-# lnk_data pad through SCD pins, buffers and hold delay cells
+# lnk_data pad through SCD pins, buffers and hold delay cells. The move comes
+# before the estimate and the extraction are read: after them, any change of
+# a net's pins made repair_design stop with EST-0104 in run 029's first two
+# starts and in scratch sessions, through odb or through the timer's own
+# connect_pin_cmd alike. The extraction then names six scan pins on nets that
+# they left (STA-1651), and the three nets are timed without those pins'
+# wire until the close session reads the extraction of their new route
 proc scan_chains {block} {
   set chains {}
   for {set chain 0} {$chain < 8} {incr chain} {
@@ -195,8 +128,80 @@ proc balance_chains {block} {
   }
   return [list [$flop_in getName] [$after_in getName] [$next_in getName]]
 }
+set scan_nets [balance_chains $block]
 
-set open_nets [lsort -unique [concat $open_nets [balance_chains $block] [violating_nets]]]
+# With the extraction alone (read_spef in eco2.tcl), the resizer timed the
+# nets that it changed on the wire load model (EST-0027 in run 023's repair
+# session, which reads its parasitics the same way), and run 026's repair
+# session read +0.050 ns before its route against -0.131 ns on the
+# extraction of the result. Here the nets get placement estimates, the
+# extraction is read over them, and the resizer's parasitics source is set
+# to placement, so that a net that the repair changes is estimated from
+# placement and every other net keeps its extracted parasitics. Scratch
+# sessions on release 1.1's database read +0.302 ns before and after this,
+# with no EST-0027 in repair_design; set after eco2.tcl's own estimate and
+# extraction alone, and after remove_fillers and the incremental global
+# route, the source made repair_design stop with EST-0104 (inconsistent
+# parasitics state)
+#
+# The placement estimate is scaled to the extraction. On run 028's insert
+# database, the 7,278 nets that the insert changed read 108.4 pF and 1,349
+# kohm of wire on the platform's wire values and 135.0 pF and 1,739 kohm on
+# the sign-off extraction at the slow corner (1.245 and 1.29 times; the
+# extraction's own corner scale of 1.12 is in that), and the worst path read
+# -1.279 ns estimated against -2.935 ns extracted. Unscaled, every net that
+# the resizer touches loses a fifth of its load when it is estimated again,
+# and the repair counts that as slack
+estimate_parasitics -placement
+read_spef $spef
+set_wire_rc -signal -resistance [expr {2.07259e-03 * 1.29}] -capacitance [expr {1.73072e-04 * 1.245}]
+est::set_parasitics_src placement
+report_worst_slack -max -digits 3
+
+
+set file [open $::env(ECO_IN).nets]
+set open_nets [lsearch -all -inline -not -exact [split [read $file] "\n"] ""]
+close $file
+
+# nets of the pins that break the slew or load limit, from the violator
+# tables of report_check_types. A line that is not read fails
+proc violating_nets {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -violators -max_count 100000
+  set text [sta::redirect_string_end]
+  set nets {}
+  set pins 0
+  foreach line [split $text "\n"] {
+    set line [string trim $line]
+    if {$line eq "" || $line in {"max slew" "max capacitance"} || [regexp {^-+$} $line]
+        || [regexp {^Pin\s+Limit\s+(Slew|Cap)\s+Slack$} $line]} continue
+    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)$} $line - name]} {
+      error "violator table: line not read: $line"
+    }
+    if {[string match u_pad_*/pad $name]} continue
+    incr pins
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL" || $pin eq ""} {
+      error "violating pin $name is not in the timing graph"
+    }
+    set term [sta::sta_to_db_pin $pin]
+    if {$term eq "NULL"} {
+      set term [[ord::get_db_block] findBTerm $name]
+    }
+    if {$term eq "NULL"} {
+      error "violating pin $name is not in the database"
+    }
+    set net [$term getNet]
+    if {$net eq "NULL"} {
+      error "violating pin $name has no net"
+    }
+    lappend nets [$net getName]
+  }
+  puts "slew and load violations on the extraction: $pins pins on [llength [lsort -unique $nets]] nets"
+  return [lsort -unique $nets]
+}
+
+set open_nets [lsort -unique [concat $open_nets $scan_nets [violating_nets]]]
 repair_nets $open_nets 20
 
 # a start cell keeps its place when it is resized, and place_new_cells
