@@ -53,9 +53,13 @@ proc net_pins {net} {
   return [lsort $names]
 }
 set pins [dict create]
+set wired [dict create]
 foreach net [$block getNets] {
   if {![$net isSpecial]} {
     dict set pins [$net getName] [net_pins $net]
+    if {[$net getWire] ne "NULL"} {
+      dict set wired [$net getName] 1
+    }
   }
 }
 
@@ -301,14 +305,6 @@ if {[file exists $::env(ECO1_RELEASED)]} {
   puts "released clock nets routed anew: [llength $released_clocks]"
 }
 
-# every other routed net is held as drawn while the changed nets route
-# (eco1_route.tcl, shared with eco 1)
-set kept [dict create]
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getWire] eq "NULL" || [dict exists $touched [$net getName]]} continue
-  dict set kept [$net getName] $net
-}
-puts "nets held as drawn: [dict size $kept]"
 set destroyed 0
 dict for {name net} $touched {
   set wire [$net getWire]
@@ -320,6 +316,28 @@ dict for {name net} $touched {
 puts "nets touched [dict size $touched], wires destroyed $destroyed"
 
 global_route -end_incremental -allow_congestion
+
+# every other routed net is held as drawn while the changed nets route
+# (eco1_route.tcl, shared with eco 1). A net can lose its wire in the
+# incremental global route although its pins and cells are as they were:
+# in run 029's close session _06061_ had a wire when the held nets were
+# listed before it, and none when it was to be held, with only the changed
+# nets' wires destroyed in between, and odb's wire reader crashed on it, as
+# the same reader stopped run 028's repair session. Such a net is listed
+# after the global route and routed anew
+set kept [dict create]
+set dropped {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [dict exists $touched [$net getName]]} continue
+  if {[$net getWire] ne "NULL"} {
+    dict set kept [$net getName] $net
+  } elseif {[dict exists $wired [$net getName]]} {
+    dict set touched [$net getName] $net
+    lappend dropped [$net getName]
+  }
+}
+puts "nets held as drawn: [dict size $kept]"
+puts "nets whose wires the incremental global route dropped, routed anew: [llength $dropped]"
 
 # a held net leaves its pins while the router runs, which odb refuses on a
 # dont_touch cell, so the spares lose the mark for the route alone. In run
