@@ -149,14 +149,72 @@ set scan_nets [balance_chains $block]
 # kohm of wire on the platform's wire values and 135.0 pF and 1,739 kohm on
 # the sign-off extraction at the slow corner (1.245 and 1.29 times; the
 # extraction's own corner scale of 1.12 is in that), and the worst path read
-# -1.279 ns estimated against -2.935 ns extracted. Unscaled, every net that
-# the resizer touches loses a fifth of its load when it is estimated again,
-# and the repair counts that as slack
-estimate_parasitics -placement
-read_spef $spef
+# -1.279 ns estimated against -2.935 ns extracted.
+#
+# The session's own timing of the nets that the resizer changes is not
+# trusted past a pass: in run 029's repair session the net of start cell
+# _47342_ (eight loads, 230 fF extracted) read 22 fF, its loads' pins
+# alone, after the first pass and its take-backs, and the session ended at
+# +0.110 ns while the extraction of its route read -1.601 ns. The
+# parasitics are therefore rebuilt after each pass from the start: every
+# net gets its placement estimate, and the extraction is read over them but
+# for the nets whose pins are no longer those of the session's start, which
+# keep their estimates. A net whose driver was only resized keeps its
+# extraction, since its wire stays. Rebuilt so from run 029's repair
+# database (the extraction of its input and estimates for the 591 nets that
+# it changed), that database read -1.257 ns against -1.601 ns on its own
+# extraction
+set filtered_spef $output.filtered.spef
+proc plain_name {name} {
+  return [string map {\\ {}} $name]
+}
+proc rebuild_parasitics {block tag} {
+  global spef filtered_spef pins
+  set changed [dict create]
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set name [$net getName]
+    if {![dict exists $pins $name] || [dict get $pins $name] ne [net_pins $net]} {
+      dict set changed [plain_name $name] 1
+    }
+  }
+  set in [open $spef]
+  set out [open $filtered_spef w]
+  set names [dict create]
+  set section ""
+  set skip 0
+  set dropped 0
+  while {[gets $in line] >= 0} {
+    if {[string match {\*NAME_MAP*} $line]} {
+      set section map
+    } elseif {[string match {\*PORTS*} $line] || [string match {\*D_NET *} $line]} {
+      set section ""
+    } elseif {$section eq "map" && [regexp {^(\*[0-9]+)\s+(\S+)$} $line - key value]} {
+      dict set names $key [plain_name $value]
+    }
+    if {[regexp {^\*D_NET (\S+) } $line - key]} {
+      set name [expr {[dict exists $names $key] ? [dict get $names $key] : [plain_name $key]}]
+      set skip [dict exists $changed $name]
+      incr dropped $skip
+    }
+    if {!$skip} {
+      puts $out $line
+    } elseif {[string match {\*END*} $line]} {
+      set skip 0
+    }
+  }
+  close $in
+  close $out
+  estimate_parasitics -placement
+  read_spef $filtered_spef
+  est::set_parasitics_src placement
+  puts "$tag: parasitics rebuilt, [dict size $changed] nets changed since the start, $dropped left to their estimates"
+  report_worst_slack -max -digits 3
+}
+
+# estimates scaled to the extraction, as above
 set_wire_rc -signal -resistance [expr {2.07259e-03 * 1.29}] -capacitance [expr {1.73072e-04 * 1.245}]
-est::set_parasitics_src placement
-report_worst_slack -max -digits 3
+rebuild_parasitics $block "start"
 
 
 set file [open $::env(ECO_IN).nets]
@@ -246,17 +304,17 @@ proc take_back_without_room {block cells} {
   return $back
 }
 set held {}
-for {set pass 0} {$pass < 4} {incr pass} {
+for {set pass 0} {$pass < 6} {incr pass} {
   repair_timing -setup -setup_margin $::env(ECO2_SETUP_MARGIN) -repair_tns 100 -skip_buffer_removal -verbose
   report_worst_slack -max -digits 3
   set back [take_back_without_room $block $cells]
   puts "setup pass $pass: resizes of start cells without room taken back and held: [llength $back]"
-  report_worst_slack -max -digits 3
-  if {[llength $back] == 0} break
   foreach inst $back {
     $inst setDoNotTouch 1
     lappend held $inst
   }
+  rebuild_parasitics $block "setup pass $pass"
+  if {[sta::worst_slack -max] >= 0.0 && [llength $back] == 0} break
 }
 foreach inst $held {
   $inst setDoNotTouch 0
@@ -268,12 +326,14 @@ set open_nets [violating_nets]
 if {[llength $open_nets] > 0} {
   repair_nets $open_nets 20
   puts "after the last slew and load repair, resizes taken back: [llength [take_back_without_room $block $cells]]"
+  rebuild_parasitics $block "last slew and load repair"
   violating_nets
 }
 
 # hold at the slow corner, which this session loads: run 026 signed off at
 # +0.001 ns there, against +0.042 ns for release 1.1
 repair_timing -hold -hold_margin $::env(ECO2_HOLD_MARGIN) -verbose
+rebuild_parasitics $block "hold"
 report_worst_slack -min -digits 3
 report_worst_slack -max -digits 3
 violating_nets
