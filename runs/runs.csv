@@ -26,3 +26,6 @@ run,date,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,cells,utilizatio
 025,2026-12-23,eco 2 on release 1.1 (release 1.2; first session routed with 0 markers after two rounds but 4 released clock nets open in extraction; not finished),0.084,,,,0,,,
 026,2026-12-24,eco 2 on release 1.1 with three RTL mends and a proved patch (release 1.2; sign-off FAIL: setup -0.131 ns; 80 start cells moved; slew and load; Metal5 coverage; final database lost before the own checks),-0.131,-8.737,0.001,0,2,961182,30283,
 027,2026-12-24,eco 2 on release 1.1 in three sessions (release 1.2; sign-off FAIL: setup -2.500 ns from start-cell resizes taken back for want of room; 14 pins over slew or load; frozen placement and goals and DRC and LVS pass; own scan balance and EM fail),-2.500,-1367,0.061,0,0,961138,30283,53.7
+028,2026-12-24,eco 2 on release 1.1 (release 1.2; repair session in passes crashed in odb's wire reader while it read the held nets; not finished),,,,,,,,
+029,2026-12-24,eco 2 on release 1.1 (release 1.2; on run 028's insert; repair session read +0.110 ns and its extraction -1.601 ns; close session crashed on a net that lost its wire in the incremental global route; not finished),-1.601,-668.042,,,,,,
+030,2026-12-24,eco 2 on release 1.1 (release 1.2; parasitics rebuilt between repair passes; sign-off FAIL: one antenna net and nets rerouted 13736 against 13450; setup hold slew load DRC LVS pass; own scan EM pass),0.017,,0.053,0,0,964032,30283,53.7

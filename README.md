@@ -36,8 +36,9 @@ Release 1.2 (ECO 2, section Release 1.2) is under way: a cut-short copy no
 longer keeps good flags, the first number after a reset must be confirmed,
 `ID` reads a value of its own, and spare cells are added. Its RTL and bench
 patches, models and patch script are done, and its configuration's
-function checks pass (runs/025, runs/026). Its layout (runs/027) fails
-sign-off on setup and on slew and load; see Release 1.2.
+function checks pass (runs/025, runs/026). Its layout (runs/030) meets
+setup, hold, slew and load, but fails sign-off on one antenna net and on
+the ECO's goal of nets routed again; see Release 1.2.
 
 ## Targets and results
 
@@ -45,7 +46,7 @@ Release 1.0's figures are from run 020 (`signoff run` on the final database
 at commit 5446c63, and the project's own scripts) unless another run is
 named, release 1.1's from run 023 (`signoff run` of
 `signoff/dsa_chip_eco1.toml` on the ECO's final database, and the project's
-own scripts), and release 1.2's from run 027 (`signoff run` of
+own scripts), and release 1.2's from run 030 (`signoff run` of
 `signoff/dsa_chip_eco2.toml`, which failed, and `make eco2-checks`). Run 020's databases are byte for byte those of run 019 (the
 GDS but for its date records). Runs 021 and 022 rebuilt release 1.0 by one
 `make signoff` from an empty build folder on a replaced machine, and gave
@@ -53,31 +54,31 @@ the same figures, databases and chain list (runs/021, runs/022). Run 024
 rebuilt both releases by one `make signoff` from an empty build folder, with
 the databases and figures of runs 021 and 023 (runs/024).
 
-| Target | Specification | Release 1.0 (run 020) | Release 1.1, ECO 1 (run 023) | Release 1.2, ECO 2 (run 027) | From |
+| Target | Specification | Release 1.0 (run 020) | Release 1.1, ECO 1 (run 023) | Release 1.2, ECO 2 (run 030) | From |
 |---|---|---|---|---|---|
-| Core clock setup, slow corner 1.08 V 125 C, 5% OCV | 8.503 ns, slack >= 0 | +0.298 ns in func, bist and capture (BIST compare, `u_bank5.valid_q` to `u_bist.all_ones_q`), +2.551 ns in shift | +0.305 ns in func, bist and capture (same path), +2.532 ns in shift | -2.500 ns in func, bist and capture (missed: 824 endpoints, into the directory entries; run 027) | signoff slack |
-| Hold, every corner | slack >= 0 | +0.066 ns worst (func, bist and capture, typical corner); func +0.069 ns fast, +0.070 ns slow; shift +0.085 ns fast; host outputs included | +0.042 ns worst (func, bist and capture, slow corner; +0.050 typical, +0.060 fast); shift +0.086 ns fast | +0.061 ns worst (func, slow corner; +0.074 typical, +0.077 fast; run 027) | signoff slack |
-| Clock insertion from the `clk` pad | <= 3.5 ns | 2.569 ns, rising edge, slow corner, sign-off's maximum-RC parasitics | 2.570 ns | 2.572 ns (run 027) | `scripts/check_clock.py` |
-| Clock trunk rule | double width, double spacing | 299 trunk nets under the rule and routed at its width | 299 trunk nets, as release 1.0 | 299 trunk nets (run 027) | `scripts/check_clock.py` |
-| Clock-pin slew, typical corner | <= 150 ps | 91.1 ps worst | 91.6 ps worst | 95.8 ps worst (run 027) | signoff clocks |
-| Slew and load | Liberty's limits | within every limit | within every limit | 13 pins over their slew limit and 1 over its load limit (missed; run 027) | signoff electrical |
+| Core clock setup, slow corner 1.08 V 125 C, 5% OCV | 8.503 ns, slack >= 0 | +0.298 ns in func, bist and capture (BIST compare, `u_bank5.valid_q` to `u_bist.all_ones_q`), +2.551 ns in shift | +0.305 ns in func, bist and capture (same path), +2.532 ns in shift | +0.017 ns in func, bist and capture, +2.514 ns in shift (run 030) | signoff slack |
+| Hold, every corner | slack >= 0 | +0.066 ns worst (func, bist and capture, typical corner); func +0.069 ns fast, +0.070 ns slow; shift +0.085 ns fast; host outputs included | +0.042 ns worst (func, bist and capture, slow corner; +0.050 typical, +0.060 fast); shift +0.086 ns fast | +0.053 ns worst (func, bist and capture, slow corner; +0.065 typical, +0.069 fast; run 030) | signoff slack |
+| Clock insertion from the `clk` pad | <= 3.5 ns | 2.569 ns, rising edge, slow corner, sign-off's maximum-RC parasitics | 2.570 ns | 2.573 ns (run 030) | `scripts/check_clock.py` |
+| Clock trunk rule | double width, double spacing | 299 trunk nets under the rule and routed at its width | 299 trunk nets, as release 1.0 | 299 trunk nets (run 030) | `scripts/check_clock.py` |
+| Clock-pin slew, typical corner | <= 150 ps | 91.1 ps worst | 91.6 ps worst | 91.6 ps worst (run 030) | signoff clocks |
+| Slew and load | Liberty's limits | within every limit | within every limit | within every limit (run 030) | signoff electrical |
 | Link rate sustained | >= 99% | 100% | 100% | 100% | bench `+test=workload` |
 | Pairs lost at the peak workload | 0 | 0 | 0 | 1 (missed: the first hunted copy after `rst_n`, see Open items) | bench `+test=workload` |
 | Drain, clk cycles per word | <= 4.04 | 4.001 | 4.001 | 4.001 | bench `+test=workload` |
-| Standard cells | about 31,000 | 29,680 logic cells after synthesis, 32,515 with buffers and ties (signoff size) | 32,648 with buffers and ties after the patched synthesis; 34 cells added by the ECO and 6 antenna diodes, 98 nets routed again | 37,729 with buffers and ties after the patched synthesis; the proved patch adds 4,507 gates and a register and removes 4,139 gates; the ECO added 5,689 cells, removed 4,139 and resized 69, 13,414 nets routed again (run 027) | signoff size |
+| Standard cells | about 31,000 | 29,680 logic cells after synthesis, 32,515 with buffers and ties (signoff size) | 32,648 with buffers and ties after the patched synthesis; 34 cells added by the ECO and 6 antenna diodes, 98 nets routed again | 37,729 with buffers and ties after the patched synthesis; the proved patch adds 4,507 gates and a register and removes 4,139 gates; the ECO added 5,933 cells, removed 4,139 and resized 78, 13,736 nets routed again (run 030; missed: the ECO's goal is 13,450) | signoff size |
 | Pads | 89 (71 signal, 18 supply) | 89 | 89 | 89 | `rtl/dsa_chip.sv` |
 | Die | 9.38e6 to 9.79e6 um2 (outline at RTL freeze) | 9.551e6 um2, 3214.56 x 2971.08 um | the same | the same | signoff placement |
-| Utilization over the L-shaped core | 53%, 52% to 54% | 53.3% routed, cells and macros without fill | 53.3% | 53.7% (run 027) | `scripts/check_floorplan.py` |
-| Southeast notch kept clear | no cell, wire or strap | clear | clear | clear (run 027) | `scripts/check_floorplan.py` |
-| Signal routing layers | Metal1 to Metal5 | no routed signal wire above Metal5; the sign-off count of nets above Metal5 (71, the bond pads) stands open as a tool row | as release 1.0 (tool row) | as release 1.0 (tool row; run 027) | `scripts/check_floorplan.py` |
-| Scan | eight balanced chains | 7 chains of 968 flops and one of 967, flushed in simulation of the routed netlist in the order of `doc/scan_chains.txt` | the same chains, flushed; every macro's enables 0 at each shift edge | 8 chains of 967 to 969 flops (doc/scan_chains_1.2.txt, run 027): missed, the lengths differ by 2, so the scan check stops before the flush | `scripts/scan_shift_sim.py` |
-| No unknown control output after reset | none | none in 300 cycles (four-state, routed netlist) | none | none (run 027) | `scripts/xprop_sim.py` |
-| BIST on the final netlist | all ten macros pass | passes, with every other bench run, from random and all-ones starts | passes, with every other bench run | passes, with every other bench run (run 027) | signoff gatesim |
-| Power at the workload | none stated; the IR and EM targets are set at it | 60.7 mW (pads 28.2 mW, clock 16.6 mW, macros 0.6 mW, estimate for the macros) | 60.7 mW | 70.5 mW over the sustained window (pads 32.5 mW, clock 16.7 mW, macros 3.7 mW with the access power added; run 027) | signoff power |
-| Static IR drop | 2% at 1.25 times the workload power | 0.57% (6.8 mV) at the workload on the worse rail, so 0.71% at 1.25 times | 0.57%, 0.71% at 1.25 times | 0.63% (7.6 mV) at the workload on VDD, so 0.79% at 1.25 times (run 027) | signoff ir |
-| Electromigration | under 70% of half the LEF DC limit | every supply wire and via under; worst on VDD at 94.8% of that budget (a cell's Metal1 connection) | 94.8% of the budget worst | missed: 100.1% of the budget on one VDD Metal1 segment at (734.6, 1685.9) um at the sustained-window power; VSS 81.0% (run 027) | `scripts/check_em.py` |
-| DRC and LVS | clean, no waiver | clean, no marker from DRC or the router | clean | clean (run 027) | signoff drc, lvs, routing |
-| Antennas | none | none | none | none (run 027) | signoff antenna |
+| Utilization over the L-shaped core | 53%, 52% to 54% | 53.3% routed, cells and macros without fill | 53.3% | 53.7% (run 030) | `scripts/check_floorplan.py` |
+| Southeast notch kept clear | no cell, wire or strap | clear | clear | clear (run 030) | `scripts/check_floorplan.py` |
+| Signal routing layers | Metal1 to Metal5 | no routed signal wire above Metal5; the sign-off count of nets above Metal5 (71, the bond pads) stands open as a tool row | as release 1.0 (tool row) | as release 1.0 (tool row; run 030) | `scripts/check_floorplan.py` |
+| Scan | eight balanced chains | 7 chains of 968 flops and one of 967, flushed in simulation of the routed netlist in the order of `doc/scan_chains.txt` | the same chains, flushed; every macro's enables 0 at each shift edge | 8 chains of 968 flops (doc/scan_chains_1.2.txt), flushed in list order; every macro's enables 0 at each shift edge (run 030) | `scripts/scan_shift_sim.py` |
+| No unknown control output after reset | none | none in 300 cycles (four-state, routed netlist) | none | none (run 030) | `scripts/xprop_sim.py` |
+| BIST on the final netlist | all ten macros pass | passes, with every other bench run, from random and all-ones starts | passes, with every other bench run | passes, with every other bench run (run 030) | signoff gatesim |
+| Power at the workload | none stated; the IR and EM targets are set at it | 60.7 mW (pads 28.2 mW, clock 16.6 mW, macros 0.6 mW, estimate for the macros) | 60.7 mW | 70.5 mW over the sustained window (pads 32.5 mW, clock 16.7 mW, macros 3.7 mW with the access power added; run 030) | signoff power |
+| Static IR drop | 2% at 1.25 times the workload power | 0.57% (6.8 mV) at the workload on the worse rail, so 0.71% at 1.25 times | 0.57%, 0.71% at 1.25 times | 0.64% (7.6 mV) at the workload on VDD, so 0.79% at 1.25 times (run 030) | signoff ir |
+| Electromigration | under 70% of half the LEF DC limit | every supply wire and via under; worst on VDD at 94.8% of that budget (a cell's Metal1 connection) | 94.8% of the budget worst | 97.7% of the budget worst, one VDD Metal1 segment at (734.6, 1685.9) um at the sustained-window power; VSS 81.0% (run 030) | `scripts/check_em.py` |
+| DRC and LVS | clean, no waiver | clean, no marker from DRC or the router | clean | clean (run 030) | signoff drc, lvs, routing |
+| Antennas | none | none | none | missed: one net, `_13473_` at `eco2_3929/B_N`, ratio 216 on Metal4 against 200 (run 030) | signoff antenna |
 | Line and branch coverage | 90% | 98.6% and 97.4% | 98.8% and 97.7% | 98.9% and 97.7% | signoff coverage |
 | Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | 28 of 30, 18 of 20 | 28 of 30, 18 of 20 | signoff mutants |
 
@@ -138,25 +139,28 @@ runs/010). Further changes go through the ECO process. Measured in run 010:
 - The `ID` register reads the same on release 1.0 and 1.1 parts, so a test
   program cannot tell them apart over SPI. Release 1.2 reads a value of its
   own.
-- Release 1.2's sign-off fails (runs/027): setup -2.500 ns on 824
-  endpoints, and 14 pins over their slew or load limit. The repair sessions
-  buy their slack by upsizing start cells, and most of those resizes do not
-  fit beside the next start cell of the row, so they are taken back to keep
-  the placement frozen (143 of 201 and 134 of 136). The repair step now
-  repairs in passes and holds the start cells without room after each
-  (commit 233506a; +0.128 ns on the estimates in a scratch session), but
-  has not run in a layout, and the repair session's estimates and the
-  extraction of its route differed by about 1.8 ns in run 027, which is
-  not explained. The record row needs a passing run with `--record`.
-- Release 1.2's own scan check fails: the new register `write_mark` joins
-  chain 4 (969 flops) while chain 7 has 967, against eight balanced chains,
-  so the flush with the macro pins did not run (runs/027).
-- Release 1.2's electromigration at the peak-workload power misses: one VDD
-  Metal1 segment at (734.6, 1685.9) um reads 100.1% of the budget of 70% of
-  half the LEF limit; the next is 81.0% on VSS (runs/027, `make
-  eco2-checks`). Sign-off has no electromigration item, so `signoff/pending`
-  has no row for it. Release 1.2 has no hand-off views, since its database
-  fails sign-off.
+- Release 1.2's sign-off fails (runs/030) on two items. One net,
+  `_13473_`, breaks the antenna rule at `eco2_3929/B_N` (cumulative ratio
+  216 on Metal4 against 200): the repair and close sessions repair
+  antennas only while the untouched nets are held without pins, and the
+  check after their route found it in both. And the ECO routes 13,736 nets
+  again against its goal of 13,450, set before run 026: the repair session
+  takes back 185 start-cell resizes for want of room and buys the slack
+  back with 302 buffers, whose nets and the taken-back cells' nets are
+  routed anew. Setup (+0.017 ns), hold, slew and load now pass. The record
+  row needs a passing run with `--record`.
+- Release 1.2's electromigration at the peak-workload power is within its
+  budget with little to spare: one VDD Metal1 segment at (734.6, 1685.9) um
+  reads 97.7% of the budget of 70% of half the LEF limit; the next is 81.0%
+  on VSS (runs/030, `make eco2-checks`; 100.1% in run 027). Sign-off has no
+  electromigration item. Release 1.2 has no hand-off views, since its
+  database fails sign-off.
+- The repair sessions' own timing of the nets that the resizer changes
+  read up to 1.7 ns better than the extraction of the result (runs/030);
+  the sessions therefore rebuild their parasitics after each pass, and
+  run 030's close session started 0.120 ns below the repair session's last
+  rebuilt figure. Why the resizer's parasitics of a net are wrong after a
+  pass (one net of eight loads read its pins' 22 fF alone) was not traced.
 - At the peak workload release 1.2 loses one pair against the goal of 0:
   after `rst_n` window rule 2 drops the first hunted header as unconfirmed,
   and that pair's only other copy is one of the workload's failing-CRC
@@ -273,8 +277,15 @@ first (`flow/scripts/eco2_insert.tcl`) sweeps the gates that drive
 nothing, adds the register `write_mark` on a clock leaf and in a scan
 chain, adds the spares and repairs on placement parasitics; the second and
 third (`flow/scripts/eco2_repair.tcl`) repair slew, load, setup and hold.
-Every session routes with every untouched net held, as ECO 1 does, and
-keeps every start cell in place. After the fill,
+They repair setup in passes: after each, a resize of a start cell that has
+no room for its new size is taken back and the cell is held for the next
+pass, and the parasitics are rebuilt, with the extraction for every net
+whose pins are those of the session's start and scaled placement
+estimates for the rest. The second session also moves one flop between
+scan chains where their lengths differ by more than one. Every session
+routes with every untouched net held, as ECO 1 does, routes anew any net
+that lost its wire in the incremental global route, and keeps every start
+cell in place. After the fill,
 `flow/scripts/fill_metal5_gaps.py` adds Metal5 squares in the gaps between
 routed Metal5 wires. The
 configuration is `signoff/dsa_chip_eco2.toml`, with its frozen exceptions
@@ -300,21 +311,23 @@ laid it out and ran the ECO configuration's sign-off, which failed on
 setup (-0.131 ns), slew and load, 80 moved start cells and Metal5
 coverage; that database was lost before the project's own checks.
 
-Run 027 (runs/027) laid the same patch out again in the three sessions
-above. Its sign-off gave SIGNOFF FAIL: setup misses by 2.500 ns at the slow
-corner on 824 endpoints, 14 pins exceed their slew or load limit, and no
-record row exists; the top-layer tool row and the pair lost at the
-workload stay open as listed. The frozen placement, every ECO goal (5,689
-cells added, 4,139 removed, 69 resized, none moved, 13,414 nets routed
-again), DRC with Metal5 coverage, LVS, antennas, hold (+0.061 ns),
-equivalence, RTL, gate-level runs with BIST, bench, coverage, mutants, the
-nine faults, clocks, IR (0.63%, so 0.79% at 1.25 times) and power (70.5 mW)
-passed. `make eco2-checks` passed the four-state run and the clock and
-floorplan checks, and failed the scan chain balance (969 against 967
-flops) and electromigration (100.1% of the budget on one VDD Metal1
-segment). The setup misses come from start-cell resizes that are taken
-back for want of room (Open items). Release 1.2 is not signed off, and
-`make handoff` was not run for it.
+Run 027 (runs/027) laid the same patch out in three sessions and missed
+setup by 2.500 ns, with the scan chains out of balance. Runs 028 and 029
+stopped in their repair and close sessions (runs/030).
+
+Run 030 (runs/030) laid the same patch out again with the repair step
+above. Its sign-off gave SIGNOFF FAIL on one antenna net and on the goal
+of nets routed again (13,736 against 13,450); the top-layer tool row and
+the pair lost at the workload stay open as listed. Setup (+0.017 ns at the
+slow corner), hold (+0.053 ns), slew and load, the frozen placement, the
+other ECO goals (5,933 cells added, 4,139 removed, 78 resized, none moved),
+DRC with Metal5 coverage, LVS, equivalence, RTL, gate-level runs with BIST,
+bench, coverage, mutants, the nine faults, clocks, IR (0.64%, so 0.79% at
+1.25 times) and power (70.5 mW) passed. `make eco2-checks` passed: the
+scan flush of eight chains of 968 flops with the macro pins, the
+four-state run, the clock and floorplan checks, and electromigration
+(97.7% of the budget). Release 1.2 is not signed off, and `make handoff`
+was not run for it.
 
 ## Layout of the repository
 
@@ -421,9 +434,10 @@ in the workload's sustained window, which `signoff/dsa_chip_eco2.toml` sets
 as `macro_mw`. In run 026, release 1.0 took 1 hour 28 minutes to its GDS
 and ECO 1 20 minutes; ECO 2's patch took 5 minutes, its first session about
 an hour, its repair session 24 minutes, its GDS 10 minutes and its
-sign-off run 31 minutes (13 jobs). In run 027 ECO 2's first session took
-56 minutes, the two repair sessions 18 and 9, the GDS 9 and the sign-off
-run 30 minutes (13 jobs).
+sign-off run 31 minutes (13 jobs). In run 030 ECO 2's first session took
+66 minutes with its extraction, the repair session 38 (three routing
+rounds) and the close session 9, the GDS 10 and the sign-off run 37
+minutes (13 jobs).
 `make scan-chains` writes the
 test program's chain list `doc/scan_chains.txt` from the final database.
 `make handoff` writes the views of release 1.2, ECO 2's database, for
