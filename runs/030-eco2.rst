@@ -247,9 +247,13 @@ Failed or not run
   nets are held without pins, so the violation on ``_13473_`` (a net that
   the repair session routed) was seen only by the check after the route,
   in both sessions. A stage that puts a diode at each gate pin that the
-  check still flags, on the close session's database, was written and
-  started in a scratch folder after this run's sign-off; it is not part of
-  the flow, and no layout or sign-off has run with it.
+  check still flags, on the close session's database, and then runs the
+  detailed router with no net held, was tried in a scratch folder after
+  this run's sign-off: it placed one diode on ``_13473_``, and the
+  router's first pass reported 2,460 violations at half way, so it was
+  stopped. It is not in the repository.
+- The top-layer tool row was tried again in this run's sign-off and is
+  unchanged.
 - ``make handoff`` was not run for this failing database.
 - Release 1.0's and 1.1's sign-off runs were not repeated; the fresh-clone
   ``make signoff`` through all three releases has not run.
