@@ -144,7 +144,8 @@ plan but has no result yet, because it needs the routed chip.
      - A slot opens only for a number newer than the last opened since reset
        or ``CTRL.RESTART``. Later copies of closed sets are dropped as late.
      - ``+test=window`` (a late copy must not reopen its set),
-       ``+test=case_window``, and the Murphi message model
+       ``+test=case_window`` (in release 1.2 a part of ``+test=cases``),
+       and the Murphi message model
    * - S2
      - Hunting through payload accepts a false header about every 7 minutes
        at the peak workload. About 20 M words/s are hunted, a random word

@@ -76,8 +76,9 @@ eco2-patch: $(ECO2)/patch.tcl
 # markers names the held nets to release for the next round. The first
 # inserts the patch (eco2_insert.tcl); the second and the third repair on
 # the extraction of the one before (eco2_repair.tcl), the third with the
-# smaller setup margin. Each session has a stamp of its own inputs' content,
-# so a change to the repair step starts from the first session's database
+# smaller setup margin and the antenna nets of its input (eco2_close.tcl).
+# Each session has a stamp of its own inputs' content, so a change to the
+# repair step starts from the first session's database
 ECO2_FLOW := $(ECO2)/flow
 ECO2_RESULTS := $(ECO2_FLOW)/results/ihp-sg13g2/dsa_chip/base
 ECO2_FINAL := $(ECO2_RESULTS)/6_final.odb
@@ -155,15 +156,21 @@ $(ECO2)/repair.done: $(ECO2)/repair.sha
 	$(call eco1_parasitics,$(ECO2)/repair,$(ECO2_REPAIR))
 	touch $@
 
+# antenna rounds of the third session, which also routes anew the antenna
+# nets of its input
+ECO2_CLOSE_ANTENNA_ROUNDS := 3
+
 $(ECO2)/route.sha: $(ECO2)/repair.done FORCE
-	$(call eco2_stamp,$(ECO2_REPAIR) $(ECO2_REPAIR).nets $(ECO2_COMMON) flow/scripts/eco2_repair.tcl,\
-	  $(ECO2_SETTINGS) setup $(ECO2_CLOSE_MARGIN) hold $(ECO2_HOLD_MARGIN))
+	$(call eco2_stamp,$(ECO2_REPAIR) $(ECO2_REPAIR).nets $(ECO2_COMMON) flow/scripts/eco2_repair.tcl \
+	  flow/scripts/eco2_close.tcl,\
+	  $(ECO2_SETTINGS) setup $(ECO2_CLOSE_MARGIN) hold $(ECO2_HOLD_MARGIN) close antenna $(ECO2_CLOSE_ANTENNA_ROUNDS))
 
 $(ECO2)/route.done: $(ECO2)/route.sha
 	rm -f $(ECO2_CLOSE)* $(ECO2_RESULTS)/5_route.*
-	$(call eco2_session,5_3_eco2_close,repair,$(CURDIR)/$(ECO2_REPAIR),\
+	$(call eco2_session,5_3_eco2_close,close,$(CURDIR)/$(ECO2_REPAIR),\
 	  ECO_PARASITICS=$(CURDIR)/$(ECO2)/repair/signoff/parasitics \
-	  ECO2_SETUP_MARGIN=$(ECO2_CLOSE_MARGIN) ECO2_HOLD_MARGIN=$(ECO2_HOLD_MARGIN))
+	  ECO2_SETUP_MARGIN=$(ECO2_CLOSE_MARGIN) ECO2_HOLD_MARGIN=$(ECO2_HOLD_MARGIN) \
+	  ECO_ANTENNA_ROUNDS=$(ECO2_CLOSE_ANTENNA_ROUNDS))
 	cp $(ECO2_CLOSE) $(ECO2_RESULTS)/5_route.odb
 	cp $(FLOW_RESULTS)/5_route.sdc $(ECO2_RESULTS)/5_route.sdc
 	touch $@
