@@ -36,9 +36,9 @@ Release 1.2 (ECO 2, section Release 1.2) is under way: a cut-short copy no
 longer keeps good flags, the first number after a reset must be confirmed,
 `ID` reads a value of its own, and spare cells are added. Its RTL and bench
 patches, models and patch script are done, and its configuration's
-function checks pass (runs/025, runs/026). Its layout (runs/030) meets
-setup, hold, slew and load, but fails sign-off on one antenna net and on
-the ECO's goal of nets routed again; see Release 1.2.
+function checks pass (runs/025, runs/026). Its layout (runs/031) meets
+setup, hold, slew, load and the antenna rule, but fails sign-off on the
+ECO's goal of nets routed again; see Release 1.2.
 
 ## Targets and results
 
@@ -46,7 +46,7 @@ Release 1.0's figures are from run 020 (`signoff run` on the final database
 at commit 5446c63, and the project's own scripts) unless another run is
 named, release 1.1's from run 023 (`signoff run` of
 `signoff/dsa_chip_eco1.toml` on the ECO's final database, and the project's
-own scripts), and release 1.2's from run 030 (`signoff run` of
+own scripts), and release 1.2's from run 031 (`signoff run` of
 `signoff/dsa_chip_eco2.toml`, which failed, and `make eco2-checks`). Run 020's databases are byte for byte those of run 019 (the
 GDS but for its date records). Runs 021 and 022 rebuilt release 1.0 by one
 `make signoff` from an empty build folder on a replaced machine, and gave
@@ -54,31 +54,31 @@ the same figures, databases and chain list (runs/021, runs/022). Run 024
 rebuilt both releases by one `make signoff` from an empty build folder, with
 the databases and figures of runs 021 and 023 (runs/024).
 
-| Target | Specification | Release 1.0 (run 020) | Release 1.1, ECO 1 (run 023) | Release 1.2, ECO 2 (run 030) | From |
+| Target | Specification | Release 1.0 (run 020) | Release 1.1, ECO 1 (run 023) | Release 1.2, ECO 2 (run 031) | From |
 |---|---|---|---|---|---|
-| Core clock setup, slow corner 1.08 V 125 C, 5% OCV | 8.503 ns, slack >= 0 | +0.298 ns in func, bist and capture (BIST compare, `u_bank5.valid_q` to `u_bist.all_ones_q`), +2.551 ns in shift | +0.305 ns in func, bist and capture (same path), +2.532 ns in shift | +0.017 ns in func, bist and capture, +2.514 ns in shift (run 030) | signoff slack |
-| Hold, every corner | slack >= 0 | +0.066 ns worst (func, bist and capture, typical corner); func +0.069 ns fast, +0.070 ns slow; shift +0.085 ns fast; host outputs included | +0.042 ns worst (func, bist and capture, slow corner; +0.050 typical, +0.060 fast); shift +0.086 ns fast | +0.053 ns worst (func, bist and capture, slow corner; +0.065 typical, +0.069 fast; run 030) | signoff slack |
-| Clock insertion from the `clk` pad | <= 3.5 ns | 2.569 ns, rising edge, slow corner, sign-off's maximum-RC parasitics | 2.570 ns | 2.573 ns (run 030) | `scripts/check_clock.py` |
-| Clock trunk rule | double width, double spacing | 299 trunk nets under the rule and routed at its width | 299 trunk nets, as release 1.0 | 299 trunk nets (run 030) | `scripts/check_clock.py` |
-| Clock-pin slew, typical corner | <= 150 ps | 91.1 ps worst | 91.6 ps worst | 91.6 ps worst (run 030) | signoff clocks |
-| Slew and load | Liberty's limits | within every limit | within every limit | within every limit (run 030) | signoff electrical |
+| Core clock setup, slow corner 1.08 V 125 C, 5% OCV | 8.503 ns, slack >= 0 | +0.298 ns in func, bist and capture (BIST compare, `u_bank5.valid_q` to `u_bist.all_ones_q`), +2.551 ns in shift | +0.305 ns in func, bist and capture (same path), +2.532 ns in shift | +0.015 ns in func, bist and capture, +2.514 ns in shift (run 031) | signoff slack |
+| Hold, every corner | slack >= 0 | +0.066 ns worst (func, bist and capture, typical corner); func +0.069 ns fast, +0.070 ns slow; shift +0.085 ns fast; host outputs included | +0.042 ns worst (func, bist and capture, slow corner; +0.050 typical, +0.060 fast); shift +0.086 ns fast | +0.053 ns worst (func, bist and capture, slow corner; +0.065 typical, +0.069 fast; run 031) | signoff slack |
+| Clock insertion from the `clk` pad | <= 3.5 ns | 2.569 ns, rising edge, slow corner, sign-off's maximum-RC parasitics | 2.570 ns | 2.573 ns (run 031) | `scripts/check_clock.py` |
+| Clock trunk rule | double width, double spacing | 299 trunk nets under the rule and routed at its width | 299 trunk nets, as release 1.0 | 299 trunk nets (run 031) | `scripts/check_clock.py` |
+| Clock-pin slew, typical corner | <= 150 ps | 91.1 ps worst | 91.6 ps worst | 91.6 ps worst (run 031) | signoff clocks |
+| Slew and load | Liberty's limits | within every limit | within every limit | within every limit (run 031) | signoff electrical |
 | Link rate sustained | >= 99% | 100% | 100% | 100% | bench `+test=workload` |
 | Pairs lost at the peak workload | 0 | 0 | 0 | 1 (missed: the first hunted copy after `rst_n`, see Open items) | bench `+test=workload` |
 | Drain, clk cycles per word | <= 4.04 | 4.001 | 4.001 | 4.001 | bench `+test=workload` |
-| Standard cells | about 31,000 | 29,680 logic cells after synthesis, 32,515 with buffers and ties (signoff size) | 32,648 with buffers and ties after the patched synthesis; 34 cells added by the ECO and 6 antenna diodes, 98 nets routed again | 37,729 with buffers and ties after the patched synthesis; the proved patch adds 4,507 gates and a register and removes 4,139 gates; the ECO added 5,933 cells, removed 4,139 and resized 78, 13,736 nets routed again (run 030; missed: the ECO's goal is 13,450) | signoff size |
+| Standard cells | about 31,000 | 29,680 logic cells after synthesis, 32,515 with buffers and ties (signoff size) | 32,648 with buffers and ties after the patched synthesis; 34 cells added by the ECO and 6 antenna diodes, 98 nets routed again | 37,729 with buffers and ties after the patched synthesis; the proved patch adds 4,507 gates and a register and removes 4,139 gates; the ECO added 5,933 cells, removed 4,139 and resized 78, 13,736 nets routed again (run 031; missed: the ECO's goal is 13,450) | signoff size |
 | Pads | 89 (71 signal, 18 supply) | 89 | 89 | 89 | `rtl/dsa_chip.sv` |
 | Die | 9.38e6 to 9.79e6 um2 (outline at RTL freeze) | 9.551e6 um2, 3214.56 x 2971.08 um | the same | the same | signoff placement |
-| Utilization over the L-shaped core | 53%, 52% to 54% | 53.3% routed, cells and macros without fill | 53.3% | 53.7% (run 030) | `scripts/check_floorplan.py` |
-| Southeast notch kept clear | no cell, wire or strap | clear | clear | clear (run 030) | `scripts/check_floorplan.py` |
-| Signal routing layers | Metal1 to Metal5 | no routed signal wire above Metal5; the sign-off count of nets above Metal5 (71, the bond pads) stands open as a tool row | as release 1.0 (tool row) | as release 1.0 (tool row; run 030) | `scripts/check_floorplan.py` |
-| Scan | eight balanced chains | 7 chains of 968 flops and one of 967, flushed in simulation of the routed netlist in the order of `doc/scan_chains.txt` | the same chains, flushed; every macro's enables 0 at each shift edge | 8 chains of 968 flops (doc/scan_chains_1.2.txt), flushed in list order; every macro's enables 0 at each shift edge (run 030) | `scripts/scan_shift_sim.py` |
-| No unknown control output after reset | none | none in 300 cycles (four-state, routed netlist) | none | none (run 030) | `scripts/xprop_sim.py` |
-| BIST on the final netlist | all ten macros pass | passes, with every other bench run, from random and all-ones starts | passes, with every other bench run | passes, with every other bench run (run 030) | signoff gatesim |
-| Power at the workload | none stated; the IR and EM targets are set at it | 60.7 mW (pads 28.2 mW, clock 16.6 mW, macros 0.6 mW, estimate for the macros) | 60.7 mW | 70.5 mW over the sustained window (pads 32.5 mW, clock 16.7 mW, macros 3.7 mW with the access power added; run 030) | signoff power |
-| Static IR drop | 2% at 1.25 times the workload power | 0.57% (6.8 mV) at the workload on the worse rail, so 0.71% at 1.25 times | 0.57%, 0.71% at 1.25 times | 0.64% (7.6 mV) at the workload on VDD, so 0.79% at 1.25 times (run 030) | signoff ir |
-| Electromigration | under 70% of half the LEF DC limit | every supply wire and via under; worst on VDD at 94.8% of that budget (a cell's Metal1 connection) | 94.8% of the budget worst | 97.7% of the budget worst, one VDD Metal1 segment at (734.6, 1685.9) um at the sustained-window power; VSS 81.0% (run 030) | `scripts/check_em.py` |
-| DRC and LVS | clean, no waiver | clean, no marker from DRC or the router | clean | clean (run 030) | signoff drc, lvs, routing |
-| Antennas | none | none | none | missed: one net, `_13473_` at `eco2_3929/B_N`, ratio 216 on Metal4 against 200 (run 030) | signoff antenna |
+| Utilization over the L-shaped core | 53%, 52% to 54% | 53.3% routed, cells and macros without fill | 53.3% | 53.7% (run 031) | `scripts/check_floorplan.py` |
+| Southeast notch kept clear | no cell, wire or strap | clear | clear | clear (run 031) | `scripts/check_floorplan.py` |
+| Signal routing layers | Metal1 to Metal5 | no routed signal wire above Metal5; the sign-off count of nets above Metal5 (71, the bond pads) stands open as a tool row | as release 1.0 (tool row) | as release 1.0 (tool row; run 031) | `scripts/check_floorplan.py` |
+| Scan | eight balanced chains | 7 chains of 968 flops and one of 967, flushed in simulation of the routed netlist in the order of `doc/scan_chains.txt` | the same chains, flushed; every macro's enables 0 at each shift edge | 8 chains of 968 flops (doc/scan_chains_1.2.txt), flushed in list order; every macro's enables 0 at each shift edge (run 031) | `scripts/scan_shift_sim.py` |
+| No unknown control output after reset | none | none in 300 cycles (four-state, routed netlist) | none | none (run 031) | `scripts/xprop_sim.py` |
+| BIST on the final netlist | all ten macros pass | passes, with every other bench run, from random and all-ones starts | passes, with every other bench run | passes, with every other bench run (run 031) | signoff gatesim |
+| Power at the workload | none stated; the IR and EM targets are set at it | 60.7 mW (pads 28.2 mW, clock 16.6 mW, macros 0.6 mW, estimate for the macros) | 60.7 mW | 70.5 mW over the sustained window (pads 32.5 mW, clock 16.7 mW, macros 3.7 mW with the access power added; run 031) | signoff power |
+| Static IR drop | 2% at 1.25 times the workload power | 0.57% (6.8 mV) at the workload on the worse rail, so 0.71% at 1.25 times | 0.57%, 0.71% at 1.25 times | 0.64% (7.6 mV) at the workload on VDD, so 0.79% at 1.25 times (run 031) | signoff ir |
+| Electromigration | under 70% of half the LEF DC limit | every supply wire and via under; worst on VDD at 94.8% of that budget (a cell's Metal1 connection) | 94.8% of the budget worst | 97.7% of the budget worst, one VDD Metal1 segment at (734.6, 1685.9) um at the sustained-window power; VSS 81.0% (run 031) | `scripts/check_em.py` |
+| DRC and LVS | clean, no waiver | clean, no marker from DRC or the router | clean | clean (run 031) | signoff drc, lvs, routing |
+| Antennas | none | none | none | none (run 031; run 030 had one net at ratio 216) | signoff antenna |
 | Line and branch coverage | 90% | 98.6% and 97.4% | 98.8% and 97.7% | 98.9% and 97.7% | signoff coverage |
 | Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | 28 of 30, 18 of 20 | 28 of 30, 18 of 20 | signoff mutants |
 
@@ -139,22 +139,21 @@ runs/010). Further changes go through the ECO process. Measured in run 010:
 - The `ID` register reads the same on release 1.0 and 1.1 parts, so a test
   program cannot tell them apart over SPI. Release 1.2 reads a value of its
   own.
-- Release 1.2's sign-off fails (runs/030) on two items. One net,
-  `_13473_`, breaks the antenna rule at `eco2_3929/B_N` (cumulative ratio
-  216 on Metal4 against 200): the repair and close sessions repair
-  antennas only while the untouched nets are held without pins, and the
-  check after their route found it in both. And the ECO routes 13,736 nets
-  again against its goal of 13,450, set before run 026: the repair session
-  takes back 185 start-cell resizes for want of room and buys the slack
-  back with 302 buffers, whose nets and the taken-back cells' nets are
-  routed anew. Setup (+0.017 ns), hold, slew and load now pass. The record
-  row needs a passing run with `--record`.
+- Release 1.2's sign-off fails (runs/031) on the ECO's goal of nets routed
+  again: 13,736 against 13,450, a goal derived before run 026 and not
+  changed after a run. The insert session alone changes 13,250 nets (4,139
+  nets of swept gates gone, 5,077 new, and 4,034 routed again, about 1,240
+  of them held nets that markers released), which leaves 200 for timing
+  repair, and the repair session's 320 buffers each add a net. No layout
+  that would meet the goal was tried. Setup (+0.015 ns), hold, slew, load
+  and the antenna rule pass. The record row needs a passing run with
+  `--record`.
 - Release 1.2's electromigration at the peak-workload power is within its
   budget with little to spare: one VDD Metal1 segment at (734.6, 1685.9) um
   reads 97.7% of the budget of 70% of half the LEF limit; the next is 81.0%
-  on VSS (runs/030, `make eco2-checks`; 100.1% in run 027). Sign-off has no
-  electromigration item. Release 1.2 has no hand-off views, since its
-  database fails sign-off.
+  on VSS (runs/031, `make eco2-checks`; 100.1% in run 027). Sign-off has no
+  electromigration item. `make handoff` builds release 1.2's views from
+  run 031's database, which fails sign-off on the goal above.
 - The repair sessions' own timing of the nets that the resizer changes
   read up to 1.7 ns better than the extraction of the result (runs/030);
   the sessions therefore rebuild their parasitics after each pass, and
@@ -326,8 +325,17 @@ bench, coverage, mutants, the nine faults, clocks, IR (0.64%, so 0.79% at
 1.25 times) and power (70.5 mW) passed. `make eco2-checks` passed: the
 scan flush of eight chains of 968 flops with the macro pins, the
 four-state run, the clock and floorplan checks, and electromigration
-(97.7% of the budget). Release 1.2 is not signed off, and `make handoff`
-was not run for it.
+(97.7% of the budget). `make handoff` was not run for it.
+
+Run 031 (runs/031) laid the close session out again from run 030's insert
+and repair databases. That session now routes anew the nets that break an
+antenna rule on its input, so its antenna round sees them, and put one
+diode on `_13473_`. Its sign-off gave SIGNOFF FAIL on the goal of nets
+routed again alone (13,736 against 13,450), with the antenna check passed,
+the top-layer tool row and the pair lost at the workload open as listed,
+and every other check passed: setup +0.015 ns, hold +0.053 ns, IR 0.64%
+and power 70.5 mW among them. `make eco2-checks` passed as for run 030.
+Release 1.2 is not signed off.
 
 ## Layout of the repository
 
