@@ -78,7 +78,7 @@ the databases and figures of runs 021 and 023 (runs/024).
 | Static IR drop | 2% at 1.25 times the workload power | 0.57% (6.8 mV) at the workload on the worse rail, so 0.71% at 1.25 times | 0.57%, 0.71% at 1.25 times | 0.64% (7.6 mV) at the workload on VDD, so 0.79% at 1.25 times (run 031) | signoff ir |
 | Electromigration | under 70% of half the LEF DC limit | every supply wire and via under; worst on VDD at 94.8% of that budget (a cell's Metal1 connection) | 94.8% of the budget worst | 97.7% of the budget worst, one VDD Metal1 segment at (734.6, 1685.9) um at the sustained-window power; VSS 81.0% (run 031) | `scripts/check_em.py` |
 | DRC and LVS | clean, no waiver | clean, no marker from DRC or the router | clean | clean (run 031) | signoff drc, lvs, routing |
-| Antennas | none | none | none | none (run 031; run 030 had one net at ratio 216) | signoff antenna |
+| Antennas | none | none | none | none (run 031) | signoff antenna |
 | Line and branch coverage | 90% | 98.6% and 97.4% | 98.8% and 97.7% | 98.9% and 97.7% | signoff coverage |
 | Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | 28 of 30, 18 of 20 | 28 of 30, 18 of 20 | signoff mutants |
 
@@ -157,8 +157,8 @@ runs/010). Further changes go through the ECO process. Measured in run 010:
 - The repair sessions' own timing of the nets that the resizer changes
   read up to 1.7 ns better than the extraction of the result (runs/030);
   the sessions therefore rebuild their parasitics after each pass, and
-  run 030's close session started 0.120 ns below the repair session's last
-  rebuilt figure. Why the resizer's parasitics of a net are wrong after a
+  the close session starts 0.120 ns below the repair session's last
+  rebuilt figure (runs 030 and 031). Why the resizer's parasitics of a net are wrong after a
   pass (one net of eight loads read its pins' 22 fF alone) was not traced.
 - At the peak workload release 1.2 loses one pair against the goal of 0:
   after `rst_n` window rule 2 drops the first hunted header as unconfirmed,
@@ -275,7 +275,8 @@ extraction of its input and each with a stamp of its own inputs. The
 first (`flow/scripts/eco2_insert.tcl`) sweeps the gates that drive
 nothing, adds the register `write_mark` on a clock leaf and in a scan
 chain, adds the spares and repairs on placement parasitics; the second and
-third (`flow/scripts/eco2_repair.tcl`) repair slew, load, setup and hold.
+third (`flow/scripts/eco2_repair.tcl`, `flow/scripts/eco2_close.tcl`)
+repair slew, load, setup and hold.
 They repair setup in passes: after each, a resize of a start cell that has
 no room for its new size is taken back and the cell is held for the next
 pass, and the parasitics are rebuilt, with the extraction for every net
@@ -284,7 +285,9 @@ estimates for the rest. The second session also moves one flop between
 scan chains where their lengths differ by more than one. Every session
 routes with every untouched net held, as ECO 1 does, routes anew any net
 that lost its wire in the incremental global route, and keeps every start
-cell in place. After the fill,
+cell in place. The antenna round sees only the nets that a session routes,
+so the third session also routes anew the nets that break an antenna rule
+on its input. After the fill,
 `flow/scripts/fill_metal5_gaps.py` adds Metal5 squares in the gaps between
 routed Metal5 wires. The
 configuration is `signoff/dsa_chip_eco2.toml`, with its frozen exceptions
@@ -304,38 +307,19 @@ before it. The power, IR and electromigration runs take the workload's
 sustained window, with the SRAMs' access power from `make
 eco2-macro-power` (doc/plan.rst, section Power).
 
-Run 026 (runs/026) built the patch, proved by ABC at every endpoint (982
-changed endpoints, 4,507 gates and a register added, 4,139 gates swept),
-laid it out and ran the ECO configuration's sign-off, which failed on
-setup (-0.131 ns), slew and load, 80 moved start cells and Metal5
-coverage; that database was lost before the project's own checks.
-
-Run 027 (runs/027) laid the same patch out in three sessions and missed
-setup by 2.500 ns, with the scan chains out of balance. Runs 028 and 029
-stopped in their repair and close sessions (runs/030).
-
-Run 030 (runs/030) laid the same patch out again with the repair step
-above. Its sign-off gave SIGNOFF FAIL on one antenna net and on the goal
-of nets routed again (13,736 against 13,450); the top-layer tool row and
-the pair lost at the workload stay open as listed. Setup (+0.017 ns at the
-slow corner), hold (+0.053 ns), slew and load, the frozen placement, the
-other ECO goals (5,933 cells added, 4,139 removed, 78 resized, none moved),
-DRC with Metal5 coverage, LVS, equivalence, RTL, gate-level runs with BIST,
-bench, coverage, mutants, the nine faults, clocks, IR (0.64%, so 0.79% at
-1.25 times) and power (70.5 mW) passed. `make eco2-checks` passed: the
-scan flush of eight chains of 968 flops with the macro pins, the
-four-state run, the clock and floorplan checks, and electromigration
-(97.7% of the budget). `make handoff` was not run for it.
-
-Run 031 (runs/031) laid the close session out again from run 030's insert
-and repair databases. That session now routes anew the nets that break an
-antenna rule on its input, so its antenna round sees them, and put one
-diode on `_13473_`. Its sign-off gave SIGNOFF FAIL on the goal of nets
-routed again alone (13,736 against 13,450), with the antenna check passed,
-the top-layer tool row and the pair lost at the workload open as listed,
-and every other check passed: setup +0.015 ns, hold +0.053 ns, IR 0.64%
-and power 70.5 mW among them. `make eco2-checks` passed as for run 030.
-Release 1.2 is not signed off.
+The layout of record is run 031's (runs/031; earlier layouts in runs/026
+to runs/030). Its sign-off gives SIGNOFF FAIL on the ECO's goal of nets
+routed again alone (13,736 against 13,450). The top-layer tool row and the
+pair lost at the workload stay open as listed, and every other check
+passes, among them setup (+0.015 ns at the slow corner), hold (+0.053 ns),
+slew and load, the antenna rule, the frozen placement and the other ECO
+goals (5,933 cells added, 4,139 removed, 78 resized, none moved), DRC with
+Metal5 coverage, LVS, equivalence, gate-level runs with BIST, the nine
+faults, IR (0.64%, so 0.79% at 1.25 times) and power (70.5 mW). `make
+eco2-checks` passes: the scan flush of eight chains of 968 flops with the
+macro pins, the four-state run, the clock and floorplan checks, and
+electromigration (97.7% of the budget). `make handoff` builds the views
+from this database. Release 1.2 is not signed off.
 
 ## Layout of the repository
 
