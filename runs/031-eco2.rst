@@ -139,8 +139,11 @@ than sign-off's figure:
      - 8
      - 5 new nets of its buffers, 3 others
 
-The insert alone leaves 200 nets of the goal for timing repair, and the
-repair session's buffers alone take 320. The insert's first routing round
+Of the insert's 4,034 nets routed again, 1,356 keep the pins that they had
+in release 1.1 (the released held nets and the clock nets routed anew), 468
+only lost loads, 446 only gained loads and 1,764 both. The insert alone
+leaves 200 nets of the goal for timing repair, and the repair session's
+buffers alone take 320. The insert's first routing round
 releases the held nets that block the patch, and run 025's record shows
 that further passes with the nets held clear few of those markers. The goal
 was derived before run 026 and is not changed after a run, so it stays
