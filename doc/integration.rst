@@ -563,6 +563,39 @@ which read the same value. ``make handoff`` builds release 1.2's views,
 ``make handoff HANDOFF_RELEASE=1.1`` release 1.1's and
 ``HANDOFF_RELEASE=1.0`` release 1.0's.
 
+Release 1.2's views come from run 031's database. Its sign-off fails on the
+ECO's own goal for the number of nets routed again, and passes timing, the
+electrical limits, DRC, LVS, antennas, IR and power. The figures that differ
+from release 1.1, from that sign-off run and ``make eco2-checks``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1 (run 023)
+     - Release 1.2 (run 031)
+   * - Setup slack, slow corner, func
+     - +0.305 ns
+     - +0.015 ns
+   * - Hold slack, worst (slow corner, host register)
+     - +0.042 ns
+     - +0.053 ns
+   * - Host clock arrival at its flip-flops, slow corner
+     - 4.000 ns
+     - 4.036 ns
+   * - Clock insertion from the ``clk`` pad, slow corner
+     - 2.570 ns
+     - 2.573 ns
+   * - Power at the workload
+     - 60.7 mW (whole run)
+     - 70.5 mW (sustained window)
+   * - Static IR drop, worse rail, at 1.25 times the workload power
+     - 0.71%
+     - 0.79%
+
+Release 1.2's power is taken over the workload's sustained window, with
+the SRAMs' access power added, where release 1.1's averages the whole run.
+
 Spare cells
 ~~~~~~~~~~~
 
