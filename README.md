@@ -178,10 +178,15 @@ runs/010). Further changes go through the ECO process. Measured in run 010:
   timing refers to the forwarded `hst_clk`; the integration notes give its
   budgets instead.
 - Four mutants survive the bench: two flops without a reset (track context
-  hunting flag, a registered copy of the link-down level) that no port
-  sequence found exposes, an output FIFO entry's `hst_last` bit that
-  1,920-word sets never reach, and the window term that frees a slot in the
-  exact cycle a drain ends, which the interface leaves free.
+  hunting flag, a registered copy of the link-down level), an output FIFO
+  entry's `hst_last` bit that 1,920-word sets never reach, and the window
+  term that frees a slot in the exact cycle a drain ends, which the
+  interface leaves free. The first two are masked: `link_down` is high
+  through every datapath reset and for two `clk` edges after it, so every
+  track context loads its hunting flag again before a word can be taken. A
+  simulation of the `resets` run on sign-off's mutant build of the hunting
+  flag passed, and it failed with six counter errors once the context was
+  kept from that load. The link-down copy's mutant was not simulated.
 - Releases 1.0 and 1.1 open the first hunted number after a reset without
   confirmation, and a copy that loses words and is then cut short by a
   close or a link reset can leave misaligned words under restored flags.
@@ -196,7 +201,8 @@ runs/010). Further changes go through the ECO process. Measured in run 010:
   the next rising `hst_clk` edge.
 - The bench's twelve runs took 35.2 s of simulation in run 020's sign-off
   run (59 s for the whole bench check), under the 40 s aim, and 14.1 s
-  (27 s) in run 021's on the machine that replaced it.
+  (27 s) in run 021's on the machine that replaced it. Release 1.2's runs
+  took 44 s in all in run 031's sign-off run, over that aim.
 
 ## Release 1.0
 
