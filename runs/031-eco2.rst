@@ -1,5 +1,5 @@
 031 ECO 2, fifth build: antenna nets of the close session's input routed anew
-===========================================================================
+=============================================================================
 
 Run 031 builds ECO 2 (release 1.2) again from run 030's insert and repair
 databases, whose stamps are unchanged, with a new close session. The RTL,
