@@ -143,11 +143,16 @@ Of the insert's 4,034 nets routed again, 1,356 keep the pins that they had
 in release 1.1 (the released held nets and the clock nets routed anew), 468
 only lost loads, 446 only gained loads and 1,764 both. The insert alone
 leaves 200 nets of the goal for timing repair, and the repair session's
-buffers alone take 320. The insert's first routing round
-releases the held nets that block the patch, and run 025's record shows
-that further passes with the nets held clear few of those markers. The goal
-was derived before run 026 and is not changed after a run, so it stays
-missed. No layout that would meet it was tried.
+buffers alone take 320. The insert's first routing round releases the held
+nets that block the patch, and run 025's record shows that further passes
+with the nets held clear few of those markers. A scratch repair session on
+the insert database, with the 27,595 start cells that have no free site
+beside them held through setup repair (so that no resize would be taken back
+and bought again with buffers), inserted 8 buffers and resized 4 cells in
+its first pass and stopped there at -2.165 ns; it then stopped on a take-
+back of a cell that the slew repair had resized before the hold. It is not
+in the repository. The goal was derived before run 026 and is not changed
+after a run, so it stays missed. No layout that would meet it was tried.
 
 The project's own checks
 ------------------------
