@@ -149,10 +149,15 @@ with the nets held clear few of those markers. A scratch repair session on
 the insert database, with the 27,595 start cells that have no free site
 beside them held through setup repair (so that no resize would be taken back
 and bought again with buffers), inserted 8 buffers and resized 4 cells in
-its first pass and stopped there at -2.165 ns; it then stopped on a take-
-back of a cell that the slew repair had resized before the hold. It is not
-in the repository. The goal was derived before run 026 and is not changed
-after a run, so it stays missed. No layout that would meet it was tried.
+its first pass and stopped there at -2.165 ns; it then stopped on a
+take-back of a cell that the slew repair had resized before the hold. It is
+not in the repository. Of the repair session's 320 buffers, 302 are
+repair_timing's rebuffers. The nets that they split are driven by 89 start
+cells, 13 placement buffers of release 1.0, 84 of the insert's fanout
+buffers, 60 patch gates and 55 earlier rebuffers, so about 200 of them sit
+behind cells that the insert made and that may still move and be resized.
+The goal was derived before run 026 and is not changed after a run, so it
+stays missed. No layout that would meet it was tried.
 
 The project's own checks
 ------------------------
