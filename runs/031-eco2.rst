@@ -155,7 +155,12 @@ not in the repository. Of the repair session's 320 buffers, 302 are
 repair_timing's rebuffers. The nets that they split are driven by 89 start
 cells, 13 placement buffers of release 1.0, 84 of the insert's fanout
 buffers, 60 patch gates and 55 earlier rebuffers, so about 200 of them sit
-behind cells that the insert made and that may still move and be resized.
+behind cells that the insert made and that may still move and be resized. A
+second scratch repair session whose first setup pass only resized and
+swapped pins (repair_timing -sequence sizeup,swap) resized 316 cells, took
+back 212 start-cell resizes for want of room and read -2.865 ns after the
+rebuild; its next two passes inserted 310 and 60 buffers, and it was stopped
+there. Sizing the insert's own cells does not stand in for those buffers.
 The goal was derived before run 026 and is not changed after a run, so it
 stays missed. No layout that would meet it was tried.
 
