@@ -26,21 +26,25 @@ function:
 # failure fails the target
 signoff: gds
 	status=0; \
-	( signoff run $(CONFIG) -j $(SIGNOFF_SIDE_CORES) && $(MAKE) final-checks && $(MAKE) em-check ) \
+	( signoff run $(CONFIG) -j $(SIGNOFF_SIDE_CORES) && $(MAKE) final-checks && $(MAKE) em-check \
+	  && $(MAKE) kit-rules ) \
 	  > build/signoff_1.0.log 2>&1 & release=$$!; \
 	$(MAKE) eco1-gds || exit 1; \
 	wait $$release || status=1; \
-	( signoff run $(ECO1_CONFIG) -j $(SIGNOFF_SIDE_CORES) && $(MAKE) eco1-checks ) \
+	( signoff run $(ECO1_CONFIG) -j $(SIGNOFF_SIDE_CORES) && $(MAKE) eco1-checks && $(MAKE) eco1-kit-rules ) \
 	  > build/signoff_1.1.log 2>&1 & eco1=$$!; \
 	$(MAKE) eco2-gds || exit 1; \
 	wait $$eco1 || status=1; \
 	signoff run $(ECO2_CONFIG) -j $(SIGNOFF_CORES) || status=1; \
 	$(MAKE) eco2-checks || status=1; \
+	$(MAKE) eco2-kit-rules || status=1; \
 	cat build/signoff_1.0.log build/signoff_1.1.log; \
 	exit $$status
 
 -include flow/flow.mk
+-include flow/macro_antenna.mk
 -include flow/eco1.mk
 -include flow/eco2.mk
 -include flow/handoff.mk
+-include flow/kit_rules.mk
 -include model/model.mk

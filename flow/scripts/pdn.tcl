@@ -13,9 +13,12 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # core grid: a ring round the bounding box of the l fed from the core supply
-# pads, straps on the two top metals, rails in the rows
+# pads, straps on the two top metals, rails in the rows. The ring's
+# TopMetal2 sides are 10 um wide over runs far longer than 50 um, so their
+# gap is the kit's 5.0 um for such lines (TM2.bR); the TopMetal1 sides keep
+# 3.0 um, above the 1.64 um that TopMetal1 needs
 define_pdn_grid -name core -voltage_domains CORE
-add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths 10.0 -spacings 3.0 \
+add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths 10.0 -spacings {3.0 5.0} \
   -core_offsets 6.0 -connect_to_pads
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins -extend_to_core_ring
 add_pdn_stripe -grid core -layer TopMetal1 -width 2.2 -pitch 75.6 -offset 13.6 -extend_to_core_ring
