@@ -184,13 +184,13 @@ $(FLOW_STAMPS)/antenna.done: $(FLOW_STAMPS)/antenna.sha
 	else \
 	  $(SECOND_ANTENNA); \
 	fi
-	cp $(FLOW_RESULTS)/5_8_eco_antenna_second.odb $(FLOW_RESULTS)/5_route.odb
 	touch $@
 
 antenna: $(FLOW_STAMPS)/antenna.done
 
-# final database, netlist and the streamed layout
-$(FLOW_STAMPS)/final.done: $(FLOW_STAMPS)/antenna.done
+# final database, netlist and the streamed layout, after the macro pin
+# antenna stage (flow/macro_antenna.mk) has written 5_route.odb
+$(FLOW_STAMPS)/final.done: $(FLOW_STAMPS)/macro_antenna.done
 	$(ORFS) do-finish do-gds
 	touch $@
 
@@ -198,7 +198,7 @@ final: $(FLOW_STAMPS)/final.done
 
 # seal ring and density fill on the streamed layout
 $(FLOW_STAMPS)/gds.sha: $(FLOW_STAMPS)/final.done FORCE
-	$(call stamp,$(FLOW_STAMPS)/antenna.sha flow/scripts/finish_gds.py)
+	$(call stamp,$(FLOW_STAMPS)/macro_antenna.sha flow/scripts/finish_gds.py)
 
 $(FLOW_STAMPS)/gds.done: $(FLOW_STAMPS)/gds.sha
 	PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout klayout -n sg13g2 -zz \
