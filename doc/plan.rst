@@ -833,6 +833,29 @@ rows, and Metal5 straps cross each macro's Metal4 supply pins (``VDD``,
 ``VDDARRAY`` and ``VSS``). Signals use Metal1 to Metal5, and Metal5 crosses
 the macros only where the straps leave tracks.
 
+The ring has a VDD and a VSS side of 10 um on each layer, 6 um outside the
+core. Its TopMetal1 sides are 3.0 um apart. Its TopMetal2 sides are 5.0 um
+apart, since the kit's recommended rule TM2.bR asks 5.0 um beside a
+TopMetal2 line wider than 5 um over a run of more than 50 um; at 3.0 um
+(runs up to 031) the south and north sides broke it over their whole
+length.
+
+Antennas
+~~~~~~~~
+
+The kit's antenna limit is a cumulative ratio of 200 (technology LEF). An
+SRAM's own wire from a pin to its gates takes up to 70 of it
+(``ANTENNAMAXAREACAR`` in the macro LEFs), which ``check_antennas`` does not
+count, and the kit's rule read strictly protects a gate on a layer only
+with a diode or driver that the metal up to that layer joins to it. So
+every SRAM input, and every cell input that an SRAM output drives, gets a
+diode beside it at the clock tree stage (``flow/scripts/sram_antenna.tcl``),
+and after the routed antenna stage ``flow/scripts/macro_antenna.tcl``
+estimates each such gate on the routed wires with the macro's share added
+and gives any gate at 150 or more a second diode at its pin and a new
+route. ``scripts/check_kit_rules.py`` runs the strict reading of the kit's
+antenna deck on the streamed layout of each release.
+
 Clock
 ~~~~~
 

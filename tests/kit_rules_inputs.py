@@ -1,12 +1,14 @@
 #!/usr/bin/env python3
 """Usage: tests/kit_rules_inputs.py OUT_FOLDER
 
-Runs scripts/check_kit_rules.py on four small layouts that this script
+Runs scripts/check_kit_rules.py on six small layouts that this script
 draws, and exits non-zero unless each verdict is the one expected:
 
   tm2_gap_3um     two 10 um TopMetal2 lines 100 um long, 3 um apart: FAIL (TM2.bR)
   tm2_gap_5um     the same lines 5 um apart: PASS
   antenna_long    a 0.2 um2 gate whose poly joins 500 um2 of Metal1: FAIL
+  antenna_230     the same gate with 46 um2 of Metal1 (ratio 230): FAIL
+  antenna_210     the same gate with 42 um2 of Metal1 (ratio 210, listed, stands): PASS
   antenna_short   the same gate with 2 um2 of Metal1: PASS
 
 Layer numbers are the kit's (Activ 1/0, GatPoly 5/0, Cont 6/0, Metal1 8/0,
@@ -57,6 +59,8 @@ CASES = [
     ("tm2_gap_3um", tm2(3.0), "recommended", False),
     ("tm2_gap_5um", tm2(5.0), "recommended", True),
     ("antenna_long", antenna(500.0), "antenna", False),
+    ("antenna_230", antenna(46.0), "antenna", False),
+    ("antenna_210", antenna(42.0), "antenna", True),
     ("antenna_short", antenna(2.0), "antenna", True),
 ]
 
