@@ -11,7 +11,7 @@ cells of logic, eight 512x64 set-buffer SRAMs and two 256x64 erasure bitmaps.
 Control, counters and memory BIST are reached over SPI, and full scan uses
 eight chains on the data pads.
 
-![Routed chip, release 1.1, run 023](runs/023-routed.png)
+![Routed chip, release 1.0, run 032](runs/032-routed.png)
 
 The current release is 1.1: release 1.0's layout with ECO 1, which holds the
 ten SRAMs idle in scan shift and their BIST ports off in test mode (section
@@ -23,14 +23,30 @@ build folder through synthesis, the clock tree, routing, the timing eco and
 the antenna stage on the routed database, and the GDS with seal ring and
 fill, and ran the whole `signoff run` in all four modes at the three
 corners; setup, hold, slew, load and clock-pin slew are met everywhere,
-antennas, DRC and LVS are clean, and the function, logic, power, IR and
-electromigration checks pass, as do the project's own checks. The ECO's
+the sign-off command's antenna, DRC and LVS checks are clean, and the
+function, logic, power, IR and electromigration checks pass, as do the
+project's own checks. The ECO's
 sign-off run (run 023) ends SIGNOFF OPEN with the same tool row and no
 other item open: the checks above, the ECO's frozen table, its fault and its
 goals pass, with 98 nets routed again against the goal of 100. Run 024
 built both releases and ran both sign-off runs and the project's own checks
 in one `make signoff` from a fresh clone with an empty build folder, with
 the same verdicts, figures and databases (runs/024).
+
+Run 032 changed release 1.0's layout, which ECO 1 inherits, for two faults
+of the kit's rules that the sign-off command does not show: the power
+ring's TopMetal2 sides are now 5.0 um apart, as the kit's recommended rule
+TM2.bR asks, and a stage after the antenna stage gives a gate behind an
+SRAM pin a second diode at the pin where the routed wires join diffusion to
+it only on a higher metal (`u_bank2`'s `A_ADDR[4]` read 245 against 200 in
+the strict reading of the antenna rule, which counts the SRAM's own metal).
+It rebuilt both releases on a replaced machine. Their sign-off runs gave
+the verdicts above, release 1.0's with run 020's figures and release
+1.1's with 99 nets routed again and setup +0.311 ns (runs/032). The
+project's check of the kit's rules that sign-off does not make
+(`scripts/check_kit_rules.py`) finds no TM2.bR marker and no gate over 220
+in the strict antenna reading on either layout, and fails on the kit's
+recommended pad rule Pad.fR at every bond pad (Known issues).
 
 Release 1.2 (ECO 2, section Release 1.2) is under way: a cut-short copy no
 longer keeps good flags, the first number after a reset must be confirmed,
@@ -56,7 +72,7 @@ the databases and figures of runs 021 and 023 (runs/024).
 
 | Target | Specification | Release 1.0 (run 020) | Release 1.1, ECO 1 (run 023) | Release 1.2, ECO 2 (run 031) | From |
 |---|---|---|---|---|---|
-| Core clock setup, slow corner 1.08 V 125 C, 5% OCV | 8.503 ns, slack >= 0 | +0.298 ns in func, bist and capture (BIST compare, `u_bank5.valid_q` to `u_bist.all_ones_q`), +2.551 ns in shift | +0.305 ns in func, bist and capture (same path), +2.532 ns in shift | +0.015 ns in func, bist and capture, +2.514 ns in shift (run 031) | signoff slack |
+| Core clock setup, slow corner 1.08 V 125 C, 5% OCV | 8.503 ns, slack >= 0 | +0.298 ns in func, bist and capture (BIST compare, `u_bank5.valid_q` to `u_bist.all_ones_q`), +2.551 ns in shift | +0.305 ns in func, bist and capture (same path), +2.532 ns in shift (run 023); +0.311 ns (run 032) | +0.015 ns in func, bist and capture, +2.514 ns in shift (run 031) | signoff slack |
 | Hold, every corner | slack >= 0 | +0.066 ns worst (func, bist and capture, typical corner); func +0.069 ns fast, +0.070 ns slow; shift +0.085 ns fast; host outputs included | +0.042 ns worst (func, bist and capture, slow corner; +0.050 typical, +0.060 fast); shift +0.086 ns fast | +0.053 ns worst (func, bist and capture, slow corner; +0.065 typical, +0.069 fast; run 031) | signoff slack |
 | Clock insertion from the `clk` pad | <= 3.5 ns | 2.569 ns, rising edge, slow corner, sign-off's maximum-RC parasitics | 2.570 ns | 2.573 ns (run 031) | `scripts/check_clock.py` |
 | Clock trunk rule | double width, double spacing | 299 trunk nets under the rule and routed at its width | 299 trunk nets, as release 1.0 | 299 trunk nets (run 031) | `scripts/check_clock.py` |
@@ -65,7 +81,7 @@ the databases and figures of runs 021 and 023 (runs/024).
 | Link rate sustained | >= 99% | 100% | 100% | 100% | bench `+test=workload` |
 | Pairs lost at the peak workload | 0 | 0 | 0 | 1 (missed: the first hunted copy after `rst_n`, see Open items) | bench `+test=workload` |
 | Drain, clk cycles per word | <= 4.04 | 4.001 | 4.001 | 4.001 | bench `+test=workload` |
-| Standard cells | about 31,000 | 29,680 logic cells after synthesis, 32,515 with buffers and ties (signoff size) | 32,648 with buffers and ties after the patched synthesis; 34 cells added by the ECO and 6 antenna diodes, 98 nets routed again | 37,729 with buffers and ties after the patched synthesis; the proved patch adds 4,507 gates and a register and removes 4,139 gates; the ECO added 5,933 cells, removed 4,139 and resized 78, 13,736 nets routed again (run 031; missed: the ECO's goal is 13,450) | signoff size |
+| Standard cells | about 31,000 | 29,680 logic cells after synthesis, 32,515 with buffers and ties (signoff size) | 32,648 with buffers and ties after the patched synthesis; 34 cells added by the ECO and 6 antenna diodes, 98 nets routed again (run 023), 99 (run 032) | 37,729 with buffers and ties after the patched synthesis; the proved patch adds 4,507 gates and a register and removes 4,139 gates; the ECO added 5,933 cells, removed 4,139 and resized 78, 13,736 nets routed again (run 031; missed: the ECO's goal is 13,450) | signoff size |
 | Pads | 89 (71 signal, 18 supply) | 89 | 89 | 89 | `rtl/dsa_chip.sv` |
 | Die | 9.38e6 to 9.79e6 um2 (outline at RTL freeze) | 9.551e6 um2, 3214.56 x 2971.08 um | the same | the same | signoff placement |
 | Utilization over the L-shaped core | 53%, 52% to 54% | 53.3% routed, cells and macros without fill | 53.3% | 53.7% (run 031) | `scripts/check_floorplan.py` |
@@ -77,8 +93,10 @@ the databases and figures of runs 021 and 023 (runs/024).
 | Power at the workload | none stated; the IR and EM targets are set at it | 60.7 mW (pads 28.2 mW, clock 16.6 mW, macros 0.6 mW, estimate for the macros) | 60.7 mW | 70.5 mW over the sustained window (pads 32.5 mW, clock 16.7 mW, macros 3.7 mW with the access power added; run 031) | signoff power |
 | Static IR drop | 2% at 1.25 times the workload power | 0.57% (6.8 mV) at the workload on the worse rail, so 0.71% at 1.25 times | 0.57%, 0.71% at 1.25 times | 0.64% (7.6 mV) at the workload on VDD, so 0.79% at 1.25 times (run 031) | signoff ir |
 | Electromigration | under 70% of half the LEF DC limit | every supply wire and via under; worst on VDD at 94.8% of that budget (a cell's Metal1 connection) | 94.8% of the budget worst | 97.7% of the budget worst, one VDD Metal1 segment at (734.6, 1685.9) um at the sustained-window power; VSS 81.0% (run 031) | `scripts/check_em.py` |
-| DRC and LVS | clean, no waiver | clean, no marker from DRC or the router | clean | clean (run 031) | signoff drc, lvs, routing |
-| Antennas | none | none | none | none (run 031) | signoff antenna |
+| DRC and LVS | clean, no waiver | clean, no marker from DRC or the router (runs 020 and 032) | clean (runs 023 and 032) | clean (run 031) | signoff drc, lvs, routing |
+| The kit's recommended rules, which sign-off does not check | clean, no waiver | TM2.bR: none (run 032; the ring's TopMetal2 sides were 3.0 um apart up to run 031, markers at 2 places); Pad.fR: 1,054 markers at the bond pads (missed, Known issues) | the same (run 032) | not checked on a release 1.2 built on run 032's release 1.1 | `scripts/check_kit_rules.py` |
+| Antennas | none | none (runs 020 and 032) | none (runs 023 and 032) | none (run 031) | signoff antenna |
+| Antennas, strict reading with the SRAMs' own metal, which sign-off does not check | none over 200; up to 220 may stand | three cell inputs at 200.2, 200.9 and 201.3, none over 220 (run 032; before its macro pin stage `u_bank2` `A_ADDR[4]` read 245) | the same three (run 032) | not checked on a release 1.2 built on run 032's release 1.1 | `scripts/check_kit_rules.py` |
 | Line and branch coverage | 90% | 98.6% and 97.4% | 98.8% and 97.7% | 98.9% and 97.7% | signoff coverage |
 | Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | 28 of 30, 18 of 20 | 28 of 30, 18 of 20 | signoff mutants |
 
@@ -93,6 +111,20 @@ runs/010). Further changes go through the ECO process. Measured in run 010:
 | Standard-cell area, routed, without fill | 896,209 um2 |
 | Macro area, ten SRAMs | 1,387,180 um2 |
 | Outline at 53% over the L | an L of 4,308,300 um2 (the L was then 4,166,240 um2; the outline from run 015 on, 4,376,696 um2, is derived from run 014's routed area in doc/plan.rst, Floorplan) |
+
+## Known issues
+
+Misses of the kit's rules that the sign-off command does not check, found
+by `scripts/check_kit_rules.py`, by their names:
+
+- `dsa_chip:drc:rule/Pad.fR` and `dsa_chip_eco1:drc:rule/Pad.fR`: the
+  kit's recommended exit length of 7 um for metal that leaves a pad
+  opening is missed at the edge of every bond pad that faces its pad cell,
+  1,054 markers on each layout (Metal2 582, Metal3 to TopMetal1 89 each,
+  TopMetal2 116; runs/032). The shapes are the kit's pad cells and bond
+  pads as the flow places them (`place_bondpad` in
+  `flow/scripts/floorplan.tcl`), and were not changed. Release 1.2 has the
+  same pad ring and was not checked.
 
 ## Open items
 
@@ -216,8 +248,16 @@ the record of `runs/signoff.csv`. `signoff run --release` of the same
 database gave SIGNOFF FAIL (failed: routing, the same tool row). The
 project's own checks passed, and `make handoff` built every view. Run
 021 repeated the build and `signoff run --release` on a replaced machine
-with the same verdicts and figures (runs/021). The design is not signed
-off.
+with the same verdicts and figures (runs/021).
+
+The layout of record is now run 032's (runs/032): the flow of run 020 with
+the ring's TopMetal2 sides 5.0 um apart and the macro pin antenna stage,
+which gave two SRAM inputs a second diode and a new route (`u_bank2`
+`A_ADDR[4]`, `u_bank3` `A_REN`). Its `signoff run` gave SIGNOFF OPEN with
+only the top-layer tool row open and run 020's figures, the record check
+passed, and the project's own checks passed but the check of the kit's
+rules, which fails on Pad.fR (Known issues). `make handoff
+HANDOFF_RELEASE=1.0` was not run on it. The design is not signed off.
 
 ## Release 1.1
 
@@ -256,6 +296,13 @@ ECO 1's with run 023's, both sign-off runs gave SIGNOFF OPEN with only the
 top-layer tool row open and the figures of runs 021 and 023, the project's
 own checks passed on both databases, and `make handoff` built release
 1.1's views.
+
+Run 032 built ECO 1 on run 032's release 1.0 (runs/032). Its sign-off run
+gave SIGNOFF OPEN with only the top-layer tool row open; the goals passed
+with 34 cells added, one resized, none moved and 99 nets routed again
+(goal 100), setup is +0.311 ns and hold +0.042 ns, and `make eco1-checks`
+passed. The check of the kit's rules fails on Pad.fR as release 1.0's does
+(Known issues). `make handoff HANDOFF_RELEASE=1.1` was not run on it.
 
 Open: the top-layer tool row stands for the ECO's database as for release
 1.0's. The design is not signed off.
@@ -380,12 +427,23 @@ the same session, at most eight router passes a route; a session that
 leaves routing markers is run again without the round, and if that one
 leaves markers too its input goes on, with a `.passed_on` note beside its
 output; a second session on the first one's output when that reports
-antenna nets), the final
+antenna nets), the macro pin antenna stage (`make macro-antenna`,
+`flow/macro_antenna.mk`: the strict antenna ratio of every gate behind an
+SRAM pin estimated on the routed wires with the SRAM's own share, and a
+second diode at the pin and a new route, with every other net held, for a
+gate at 150 or more), the final
 database and the GDS with seal ring and fill (`make gds`), then the whole
 `signoff run`, the project's own checks of the routed database (`make
 final-checks`: scan flush against the chain list, four-state run, clock
 insertion with the sign-off run's slow-corner parasitics, trunk rule,
-floorplan) and the electromigration check (`make em-check`). Run 017 ran it
+floorplan), the electromigration check (`make em-check`) and the check of
+the kit's rules that sign-off does not make (`make kit-rules`, and
+`eco1-kit-rules` and `eco2-kit-rules` after the ECOs' own checks:
+`scripts/check_kit_rules.py` runs the kit's tables of recommended rules,
+TM2.bR from an own deck, and the strict reading of the kit's antenna deck,
+15 to 25 minutes a layout in run 032; `tests/kit_rules_inputs.py` runs it
+on six small drawn layouts). `make macro-antenna-report ODB=...` prints the
+estimate for any database. Run 017 ran it
 in a fresh clone with an empty build folder: 2 hours 58 minutes from the
 checkout to the end of the eco and 1 hour 15 minutes more to the end of the
 sign-off run, on 15 cores with scratch sessions beside it (detailed routing
@@ -463,6 +521,14 @@ Magic and Netgen (used by `signoff`), ABC as `yosys-abc` (the ECO patch's
 proof), the IHP SG13G2 kit in `$PDK_ROOT`,
 Python 3 with pytest, and rumur for the Murphi models. `.ci/run` installs
 pytest.
+
+The sign-off command's DRC and antenna checks do not show two kinds of
+fault of the kit's rules: the recommended rules (with KLayout 0.30.8 the
+kit's TM2.bR finds nothing between two wide TopMetal2 lines), and the
+strict reading of the antenna rule, in which only diffusion that the metal
+up to a layer joins to a gate protects it there, with the metal inside the
+SRAMs counted. `scripts/check_kit_rules.py` checks both on each release's
+GDS; its misses stand under Known issues.
 
 Where the command cannot serve the design, its row in `signoff/pending`
 starts with 'tool:' and a check of the project's own stands in. One does:
