@@ -1,8 +1,8 @@
 # the kit's rules that the sign-off command does not check, on each
 # release's streamed layout (scripts/check_kit_rules.py): the recommended
 # rules, TM2.bR among them, and the strict reading of the antenna rule with
-# the metal and gates inside the SRAMs. The antenna deck takes about half an
-# hour a layout
+# the metal and gates inside the SRAMs. A layout took about 20 minutes in
+# run 032, with two jobs
 KIT_RULES_JOBS ?= 4
 KIT_RULES := build/kit_rules
 

@@ -108,7 +108,7 @@ chains, four-state run, clock insertion 2.569 ns, 299 trunk nets,
 utilization 53.3%, EM worst 94.8% of the budget (the VDD Metal1 segment at
 (734.630, 1685.880)).
 
-``make kit-rules`` (check as committed in 5def6e4)::
+``make kit-rules`` (check of 5def6e4, 18:33 to 18:53)::
 
     kit deck, recommended rules on (topmetal2, pad, npnsubstratetie, mim): 1054 markers
       Pad.fR_M2: 582
@@ -159,11 +159,11 @@ and 97.7%, mutants 28 of 30 and 18 of 20. ``make eco1-checks`` passed:
 scan flush with every macro's enables at 0 in shift, four-state run, clock
 insertion 2.570 ns, utilization 53.3%, EM.
 
-``make eco1-kit-rules``: the same Pad.fR markers (1,054), no TM2.bR
-marker, and in the strict antenna deck the same three cell inputs at 200.2
-to 201.3 and none over 220 (a first run with the check before 5def6e4,
-whose figures these are; the verdict line of 5def6e4 is in the rerun
-below).
+``make eco1-kit-rules`` (check of 5def6e4, 18:53 to 19:14): the same
+1,054 Pad.fR markers, no TM2.bR marker, and in the strict antenna deck the
+same six gates (three cell inputs) at 200.2 to 201.3, ``6 gates at or over
+200, 0 over 220.0``; KIT RULES FAIL on Pad.fR alone. An earlier run with
+the check before 5def6e4 gave the same markers.
 
 Release 1.2
 -----------

@@ -184,8 +184,8 @@ by `scripts/check_kit_rules.py`, by their names:
   budget with little to spare: one VDD Metal1 segment at (734.6, 1685.9) um
   reads 97.7% of the budget of 70% of half the LEF limit; the next is 81.0%
   on VSS (runs/031, `make eco2-checks`; 100.1% in run 027). Sign-off has no
-  electromigration item. `make handoff` builds release 1.2's views from
-  run 031's database, which fails sign-off on the goal above.
+  electromigration item. Run 031's hand-off views came from that
+  database, which fails sign-off on the goal above.
 - The repair sessions' own timing of the nets that the resizer changes
   read up to 1.7 ns better than the extraction of the result (runs/030);
   the sessions therefore rebuild their parasitics after each pass, and
@@ -371,8 +371,14 @@ Metal5 coverage, LVS, equivalence, gate-level runs with BIST, the nine
 faults, IR (0.64%, so 0.79% at 1.25 times) and power (70.5 mW). `make
 eco2-checks` passes: the scan flush of eight chains of 968 flops with the
 macro pins, the four-state run, the clock and floorplan checks, and
-electromigration (97.7% of the budget). `make handoff` builds the views
-from this database. Release 1.2 is not signed off.
+electromigration (97.7% of the budget). Release 1.2 is not signed off.
+
+Run 031's layout lies on release 1.1 as run 023 laid it, before run 032
+changed release 1.0's ring and gave two SRAM inputs a second diode. `make
+eco2-gds` now builds ECO 2 on run 032's release 1.1, and `make handoff`
+writes the views of the ECO 2 database in the build folder. Run 032 did
+not complete that build, and the check of the kit's rules has not run on
+a release 1.2 layout.
 
 ## Layout of the repository
 
@@ -441,7 +447,7 @@ the kit's rules that sign-off does not make (`make kit-rules`, and
 `eco1-kit-rules` and `eco2-kit-rules` after the ECOs' own checks:
 `scripts/check_kit_rules.py` runs the kit's tables of recommended rules,
 TM2.bR from an own deck, and the strict reading of the kit's antenna deck,
-15 to 25 minutes a layout in run 032; `tests/kit_rules_inputs.py` runs it
+about 20 minutes a layout in run 032; `tests/kit_rules_inputs.py` runs it
 on six small drawn layouts). `make macro-antenna-report ODB=...` prints the
 estimate for any database. Run 017 ran it
 in a fresh clone with an empty build folder: 2 hours 58 minutes from the
