@@ -384,7 +384,10 @@ Power grid
 ----------
 
 A core ring of TopMetal1 and TopMetal2 runs round the bounding box of the L
-and is fed at the five VDD and five VSS pads. TopMetal1 and TopMetal2 straps
+and is fed at the five VDD and five VSS pads. Each side is 10 um wide; the
+TopMetal2 sides (south and north) are 5.0 um apart, as the kit's
+recommended rule TM2.bR asks beside lines of that width, and the TopMetal1
+sides 3.0 um. TopMetal1 and TopMetal2 straps
 at a 75.6 um pitch cover the core outside the notch, Metal1 rails run in the
 rows, and Metal5 straps at a 24 um pitch cross each macro's Metal4 supply
 pins. IOVDD and IOVSS feed only the pad ring.

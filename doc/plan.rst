@@ -836,9 +836,7 @@ the macros only where the straps leave tracks.
 The ring has a VDD and a VSS side of 10 um on each layer, 6 um outside the
 core. Its TopMetal1 sides are 3.0 um apart. Its TopMetal2 sides are 5.0 um
 apart, since the kit's recommended rule TM2.bR asks 5.0 um beside a
-TopMetal2 line wider than 5 um over a run of more than 50 um; at 3.0 um
-(runs up to 031) the south and north sides broke it over their whole
-length.
+TopMetal2 line wider than 5 um over a run of more than 50 um.
 
 Antennas
 ~~~~~~~~

@@ -94,7 +94,7 @@ the databases and figures of runs 021 and 023 (runs/024).
 | Static IR drop | 2% at 1.25 times the workload power | 0.57% (6.8 mV) at the workload on the worse rail, so 0.71% at 1.25 times | 0.57%, 0.71% at 1.25 times | 0.64% (7.6 mV) at the workload on VDD, so 0.79% at 1.25 times (run 031) | signoff ir |
 | Electromigration | under 70% of half the LEF DC limit | every supply wire and via under; worst on VDD at 94.8% of that budget (a cell's Metal1 connection) | 94.8% of the budget worst | 97.7% of the budget worst, one VDD Metal1 segment at (734.6, 1685.9) um at the sustained-window power; VSS 81.0% (run 031) | `scripts/check_em.py` |
 | DRC and LVS | clean, no waiver | clean, no marker from DRC or the router (runs 020 and 032) | clean (runs 023 and 032) | clean (run 031) | signoff drc, lvs, routing |
-| The kit's recommended rules, which sign-off does not check | clean, no waiver | TM2.bR: none (run 032; the ring's TopMetal2 sides were 3.0 um apart up to run 031, markers at 2 places); Pad.fR: 1,054 markers at the bond pads (missed, Known issues) | the same (run 032) | not checked on a release 1.2 built on run 032's release 1.1 | `scripts/check_kit_rules.py` |
+| The kit's recommended rules, which sign-off does not check | clean, no waiver | TM2.bR: none (run 032); Pad.fR: 1,054 markers at the bond pads (missed, Known issues) | the same (run 032) | not checked on a release 1.2 built on run 032's release 1.1 | `scripts/check_kit_rules.py` |
 | Antennas | none | none (runs 020 and 032) | none (runs 023 and 032) | none (run 031) | signoff antenna |
 | Antennas, strict reading with the SRAMs' own metal, which sign-off does not check | none over 200; up to 220 may stand | three cell inputs at 200.2, 200.9 and 201.3, none over 220 (run 032; before its macro pin stage `u_bank2` `A_ADDR[4]` read 245) | the same three (run 032) | not checked on a release 1.2 built on run 032's release 1.1 | `scripts/check_kit_rules.py` |
 | Line and branch coverage | 90% | 98.6% and 97.4% | 98.8% and 97.7% | 98.9% and 97.7% | signoff coverage |
