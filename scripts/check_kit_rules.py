@@ -114,6 +114,24 @@ def describe(items, limit=20):
     return lines
 
 
+def run_deck(text, gds, run_dir, name, settings):
+    """writes the deck $text as run_dir/name.drc, runs it in KLayout on the
+    layout and returns the items of its report"""
+    deck = os.path.join(run_dir, f"{name}.drc")
+    with open(deck, "w") as file:
+        file.write(text)
+    report = os.path.join(run_dir, f"{name}.lyrdb")
+    if os.path.exists(report):
+        os.remove(report)
+    command = ["klayout", "-b", "-r", deck, "-rd", f"input={os.path.abspath(gds)}",
+               "-rd", f"topcell={TOPCELL}", "-rd", f"report={report}"] + settings
+    with open(os.path.join(run_dir, f"{name}.log"), "w") as log:
+        code = subprocess.call(command, stdout=log, stderr=subprocess.STDOUT)
+    if code != 0:
+        raise CheckError(f"klayout exited {code} on {deck}; see {run_dir}/{name}.log")
+    return read_rdb(report)
+
+
 def check_recommended(gds, out, jobs):
     script = os.path.join(DRC_DIR, "run_drc.py")
     if not os.path.isfile(script):
@@ -149,19 +167,7 @@ def check_recommended(gds, out, jobs):
     print(f"kit deck, recommended rules on ({', '.join(RECOMMENDED_TABLES)}): {len(items)} markers")
     for line in describe(items):
         print(line)
-    deck = os.path.join(run_dir, "tm2_br.drc")
-    with open(deck, "w") as file:
-        file.write(TM2_BR_DECK)
-    report = os.path.join(run_dir, "tm2_br.lyrdb")
-    if os.path.exists(report):
-        os.remove(report)
-    command = ["klayout", "-b", "-r", deck, "-rd", f"input={os.path.abspath(gds)}",
-               "-rd", f"topcell={TOPCELL}", "-rd", f"report={report}"]
-    with open(os.path.join(run_dir, "tm2_br.log"), "w") as log:
-        code = subprocess.call(command, stdout=log, stderr=subprocess.STDOUT)
-    if code != 0:
-        raise CheckError(f"klayout exited {code} on the TM2.bR deck; see {run_dir}/tm2_br.log")
-    own = read_rdb(report)
+    own = run_deck(TM2_BR_DECK, gds, run_dir, "tm2_br", [])
     print(f"TM2.bR, transparent: {len(own)} markers")
     for line in describe(own):
         print(line)
@@ -187,20 +193,8 @@ def check_antenna(gds, out, jobs):
         raise CheckError(f"the kit's antenna deck has {moved} script_dir lines, not one")
     run_dir = os.path.join(out, "antenna")
     os.makedirs(run_dir, exist_ok=True)
-    strict = os.path.join(run_dir, "strict_antenna.drc")
-    with open(strict, "w") as file:
-        file.write("# written by scripts/check_kit_rules.py from the kit's antenna.drc\n")
-        file.write("\n".join(lines))
-    report = os.path.join(run_dir, "antenna.lyrdb")
-    if os.path.exists(report):
-        os.remove(report)
-    command = ["klayout", "-b", "-r", strict, "-rd", f"input={os.path.abspath(gds)}",
-               "-rd", f"topcell={TOPCELL}", "-rd", f"report={report}", "-rd", f"threads={jobs}"]
-    with open(os.path.join(run_dir, "klayout.log"), "w") as log:
-        code = subprocess.call(command, stdout=log, stderr=subprocess.STDOUT)
-    if code != 0:
-        raise CheckError(f"klayout exited {code} on the strict antenna deck; see {run_dir}/klayout.log")
-    items = read_rdb(report)
+    text = "# written by scripts/check_kit_rules.py from the kit's antenna.drc\n" + "\n".join(lines)
+    items = run_deck(text, gds, run_dir, "strict_antenna", ["-rd", f"threads={jobs}"])
     print(f"strict antenna deck: {len(items)} markers")
     for line in describe(items, limit=0):
         print(line)
