@@ -415,8 +415,9 @@ home folder took 19 minutes at commit ca858c2 on an idle machine, 27
 minutes at commit b0a1989 at low priority with five sign-off jobs beside
 run 023's ECO stage, 26 minutes at commit 1d18b5e at low priority beside
 run 022's sign-off run,
-9 minutes at commit 9a11957 beside run 021's flow, and 13 minutes at
-commit 0084d0b at low priority beside run 026's ECO stage.
+9 minutes at commit 9a11957 beside run 021's flow, 13 minutes at
+commit 0084d0b at low priority beside run 026's ECO stage, and 15 minutes
+at commit 6f11546 at low priority beside run 032's ECO 2 stage.
 
 `make signoff` rebuilds the chip from a clean checkout: synthesis, floorplan,
 placement, clock tree with its repairs, global routing and three repair
