@@ -169,8 +169,18 @@ Release 1.2
 -----------
 
 ECO 2 starts from release 1.1's final database, so this run's changes
-reach it. ``make eco2-gds`` started at 18:10 on the new release 1.1; see
-the rerun below for how far it got.
+reach it. ``make eco2-gds`` on the new release 1.1 ran from 18:10 to
+20:16: the insert session released 1,298 held nets in its first round and
+routed clean in its second, and the close session ended at worst slack
++0.031 ns (setup) and +0.033 ns (hold) in its own timing, with 0 routing
+and 0 antenna violations. Its sign-off run (11 jobs, from 20:16) did not
+end before the run stopped.
+
+``make macro-antenna-report`` on its final database: 3,456 gates, the
+highest 129.6 (``u_bank2`` ``A_ADDR[5]``), as after release 1.0's stage.
+``make eco2-kit-rules`` (two jobs, from 20:16): the same 1,054 Pad.fR
+markers and no TM2.bR marker; its strict antenna deck had not ended when
+the run stopped.
 
 Not run
 -------
@@ -183,4 +193,6 @@ Not run
 - The strict antenna deck on the layouts of runs 020 and 023: the markers
   above for ``net16864`` are the customer's figures; this run's estimate on
   its own detailed-routed database read the same 245.
-- ``make handoff`` for releases 1.0 and 1.1.
+- ``make handoff`` for any release.
+- ECO 2's sign-off run, ``make eco2-checks`` and the strict antenna deck
+  on ECO 2's layout.

@@ -94,9 +94,9 @@ the databases and figures of runs 021 and 023 (runs/024).
 | Static IR drop | 2% at 1.25 times the workload power | 0.57% (6.8 mV) at the workload on the worse rail, so 0.71% at 1.25 times | 0.57%, 0.71% at 1.25 times | 0.64% (7.6 mV) at the workload on VDD, so 0.79% at 1.25 times (run 031) | signoff ir |
 | Electromigration | under 70% of half the LEF DC limit | every supply wire and via under; worst on VDD at 94.8% of that budget (a cell's Metal1 connection) | 94.8% of the budget worst | 97.7% of the budget worst, one VDD Metal1 segment at (734.6, 1685.9) um at the sustained-window power; VSS 81.0% (run 031) | `scripts/check_em.py` |
 | DRC and LVS | clean, no waiver | clean, no marker from DRC or the router (runs 020 and 032) | clean (runs 023 and 032) | clean (run 031) | signoff drc, lvs, routing |
-| The kit's recommended rules, which sign-off does not check | clean, no waiver | TM2.bR: none (run 032); Pad.fR: 1,054 markers at the bond pads (missed, Known issues) | the same (run 032) | not checked on a release 1.2 built on run 032's release 1.1 | `scripts/check_kit_rules.py` |
+| The kit's recommended rules, which sign-off does not check | clean, no waiver | TM2.bR: none (run 032); Pad.fR: 1,054 markers at the bond pads (missed, Known issues) | the same (run 032) | TM2.bR: none; Pad.fR: the same 1,054 markers (run 032's ECO 2 layout, whose sign-off run did not end in run 032) | `scripts/check_kit_rules.py` |
 | Antennas | none | none (runs 020 and 032) | none (runs 023 and 032) | none (run 031) | signoff antenna |
-| Antennas, strict reading with the SRAMs' own metal, which sign-off does not check | none over 200; up to 220 may stand | three cell inputs at 200.2, 200.9 and 201.3, none over 220 (run 032; before its macro pin stage `u_bank2` `A_ADDR[4]` read 245) | the same three (run 032) | not checked on a release 1.2 built on run 032's release 1.1 | `scripts/check_kit_rules.py` |
+| Antennas, strict reading with the SRAMs' own metal, which sign-off does not check | none over 200; up to 220 may stand | three cell inputs at 200.2, 200.9 and 201.3, none over 220 (run 032; before its macro pin stage `u_bank2` `A_ADDR[4]` read 245) | the same three (run 032) | the strict deck did not end in run 032; the estimate of the macro pin stage reads at most 129.6 at the SRAM pins on run 032's ECO 2 database | `scripts/check_kit_rules.py`, `make macro-antenna-report` |
 | Line and branch coverage | 90% | 98.6% and 97.4% | 98.8% and 97.7% | 98.9% and 97.7% | signoff coverage |
 | Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | 28 of 30, 18 of 20 | 28 of 30, 18 of 20 | signoff mutants |
 
@@ -123,8 +123,8 @@ by `scripts/check_kit_rules.py`, by their names:
   1,054 markers on each layout (Metal2 582, Metal3 to TopMetal1 89 each,
   TopMetal2 116; runs/032). The shapes are the kit's pad cells and bond
   pads as the flow places them (`place_bondpad` in
-  `flow/scripts/floorplan.tcl`), and were not changed. Release 1.2 has the
-  same pad ring and was not checked.
+  `flow/scripts/floorplan.tcl`), and were not changed. Release 1.2's layout
+  of run 032 has the same 1,054 markers (`dsa_chip_eco2:drc:rule/Pad.fR`).
 
 ## Open items
 
@@ -376,9 +376,12 @@ electromigration (97.7% of the budget). Release 1.2 is not signed off.
 Run 031's layout lies on release 1.1 as run 023 laid it, before run 032
 changed release 1.0's ring and gave two SRAM inputs a second diode. `make
 eco2-gds` now builds ECO 2 on run 032's release 1.1, and `make handoff`
-writes the views of the ECO 2 database in the build folder. Run 032 did
-not complete that build, and the check of the kit's rules has not run on
-a release 1.2 layout.
+writes the views of the ECO 2 database in the build folder. Run 032 built
+that layout (`make eco2-gds`, 18:10 to 20:16); its sign-off run did not
+end before the run stopped. On it the check of the kit's rules finds no
+TM2.bR marker and the same 1,054 Pad.fR markers, its strict antenna deck
+did not end, and the estimate of the macro pin stage reads at most 129.6
+at every gate behind an SRAM pin.
 
 ## Layout of the repository
 
