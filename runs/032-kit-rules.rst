@@ -178,9 +178,11 @@ end before the run stopped.
 
 ``make macro-antenna-report`` on its final database: 3,456 gates, the
 highest 129.6 (``u_bank2`` ``A_ADDR[5]``), as after release 1.0's stage.
-``make eco2-kit-rules`` (two jobs, from 20:16): the same 1,054 Pad.fR
-markers and no TM2.bR marker; its strict antenna deck had not ended when
-the run stopped.
+``make eco2-kit-rules`` (two jobs, 20:16 to 20:39): the same 1,054 Pad.fR
+markers, no TM2.bR marker, and in the strict antenna deck two of the
+three cell inputs above (201.3 and 200.9; the ``sg13g2_buf_1`` input is no
+longer marked), ``4 gates at or over 200, 0 over 220.0``; KIT RULES FAIL
+on Pad.fR alone.
 
 Not run
 -------
@@ -194,5 +196,4 @@ Not run
   above for ``net16864`` are the customer's figures; this run's estimate on
   its own detailed-routed database read the same 245.
 - ``make handoff`` for any release.
-- ECO 2's sign-off run, ``make eco2-checks`` and the strict antenna deck
-  on ECO 2's layout.
+- ECO 2's sign-off run and ``make eco2-checks``.

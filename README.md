@@ -96,7 +96,7 @@ the databases and figures of runs 021 and 023 (runs/024).
 | DRC and LVS | clean, no waiver | clean, no marker from DRC or the router (runs 020 and 032) | clean (runs 023 and 032) | clean (run 031) | signoff drc, lvs, routing |
 | The kit's recommended rules, which sign-off does not check | clean, no waiver | TM2.bR: none (run 032); Pad.fR: 1,054 markers at the bond pads (missed, Known issues) | the same (run 032) | TM2.bR: none; Pad.fR: the same 1,054 markers (run 032's ECO 2 layout, whose sign-off run did not end in run 032) | `scripts/check_kit_rules.py` |
 | Antennas | none | none (runs 020 and 032) | none (runs 023 and 032) | none (run 031) | signoff antenna |
-| Antennas, strict reading with the SRAMs' own metal, which sign-off does not check | none over 200; up to 220 may stand | three cell inputs at 200.2, 200.9 and 201.3, none over 220 (run 032; before its macro pin stage `u_bank2` `A_ADDR[4]` read 245) | the same three (run 032) | the strict deck did not end in run 032; the estimate of the macro pin stage reads at most 129.6 at the SRAM pins on run 032's ECO 2 database | `scripts/check_kit_rules.py`, `make macro-antenna-report` |
+| Antennas, strict reading with the SRAMs' own metal, which sign-off does not check | none over 200; up to 220 may stand | three cell inputs at 200.2, 200.9 and 201.3, none over 220 (run 032; before its macro pin stage `u_bank2` `A_ADDR[4]` read 245) | the same three (run 032) | two of the same cell inputs (200.9, 201.3), none over 220; the estimate of the macro pin stage reads at most 129.6 at the SRAM pins (run 032's ECO 2 layout) | `scripts/check_kit_rules.py`, `make macro-antenna-report` |
 | Line and branch coverage | 90% | 98.6% and 97.4% | 98.8% and 97.7% | 98.9% and 97.7% | signoff coverage |
 | Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | 28 of 30, 18 of 20 | 28 of 30, 18 of 20 | signoff mutants |
 
@@ -379,9 +379,10 @@ eco2-gds` now builds ECO 2 on run 032's release 1.1, and `make handoff`
 writes the views of the ECO 2 database in the build folder. Run 032 built
 that layout (`make eco2-gds`, 18:10 to 20:16); its sign-off run did not
 end before the run stopped. On it the check of the kit's rules finds no
-TM2.bR marker and the same 1,054 Pad.fR markers, its strict antenna deck
-did not end, and the estimate of the macro pin stage reads at most 129.6
-at every gate behind an SRAM pin.
+TM2.bR marker, the same 1,054 Pad.fR markers and, in the strict antenna
+reading, two of release 1.0's three cell inputs (200.9 and 201.3) and no
+gate over 220; the estimate of the macro pin stage reads at most 129.6 at
+every gate behind an SRAM pin.
 
 ## Layout of the repository
 
