@@ -6,13 +6,17 @@ SIGNOFF_CORES ?= 14
 SIGNOFF_SIDE_CORES ?= 4
 PYTHON ?= python3
 
-.PHONY: ci test-model bench function signoff
+.PHONY: ci test-model test-scripts bench function signoff
 
 # the checks that run on every landing
-ci: test-model function eco1-bench eco2-bench place early check-floorplan scan-sim xprop-sim
+ci: test-model test-scripts function eco1-bench eco2-bench place early check-floorplan scan-sim xprop-sim
 
 test-model:
 	$(PYTHON) -m pytest -q tests/test_model.py
+
+# the eco's pin access step on small drawn inputs
+test-scripts:
+	$(PYTHON) -m pytest -q tests/test_eco_pin_access.py
 
 bench:
 	signoff run $(CONFIG) --only lock,design,bench -j $(SIGNOFF_CORES) --out build/signoff/bench

@@ -99,7 +99,8 @@ ECO2_ROUNDS := 4
 ECO2_REPAIR_MARGIN := 0.1
 ECO2_CLOSE_MARGIN := 0.03
 ECO2_HOLD_MARGIN := 0.02
-ECO2_COMMON := flow/scripts/eco2.tcl flow/scripts/eco1_route.tcl flow/scripts/corner_libs.tcl \
+ECO2_COMMON := flow/scripts/eco2.tcl flow/scripts/eco1_route.tcl flow/scripts/eco_pin_access.tcl \
+  scripts/eco_pin_access.py flow/scripts/corner_libs.tcl \
   flow/scripts/fastroute.tcl flow/scripts/route_layers.tcl flow/config.mk flow/config_route.mk \
   flow/config_detail.mk flow/config_drt.mk flow/sdc/flow.sdc
 ECO2_SETTINGS := cores $(ECO2_CORES) passes $(ECO2_FIRST_PASSES) $(ECO2_PASSES) rounds $(ECO2_ROUNDS) antenna 1

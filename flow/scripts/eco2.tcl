@@ -243,6 +243,11 @@ proc wire_rects {wire} {
   return $rects
 }
 
+# new cells off the held nets' Metal2, then the changed nets and the new
+# cells' pins again
+source $::env(DSA_ROOT)/flow/scripts/eco_pin_access.tcl
+lassign [changed_nets $block $cells $pins] touched pin_boxes
+
 # a trunk net with Metal2 within 0.5 um of a pin of a new cell is routed
 # anew too, as in eco 1
 set reach [expr {$units / 2}]
