@@ -131,7 +131,6 @@ endef
 
 ECO2_INSERT := $(ECO2_RESULTS)/5_1_eco2_insert.odb
 ECO2_REPAIR := $(ECO2_RESULTS)/5_2_eco2_repair.odb
-ECO2_CLOSE := $(ECO2_RESULTS)/5_3_eco2_close.odb
 
 $(ECO2)/insert.sha: $(ECO1)/gds.done $(ECO2)/patch.tcl FORCE
 	$(call eco2_stamp,$(ECO1_FINAL) $(ECO2)/patch.tcl $(ECO2_COMMON) flow/scripts/eco2_insert.tcl,$(ECO2_SETTINGS))
@@ -157,22 +156,45 @@ $(ECO2)/repair.done: $(ECO2)/repair.sha
 	$(call eco1_parasitics,$(ECO2)/repair,$(ECO2_REPAIR))
 	touch $@
 
-# antenna rounds of the third session, which also routes anew the antenna
-# nets of its input
+# antenna rounds of the close sessions, which also route anew the antenna
+# nets of their input
 ECO2_CLOSE_ANTENNA_ROUNDS := 3
+# close sessions: the first on the repair session's extraction, and one
+# more on the extraction of the one before while that misses setup or hold
+# at the slow corner with the flow's constraints (flow/scripts/eco2_slack.tcl,
+# which read -0.130 ns on run 032's final database, as its sign-off did).
+# Run 032's single close session read +0.031 ns on its own parasitics after
+# its repair, and its extraction -0.130 ns. After the last session the flow
+# goes on whatever the slack, and sign-off judges it
+ECO2_CLOSE_SESSIONS := 3
 
 $(ECO2)/route.sha: $(ECO2)/repair.done FORCE
 	$(call eco2_stamp,$(ECO2_REPAIR) $(ECO2_REPAIR).nets $(ECO2_COMMON) flow/scripts/eco2_repair.tcl \
-	  flow/scripts/eco2_close.tcl,\
-	  $(ECO2_SETTINGS) setup $(ECO2_CLOSE_MARGIN) hold $(ECO2_HOLD_MARGIN) close antenna $(ECO2_CLOSE_ANTENNA_ROUNDS))
+	  flow/scripts/eco2_close.tcl flow/scripts/eco2_slack.tcl,\
+	  $(ECO2_SETTINGS) setup $(ECO2_CLOSE_MARGIN) hold $(ECO2_HOLD_MARGIN) close antenna $(ECO2_CLOSE_ANTENNA_ROUNDS) \
+	  sessions $(ECO2_CLOSE_SESSIONS))
 
 $(ECO2)/route.done: $(ECO2)/route.sha
-	rm -f $(ECO2_CLOSE)* $(ECO2_RESULTS)/5_route.*
-	$(call eco2_session,5_3_eco2_close,close,$(CURDIR)/$(ECO2_REPAIR),\
-	  ECO_PARASITICS=$(CURDIR)/$(ECO2)/repair/signoff/parasitics \
-	  ECO2_SETUP_MARGIN=$(ECO2_CLOSE_MARGIN) ECO2_HOLD_MARGIN=$(ECO2_HOLD_MARGIN) \
-	  ECO_ANTENNA_ROUNDS=$(ECO2_CLOSE_ANTENNA_ROUNDS))
-	cp $(ECO2_CLOSE) $(ECO2_RESULTS)/5_route.odb
+	rm -rf $(ECO2_RESULTS)/5_3_eco2_close* $(ECO2_RESULTS)/5_route.* $(ECO2)/close_* $(ECO2)/5_3_eco2_close*
+	input=$(ECO2_REPAIR); parasitics=$(ECO2)/repair/signoff/parasitics; \
+	for session in $$(seq $(ECO2_CLOSE_SESSIONS)); do \
+	  stem=5_3_eco2_close_$$session; \
+	  $(call eco2_session,$${stem},close,$(CURDIR)/$$input,\
+	    ECO_PARASITICS=$(CURDIR)/$$parasitics \
+	    ECO2_SETUP_MARGIN=$(ECO2_CLOSE_MARGIN) ECO2_HOLD_MARGIN=$(ECO2_HOLD_MARGIN) \
+	    ECO_ANTENNA_ROUNDS=$(ECO2_CLOSE_ANTENNA_ROUNDS)); \
+	  input=$(ECO2_RESULTS)/$$stem.odb; parasitics=$(ECO2)/close_$$session/signoff/parasitics; \
+	  mkdir -p $(ECO2)/close_$$session/results/ihp-sg13g2/dsa_chip/base || exit 1; \
+	  ln -sfn $(CURDIR)/$$input $(ECO2)/close_$$session/results/ihp-sg13g2/dsa_chip/base/6_final.odb || exit 1; \
+	  signoff run signoff/dsa_chip.toml --only parasitics -D flow=$(ECO2)/close_$$session \
+	    --out $(ECO2)/close_$$session/signoff -j $(SIGNOFF_CORES) || exit 1; \
+	  DSA_ROOT=$(CURDIR) ECO_IN=$$input ECO_PARASITICS=$$parasitics ECO2_SLACK_OUT=$(ECO2)/close_$$session/slack \
+	    openroad -no_init -exit flow/scripts/eco2_slack.tcl > $(ECO2)/close_$$session/slack.log 2>&1 || exit 1; \
+	  read -r _ setup _ hold < $(ECO2)/close_$$session/slack || exit 1; \
+	  echo "close session $$session: extracted setup $$setup ns, hold $$hold ns"; \
+	  if awk -v s=$$setup -v h=$$hold 'BEGIN { exit !(s >= 0 && h >= 0) }'; then break; fi; \
+	done; \
+	cp $$input $(ECO2_RESULTS)/5_route.odb
 	cp $(FLOW_RESULTS)/5_route.sdc $(ECO2_RESULTS)/5_route.sdc
 	touch $@
 
