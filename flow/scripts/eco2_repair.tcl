@@ -16,6 +16,9 @@
 # nets by dont_touch stopped with ODB-0372 on a scratch database, where it
 # moved a load of a held net
 
+# the route's antenna diodes off the held nets' Metal2
+source $::env(DSA_ROOT)/flow/scripts/eco2_diode_access.tcl
+
 # scan balance: the insert puts each new register into the chain of a
 # register on its clock leaf, which made chain 4 969 flops long in run 027,
 # against 967 in chain 7. Where the chains differ by more than one flop, a
