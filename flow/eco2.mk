@@ -122,7 +122,7 @@ define eco2_session
 	  if [ -f $(ECO2_RESULTS)/$(1).odb ]; then break; fi; \
 	  if [ ! -f $(ECO2_RESULTS)/$(1).odb.release ]; then echo "$(1): no database and no release list"; exit 1; fi; \
 	  if [ ! -s $(ECO2_RESULTS)/$(1).odb.release ] && [ $$passes = $(ECO2_PASSES) ]; then \
-	    echo "$(1): markers that name no held net after $$passes passes"; exit 1; fi; \
+	    echo "$(1): markers that name no held net after $$passes passes; the next round releases the held nets beside them"; fi; \
 	  cat $(ECO2_RESULTS)/$(1).odb.release >> $(ECO2)/$(1).released; \
 	  passes=$(ECO2_PASSES); \
 	done; \
@@ -145,7 +145,8 @@ $(ECO2)/insert.done: $(ECO2)/insert.sha
 	touch $@
 
 $(ECO2)/repair.sha: $(ECO2)/insert.done FORCE
-	$(call eco2_stamp,$(ECO2_INSERT) $(ECO2_INSERT).nets $(ECO2_COMMON) flow/scripts/eco2_repair.tcl flow/scripts/eco2_diode_access.tcl,\
+	$(call eco2_stamp,$(ECO2_INSERT) $(ECO2_INSERT).nets $(ECO2_COMMON) flow/scripts/eco2_repair.tcl flow/scripts/eco2_diode_access.tcl \
+	  flow/scripts/eco2_marker_release.tcl flow/scripts/wire_rects.tcl,\
 	  $(ECO2_SETTINGS) setup $(ECO2_REPAIR_MARGIN) hold $(ECO2_HOLD_MARGIN))
 
 $(ECO2)/repair.done: $(ECO2)/repair.sha
@@ -170,7 +171,8 @@ ECO2_CLOSE_SESSIONS := 3
 
 $(ECO2)/route.sha: $(ECO2)/repair.done FORCE
 	$(call eco2_stamp,$(ECO2_REPAIR) $(ECO2_REPAIR).nets $(ECO2_COMMON) flow/scripts/eco2_repair.tcl \
-	  flow/scripts/eco2_diode_access.tcl flow/scripts/eco2_close.tcl flow/scripts/eco2_slack.tcl,\
+	  flow/scripts/eco2_diode_access.tcl flow/scripts/eco2_marker_release.tcl flow/scripts/wire_rects.tcl \
+	  flow/scripts/eco2_close.tcl flow/scripts/eco2_slack.tcl,\
 	  $(ECO2_SETTINGS) setup $(ECO2_CLOSE_MARGIN) hold $(ECO2_HOLD_MARGIN) close antenna $(ECO2_CLOSE_ANTENNA_ROUNDS) \
 	  sessions $(ECO2_CLOSE_SESSIONS))
 

@@ -19,6 +19,10 @@
 # the route's antenna diodes off the held nets' Metal2
 source $::env(DSA_ROOT)/flow/scripts/eco2_diode_access.tcl
 
+# held nets beside markers that named none in the round before
+source $::env(DSA_ROOT)/flow/scripts/eco2_marker_release.tcl
+eco2_marker_release $block
+
 # scan balance: the insert puts each new register into the chain of a
 # register on its clock leaf, which made chain 4 969 flops long in run 027,
 # against 967 in chain 7. Where the chains differ by more than one flop, a
