@@ -146,7 +146,7 @@ $(ECO2)/insert.done: $(ECO2)/insert.sha
 
 $(ECO2)/repair.sha: $(ECO2)/insert.done FORCE
 	$(call eco2_stamp,$(ECO2_INSERT) $(ECO2_INSERT).nets $(ECO2_COMMON) flow/scripts/eco2_repair.tcl flow/scripts/eco2_diode_access.tcl \
-	  flow/scripts/eco2_marker_release.tcl flow/scripts/wire_rects.tcl,\
+	  flow/scripts/eco2_marker_release.tcl flow/scripts/wire_rects.tcl flow/scripts/eco2_taken_back.tcl,\
 	  $(ECO2_SETTINGS) setup $(ECO2_REPAIR_MARGIN) hold $(ECO2_HOLD_MARGIN))
 
 $(ECO2)/repair.done: $(ECO2)/repair.sha
@@ -172,7 +172,7 @@ ECO2_CLOSE_SESSIONS := 3
 $(ECO2)/route.sha: $(ECO2)/repair.done FORCE
 	$(call eco2_stamp,$(ECO2_REPAIR) $(ECO2_REPAIR).nets $(ECO2_COMMON) flow/scripts/eco2_repair.tcl \
 	  flow/scripts/eco2_diode_access.tcl flow/scripts/eco2_marker_release.tcl flow/scripts/wire_rects.tcl \
-	  flow/scripts/eco2_close.tcl flow/scripts/eco2_slack.tcl,\
+	  flow/scripts/eco2_taken_back.tcl flow/scripts/eco2_close.tcl flow/scripts/eco2_slack.tcl,\
 	  $(ECO2_SETTINGS) setup $(ECO2_CLOSE_MARGIN) hold $(ECO2_HOLD_MARGIN) close antenna $(ECO2_CLOSE_ANTENNA_ROUNDS) \
 	  sessions $(ECO2_CLOSE_SESSIONS))
 

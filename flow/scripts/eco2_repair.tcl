@@ -344,3 +344,6 @@ rebuild_parasitics $block "hold"
 report_worst_slack -min -digits 3
 report_worst_slack -max -digits 3
 violating_nets
+
+# cells back at their start size keep their nets' wires
+source $::env(DSA_ROOT)/flow/scripts/eco2_taken_back.tcl
