@@ -165,8 +165,12 @@ ECO2_CLOSE_ANTENNA_ROUNDS := 3
 # at the slow corner with the flow's constraints (flow/scripts/eco2_slack.tcl,
 # which read -0.130 ns on run 032's final database, as its sign-off did).
 # Run 032's single close session read +0.031 ns on its own parasitics after
-# its repair, and its extraction -0.130 ns. After the last session the flow
-# goes on whatever the slack, and sign-off judges it
+# its repair, and its extraction -0.130 ns. Each session after the first
+# repairs to its predecessor's margin plus the setup that the extraction of
+# the predecessor's output missed: in run 033 two sessions at 0.03 ns read
+# +0.031 and +0.021 ns on their own parasitics and -0.052 and -0.050 ns on
+# the extraction. After the last session the flow goes on whatever the
+# slack, and sign-off judges it
 ECO2_CLOSE_SESSIONS := 3
 
 $(ECO2)/route.sha: $(ECO2)/repair.done FORCE
@@ -174,16 +178,16 @@ $(ECO2)/route.sha: $(ECO2)/repair.done FORCE
 	  flow/scripts/eco2_diode_access.tcl flow/scripts/eco2_marker_release.tcl flow/scripts/wire_rects.tcl \
 	  flow/scripts/eco2_taken_back.tcl flow/scripts/eco2_close.tcl flow/scripts/eco2_slack.tcl,\
 	  $(ECO2_SETTINGS) setup $(ECO2_CLOSE_MARGIN) hold $(ECO2_HOLD_MARGIN) close antenna $(ECO2_CLOSE_ANTENNA_ROUNDS) \
-	  sessions $(ECO2_CLOSE_SESSIONS))
+	  sessions $(ECO2_CLOSE_SESSIONS) margin plus shortfall)
 
 $(ECO2)/route.done: $(ECO2)/route.sha
 	rm -rf $(ECO2_RESULTS)/5_3_eco2_close* $(ECO2_RESULTS)/5_route.* $(ECO2)/close_* $(ECO2)/5_3_eco2_close*
-	input=$(ECO2_REPAIR); parasitics=$(ECO2)/repair/signoff/parasitics; \
+	input=$(ECO2_REPAIR); parasitics=$(ECO2)/repair/signoff/parasitics; margin=$(ECO2_CLOSE_MARGIN); \
 	for session in $$(seq $(ECO2_CLOSE_SESSIONS)); do \
 	  stem=5_3_eco2_close_$$session; \
 	  $(call eco2_session,$${stem},close,$(CURDIR)/$$input,\
 	    ECO_PARASITICS=$(CURDIR)/$$parasitics \
-	    ECO2_SETUP_MARGIN=$(ECO2_CLOSE_MARGIN) ECO2_HOLD_MARGIN=$(ECO2_HOLD_MARGIN) \
+	    ECO2_SETUP_MARGIN=$$margin ECO2_HOLD_MARGIN=$(ECO2_HOLD_MARGIN) \
 	    ECO_ANTENNA_ROUNDS=$(ECO2_CLOSE_ANTENNA_ROUNDS)); \
 	  input=$(ECO2_RESULTS)/$$stem.odb; parasitics=$(ECO2)/close_$$session/signoff/parasitics; \
 	  mkdir -p $(ECO2)/close_$$session/results/ihp-sg13g2/dsa_chip/base || exit 1; \
@@ -193,8 +197,9 @@ $(ECO2)/route.done: $(ECO2)/route.sha
 	  DSA_ROOT=$(CURDIR) ECO_IN=$$input ECO_PARASITICS=$$parasitics ECO2_SLACK_OUT=$(ECO2)/close_$$session/slack \
 	    openroad -no_init -exit flow/scripts/eco2_slack.tcl > $(ECO2)/close_$$session/slack.log 2>&1 || exit 1; \
 	  read -r _ setup _ hold < $(ECO2)/close_$$session/slack || exit 1; \
-	  echo "close session $$session: extracted setup $$setup ns, hold $$hold ns"; \
+	  echo "close session $$session (setup margin $$margin ns): extracted setup $$setup ns, hold $$hold ns"; \
 	  if awk -v s=$$setup -v h=$$hold 'BEGIN { exit !(s >= 0 && h >= 0) }'; then break; fi; \
+	  margin=$$(awk -v m=$$margin -v s=$$setup 'BEGIN { printf "%.3f", m - (s < 0 ? s : 0) }'); \
 	done; \
 	cp $$input $(ECO2_RESULTS)/5_route.odb
 	cp $(FLOW_RESULTS)/5_route.sdc $(ECO2_RESULTS)/5_route.sdc
