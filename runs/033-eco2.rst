@@ -1,0 +1,94 @@
+033 ECO 2 on run 032's release 1.1: new cells off the held nets' Metal2
+=======================================================================
+
+Run 033 lays release 1.2 (ECO 2) out once more, on release 1.1 as run 032
+rebuilt it (the ring's TopMetal2 sides 5.0 um apart, the second diodes at
+the SRAM pins). The RTL, bench, patch, goals and limits are those of runs
+026 to 032; the goals were derived before run 026 and are not changed.
+
+Before
+------
+
+Run 032 laid ECO 2 out on its release 1.1 (``make eco2-gds``, 18:10 to
+20:16) and stopped before that layout's sign-off ended. Its sign-off run,
+``signoff run signoff/dsa_chip_eco2.toml -j 10`` at the start of this run
+(commit 482390a, 21:14 to 21:44), gave::
+
+    FAIL  slack        75 of 78 items passed
+            fail setup/func/slow_1p08V_125C: -0.12984 ns (at least 0),
+              u_core.u_front.cand_track[3]$_DFFE_PN0P_/Q to
+              u_core.u_front.u_dir.g_entry[11].entry_owner[3]$_DFFE_PN0P_/D;
+              80 of 17379 endpoints miss, by 3.529 ns in all
+    FAIL  goals        8 of 10 items passed
+            fail nets_rerouted: 13773 (at most 13450)
+    ERROR record       runs/signoff.csv has no row for dsa_chip_eco2
+    SIGNOFF FAIL dsa_chip_eco2 (not signed off): 28 passed; failed: slack, goals, record;
+      open: routing; not applicable: rebuilt, levels
+
+Every other check passed, among them hold (+0.032 ns), the electrical
+limits, antenna, DRC, LVS, equivalence, frozen, faults and power.
+
+Where the nets routed again came from
+-------------------------------------
+
+A scratch script (not in the repository) wrote, for each net of a
+database, a hash of its wire shapes and of its pins, and compared release
+1.1's final database with each session's output. For run 032's final
+database it counts 13,773 nets, sign-off's figure: 5,430 new, 4,139 gone
+(the swept gates' nets) and 4,204 whose wires differ. Of the last, 1,457
+kept their pins, and 1,291 of those were held nets that a routing round
+released from a marker (1,298 in the first session alone).
+
+The first session's first round (4 passes, every untouched net held) left
+6,177 markers. Placed over the instances of the insert database, 4,908 of
+the 4,993 markers that name a held net's shape lie on a new cell, 4,169 on
+a cell of the patch, 422 on a spare and 302 on a fanout buffer of the
+insert's repair. The new cells stand in the free sites between release
+1.1's cells, where a held net's Metal2 may run over a pin's only Metal2
+track: the router can reach such a pin only with a marker against that
+net. A model of the access points (a Via1 cut on a Metal2 track inside the
+pin's Metal1 shape, blocked where a held Metal2 shape comes within 0.21 um
+of the via's pad) found 2,034 of the 17,717 signal pins of the new cells
+blocked, on 1,614 cells, by 1,205 held nets; 1,136 of those nets were
+among the 1,298 that the round released.
+
+Changes
+-------
+
+- ``scripts/eco_pin_access.py`` and ``flow/scripts/eco_pin_access.tcl``
+  (commit d02ef7a): after a session places its new cells, each new cell
+  with a blocked pin moves to the nearest place in its row or two rows
+  either side, in either orientation of the row, where fewer pins are
+  blocked. Only the session's own new cells move.
+  ``tests/test_eco_pin_access.py`` checks it on drawn inputs (``make
+  test-scripts``, in CI); with its move taken out, or with every pin taken
+  as blocked, the tests fail.
+- ``flow/scripts/eco2_slack.tcl`` and the route stage in ``flow/eco2.mk``
+  (commits 7655f4b and cec2c2f): each close session's output is extracted
+  and timed at the slow corner with the flow's constraints, and while setup
+  or hold is negative another close session repairs on that extraction, up
+  to three, each to its predecessor's margin plus the setup that the
+  predecessor's extraction missed. On run 032's final database the script
+  read -0.1298 ns setup and +0.0324 ns hold, sign-off's figures.
+- ``flow/scripts/eco2_diode_access.tcl`` (commit 813c6cf): in the repair
+  and close sessions ``repair_antennas`` is wrapped, and the diodes that it
+  places move off the held nets' Metal2 the same way.
+- ``flow/scripts/eco2_marker_release.tcl`` (commit 2503ad7): a round whose
+  markers name no held net no longer stops the session; the next round
+  releases the held nets with a wire within 1 um of those markers.
+- ``flow/scripts/eco2_taken_back.tcl`` (commit 8cee707): a cell whose
+  resize was taken back counts as unchanged, and its nets keep their wires
+  through ``global_route -end_incremental``, which drops the wires of every
+  net of a swapped cell: in a scratch session on this run's insert
+  database, 300 cells swapped to the next size and back lost the wires of
+  all their 788 nets, and with the wires detached over the call the 549
+  nets so kept came back identical.
+- ``flow/scripts/eco2_close.tcl`` (commit 354b35e): a resized start cell
+  in a mirrored orientation (MY or R180, which the pin access step gives
+  new cells) grows to the left, into the cell before it, and
+  ``take_back_without_room`` looks only at the cell after it; ``eco2.tcl``
+  then took such resizes back after the timing that counted them. The
+  close sessions now take back every resize that overlaps a start cell on
+  either side, hold those cells and repair setup again. In a scratch
+  session on this run's repair database, 16 mirrored cells resized to the
+  next size all grew to the left, and the check took 8 of them back.

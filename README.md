@@ -323,24 +323,38 @@ The RTL and bench changes are `eco/eco2_rtl.patch` and
 `eco/eco2_bench.patch`, applied after ECO 1's to a copy under `build/`.
 `scripts/eco_patch.py` finds the changed registers from the patched
 synthesis and copies their new fan-in into the database, and
-`flow/scripts/eco2.tcl` applies it in three sessions, each on the sign-off
-extraction of its input and each with a stamp of its own inputs. The
+`flow/scripts/eco2.tcl` applies it in three or more sessions, each on the
+sign-off extraction of its input, with stamps of their own inputs. The
 first (`flow/scripts/eco2_insert.tcl`) sweeps the gates that drive
 nothing, adds the register `write_mark` on a clock leaf and in a scan
-chain, adds the spares and repairs on placement parasitics; the second and
-third (`flow/scripts/eco2_repair.tcl`, `flow/scripts/eco2_close.tcl`)
-repair slew, load, setup and hold.
+chain, adds the spares and repairs on placement parasitics; the repair
+session and the close sessions (`flow/scripts/eco2_repair.tcl`,
+`flow/scripts/eco2_close.tcl`) repair slew, load, setup and hold.
 They repair setup in passes: after each, a resize of a start cell that has
 no room for its new size is taken back and the cell is held for the next
 pass, and the parasitics are rebuilt, with the extraction for every net
 whose pins are those of the session's start and scaled placement
-estimates for the rest. The second session also moves one flop between
-scan chains where their lengths differ by more than one. Every session
-routes with every untouched net held, as ECO 1 does, routes anew any net
-that lost its wire in the incremental global route, and keeps every start
-cell in place. The antenna round sees only the nets that a session routes,
-so the third session also routes anew the nets that break an antenna rule
-on its input. After the fill,
+estimates for the rest. A cell back at its start size keeps its nets'
+wires through the incremental global route, which would drop them
+(`flow/scripts/eco2_taken_back.tcl`). The second session also moves one
+flop between scan chains where their lengths differ by more than one.
+Every session routes with every untouched net held, as ECO 1 does, routes
+anew any net that lost its wire in the incremental global route, and keeps
+every start cell in place. Before it routes, each session moves its new
+cells whose pins lie under a held net's Metal2 to the nearest place where
+fewer are (`scripts/eco_pin_access.py`), and the antenna diodes of the
+repair and close sessions likewise (`flow/scripts/eco2_diode_access.tcl`),
+since a blocked pin releases the held net for another round. A round whose
+markers name no held net is followed by one that releases the held nets
+beside them (`flow/scripts/eco2_marker_release.tcl`). The antenna round
+sees only the nets that a session routes, so the close sessions also route
+anew the nets that break an antenna rule on their input. A close session
+also takes back a resize that overlaps a start cell on either side (a
+mirrored cell grows to the left) and repairs again, and it runs again on
+the extraction of its output, to its margin plus the setup that the
+extraction missed, while that misses setup or hold at the slow corner, up
+to three times (`flow/scripts/eco2_slack.tcl`).
+After the fill,
 `flow/scripts/fill_metal5_gaps.py` adds Metal5 squares in the gaps between
 routed Metal5 wires. The
 configuration is `signoff/dsa_chip_eco2.toml`, with its frozen exceptions
