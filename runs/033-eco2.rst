@@ -92,3 +92,79 @@ Changes
   either side, hold those cells and repair setup again. In a scratch
   session on this run's repair database, 16 mirrored cells resized to the
   next size all grew to the left, and the check took 8 of them back.
+
+The sessions
+------------
+
+``make eco2-gds`` in a second checkout of the same commits with a copy of
+run 032's build folder up to ECO 2's synthesis and patch (10 threads;
+release 1.1's GDS step ran again there, and its database stamps were
+unchanged).
+
+First session (commit d02ef7a, 21:29 to 22:50)::
+
+    pin access: 5612 new cells, 17717 signal pins, 2185 blocked by held Metal2;
+      1558 cells moved, 107 blocked after
+    round 1 (4 passes): 10493 -> ... -> 1622 markers (run 032: 6177);
+      held nets in them: 475 (run 032: 1298)
+    round 2, round 3: the changed nets routed with no marker; the antenna round's
+      diode shorted a held net's Metal2 (net17531, then net17414), 1 net released each
+    round 4: 0 markers; routing violations 0, antenna violations 1 (left to the close session)
+
+Of the 1,558 moves, 1,231 stay in the cell's row, 1,182 within five sites,
+and 633 mirror the cell. By the scratch comparison the session changed
+12,458 nets (run 032: 13,255): 5,081 new, 4,139 gone and 3,238 routed
+again, 456 of them released held nets.
+
+Repair session. The first start (commit 813c6cf) stopped after its second
+round on one Metal2 spacing marker between two changed nets
+(``eco2_504_Y`` and ``eco2_2556_Y``) with no held net in it; commit 2503ad7
+followed. A second start was stopped for commit 8cee707. The third
+(22:23 to 22:53)::
+
+    before repair: worst slack max -2.690
+    setup passes 0 to 4: 142, 16, 7, 1, 0 resizes taken back; +0.104 ns on its own parasitics
+    cells back at their start size, whose nets keep their wires: 166
+    start cells resized: 127, resizes taken back for want of room: 12
+    pin access: 272 new cells, 544 signal pins, 108 blocked; 87 cells moved, 6 blocked after
+    nets touched 806 (the stopped start: 985)
+    wires kept through the incremental global route: 180 nets
+    round 1: 204 markers, 77 held nets; round 2: 1 marker, no held net;
+    round 3: 4 nets beside it released, 0 markers; diode access: 2 diodes
+
+After it, the scratch comparison counts 12,834 nets changed since release
+1.1.
+
+Close sessions at commit cec2c2f (00:36 to 01:41), each on the extraction
+of the one before:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Session
+     - Margin
+     - Own parasitics after repair
+     - Resizes taken back after the timing
+     - Extraction of its output
+   * - 1
+     - 0.030 ns
+     - +0.031 ns
+     - 3
+     - -0.052 ns
+   * - 2
+     - 0.082 ns
+     - +0.074 ns
+     - 5
+     - -0.009 ns
+   * - 3
+     - 0.091 ns
+     - +0.080 ns
+     - 6
+     - -0.011 ns
+
+All three extractions had their worst path from
+``u_core.u_front.cand_track[1]`` to
+``u_core.u_front.u_dir.g_entry[18].entry_quality[1]``, through patch
+gates that the pin access step had mirrored. That build was stopped before
+its GDS, and commit 354b35e followed; the route stage started again at
+01:47 from the repair session's database.
