@@ -101,7 +101,7 @@ run 032's build folder up to ECO 2's synthesis and patch (10 threads;
 release 1.1's GDS step ran again there, and its database stamps were
 unchanged).
 
-First session (commit d02ef7a, 21:29 to 22:50)::
+First session (commit d02ef7a, 21:41 to 22:53, after release 1.1's GDS step)::
 
     pin access: 5612 new cells, 17717 signal pins, 2185 blocked by held Metal2;
       1558 cells moved, 107 blocked after
@@ -120,7 +120,7 @@ Repair session. The first start (commit 813c6cf) stopped after its second
 round on one Metal2 spacing marker between two changed nets
 (``eco2_504_Y`` and ``eco2_2556_Y``) with no held net in it; commit 2503ad7
 followed. A second start was stopped for commit 8cee707. The third
-(22:23 to 22:53)::
+(23:23 to 23:55)::
 
     before repair: worst slack max -2.690
     setup passes 0 to 4: 142, 16, 7, 1, 0 resizes taken back; +0.104 ns on its own parasitics
