@@ -52,9 +52,12 @@ Release 1.2 (ECO 2, section Release 1.2) is under way: a cut-short copy no
 longer keeps good flags, the first number after a reset must be confirmed,
 `ID` reads a value of its own, and spare cells are added. Its RTL and bench
 patches, models and patch script are done, and its configuration's
-function checks pass (runs/025, runs/026). Its layout (runs/031) meets
-setup, hold, slew, load and the antenna rule, but fails sign-off on the
-ECO's goal of nets routed again; see Release 1.2.
+function checks pass (runs/025, runs/026). Its layout of record
+(runs/031) meets setup, hold, slew, load and the antenna rule, but fails
+sign-off on the ECO's goal of nets routed again. The layout on the rebuilt
+release 1.1 fails on that goal and on setup; run 033 brought the nets
+routed again under the goal and had not met setup when it stopped; see
+Release 1.2.
 
 ## Targets and results
 
@@ -94,7 +97,7 @@ the databases and figures of runs 021 and 023 (runs/024).
 | Static IR drop | 2% at 1.25 times the workload power | 0.57% (6.8 mV) at the workload on the worse rail, so 0.71% at 1.25 times | 0.57%, 0.71% at 1.25 times | 0.64% (7.6 mV) at the workload on VDD, so 0.79% at 1.25 times (run 031) | signoff ir |
 | Electromigration | under 70% of half the LEF DC limit | every supply wire and via under; worst on VDD at 94.8% of that budget (a cell's Metal1 connection) | 94.8% of the budget worst | 97.7% of the budget worst, one VDD Metal1 segment at (734.6, 1685.9) um at the sustained-window power; VSS 81.0% (run 031) | `scripts/check_em.py` |
 | DRC and LVS | clean, no waiver | clean, no marker from DRC or the router (runs 020 and 032) | clean (runs 023 and 032) | clean (run 031) | signoff drc, lvs, routing |
-| The kit's recommended rules, which sign-off does not check | clean, no waiver | TM2.bR: none (run 032); Pad.fR: 1,054 markers at the bond pads (missed, Known issues) | the same (run 032) | TM2.bR: none; Pad.fR: the same 1,054 markers (run 032's ECO 2 layout, whose sign-off run did not end in run 032) | `scripts/check_kit_rules.py` |
+| The kit's recommended rules, which sign-off does not check | clean, no waiver | TM2.bR: none (run 032); Pad.fR: 1,054 markers at the bond pads (missed, Known issues) | the same (run 032) | TM2.bR: none; Pad.fR: the same 1,054 markers (run 032's ECO 2 layout, whose sign-off fails on setup and on nets routed again; runs/033) | `scripts/check_kit_rules.py` |
 | Antennas | none | none (runs 020 and 032) | none (runs 023 and 032) | none (run 031) | signoff antenna |
 | Antennas, strict reading with the SRAMs' own metal, which sign-off does not check | none over 200; up to 220 may stand | three cell inputs at 200.2, 200.9 and 201.3, none over 220 (run 032; before its macro pin stage `u_bank2` `A_ADDR[4]` read 245) | the same three (run 032) | two of the same cell inputs (200.9, 201.3), none over 220; the estimate of the macro pin stage reads at most 129.6 at the SRAM pins (run 032's ECO 2 layout) | `scripts/check_kit_rules.py`, `make macro-antenna-report` |
 | Line and branch coverage | 90% | 98.6% and 97.4% | 98.8% and 97.7% | 98.9% and 97.7% | signoff coverage |
@@ -171,15 +174,22 @@ by `scripts/check_kit_rules.py`, by their names:
 - The `ID` register reads the same on release 1.0 and 1.1 parts, so a test
   program cannot tell them apart over SPI. Release 1.2 reads a value of its
   own.
-- Release 1.2's sign-off fails (runs/031) on the ECO's goal of nets routed
-  again: 13,736 against 13,450, a goal derived before run 026 and not
-  changed after a run. The insert session alone changes 13,250 nets (4,139
-  nets of swept gates gone, 5,077 new, and 4,034 routed again, about 1,240
-  of them held nets that markers released), which leaves 200 for timing
-  repair, and the repair session's 320 buffers each add a net. No layout
-  that would meet the goal was tried. Setup (+0.015 ns), hold, slew, load
-  and the antenna rule pass. The record row needs a passing run with
-  `--record`.
+- Release 1.2 is not signed off. Run 031's layout, the layout of record,
+  fails on the ECO's goal of nets routed again (13,736 against 13,450, a
+  goal derived before run 026 and not changed after a run). Run 032's
+  layout on the rebuilt release 1.1 fails on that goal (13,773) and on
+  setup (-0.130 ns at the slow corner; runs/033). Run 033 found that most
+  of the excess came from held nets released at pins of new cells under
+  their Metal2, moved the new cells off them and kept the wires of cells
+  taken back to their start size: by a scratch count its database after
+  the first close session changes 12,853 nets. Its close sessions did not
+  meet setup on the extraction (-0.052, -0.009 and -0.011 ns, and -0.050
+  ns after the fix of the mirrored cells' take-backs), on one path through
+  the patch, from `u_front.cand_track[1]` to
+  `u_dir.g_entry[18].entry_quality[1]`; each session read +0.031 to
+  +0.080 ns on its own parasitics. Run 033's layout was not finished: it
+  has no GDS, sign-off run or hand-off views. The record row needs a
+  passing run with `--record`.
 - Release 1.2's electromigration at the peak-workload power is within its
   budget with little to spare: one VDD Metal1 segment at (734.6, 1685.9) um
   reads 97.7% of the budget of 70% of half the LEF limit; the next is 81.0%
@@ -391,12 +401,24 @@ Run 031's layout lies on release 1.1 as run 023 laid it, before run 032
 changed release 1.0's ring and gave two SRAM inputs a second diode. `make
 eco2-gds` now builds ECO 2 on run 032's release 1.1, and `make handoff`
 writes the views of the ECO 2 database in the build folder. Run 032 built
-that layout (`make eco2-gds`, 18:10 to 20:16); its sign-off run did not
-end before the run stopped. On it the check of the kit's rules finds no
-TM2.bR marker, the same 1,054 Pad.fR markers and, in the strict antenna
-reading, two of release 1.0's three cell inputs (200.9 and 201.3) and no
-gate over 220; the estimate of the macro pin stage reads at most 129.6 at
-every gate behind an SRAM pin.
+that layout (`make eco2-gds`, 18:10 to 20:16). On it the check of the
+kit's rules finds no TM2.bR marker, the same 1,054 Pad.fR markers and, in
+the strict antenna reading, two of release 1.0's three cell inputs (200.9
+and 201.3) and no gate over 220; the estimate of the macro pin stage reads
+at most 129.6 at every gate behind an SRAM pin. Its sign-off run (in run
+033) gives SIGNOFF FAIL on setup (-0.130 ns at the slow corner, 80
+endpoints), on nets routed again (13,773 against 13,450) and on the record
+row, with hold, the electrical limits, antennas, DRC, LVS, equivalence,
+frozen, faults and power passing.
+
+Run 033 (runs/033) changed the route steps as this section's second
+paragraph describes and laid ECO 2 out again on run 032's release 1.1. Its
+first session released 475 held nets where run 032's released 1,298, and
+by a scratch count of the nets whose wires or pins differ from release
+1.1, the database after its first close session changes 12,853 nets. Its
+close sessions left setup short on the extraction (-0.050 ns on the last
+one that ran), and the run stopped before that layout's GDS, sign-off run,
+own checks and hand-off views.
 
 ## Layout of the repository
 
@@ -419,7 +441,9 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It runs the model tests (pytest), `signoff run --only lock,design,bench,coverage,mutants`,
+It runs the model tests and the tests of the ECO's pin access step on
+drawn inputs (pytest, `make test-model` and `make test-scripts`),
+`signoff run --only lock,design,bench,coverage,mutants`,
 the same check's `lock,design,bench` on release 1.1's patched RTL and bench
 (`make eco1-bench`, configuration `signoff/dsa_chip_eco1.toml`) and on
 release 1.2's (`make eco2-bench`, `signoff/dsa_chip_eco2.toml`), the flow
