@@ -168,3 +168,81 @@ All three extractions had their worst path from
 gates that the pin access step had mirrored. That build was stopped before
 its GDS, and commit 354b35e followed; the route stage started again at
 01:47 from the repair session's database.
+
+The route stage again at commit 354b35e (from 01:47), close session 1::
+
+    before close: worst slack max -0.244
+    close pass 0: resizes that overlap a start cell, taken back and held: 3
+    close pass 1: resizes that overlap a start cell, taken back and held: 1
+    close pass 2: resizes that overlap a start cell, taken back and held: 0
+    worst slack max 0.031
+    round 1: 4 markers, 2 held nets; round 2: 0 markers; antenna violations 0
+    close session 1 (setup margin 0.03 ns): extracted setup -0.0496 ns, hold 0.0392 ns
+
+The worst path is the same one. Timed alone on the extractions, its
+endpoint read -0.244 ns on the repair session's output and -0.050 ns on
+this session's: the session bought 0.194 ns on it where its own parasitics
+promised 0.275 ns. The rest of the gap lies in the nets that the session
+changed, which it times on scaled placement estimates; which of them was
+not traced.
+
+Nets routed again
+-----------------
+
+The scratch comparison with release 1.1's final database (the same script
+that gave sign-off's 13,773 on run 032's database):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Database
+     - New
+     - Gone
+     - Routed again
+     - Of them, released held nets
+     - All
+   * - Run 032, final
+     - 5,430
+     - 4,139
+     - 4,204
+     - 1,332
+     - 13,773
+   * - Run 033, first session
+     - 5,081
+     - 4,139
+     - 3,238
+     - 456
+     - 12,458
+   * - Run 033, repair session
+     - 5,353
+     - 4,139
+     - 3,342
+     - 508
+     - 12,834
+   * - Run 033, first close session (354b35e)
+     - 5,372
+     - 4,139
+     - 3,342
+     - 510
+     - 12,853
+
+The goal is 13,450. Sign-off's own figure for run 033 was not measured,
+since the layout was not finished.
+
+Failed or not run
+-----------------
+
+- Setup on the extraction of run 033's close sessions: -0.052, -0.009 and
+  -0.011 ns at commit cec2c2f, -0.050 ns after the first session at
+  commit 354b35e. The close sessions time the nets that they change on
+  scaled placement estimates and read 0.08 ns or more too much; that gap
+  was not closed.
+- Run 033's route stage was still in its second close session when this
+  record was written; it has no GDS, no sign-off run, no ``make
+  eco2-checks``, no kit-rule check, no chain list and no hand-off views.
+  The layout of record for release 1.2 stays run 031's.
+- The repair session's own ``take_back_without_room`` still looks only at
+  the cell after a resized cell; the close sessions' check covers both
+  sides. The repair session was not run again with it.
+- ``tests/kit_rules_inputs.py`` and the runs of the three RTL mends were not
+  run again in this run; ``make ci`` ran in a fresh clone (below).
