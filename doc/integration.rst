@@ -570,8 +570,9 @@ Release 1.2's views come from run 031's database. Its sign-off fails on the
 ECO's own goal for the number of nets routed again, and passes timing, the
 electrical limits, DRC, LVS, antennas, IR and power. The layouts of ECO 2
 on the rebuilt release 1.1 (runs 032 and 033) have no hand-off views: run
-032's fails sign-off on setup and on that goal, and run 033's was not
-finished (runs/033). The figures that differ
+032's fails sign-off on setup and on that goal, and run 033's, which ends
+sign-off OPEN with the listed rows alone, fails the electromigration check
+that ``make handoff`` runs (runs/033). The figures that differ
 from release 1.1, from that sign-off run and ``make eco2-checks``:
 
 .. list-table::

@@ -243,8 +243,70 @@ that gave sign-off's 13,773 on run 032's database):
      - 510
      - 12,873
 
-The goal is 13,450. Sign-off's own figure for run 033 was not measured,
-since the layout was not finished.
+The goal is 13,450; sign-off's own figure for the final database is
+12,873, as the scratch count.
+
+Sign-off
+--------
+
+``signoff run signoff/dsa_chip_eco2.toml -j 10 --record`` in the second
+checkout (commit 354b35e, 02:54 to 03:28)::
+
+    OPEN  routing      5 of 6 items passed
+            fail top_layer: 71 nets above Metal5 ... [open: tool: ...]
+    OPEN  goals        9 of 10 items passed
+            fail bench_pairs_lost: 1 (at most 0) [open, as listed]
+    PASS  slack        78 of 78 items passed
+    PASS  faults       9 of 9 items passed
+    figures: ... cell_area_um2=9.6401e+05 ... power_mw=70.461 period_ns=8.503
+      setup_slack_ns=0.037588 hold_slack_ns=0.039175
+    SIGNOFF OPEN dsa_chip_eco2 (not signed off): 28 passed; open: routing, goals;
+      not applicable: lock, rebuilt, levels, record
+
+The goals read cells added 5,918 (at most 6,050), removed 4,139 (4,180),
+resized 79 (400), moved 0 and nets rerouted 12,873 (13,450). Setup is
++0.038 ns in func, bist and capture at the slow corner and +2.529 ns in
+shift; hold is +0.039 ns worst (slow corner), +0.053 typical, +0.058 fast,
+and +0.077 ns in shift at the fast corner. Clock-pin slew 92.2 ps, IR
+drop 0.64% (7.62 mV), power 70.46 mW. Every other check passed, DRC, LVS,
+equivalence, frozen, gatesim and the electrical limits among them. The
+lock check had nothing to compare in the second checkout, which has no
+copy of the locked limits beside it; the configuration and the limits
+file are those of this commit. ``--record`` wrote the 16 figures of
+``dsa_chip_eco2`` to ``runs/signoff.csv``, which was committed.
+
+The project's own checks
+------------------------
+
+``make eco2-checks`` (03:28 to 03:33)::
+
+    SCAN PASS: 8 chains of 968, ..., 968 flops, every flop in list order in 32 snapshots
+    MACRO PINS PASS: 10 macros with every enable at 0 in shift
+    XPROP PASS: hst_clk, hst_valid, hst_last, spi_miso, irq known at every falling clk edge ...
+    insertion delay from the clk pad, slow corner: 2.573 ns (limit 3.5)
+    CLOCK PASS
+    floorplan checks passed                (utilization over the l 53.7%)
+    VDD: worst 100.03% of the budget, Metal1 segment (734.630, 1685.880)-(734.660, 1686.390) width 0.260 um
+    VSS: worst 81.76% of the budget
+    EM FAIL: 1 wires and vias at or over 70% of half the LEF limit
+
+``make eco2-chains`` wrote ``doc/scan_chains_1.2.txt`` again with no
+change. ``make handoff`` stopped at its electromigration report on the
+same segment, so no view of this database was built. ``make
+eco2-kit-rules`` (02:54 to 03:24, 4 jobs)::
+
+    kit deck, recommended rules on (topmetal2, pad, npnsubstratetie, mim): 1054 markers
+    TM2.bR, transparent: 0 markers
+    strict antenna deck: 4 gates at or over 200, 0 over 220.0
+      (201.3 on Metal3 at two gates near (1363, 1688); 200.9 on Metal4 at two near (758, 1797))
+    KIT RULES FAIL
+
+The 1,054 markers are the Pad.fR markers of Known issues; the four gates
+are the two cell inputs of run 032's layouts, and they stand.
+
+The routed picture is ``runs/033-routed.png``. ``make ci`` in a fresh
+clone of 3fa232e with an empty home folder passed in 832 s beside the
+route stage.
 
 Failed or not run
 -----------------
@@ -257,3 +319,8 @@ Failed or not run
 - The repair session's own ``take_back_without_room`` still looks only at
   the cell after a resized cell; the close sessions' check covers both
   sides. The repair session was not run again with it.
+- Electromigration: one VDD Metal1 segment at (734.6, 1685.9) um reads
+  100.03% of the budget (run 031: 97.7% on the same segment), so ``make
+  eco2-checks`` and ``make handoff`` fail. It was not mended.
+- ``tests/kit_rules_inputs.py`` was not run again; the runs of the three RTL
+  mends ran in the sign-off's bench and gatesim checks, which passed.

@@ -31,4 +31,4 @@ run,date,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,cells,utilizatio
 030,2026-12-24,eco 2 on release 1.1 (release 1.2; parasitics rebuilt between repair passes; sign-off FAIL: one antenna net and nets rerouted 13736 against 13450; setup hold slew load DRC LVS pass; own scan EM pass),0.017,,0.053,0,0,964032,30283,53.7
 031,2026-12-24,eco 2 on release 1.1 (release 1.2; close session again with the antenna nets of its input routed anew; sign-off FAIL: nets rerouted 13736 against 13450 alone; antenna setup hold slew load DRC LVS pass; own checks pass),0.015,,0.053,0,0,964038,30283,53.7
 032,2026-12-25,release 1.0 and eco 1 rebuilt on a replaced machine (ring TopMetal2 sides 5.0 um apart; macro pin antenna stage; both sign-off runs OPEN: top-layer tool row only; eco 1 setup 0.311 and 99 nets rerouted; kit-rule check FAIL on Pad.fR alone; figures of release 1.0),0.298,0.000,0.066,0,0,943662,,53.3
-033,2026-12-25,eco 2 on run 032's release 1.1 (release 1.2; run 032's eco 2 layout signed off FAIL: setup -0.130 and nets rerouted 13773; new cells and diodes off held Metal2 and taken-back cells' wires kept: first session released 475 held nets against 1298; 12853 nets changed after the first close session by a scratch count; close sessions short of setup on the extraction; no GDS or sign-off),-0.050,,0.039,,,,,
+033,2026-12-25,eco 2 on run 032's release 1.1 (release 1.2; run 032's eco 2 layout signed off FAIL: setup -0.130 and nets rerouted 13773; new cells and diodes off held Metal2 and taken-back cells' wires kept; first session released 475 held nets against 1298; close sessions again on the extraction; sign-off OPEN: tool row and pairs lost only; nets rerouted 12873; own EM check FAIL at 100.03%; kit-rule check FAIL on Pad.fR alone),0.038,,0.039,0,0,964005,30283,53.7

@@ -31,3 +31,19 @@ dsa_chip_eco1,setup_slack_ns,0.30568
 dsa_chip_eco1,synth_cells,32648
 dsa_chip_eco1,timed_endpoints,99040
 dsa_chip_eco1,wire_length_um,3.87552e+06
+dsa_chip_eco2,bench_drain_cycles_per_word,4.001
+dsa_chip_eco2,bench_link_rate_pct,100
+dsa_chip_eco2,bench_pairs_lost,1
+dsa_chip_eco2,cell_area_um2,964005
+dsa_chip_eco2,core_area_um2,5.41778e+06
+dsa_chip_eco2,die_area_um2,9.55071e+06
+dsa_chip_eco2,excepted_endpoints,32578
+dsa_chip_eco2,exceptions,21
+dsa_chip_eco2,hold_slack_ns,0.039175
+dsa_chip_eco2,max_delays_ns,43
+dsa_chip_eco2,period_ns,8.503
+dsa_chip_eco2,power_mw,70.4607
+dsa_chip_eco2,setup_slack_ns,0.037588
+dsa_chip_eco2,synth_cells,37729
+dsa_chip_eco2,timed_endpoints,99052
+dsa_chip_eco2,wire_length_um,4.14062e+06

@@ -53,11 +53,9 @@ longer keeps good flags, the first number after a reset must be confirmed,
 `ID` reads a value of its own, and spare cells are added. Its RTL and bench
 patches, models and patch script are done, and its configuration's
 function checks pass (runs/025, runs/026). Its layout of record
-(runs/031) meets setup, hold, slew, load and the antenna rule, but fails
-sign-off on the ECO's goal of nets routed again. The layout on the rebuilt
-release 1.1 fails on that goal and on setup; run 033 brought the nets
-routed again under the goal and had not met setup when it stopped; see
-Release 1.2.
+(runs/033) ends sign-off OPEN with only the listed rows, and fails the
+project's electromigration check at 100.03% of its budget on one Metal1
+segment, so it has no hand-off views; see Release 1.2.
 
 ## Targets and results
 
@@ -65,41 +63,42 @@ Release 1.0's figures are from run 020 (`signoff run` on the final database
 at commit 5446c63, and the project's own scripts) unless another run is
 named, release 1.1's from run 023 (`signoff run` of
 `signoff/dsa_chip_eco1.toml` on the ECO's final database, and the project's
-own scripts), and release 1.2's from run 031 (`signoff run` of
-`signoff/dsa_chip_eco2.toml`, which failed, and `make eco2-checks`). Run 020's databases are byte for byte those of run 019 (the
+own scripts), and release 1.2's from run 033 (`signoff run` of
+`signoff/dsa_chip_eco2.toml`, SIGNOFF OPEN with the listed rows, and `make
+eco2-checks`, which fails on electromigration). Run 020's databases are byte for byte those of run 019 (the
 GDS but for its date records). Runs 021 and 022 rebuilt release 1.0 by one
 `make signoff` from an empty build folder on a replaced machine, and gave
 the same figures, databases and chain list (runs/021, runs/022). Run 024
 rebuilt both releases by one `make signoff` from an empty build folder, with
 the databases and figures of runs 021 and 023 (runs/024).
 
-| Target | Specification | Release 1.0 (run 020) | Release 1.1, ECO 1 (run 023) | Release 1.2, ECO 2 (run 031) | From |
+| Target | Specification | Release 1.0 (run 020) | Release 1.1, ECO 1 (run 023) | Release 1.2, ECO 2 (run 033) | From |
 |---|---|---|---|---|---|
-| Core clock setup, slow corner 1.08 V 125 C, 5% OCV | 8.503 ns, slack >= 0 | +0.298 ns in func, bist and capture (BIST compare, `u_bank5.valid_q` to `u_bist.all_ones_q`), +2.551 ns in shift | +0.305 ns in func, bist and capture (same path), +2.532 ns in shift (run 023); +0.311 ns (run 032) | +0.015 ns in func, bist and capture, +2.514 ns in shift (run 031) | signoff slack |
-| Hold, every corner | slack >= 0 | +0.066 ns worst (func, bist and capture, typical corner); func +0.069 ns fast, +0.070 ns slow; shift +0.085 ns fast; host outputs included | +0.042 ns worst (func, bist and capture, slow corner; +0.050 typical, +0.060 fast); shift +0.086 ns fast | +0.053 ns worst (func, bist and capture, slow corner; +0.065 typical, +0.069 fast; run 031) | signoff slack |
-| Clock insertion from the `clk` pad | <= 3.5 ns | 2.569 ns, rising edge, slow corner, sign-off's maximum-RC parasitics | 2.570 ns | 2.573 ns (run 031) | `scripts/check_clock.py` |
-| Clock trunk rule | double width, double spacing | 299 trunk nets under the rule and routed at its width | 299 trunk nets, as release 1.0 | 299 trunk nets (run 031) | `scripts/check_clock.py` |
-| Clock-pin slew, typical corner | <= 150 ps | 91.1 ps worst | 91.6 ps worst | 91.6 ps worst (run 031) | signoff clocks |
-| Slew and load | Liberty's limits | within every limit | within every limit | within every limit (run 031) | signoff electrical |
+| Core clock setup, slow corner 1.08 V 125 C, 5% OCV | 8.503 ns, slack >= 0 | +0.298 ns in func, bist and capture (BIST compare, `u_bank5.valid_q` to `u_bist.all_ones_q`), +2.551 ns in shift | +0.305 ns in func, bist and capture (same path), +2.532 ns in shift (run 023); +0.311 ns (run 032) | +0.038 ns in func, bist and capture, +2.529 ns in shift (run 033) | signoff slack |
+| Hold, every corner | slack >= 0 | +0.066 ns worst (func, bist and capture, typical corner); func +0.069 ns fast, +0.070 ns slow; shift +0.085 ns fast; host outputs included | +0.042 ns worst (func, bist and capture, slow corner; +0.050 typical, +0.060 fast); shift +0.086 ns fast | +0.039 ns worst (func, bist and capture, slow corner; +0.053 typical, +0.058 fast; run 033) | signoff slack |
+| Clock insertion from the `clk` pad | <= 3.5 ns | 2.569 ns, rising edge, slow corner, sign-off's maximum-RC parasitics | 2.570 ns | 2.573 ns (run 033) | `scripts/check_clock.py` |
+| Clock trunk rule | double width, double spacing | 299 trunk nets under the rule and routed at its width | 299 trunk nets, as release 1.0 | 299 trunk nets (run 033) | `scripts/check_clock.py` |
+| Clock-pin slew, typical corner | <= 150 ps | 91.1 ps worst | 91.6 ps worst | 92.2 ps worst (run 033) | signoff clocks |
+| Slew and load | Liberty's limits | within every limit | within every limit | within every limit (run 033) | signoff electrical |
 | Link rate sustained | >= 99% | 100% | 100% | 100% | bench `+test=workload` |
 | Pairs lost at the peak workload | 0 | 0 | 0 | 1 (missed: the first hunted copy after `rst_n`, see Open items) | bench `+test=workload` |
 | Drain, clk cycles per word | <= 4.04 | 4.001 | 4.001 | 4.001 | bench `+test=workload` |
-| Standard cells | about 31,000 | 29,680 logic cells after synthesis, 32,515 with buffers and ties (signoff size) | 32,648 with buffers and ties after the patched synthesis; 34 cells added by the ECO and 6 antenna diodes, 98 nets routed again (run 023), 99 (run 032) | 37,729 with buffers and ties after the patched synthesis; the proved patch adds 4,507 gates and a register and removes 4,139 gates; the ECO added 5,933 cells, removed 4,139 and resized 78, 13,736 nets routed again (run 031; missed: the ECO's goal is 13,450) | signoff size |
+| Standard cells | about 31,000 | 29,680 logic cells after synthesis, 32,515 with buffers and ties (signoff size) | 32,648 with buffers and ties after the patched synthesis; 34 cells added by the ECO and 6 antenna diodes, 98 nets routed again (run 023), 99 (run 032) | 37,729 with buffers and ties after the patched synthesis; the proved patch adds 4,507 gates and a register and removes 4,139 gates; the ECO added 5,918 cells, removed 4,139 and resized 79, and routed 12,873 nets again against its goal of 13,450 (run 033) | signoff size |
 | Pads | 89 (71 signal, 18 supply) | 89 | 89 | 89 | `rtl/dsa_chip.sv` |
 | Die | 9.38e6 to 9.79e6 um2 (outline at RTL freeze) | 9.551e6 um2, 3214.56 x 2971.08 um | the same | the same | signoff placement |
-| Utilization over the L-shaped core | 53%, 52% to 54% | 53.3% routed, cells and macros without fill | 53.3% | 53.7% (run 031) | `scripts/check_floorplan.py` |
-| Southeast notch kept clear | no cell, wire or strap | clear | clear | clear (run 031) | `scripts/check_floorplan.py` |
-| Signal routing layers | Metal1 to Metal5 | no routed signal wire above Metal5; the sign-off count of nets above Metal5 (71, the bond pads) stands open as a tool row | as release 1.0 (tool row) | as release 1.0 (tool row; run 031) | `scripts/check_floorplan.py` |
-| Scan | eight balanced chains | 7 chains of 968 flops and one of 967, flushed in simulation of the routed netlist in the order of `doc/scan_chains.txt` | the same chains, flushed; every macro's enables 0 at each shift edge | 8 chains of 968 flops (doc/scan_chains_1.2.txt), flushed in list order; every macro's enables 0 at each shift edge (run 031) | `scripts/scan_shift_sim.py` |
-| No unknown control output after reset | none | none in 300 cycles (four-state, routed netlist) | none | none (run 031) | `scripts/xprop_sim.py` |
-| BIST on the final netlist | all ten macros pass | passes, with every other bench run, from random and all-ones starts | passes, with every other bench run | passes, with every other bench run (run 031) | signoff gatesim |
-| Power at the workload | none stated; the IR and EM targets are set at it | 60.7 mW (pads 28.2 mW, clock 16.6 mW, macros 0.6 mW, estimate for the macros) | 60.7 mW | 70.5 mW over the sustained window (pads 32.5 mW, clock 16.7 mW, macros 3.7 mW with the access power added; run 031) | signoff power |
-| Static IR drop | 2% at 1.25 times the workload power | 0.57% (6.8 mV) at the workload on the worse rail, so 0.71% at 1.25 times | 0.57%, 0.71% at 1.25 times | 0.64% (7.6 mV) at the workload on VDD, so 0.79% at 1.25 times (run 031) | signoff ir |
-| Electromigration | under 70% of half the LEF DC limit | every supply wire and via under; worst on VDD at 94.8% of that budget (a cell's Metal1 connection) | 94.8% of the budget worst | 97.7% of the budget worst, one VDD Metal1 segment at (734.6, 1685.9) um at the sustained-window power; VSS 81.0% (run 031) | `scripts/check_em.py` |
-| DRC and LVS | clean, no waiver | clean, no marker from DRC or the router (runs 020 and 032) | clean (runs 023 and 032) | clean (run 031) | signoff drc, lvs, routing |
-| The kit's recommended rules, which sign-off does not check | clean, no waiver | TM2.bR: none (run 032); Pad.fR: 1,054 markers at the bond pads (missed, Known issues) | the same (run 032) | TM2.bR: none; Pad.fR: the same 1,054 markers (run 032's ECO 2 layout, whose sign-off fails on setup and on nets routed again; runs/033) | `scripts/check_kit_rules.py` |
-| Antennas | none | none (runs 020 and 032) | none (runs 023 and 032) | none (run 031) | signoff antenna |
-| Antennas, strict reading with the SRAMs' own metal, which sign-off does not check | none over 200; up to 220 may stand | three cell inputs at 200.2, 200.9 and 201.3, none over 220 (run 032; before its macro pin stage `u_bank2` `A_ADDR[4]` read 245) | the same three (run 032) | two of the same cell inputs (200.9, 201.3), none over 220; the estimate of the macro pin stage reads at most 129.6 at the SRAM pins (run 032's ECO 2 layout) | `scripts/check_kit_rules.py`, `make macro-antenna-report` |
+| Utilization over the L-shaped core | 53%, 52% to 54% | 53.3% routed, cells and macros without fill | 53.3% | 53.7% (run 033) | `scripts/check_floorplan.py` |
+| Southeast notch kept clear | no cell, wire or strap | clear | clear | clear (run 033) | `scripts/check_floorplan.py` |
+| Signal routing layers | Metal1 to Metal5 | no routed signal wire above Metal5; the sign-off count of nets above Metal5 (71, the bond pads) stands open as a tool row | as release 1.0 (tool row) | as release 1.0 (tool row; run 033) | `scripts/check_floorplan.py` |
+| Scan | eight balanced chains | 7 chains of 968 flops and one of 967, flushed in simulation of the routed netlist in the order of `doc/scan_chains.txt` | the same chains, flushed; every macro's enables 0 at each shift edge | 8 chains of 968 flops (doc/scan_chains_1.2.txt), flushed in list order; every macro's enables 0 at each shift edge (run 033) | `scripts/scan_shift_sim.py` |
+| No unknown control output after reset | none | none in 300 cycles (four-state, routed netlist) | none | none (run 033) | `scripts/xprop_sim.py` |
+| BIST on the final netlist | all ten macros pass | passes, with every other bench run, from random and all-ones starts | passes, with every other bench run | passes, with every other bench run (run 033) | signoff gatesim |
+| Power at the workload | none stated; the IR and EM targets are set at it | 60.7 mW (pads 28.2 mW, clock 16.6 mW, macros 0.6 mW, estimate for the macros) | 60.7 mW | 70.5 mW over the sustained window (pads 32.5 mW, clock 16.8 mW, macros 3.7 mW with the access power added; run 033) | signoff power |
+| Static IR drop | 2% at 1.25 times the workload power | 0.57% (6.8 mV) at the workload on the worse rail, so 0.71% at 1.25 times | 0.57%, 0.71% at 1.25 times | 0.64% (7.6 mV) at the workload on VDD, so 0.79% at 1.25 times (run 033) | signoff ir |
+| Electromigration | under 70% of half the LEF DC limit | every supply wire and via under; worst on VDD at 94.8% of that budget (a cell's Metal1 connection) | 94.8% of the budget worst | 100.03% of the budget, one VDD Metal1 segment at (734.6, 1685.9) um at the sustained-window power (missed; 97.7% in run 031); VSS 81.8% (run 033) | `scripts/check_em.py` |
+| DRC and LVS | clean, no waiver | clean, no marker from DRC or the router (runs 020 and 032) | clean (runs 023 and 032) | clean (run 033) | signoff drc, lvs, routing |
+| The kit's recommended rules, which sign-off does not check | clean, no waiver | TM2.bR: none (run 032); Pad.fR: 1,054 markers at the bond pads (missed, Known issues) | the same (run 032) | TM2.bR: none; Pad.fR: the same 1,054 markers (run 033) | `scripts/check_kit_rules.py` |
+| Antennas | none | none (runs 020 and 032) | none (runs 023 and 032) | none (run 033) | signoff antenna |
+| Antennas, strict reading with the SRAMs' own metal, which sign-off does not check | none over 200; up to 220 may stand | three cell inputs at 200.2, 200.9 and 201.3, none over 220 (run 032; before its macro pin stage `u_bank2` `A_ADDR[4]` read 245) | the same three (run 032) | two of the same cell inputs (200.9, 201.3), none over 220 (run 033); the estimate of the macro pin stage read at most 129.6 at the SRAM pins on run 032's ECO 2 layout | `scripts/check_kit_rules.py`, `make macro-antenna-report` |
 | Line and branch coverage | 90% | 98.6% and 97.4% | 98.8% and 97.7% | 98.9% and 97.7% | signoff coverage |
 | Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | 28 of 30, 18 of 20 | 28 of 30, 18 of 20 | signoff mutants |
 
@@ -174,28 +173,18 @@ by `scripts/check_kit_rules.py`, by their names:
 - The `ID` register reads the same on release 1.0 and 1.1 parts, so a test
   program cannot tell them apart over SPI. Release 1.2 reads a value of its
   own.
-- Release 1.2 is not signed off. Run 031's layout, the layout of record,
-  fails on the ECO's goal of nets routed again (13,736 against 13,450, a
-  goal derived before run 026 and not changed after a run). Run 032's
-  layout on the rebuilt release 1.1 fails on that goal (13,773) and on
-  setup (-0.130 ns at the slow corner; runs/033). Run 033 found that most
-  of the excess came from held nets released at pins of new cells under
-  their Metal2, moved the new cells off them and kept the wires of cells
-  taken back to their start size: by a scratch count its database after
-  the first close session changes 12,853 nets. Its close sessions did not
-  meet setup on the extraction (-0.052, -0.009 and -0.011 ns, and -0.050
-  ns after the fix of the mirrored cells' take-backs), on one path through
-  the patch, from `u_front.cand_track[1]` to
-  `u_dir.g_entry[18].entry_quality[1]`; each session read +0.031 to
-  +0.080 ns on its own parasitics. Run 033's layout was not finished: it
-  has no GDS, sign-off run or hand-off views. The record row needs a
-  passing run with `--record`.
-- Release 1.2's electromigration at the peak-workload power is within its
-  budget with little to spare: one VDD Metal1 segment at (734.6, 1685.9) um
-  reads 97.7% of the budget of 70% of half the LEF limit; the next is 81.0%
-  on VSS (runs/031, `make eco2-checks`; 100.1% in run 027). Sign-off has no
-  electromigration item. Run 031's hand-off views came from that
-  database, which fails sign-off on the goal above.
+- Release 1.2 is not signed off. Run 033's layout ends sign-off OPEN with
+  only the listed rows, but fails `make eco2-checks` on electromigration
+  (below), and `make handoff` stops there. Its close sessions read setup
+  0.08 ns or more better on their own parasitics than the extraction of
+  their route showed (runs/033), and the second met it only with a larger
+  margin; which estimated nets make that gap was not traced.
+- Release 1.2's electromigration at the peak-workload power misses its
+  budget: one VDD Metal1 segment at (734.6, 1685.9) um reads 100.03% of
+  the budget of 70% of half the LEF limit in run 033 (97.7% in run 031 and
+  100.1% in run 027 on the same segment); the next is 81.8% on VSS (`make
+  eco2-checks`). Sign-off has no electromigration item. It was not mended,
+  and the hand-off views of release 1.2 are still run 031's.
 - The repair sessions' own timing of the nets that the resizer changes
   read up to 1.7 ns better than the extraction of the result (runs/030);
   the sessions therefore rebuild their parasitics after each pass, and
@@ -244,7 +233,8 @@ by `scripts/check_kit_rules.py`, by their names:
 - The bench's twelve runs took 35.2 s of simulation in run 020's sign-off
   run (59 s for the whole bench check), under the 40 s aim, and 14.1 s
   (27 s) in run 021's on the machine that replaced it. Release 1.2's runs
-  took 44 s in all in run 031's sign-off run, over that aim.
+  took 44 s in all in run 031's sign-off run and 53 s in run 033's, over
+  that aim.
 
 ## Release 1.0
 
@@ -384,41 +374,32 @@ before it. The power, IR and electromigration runs take the workload's
 sustained window, with the SRAMs' access power from `make
 eco2-macro-power` (doc/plan.rst, section Power).
 
-The layout of record is run 031's (runs/031; earlier layouts in runs/026
-to runs/030). Its sign-off gives SIGNOFF FAIL on the ECO's goal of nets
-routed again alone (13,736 against 13,450). The top-layer tool row and the
-pair lost at the workload stay open as listed, and every other check
-passes, among them setup (+0.015 ns at the slow corner), hold (+0.053 ns),
-slew and load, the antenna rule, the frozen placement and the other ECO
-goals (5,933 cells added, 4,139 removed, 78 resized, none moved), DRC with
-Metal5 coverage, LVS, equivalence, gate-level runs with BIST, the nine
-faults, IR (0.64%, so 0.79% at 1.25 times) and power (70.5 mW). `make
-eco2-checks` passes: the scan flush of eight chains of 968 flops with the
-macro pins, the four-state run, the clock and floorplan checks, and
-electromigration (97.7% of the budget). Release 1.2 is not signed off.
+The layout of record is run 033's (runs/033; earlier layouts in runs/026
+to runs/031), ECO 2 on release 1.1 as run 032 rebuilt it, with the ring's
+TopMetal2 sides 5.0 um apart and the second diodes at the SRAM pins. Its
+sign-off gives SIGNOFF OPEN with the two listed rows alone, the top-layer
+tool row and the pair lost at the workload. Every other check passes,
+among them setup (+0.038 ns at the slow corner), hold (+0.039 ns), slew
+and load, the antenna rule, the frozen placement and the ECO's goals
+(5,918 cells added, 4,139 removed, 79 resized, none moved, 12,873 nets
+routed again against 13,450), DRC, LVS, equivalence, gate-level runs with
+BIST, the nine faults, IR (0.64%, so 0.79% at 1.25 times) and power
+(70.5 mW). The check of the kit's rules finds no TM2.bR marker, the 1,054
+Pad.fR markers of Known issues and, in the strict antenna reading, two cell
+inputs at 200.9 and 201.3 and no gate over 220. `make eco2-checks` passes
+the scan flush of eight chains of 968 flops with the macro pins, the
+four-state run and the clock and floorplan checks, and fails on
+electromigration: one VDD Metal1 segment at (734.6, 1685.9) um reads
+100.03% of the budget (97.7% in run 031). `make handoff` stops on the same
+segment, so release 1.2 has no hand-off views of this layout, and release
+1.2 is not signed off.
 
-Run 031's layout lies on release 1.1 as run 023 laid it, before run 032
-changed release 1.0's ring and gave two SRAM inputs a second diode. `make
-eco2-gds` now builds ECO 2 on run 032's release 1.1, and `make handoff`
-writes the views of the ECO 2 database in the build folder. Run 032 built
-that layout (`make eco2-gds`, 18:10 to 20:16). On it the check of the
-kit's rules finds no TM2.bR marker, the same 1,054 Pad.fR markers and, in
-the strict antenna reading, two of release 1.0's three cell inputs (200.9
-and 201.3) and no gate over 220; the estimate of the macro pin stage reads
-at most 129.6 at every gate behind an SRAM pin. Its sign-off run (in run
-033) gives SIGNOFF FAIL on setup (-0.130 ns at the slow corner, 80
-endpoints), on nets routed again (13,773 against 13,450) and on the record
-row, with hold, the electrical limits, antennas, DRC, LVS, equivalence,
-frozen, faults and power passing.
-
-Run 033 (runs/033) changed the route steps as this section's second
-paragraph describes and laid ECO 2 out again on run 032's release 1.1. Its
-first session released 475 held nets where run 032's released 1,298, and
-by a scratch count of the nets whose wires or pins differ from release
-1.1, the database after its first close session changes 12,853 nets. Its
-close sessions left setup short on the extraction (-0.050 ns on the last
-one that ran), and the run stopped before that layout's GDS, sign-off run,
-own checks and hand-off views.
+Run 032's layout of ECO 2 on the same release 1.1 failed sign-off on setup
+(-0.130 ns) and on nets routed again (13,773). Run 033 found that most of
+the excess came from held nets released at pins of new cells under their
+Metal2, and changed the route steps as the second paragraph of this
+section describes; its first session released 475 held nets where run
+032's released 1,298.
 
 ## Layout of the repository
 
@@ -459,7 +440,8 @@ run 023's ECO stage, 26 minutes at commit 1d18b5e at low priority beside
 run 022's sign-off run,
 9 minutes at commit 9a11957 beside run 021's flow, 13 minutes at
 commit 0084d0b at low priority beside run 026's ECO stage, and 15 minutes
-at commit 6f11546 at low priority beside run 032's ECO 2 stage.
+at commit 6f11546 at low priority beside run 032's ECO 2 stage, and 14
+minutes at commit 3fa232e at low priority beside run 033's ECO 2 stage.
 
 `make signoff` rebuilds the chip from a clean checkout: synthesis, floorplan,
 placement, clock tree with its repairs, global routing and three repair
